@@ -1,0 +1,611 @@
+Strip concentrator interface
+============================
+
+This document defines what is seen at the ports of ``concentrator`` and in its registers and memories,
+fully enough to verify the block from. ``LANES`` is 6 as built. Numbers are hexadecimal where they start
+with ``0x``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 8.928 ns
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``cmd_clk``
+     - in
+     -
+     - command clock, 50 ns, asynchronous to ``clk``
+   * - ``cmd_rst_n``
+     - in
+     - async
+     - command reset, active low
+   * - ``lane_high[LANES*14-1:0]``
+     - in
+     - ``clk``
+     - high-gain sample of each lane, lane ``n`` on bits ``[14n+13:14n]``
+   * - ``lane_low[LANES*14-1:0]``
+     - in
+     - ``clk``
+     - low-gain sample of each lane, same packing
+   * - ``lane_valid[LANES-1:0]``
+     - in
+     - ``clk``
+     - strip present on lane ``n``
+   * - ``lane_first[LANES-1:0]``
+     - in
+     - ``clk``
+     - strip is the first of an event; read only with ``lane_valid``
+   * - ``up_data[31:0]``
+     - out
+     - ``clk``
+     - uplink word
+   * - ``up_valid``
+     - out
+     - ``clk``
+     - uplink word present
+   * - ``up_ready``
+     - in
+     - ``clk``
+     - uplink word accepted
+   * - ``cmd_data[15:0]``
+     - in
+     - ``cmd_clk``
+     - command word
+   * - ``cmd_valid``
+     - in
+     - ``cmd_clk``
+     - command word present
+   * - ``cmd_ready``
+     - out
+     - ``cmd_clk``
+     - command word accepted
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 in the shift mode
+   * - ``scan_en``
+     - in
+     - static
+     - 1 in the shift mode
+   * - ``scan_in[7:0]``
+     - in
+     - both
+     - scan chain inputs, chain 7 on ``cmd_clk``
+   * - ``scan_out[7:0]``
+     - out
+     - both
+     - scan chain outputs, 0 while ``scan_mode`` is 0
+
+All inputs are sampled and all outputs are driven on the rising edge of their clock. ``up_data``,
+``up_valid`` and ``cmd_ready`` come straight from flops.
+
+The lanes have no back-pressure. A lane takes a strip in every cycle in which its ``lane_valid`` is high.
+
+The uplink and the command port are valid/ready. A word moves in a cycle in which both valid and ready are
+high. A raised valid holds its data until the word is accepted. ``up_valid`` does not wait for
+``up_ready``, and ``up_ready`` may fall at any time.
+
+Port budgets in ``func`` are 45% of the ``clk`` period for lane inputs, 55% for the uplink in both
+directions and 40% of the ``cmd_clk`` period for the command port. In ``shift`` every port has 20 ns.
+
+Uplink records
+--------------
+
+The uplink carries records. Every record ends with a word count and a CRC word. The first word's top
+four bits give the record type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - record
+     - first word
+     - words
+   * - event
+     - ``0xA``
+     - header, cluster records, one status word per lane in the mask, word count, CRC
+   * - read response
+     - ``0xB``
+     - header, data, word count, CRC
+
+Event header
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - 0xA
+   * - 27:21
+     - lane mask: bit ``21 + n`` is set when lane ``n`` was enabled when the event started
+   * - 20:16
+     - 0
+   * - 15:0
+     - trigger number
+
+Cluster record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 31:29
+     - lane
+   * - 0
+     - 28:21
+     - first strip (0 to 255 in the half ladder)
+   * - 0
+     - 20:15
+     - width in strips (1 to 63)
+   * - 0
+     - 14:3
+     - centre of gravity, eight integer and four fraction bits
+   * - 0
+     - 2
+     - saturated sum: the sum was held at 0xFFFFFF
+   * - 0
+     - 1
+     - split: the cluster was closed at 63 strips
+   * - 0
+     - 0
+     - low gain: a member strip used the low gain
+   * - 1
+     - 31:29
+     - lane
+   * - 1
+     - 28:24
+     - 0
+   * - 1
+     - 23:0
+     - sum of the members' merged values
+
+Within one lane the records of an event come in strip order. Records of different lanes are interleaved
+in the order in which they become available, which is not defined.
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:29
+     - lane
+   * - 28
+     - dropped: at least one cluster was dropped because the record FIFO was full
+   * - 27
+     - low count: some chip took a common mode of zero
+   * - 26
+     - overlong: the lane dropped strips beyond 256 before this event started
+   * - 25
+     - truncated: the event ended before strip 255, and the cut chip was not merged
+   * - 24
+     - missing: the lane sent nothing for this event; every other field but lane and tag is 0
+   * - 23:20
+     - event tag
+   * - 19:16
+     - 0
+   * - 15:8
+     - clusters dropped, held at 255
+   * - 7:0
+     - cluster records sent, held at 255
+
+Trailer
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - count
+     - 31:28
+     - 0xE
+   * - count
+     - 15:0
+     - number of words in the record, header and both trailer words included
+   * - CRC
+     - 31:28
+     - 0xF
+   * - CRC
+     - 15:0
+     - CRC-16 over every earlier word of the record
+
+Bits 27:16 of both trailer words are 0. The CRC uses polynomial 0x1021 with initial value 0xFFFF, no
+reflection and no final XOR, and takes each 32-bit word most significant bit first.
+
+At the rated occupancy of 12 clusters per lane per event, an event record is 1 + 144 + 6 + 2 = 153 words.
+
+Read response
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - header
+     - 31:28
+     - 0xB
+   * - header
+     - 27:24
+     - opcode of the request (3 or 5)
+   * - header
+     - 23:21
+     - lane code of the request
+   * - header
+     - 20
+     - error: the request was refused, data is 0
+   * - header
+     - 8:0
+     - address of the request
+   * - data
+     - 31:0
+     - register value in bits 15:0, or the SRAM word
+
+The response is four words long, so its count word holds 4. A response is sent only between event
+records. When an event record and a response are both ready, the response goes first.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With back-to-back events at rated occupancy on every lane and ``up_ready`` always high, event trailers
+follow one another every 256 cycles on average, and never more than 257. With the uplink idle and the
+event's header already sent, the first record of a cluster whose strips all lie in one chip starts on
+``up_data`` at most 40 cycles after that chip's last strip is at the lane pins.
+
+Command packets
+---------------
+
+A packet is a header word followed by its data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:12
+     - opcode
+   * - 11:9
+     - lane code: a lane number below ``LANES``, or 7 for every lane (writes only)
+   * - 8:0
+     - address
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 14 50
+
+   * - opcode
+     - request
+     - data words
+     - action
+   * - 1
+     - trigger load
+     - 1
+     - the data word becomes the trigger number of the next event; lane code and address are ignored
+   * - 2
+     - register write
+     - 1
+     - writes a register (section Registers)
+   * - 3
+     - register read
+     - 0
+     - answers with a read response
+   * - 4
+     - pedestal write
+     - 2
+     - writes the pedestal SRAM word at the address; the first data word is bits 15:0, the second 31:16
+   * - 5
+     - pedestal read
+     - 0
+     - answers with a read response holding the pedestal SRAM word
+   * - other
+     - none
+     - 0
+     - the header is discarded and counted in ``COMMAND_ERRORS``
+
+A lane register or pedestal request with a lane code of ``LANES`` to 6 is refused. A read with lane code 7
+is refused. A refused write is discarded and counted in ``COMMAND_ERRORS``, and a refused read is answered
+with the error bit set.
+
+Registers
+---------
+
+Registers are 16 bits wide. Address bit 8 selects the global registers, where the lane code is ignored.
+Unlisted addresses read as 0 and ignore writes. Read-only registers ignore writes.
+
+Lane registers (address bit 8 clear, lane code selects the lane):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CONTROL``
+     - rw
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x01
+     - ``HIT_THRESHOLD``
+     - rw, idle
+     - 200
+     - bits 13:0, in ADC counts of the high gain
+   * - 0x02
+     - ``MIN_COUNT``
+     - rw, idle
+     - 16
+     - bits 6:0, least number of good, non-hit strips of a chip for a common mode
+   * - 0x03
+     - ``FACTORS``
+     - rw, idle
+     - 0x060A
+     - bits 4:0 ``SEED_FACTOR``, bits 12:8 ``NEIGHBOUR_FACTOR``, in units of 0.5
+   * - 0x04
+     - ``STATUS``
+     - ro
+     - 0x0002
+     - bit 0 active, bit 1 drained, bit 2 absent (marked by the event builder)
+   * - 0x05
+     - ``ACCESS_DROPS``
+     - ro
+     - 0
+     - refused configuration accesses to this lane, held at 0xFFFF
+
+"Idle" registers and the pedestal SRAM accept a write only while the lane's ``ENABLE`` is 0 and the lane
+is drained. Otherwise the write is discarded and ``ACCESS_DROPS`` counts it. A pedestal read to a lane that
+is enabled or not drained is refused with the error bit and counted. Register reads are always answered.
+A write with lane code 7 is applied to each lane as if sent to it alone.
+
+Global registers (address bit 8 set):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x100
+     - ``TRIGGER``
+     - rw
+     - 0
+     - trigger number of the next event; a write acts as a trigger load
+   * - 0x101
+     - ``COMMAND_ERRORS``
+     - ro
+     - 0
+     - discarded headers and refused requests, held at 0xFFFF
+   * - 0x102
+     - ``EVENTS_DROPPED``
+     - ro
+     - 0
+     - events dropped because four events were waiting, held at 0xFFFF
+   * - 0x103
+     - ``LANE_COUNT``
+     - ro
+     - ``LANES``
+     - number of lanes
+
+Memories
+--------
+
+Pedestal memory
+~~~~~~~~~~~~~~~
+
+Each lane has a 512-word pedestal SRAM with two words for strip ``s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - A, at ``2s``
+     - 13:0
+     - high-gain pedestal ``PH``
+   * - A
+     - 27:14
+     - low-gain pedestal ``PL``
+   * - A
+     - 28
+     - bad strip
+   * - A
+     - 31:29
+     - unused
+   * - B, at ``2s + 1``
+     - 10:0
+     - gain ratio ``R``, unsigned with six fraction bits
+   * - B
+     - 24:11
+     - saturation point ``SAT`` of the pedestal-subtracted high gain
+   * - B
+     - 31:25
+     - noise ``N``, in ADC counts of the high gain
+
+The contents survive every reset and are undefined after power-up. The arithmetic that uses them is given
+in the specification, sections Strip input and pedestal subtraction, Common mode and Merge.
+
+Delay memory
+~~~~~~~~~~~~
+
+Each lane's 256-word delay SRAM holds one corrected strip a word: ``hc`` in bits 14:0, ``lc`` in bits
+29:15, the bad flag in bit 30 and the hit flag in bit 31. It is internal and cannot be read from the ports.
+
+Events and lanes
+----------------
+
+Every enabled lane is expected to see a strip marked first at the start of each event, within 128 cycles
+of the other lanes. The outcomes of other cases are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - strip marked first before strip 255 (spurious first)
+     - the lane's current event ends as truncated; the strip starts a new event, which is also a new event
+       for the other lanes when this lane had already joined the current one
+   * - no strip marked first (missing first)
+     - strips beyond 255 are dropped and the lane's next event is overlong; the lane is missing from every
+       event that it did not join
+   * - lane enabled during an event
+     - the lane joins at its next strip marked first, with the event number that the other lanes use
+   * - lane silent
+     - the lane is missing from the event 1,024 cycles after the other lanes closed it, and from later
+       events at once until it takes a strip marked first
+   * - record FIFO full
+     - the cluster is dropped and counted; the event's status is kept
+   * - four events already waiting in a lane
+     - the lane drops the new event whole and is missing from it
+   * - four events already waiting in the event builder
+     - the event is dropped whole; its trigger number is skipped
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - both ports of a pedestal SRAM on one address
+     - cannot occur: port 0 reads word A (even) while port 1 reads word B (odd), and configuration uses
+       port 0 only while the lane is drained
+   * - both ports of a delay SRAM on one address
+     - cannot occur: the merge reads 64 to 127 words behind the write pointer
+   * - a configuration access and strip traffic on port 0
+     - cannot occur: the access is refused unless the lane is disabled and drained
+   * - an enable write and a strip marked first in the same cycle
+     - the strip sees the value from before the write
+   * - a trigger load and an event start in the same cycle
+     - the started event takes the old number; the loaded number goes to the event after it
+   * - records of several lanes ready in one cycle
+     - round robin, starting after the lane served last
+   * - a read response and an event record both ready
+     - the response goes first
+   * - a status push and a status pop on one lane in the same cycle
+     - both take effect
+   * - a broadcast write with some lanes running
+     - written to each disabled, drained lane; refused and counted in each other
+
+Resets
+------
+
+Either reset empties the command FIFO and clears the decoder's packet state. A core reset also resets the
+lanes, the event builder and every register. SRAM contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``rst_n`` alone
+     - ``cmd_rst_n`` alone
+   * - ``cmd_ready``
+     - low, then resynchronisation
+     - low, then resynchronisation
+   * - command FIFO, decoder packet state, SRAM access in progress
+     - cleared
+     - cleared
+   * - registers and counters
+     - reset values
+     - kept
+   * - lanes
+     - disabled, pipelines and FIFOs cleared
+     - unaffected
+   * - event builder, ``up_valid``
+     - cleared, ``up_valid`` low from the cycle the core reset takes effect
+     - unaffected; a response handed to it is still sent
+   * - SRAM contents
+     - kept
+     - kept
+
+Sequence
+~~~~~~~~
+
+Each reset pin feeds a reset synchroniser in each clock domain. The synchronisers assert at once and
+release after two edges of their clock. A reset then proceeds in this order:
+
+#. The command side closes the port at its next ``cmd_clk`` edge: ``cmd_ready`` falls and no word is
+   written.
+#. The core side sees the closed port through a two-stage synchroniser and then enters reset. A core
+   reset takes effect in the core only now, so no command word is accepted while the logic behind the port
+   is in reset.
+#. The command side sees the core side's reset through a two-stage synchroniser and clears its write
+   pointer.
+#. When the pin rises, the core side leaves reset after two ``clk`` edges and one more for its reset flop.
+#. The command side sees that release through its synchroniser and only then releases the write pointer
+   and opens the port.
+
+The core side is therefore in reset before the write pointer can move, and it leaves reset while that
+pointer is still held, so no pointer ever jumps under a running reader.
+
+After the port opens, ``cmd_ready`` is high but the port discards words until ``cmd_valid`` has been low
+for 16 consecutive ``cmd_clk`` cycles. A source that was in the middle of a packet when the reset came,
+and did not see the reset, therefore has the rest of that packet discarded instead of taken as new
+commands. A source must leave ``cmd_valid`` low for 16 cycles after a reset before its first packet, and
+must never leave it low for 16 cycles or more inside a packet.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+With ``Tc`` = 50 ns and ``Tk`` = 8.928 ns, the worst case from the falling pin to the cleared write pointer
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst case
+   * - port closed at the next ``cmd_clk`` edge
+     - ``Tc``
+   * - closed state through the core synchroniser, three edges at most
+     - ``3 Tk``
+   * - core reset flop
+     - ``Tk``
+   * - core reset through the command synchroniser, three edges at most
+     - ``3 Tc``
+   * - write pointer cleared
+     - ``Tc``
+   * - total
+     - ``5 Tc + 4 Tk`` = 286 ns
+
+The core side needs its reset in effect for at least two ``clk`` cycles, because a gated branch opens one
+cycle after its enable rises. It enters reset at most ``Tc + 4 Tk`` (86 ns) after the falling pin, so a
+reset of the minimum length below keeps it in reset for at least 79 ``clk`` cycles. The minimum length of
+each reset, alone or with the other, is set at 16 ``cmd_clk`` cycles (800 ns), which covers the sequence
+with a margin of 2.8. A shorter pulse is outside this specification.
+
+After the pin rises, the port opens within ``2 Tc`` of the core side's release, and at most
+``5 Tc + 3 Tk`` after the rising pin.

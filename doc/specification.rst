@@ -1,0 +1,448 @@
+Strip concentrator specification
+================================
+
+The strip concentrator is the digital core of the tracker readout ASIC. It takes ``LANES`` lanes of raw
+silicon-strip samples at two gains, subtracts pedestals and common mode, merges the two gains, finds
+clusters and sends one framed record per event on a 32-bit uplink. Configuration arrives in-band on a 16-bit
+command stream. The block is one flat hardened level, ``concentrator``, in sky130hd. At ``LANES`` = 6 it holds
+twelve SRAM macros and runs at 112 MHz.
+
+Each ASIC reads three ladders of 512 strips. A lane reads one half ladder, four front-end chips of 64 strips,
+one strip at both gains per cycle, so an event takes 256 cycles of a lane. The clock is eight times the
+14 MS/s rate of the ADC pairs multiplexed onto a lane.
+
+The ports, packets, records and registers are defined in the interface specification. This document defines
+the function and the structure behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``concentrator``
+     - top level, parameter ``LANES`` (3 to 7, 6 as built), reset control, ``scan_out`` gating
+   * - ``lane``
+     - one lane: the four units below, its record FIFO, two SRAMs and two clock gates
+   * - ``lane_pedestal``
+     - input and transport flops, strip count, word A read, pedestal subtraction, hit test
+   * - ``lane_common_mode``
+     - common-mode sums and count per chip, delay SRAM write, reciprocal and multiply, merge read addresses
+   * - ``lane_merge``
+     - common-mode subtraction, saturation compare, ratio multiply, gain select, threshold compare
+   * - ``lane_cluster``
+     - cluster state, running sums, centre-of-gravity divider
+   * - ``lane_fifo``
+     - record FIFO (16 records of two words) and status queue (four events)
+   * - ``event_builder``
+     - event numbering, lane alignment, record assembly, CRC, uplink output, read responses
+   * - ``command_fifo``
+     - 8 x 16-bit asynchronous FIFO from ``cmd_clk`` to ``clk``, port closing and resynchronisation
+   * - ``command_decoder``
+     - packet parser, registers, SRAM access, response records
+   * - ``reset_control``
+     - reset sequencing of both domains
+   * - ``crc16``
+     - CRC-16 of one 32-bit word per cycle
+   * - ``sram_512x32``, ``sram_256x32``
+     - wrappers of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``clock_gate``
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   * - ``sync_2ff``, ``reset_sync``
+     - two-stage synchroniser, and reset synchroniser with scan bypass
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - domain
+   * - core
+     - ``clk``
+     - 8.928 ns (112 MHz)
+     - 40 ns
+     - lanes, SRAMs, event builder, decoder, read side of the command FIFO
+   * - command
+     - ``cmd_clk``
+     - 50 ns (20 MHz)
+     - 40 ns
+     - write side of the command FIFO and its port logic
+
+The two clocks are asynchronous. The only data crossing is the command FIFO, whose pointers are Gray coded
+and cross through two-stage synchronisers. Reset requests and the port-closed state cross through
+two-stage synchronisers as well.
+
+Each clock domain has its own active-low reset pin, ``rst_n`` for the core and ``cmd_rst_n`` for the
+command domain. Every reset pin is taken straight from its pin through a ``reset_sync`` in each domain,
+which asserts at once and releases after two edges of that domain's clock. Its output is then used as a
+synchronous reset. The reset sequence, the effect of each reset alone and the minimum reset length are
+defined in the interface specification, section Resets.
+
+Both clocks must run while a reset is applied, because the sequence hands the reset from one domain to
+the other.
+
+Two modes are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - notes
+   * - ``func``
+     - 0
+     - 0
+     - 112 MHz and 20 MHz
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+     - every clock gate open through its test enable, reset synchronisers bypassed, every SRAM deselected
+
+Capture is not a signed-off mode. Full scan uses eight chains. Chain 7 holds the command-domain flops and
+chains 0 to 6 the core flops, so no chain mixes clocks and none needs a lockup latch. No chain ends on the
+first stage of a synchroniser. ``scan_out`` is the AND of the chain's last flop with ``scan_mode``, so it
+is constant in ``func``. The scan chains are stitched in the layout. The RTL holds the eight AND gates
+with their chain inputs tied low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register has at most one clock gate between it and the root. Each lane has two branch gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - branch
+     - enable
+     - registers
+   * - lane macro branch
+     - enable bit, or lane active, or lane not drained, or configuration access pending, or core reset
+     - both SRAM clocks, port 0 address and data registers, read capture flops, lane configuration registers
+   * - lane logic branch
+     - enable bit, or lane active, or lane not drained, or core reset
+     - every other lane register except the record FIFO rows
+   * - record FIFO row (16 per lane)
+     - logic branch enable and a write to that row
+     - the two data words and the tag of one record
+
+The record rows take the logic branch's enable into their own gate, so they sit behind one gate only. The
+event builder, the decoder and the command FIFO are not gated. Because a reset is part of every enable, a
+synchronous reset always reaches every gated register.
+
+Lane
+----
+
+A lane takes one strip per cycle, marked valid, with a flag on the first strip of an event. The strip
+index counts valid strips from 0 at the strip marked first. Chip ``c`` (0 to 3) holds strips ``64c`` to
+``64c + 63``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Stage numbers count cycles after a strip is at the lane pins (cycle 0). The last column gives the cycle
+of each step for a chip's last strip, which sets the latency to the chip's first merged strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - stage
+     - step
+     - unit
+   * - 1
+     - input flop at the west edge
+     - ``lane_pedestal``
+   * - 2
+     - strip index and word A address register beside the 512x32 port 0 pins
+     - ``lane_pedestal``
+   * - 3
+     - word A read, captured at the macro pins at the end of the cycle
+     - ``lane_pedestal``
+   * - 4
+     - pedestal subtraction and hit test
+     - ``lane_pedestal``
+   * - 5
+     - common-mode accumulation, delay SRAM write
+     - ``lane_common_mode``
+   * - 6
+     - reciprocal of the good-strip count; first merge address registered
+     - ``lane_common_mode``
+   * - 7, 8
+     - common-mode multiply, two stages; merge reads issued (7) and data out of both macros (8)
+     - ``lane_common_mode``
+   * - 9
+     - read capture, saturation compare, both common-mode subtractions
+     - ``lane_merge``
+   * - 10, 11
+     - ratio multiply in two stages, threshold products
+     - ``lane_merge``
+   * - 12
+     - gain select and threshold compare: merged strip registered
+     - ``lane_merge``
+   * - 13
+     - cluster decision
+     - ``lane_cluster``
+
+The first merged strip of a chip is registered 12 cycles after the chip's last strip is at the lane pins.
+The limit is 14 cycles, which leaves two cycles for the floorplan. Every SRAM read is captured in a flop
+at the macro's pins with no logic in between, because both macros give read data only after the falling
+edge.
+
+Strip input and pedestal subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strip is taken in stage 2 when it is valid and the lane is active, or when it is valid, marked first and
+the lane's enable bit is set (which activates the lane). Other strips are discarded. A strip marked first
+sets the strip index to 0. Every other taken strip increments it. A strip whose index would be 256 or more
+is dropped, and the event of the lane's next strip marked first carries the overlong flag.
+
+Word A of the strip is read from port 0 of the 512x32 at address ``2s``. Its fields are given in the
+interface specification, section Pedestal memory. With ``H`` and ``L`` the raw high- and low-gain samples
+(14-bit unsigned) and ``PH`` and ``PL`` the pedestals:
+
+* ``hc = H - PH`` and ``lc = L - PL``, as 15-bit two's complement values.
+* The strip is bad when word A's bad flag is set.
+* The strip is hit when ``hc > HIT_THRESHOLD`` (signed compare against the 14-bit register).
+
+The hit test uses a threshold in ADC counts, not the strip noise, because the noise is in word B, which is
+read only at the merge.
+
+Common mode
+~~~~~~~~~~~
+
+For each chip the lane sums ``hc`` and ``lc`` over the strips that are neither bad nor hit and counts
+them (``n``, 0 to 64). When the chip's last strip has been added:
+
+* If ``n = 0`` or ``n < MIN_COUNT``, both common-mode values are 0 and the event's low-count flag is set.
+  A count of zero never reaches the reciprocal.
+* Otherwise ``r = floor((65536 + floor(n/2)) / n)``, which is ``65536/n`` rounded half up (17 bits), and
+  each common mode is ``cm = floor((sum * r + 32768) / 65536)`` with floor towards minus infinity. The
+  result is a 16-bit two's complement value.
+
+Every taken strip, bad or hit, is written to the delay SRAM with ``hc``, ``lc``, its bad flag and its hit
+flag (interface specification, section Delay memory). The delay SRAM is a circular buffer addressed by a
+free-running 8-bit write pointer that advances at every taken strip and is not reset by a strip marked
+first. The pointer value at each chip's first strip is kept, and the merge of that chip reads 64 words
+from it.
+
+A chip is merged only when all its 64 strips arrived in one event. The merge of a chip starts in stage 7
+after its last strip, not at a fixed time after the strip marked first, so gaps in ``lane_valid`` delay
+it without breaking it. A merge takes 64 cycles and a chip takes at least 64 cycles to arrive, so merges
+never overlap. Because unread words are 64 to 127 strips behind the write pointer, they are never
+overwritten.
+
+Event ends
+~~~~~~~~~~
+
+An event of a lane ends when one of these occurs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - chip 3 complete (strip 255 taken)
+     - normal end after the merge of chip 3
+   * - strip marked first before strip 255
+     - the event ends as truncated; complete chips are merged, the cut chip is not; a new event starts
+   * - disable takes effect in an open event
+     - the event ends as truncated, as above
+
+The end travels down the merge pipeline behind the last merged strip of the event. When a merge is
+running or about to start, the end rides on its last strip. When none is, the end is a token of its own.
+The end reaches the record FIFO after the event's last cluster record and pushes the event's status.
+
+Merge
+~~~~~
+
+For strip ``j`` of the chip being merged, port 1 of the delay SRAM reads the word at the kept pointer plus
+``j``, and port 1 of the 512x32 reads word B at ``2s + 1``. Both addresses are counters of the arrival
+logic, registered beside each macro's address pins one cycle before the read. With ``cmh`` and ``cml`` the
+chip's common modes, and ``R``, ``SAT`` and ``N`` word B's ratio, saturation point and noise:
+
+* ``hm = hc - cmh`` and ``lm = lc - cml`` (17-bit signed).
+* The strip is saturated when ``hc >= SAT`` (``SAT`` unsigned, ``hc`` signed).
+* ``ls = floor(lm * R / 64)`` (``R`` is unsigned with six fraction bits).
+* The merged value is ``v = ls`` when saturated, else ``v = hm``; a bad strip has ``v = 0``. The value
+  is 22-bit two's complement.
+* The strip is above seed when ``2v > N * SEED_FACTOR`` and above neighbour when
+  ``2v > N * NEIGHBOUR_FACTOR`` (factors in units of 0.5). A bad strip is above neither.
+
+Both gains are computed every cycle and the choice is made last, so the saturation compare never sits in
+front of the multiplier. The threshold compares are made on both candidates and then selected.
+
+Clusters
+~~~~~~~~
+
+A strip is a member when it is above neighbour or above seed. Strips ``s`` and ``s + 1`` are adjacent
+when both are merged in the same event with no strip between them, so a cluster can span two chips but
+never a chip that was not merged.
+
+* A member that is adjacent to the open cluster, with the cluster narrower than 63 strips, extends it.
+* A member that is not adjacent, or that meets a cluster of 63 strips, closes the open cluster and opens
+  a new one. A cluster closed at 63 strips carries the split flag.
+* A strip that is not a member closes the open cluster.
+* The event's end closes the open cluster after its last strip.
+
+A closed cluster is sent when at least one member was above seed. Its sum ``S`` is the sum of the members'
+values, reported as 24 bits and held at ``2^24 - 1`` with the saturated-sum flag when larger. Its centre
+of gravity is ``floor(16 * sum(s * v) / S)`` over its members with the exact ``S``, eight integer and four
+fraction bits. The low-gain flag is set when any member was saturated.
+
+Only the per-strip state, the running sum and the running moment are closed in one cycle. The moment is
+kept about the cluster's last strip as a running sum of partial sums, which needs no multiplier in the
+loop. The division follows in a pipelined divider that takes one cluster a cycle, and a cluster closes
+at most once a cycle.
+
+Record FIFO and status queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record FIFO holds 16 cluster records, each of two words with the 4-bit event tag of its event. Lanes
+are never back-pressured. A cluster that finds the FIFO full is dropped and counted in the event's status.
+
+The status queue holds the status of four events. Each event reserves an entry when it starts, at its
+strip marked first. When no entry is free, the lane drops the whole event, writes none of its records and
+pushes no status, and the event builder reports the lane as missing for that event. A reserved entry
+guarantees that the end of every event that was started is kept, whatever happens to its clusters.
+
+A lane is drained when it is not active, its pipeline holds no strip, cluster or end, and its record FIFO
+and status queue are empty.
+
+Enable and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset every lane is disabled and inactive. Writing the enable bit takes effect at the lane's
+next strip marked first. Clearing it takes effect at the next strip marked first, or after 1,024 cycles
+without a valid strip, whichever comes first, and an event still open then ends as truncated. The lane's
+clocks keep running until it is drained, so its last event always reaches the event builder.
+
+Enabling a lane clears its control state (strip index, chip state, cluster state, event flags). The
+write pointer of the delay SRAM, the record FIFO and the status queue are not cleared, because the lane
+can only be enabled again once drained.
+
+Configuration reaches port 0 of the 512x32 only while the lane's enable bit is clear and the lane is
+drained, so it never meets a strip read and never meets a port 1 read on one address. SRAM accesses and
+writes of configuration registers to a lane that is enabled or not drained are dropped and counted, and a
+read is answered with an error response.
+
+Event builder
+-------------
+
+Event numbering
+~~~~~~~~~~~~~~~
+
+Events are numbered by the builder, not by the lanes. A strip marked first that a lane takes in stage 2
+starts a new event when no event started in the last 128 cycles, or when that lane has already joined the
+current event. Otherwise the lane joins the current event. Lanes whose strips marked first arrive in the
+same cycle join the same event. At each new event the builder's 4-bit event tag and its 16-bit trigger
+number advance, and each lane copies the tag at its strip marked first. A lane enabled in the middle of an
+event therefore labels its first event with the number that the other lanes use.
+
+The builder queues up to four started events, each with its trigger number, tag and lane mask (the enable
+bits when the event started). An event that starts while the queue is full is dropped whole. The trigger
+number still advances, so the gap shows in the next record's header.
+
+Record assembly
+~~~~~~~~~~~~~~~
+
+The builder sends the event at the head of its queue. It sends the header, then cluster records of the
+lanes in the mask as they arrive, taking one record at a time from the lanes that have a record of this
+event waiting, in round-robin order. No lane waits for another lane's whole event. When every lane in the
+mask is closed for the event, the builder sends one status word for each lane in the mask in lane order,
+then the word count and the CRC. Read responses are sent only between event records.
+
+A lane is closed for the event in one of these cases, with the tag differences taken modulo 16 (a
+difference of 1 to 7 is ahead, 9 to 15 behind).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - status with this event's tag at the queue head, and no record of this tag left
+     - the lane's status is sent and popped
+   * - record or status at the head with a later tag (lane ahead)
+     - empty status with the missing flag; the lane's entries stay for their own event
+   * - record or status at the head with an earlier tag (lane behind)
+     - the stale entry is discarded; the lane is tested again
+   * - lane marked absent
+     - empty status with the missing flag, at once
+   * - no entry of this event 1,024 cycles after every other lane closed the event
+     - empty status with the missing flag, and the lane is marked absent
+
+A lane marked absent stays so until it takes a strip marked first. A dead lane therefore costs one
+timeout, and the other lanes keep their full rate.
+
+CRC
+~~~
+
+The CRC-16 uses the CCITT polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR. Each
+32-bit word enters most significant bit first. The CRC covers every word of a record before the CRC word,
+the word count included.
+
+Command path
+------------
+
+The command FIFO holds eight 16-bit words. Its write side runs on ``cmd_clk``, its read side on ``clk``.
+The decoder parses the packets of the interface specification, section Command packets. It waits for a
+packet's words without a time limit, because the rules of the command port keep packets whole (interface
+specification, section Resets).
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 wide to 1 tall. Its core holds the standard cells after scan replacement and
+the twelve macros at 55% utilisation, and the die adds a 10 um margin on each side. The die stays within
+7 mm2, so it is at most about 3340 by 2090 um. The macros take 2.85 mm2 (683.1 by 416.54 um for each
+512x32 and 479.78 by 397.5 um for each 256x32), which leaves at most 0.94 mm2 for standard cells.
+
+Macros are never rotated, because their pins on the top and bottom edges are on met4, which runs
+vertically. Every macro is in orientation N, so port 0 data faces the channel below and port 1 data the
+channel above. Each macro keeps a 10 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - west strip, 200 um
+     - lane input flops, lane buses into the channels, port 0 side registers of the west 512x32s
+   * - macro rows R1 to R3
+     - row ``r`` holds lanes ``2r`` (west) and ``2r + 1`` (east), each as its 512x32 then its 256x32,
+       80 um apart, pairs 100 um apart
+   * - channel C0, below R1
+     - arrival logic of lanes 0 and 1
+   * - channels C1 and C2, between rows
+     - merge and cluster logic of the row below, arrival logic of the row above
+   * - channel C3, above R3
+     - merge and cluster logic of lanes 4 and 5, north pin logic
+   * - east strip
+     - record FIFOs, event builder, CRC, decoder, command FIFO at the north end, uplink flops at the south
+       end, port 1 side registers of the east 256x32s
+
+The uplink flops sit in the south-east corner and the uplink pins on the southern end of the east edge, so
+that the later move of those pins to the south edge only re-buffers short nets. Lane input flops sit at the
+west edge.
+
+The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
+most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
+to within 0.25 ns of the mean arrival at the slow and fast corners, because port budgets count from that
+mean. The power grid has met1 rails, met4 straps between the macros and met5 straps over the whole die,
+which reach the macros' met4 supply pins. Signals use met1 to met4. Static drop is at most 3% per rail at
+the slow corner, with 4 mW for each 512x32 and 3 mW for each 256x32.
