@@ -350,7 +350,8 @@ starts a new event when no event started in the last 128 cycles, or when that la
 current event. Otherwise the lane joins the current event. Lanes whose strips marked first arrive in the
 same cycle join the same event. At each new event the builder's 4-bit event tag and its 16-bit trigger
 number advance, and each lane copies the tag at its strip marked first. A lane enabled in the middle of an
-event therefore labels its first event with the number that the other lanes use.
+event therefore labels its first event with the number that the other lanes use. The first event after a
+core reset takes tag 0 and the trigger number held in ``TRIGGER`` (0 after reset).
 
 The builder queues up to four started events, each with its trigger number, tag and lane mask (the enable
 bits when the event started). An event that starts while the queue is full is dropped whole. The trigger

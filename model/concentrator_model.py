@@ -1,0 +1,613 @@
+import os
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+LANES = 6
+STRIPS = 256
+CHIP_STRIPS = 64
+CHIPS = STRIPS // CHIP_STRIPS
+PEDESTAL_WORDS = 2 * STRIPS
+MAX_WIDTH = 63
+SUM_LIMIT = (1 << 24) - 1
+
+JOIN_WINDOW = 128
+COMMAND_LATENCY = 100
+IDLE_DISABLE = 1024
+
+# the first event after a core reset carries tag 0, as its trigger number does
+FIRST_TAG = 0
+
+CONTROL = 0x000
+HIT_THRESHOLD = 0x001
+MIN_COUNT = 0x002
+FACTORS = 0x003
+STATUS = 0x004
+ACCESS_DROPS = 0x005
+TRIGGER = 0x100
+COMMAND_ERRORS = 0x101
+EVENTS_DROPPED = 0x102
+LANE_COUNT = 0x103
+
+CRC_POLY = 0x1021
+CRC_INIT = 0xFFFF
+
+HEADER_TYPE = 0xA
+COUNT_TYPE = 0xE
+CRC_TYPE = 0xF
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# pedestal memory words
+
+def pack_word_a(high_pedestal, low_pedestal, bad):
+    return (high_pedestal & 0x3FFF) | (low_pedestal & 0x3FFF) << 14 | int(bool(bad)) << 28
+
+
+def unpack_word_a(word):
+    return word & 0x3FFF, word >> 14 & 0x3FFF, bool(word >> 28 & 1)
+
+
+def pack_word_b(ratio, saturation, noise):
+    return (ratio & 0x7FF) | (saturation & 0x3FFF) << 11 | (noise & 0x7F) << 25
+
+
+def unpack_word_b(word):
+    return word & 0x7FF, word >> 11 & 0x3FFF, word >> 25 & 0x7F
+
+
+@dataclass
+class LaneSettings:
+    hit_threshold: int = 200
+    min_count: int = 16
+    seed_factor: int = 10
+    neighbour_factor: int = 6
+
+
+# strip arithmetic
+
+@dataclass
+class CorrectedStrip:
+    high: int
+    low: int
+    bad: bool
+    hit: bool
+
+
+@dataclass
+class MergedStrip:
+    strip: int
+    value: int
+    saturated: bool
+    seed: bool
+    neighbour: bool
+
+
+def correct_strip(high_sample, low_sample, word_a, hit_threshold):
+    high_pedestal, low_pedestal, bad = unpack_word_a(word_a)
+    high = to_signed(high_sample - high_pedestal, 15)
+    low = to_signed(low_sample - low_pedestal, 15)
+    return CorrectedStrip(high, low, bad, high > hit_threshold)
+
+
+def reciprocal(count):
+    return (65536 + count // 2) // count
+
+
+def scale_common_mode(total, count):
+    return to_signed((total * reciprocal(count) + 32768) >> 16, 16)
+
+
+def chip_common_mode(strips, min_count):
+    good = [strip for strip in strips if not strip.bad and not strip.hit]
+    count = len(good)
+    if count == 0 or count < min_count:
+        return 0, 0, True
+    high = scale_common_mode(sum(strip.high for strip in good), count)
+    low = scale_common_mode(sum(strip.low for strip in good), count)
+    return high, low, False
+
+
+def merge_strip(index, strip, word_b, common_high, common_low, settings):
+    ratio, saturation, noise = unpack_word_b(word_b)
+    if strip.bad:
+        return MergedStrip(index, 0, False, False, False)
+
+    high = to_signed(strip.high - common_high, 17)
+    low = to_signed(strip.low - common_low, 17)
+    saturated = strip.high >= saturation
+    scaled = (low * ratio) >> 6
+    value = to_signed(scaled if saturated else high, 22)
+
+    seed = 2 * value > noise * settings.seed_factor
+    neighbour = 2 * value > noise * settings.neighbour_factor
+    return MergedStrip(index, value, saturated, seed, neighbour)
+
+
+# clusters
+
+@dataclass
+class Cluster:
+    first: int
+    members: list
+    split: bool = False
+
+    @property
+    def width(self):
+        return len(self.members)
+
+    @property
+    def last(self):
+        return self.first + len(self.members) - 1
+
+    @property
+    def seeded(self):
+        return any(member.seed for member in self.members)
+
+    @property
+    def total(self):
+        return sum(member.value for member in self.members)
+
+    @property
+    def centre(self):
+        moment = sum(member.strip * member.value for member in self.members)
+        return 16 * moment // self.total
+
+    @property
+    def low_gain(self):
+        return any(member.saturated for member in self.members)
+
+    @property
+    def saturated_sum(self):
+        return self.total > SUM_LIMIT
+
+
+def find_clusters(merged, hazards=None):
+    closed = []
+    current = None
+
+    def close(continued):
+        current.split = current.width == MAX_WIDTH
+        if current.split and not continued and hazards is not None:
+            hazards.append(f"cluster at strip {current.first} closed at exactly {MAX_WIDTH} strips "
+                           "without a member after it")
+        closed.append(current)
+
+    for strip in merged:
+        member = strip.seed or strip.neighbour
+        if current is not None:
+            adjacent = strip.strip == current.last + 1
+            if member and adjacent and current.width < MAX_WIDTH:
+                current.members.append(strip)
+                continue
+            close(member and adjacent)
+            current = None
+        if member:
+            current = Cluster(strip.strip, [strip])
+
+    if current is not None:
+        close(False)
+    return [cluster for cluster in closed if cluster.seeded]
+
+
+# records
+
+def cluster_words(lane, cluster):
+    total = cluster.total
+    if total <= 0:
+        raise ValueError("cluster sum must be positive")
+    reported = min(total, SUM_LIMIT)
+    word0 = (lane << 29 | cluster.first << 21 | cluster.width << 15 | cluster.centre << 3
+             | int(cluster.saturated_sum) << 2 | int(cluster.split) << 1 | int(cluster.low_gain))
+    word1 = lane << 29 | reported
+    return word0, word1
+
+
+def status_word(lane, tag, sent=0, dropped=0, low_count=False, overlong=False, truncated=False,
+                missing=False):
+    return (lane << 29 | int(dropped > 0) << 28 | int(low_count) << 27 | int(overlong) << 26
+            | int(truncated) << 25 | int(missing) << 24 | (tag & 15) << 20
+            | min(dropped, 255) << 8 | min(sent, 255))
+
+
+def header_word(mask, trigger):
+    return HEADER_TYPE << 28 | (mask & 0x7F) << 21 | (trigger & 0xFFFF)
+
+
+def crc16_update(crc, value, bits=32):
+    for position in range(bits - 1, -1, -1):
+        feedback = (crc >> 15 ^ value >> position) & 1
+        crc = (crc << 1) & 0xFFFF
+        if feedback:
+            crc ^= CRC_POLY
+    return crc
+
+
+def crc16_words(words, crc=CRC_INIT):
+    for word in words:
+        crc = crc16_update(crc, word)
+    return crc
+
+
+def _byte_table():
+    table = []
+    for byte in range(256):
+        crc = byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ CRC_POLY if crc & 0x8000 else crc << 1) & 0xFFFF
+        table.append(crc)
+    return table
+
+
+BYTE_TABLE = _byte_table()
+
+
+def crc16_bytes(data, crc=CRC_INIT):
+    for byte in data:
+        crc = (crc << 8 & 0xFFFF) ^ BYTE_TABLE[(crc >> 8) ^ byte]
+    return crc
+
+
+def close_record(words):
+    count = len(words) + 2
+    words = list(words) + [COUNT_TYPE << 28 | count]
+    return words + [CRC_TYPE << 28 | crc16_words(words)]
+
+
+# lane events
+
+@dataclass
+class LaneEvent:
+    lane: int
+    tag: int
+    start_cycle: int
+    overlong: bool = False
+    samples: list = field(default_factory=list)
+    truncated: bool = False
+    end_cycle: int = -1
+    low_count: bool = False
+    clusters: list = field(default_factory=list)
+    merged: list = field(default_factory=list)
+
+    @property
+    def records(self):
+        return [cluster_words(self.lane, cluster) for cluster in self.clusters]
+
+    @property
+    def status(self):
+        return status_word(self.lane, self.tag, sent=len(self.clusters), low_count=self.low_count,
+                           overlong=self.overlong, truncated=self.truncated)
+
+
+def evaluate_samples(samples, pedestal, settings, hazards=None):
+    merged = []
+    low_count = False
+    for chip in range(len(samples) // CHIP_STRIPS):
+        strips = range(chip * CHIP_STRIPS, (chip + 1) * CHIP_STRIPS)
+        corrected = [correct_strip(samples[s][1], samples[s][0], pedestal[2 * s], settings.hit_threshold)
+                     for s in strips]
+        common_high, common_low, low = chip_common_mode(corrected, settings.min_count)
+        low_count |= low
+        for s, strip in zip(strips, corrected):
+            merged.append(merge_strip(s, strip, pedestal[2 * s + 1], common_high, common_low, settings))
+    return find_clusters(merged, hazards), low_count, merged
+
+
+@dataclass
+class LaneState:
+    active: bool = False
+    index: int = 0
+    event: LaneEvent = None
+    overlong: bool = False
+    last_valid: int = -1
+    inactive_since: int = 0
+    disabled_since: int = 0
+
+
+@dataclass
+class BuilderEvent:
+    trigger: int
+    tag: int
+    mask: int
+    start_cycle: int
+    joined: set = field(default_factory=set)
+    lanes: dict = field(default_factory=dict)
+    statuses: list = field(default_factory=list)
+
+    def words(self, order=None):
+        if order is None:
+            order = [record for lane in sorted(self.lanes) for record in self.lanes[lane]]
+        body = [header_word(self.mask, self.trigger)]
+        for word0, word1 in order:
+            body += [word0, word1]
+        body += [word for _, word in self.statuses]
+        return close_record(body)
+
+
+@dataclass
+class StripInput:
+    valid: bool = False
+    first: bool = False
+    low: int = 0
+    high: int = 0
+
+
+def decode_strip(field_value):
+    return StripInput(bool(field_value >> 29 & 1), bool(field_value >> 28 & 1),
+                      field_value >> 14 & 0x3FFF, field_value & 0x3FFF)
+
+
+def encode_strip(strip):
+    return (int(strip.valid) << 29 | int(strip.first) << 28 | (strip.low & 0x3FFF) << 14
+            | (strip.high & 0x3FFF))
+
+
+class Concentrator:
+    def __init__(self, lanes=LANES):
+        self.lane_count = lanes
+        self.pedestal = [[0] * PEDESTAL_WORDS for _ in range(lanes)]
+        self.settings = [LaneSettings() for _ in range(lanes)]
+        self.enabled = [False] * lanes
+        self.access_drops = [0] * lanes
+        self.command_errors = 0
+        self.trigger = 0
+        self.tag = (FIRST_TAG - 1) & 15
+        self.state = [LaneState() for _ in range(lanes)]
+        self.lane_events = [[] for _ in range(lanes)]
+        self.events = []
+        self.current = None
+        self.cycle = -1
+        self.hazards = []
+
+    # configuration
+
+    def _drained(self, lane):
+        state = self.state[lane]
+        if state.active:
+            return False
+        if state.last_valid >= 0 and self.cycle - state.inactive_since < 2 * IDLE_DISABLE:
+            self.hazards.append(f"cycle {self.cycle}: configuration of lane {lane} shortly after it stopped, "
+                                "drained state assumed")
+        return True
+
+    def _target_lanes(self, lane_code):
+        if lane_code == 7:
+            return list(range(self.lane_count))
+        if lane_code < self.lane_count:
+            return [lane_code]
+        self.command_errors = min(self.command_errors + 1, 0xFFFF)
+        return []
+
+    def _idle_write_allowed(self, lane):
+        if self.enabled[lane] or not self._drained(lane):
+            self.access_drops[lane] = min(self.access_drops[lane] + 1, 0xFFFF)
+            return False
+        return True
+
+    def write_pedestal(self, lane_code, address, word):
+        for lane in self._target_lanes(lane_code):
+            if self._idle_write_allowed(lane):
+                self.pedestal[lane][address & 0x1FF] = word & 0xFFFFFFFF
+
+    def write_register(self, lane_code, address, value):
+        value &= 0xFFFF
+        if address & 0x100:
+            if address == TRIGGER:
+                self.trigger = value
+            return
+
+        for lane in self._target_lanes(lane_code):
+            settings = self.settings[lane]
+            if address == CONTROL:
+                if self.enabled[lane] and not value & 1:
+                    self.state[lane].disabled_since = self.cycle
+                self.enabled[lane] = bool(value & 1)
+            elif address in (HIT_THRESHOLD, MIN_COUNT, FACTORS):
+                if not self._idle_write_allowed(lane):
+                    continue
+                if address == HIT_THRESHOLD:
+                    settings.hit_threshold = value & 0x3FFF
+                elif address == MIN_COUNT:
+                    settings.min_count = value & 0x7F
+                else:
+                    settings.seed_factor = value & 0x1F
+                    settings.neighbour_factor = value >> 8 & 0x1F
+
+    # lane events
+
+    def _finish(self, lane, cycle, truncated):
+        state = self.state[lane]
+        event = state.event
+        event.truncated = truncated
+        event.end_cycle = cycle
+        event.clusters, event.low_count, event.merged = evaluate_samples(
+            event.samples, self.pedestal[lane], self.settings[lane], self.hazards)
+        self.lane_events[lane].append(event)
+        state.event = None
+
+    def _deactivate(self, lane, cycle):
+        state = self.state[lane]
+        if state.event is not None:
+            self._finish(lane, cycle, truncated=True)
+        state.active = False
+        state.inactive_since = cycle
+
+    def _start_or_join(self, lanes, cycle):
+        current = self.current
+        rejoin = current is not None and any(lane in current.joined for lane in lanes)
+        if current is not None and not rejoin and abs(cycle - current.start_cycle - JOIN_WINDOW) <= 8:
+            self.hazards.append(f"cycle {cycle}: first of lanes {lanes} lies {cycle - current.start_cycle} "
+                                f"cycles after the event start, near the {JOIN_WINDOW}-cycle window")
+
+        if current is None or rejoin or cycle - current.start_cycle >= JOIN_WINDOW:
+            self.tag = (self.tag + 1) & 15
+            mask = sum(1 << lane for lane in range(self.lane_count) if self.enabled[lane])
+            current = BuilderEvent(self.trigger, self.tag, mask, cycle)
+            self.trigger = (self.trigger + 1) & 0xFFFF
+            self.events.append(current)
+            self.current = current
+        current.joined.update(lanes)
+        return current.tag
+
+    def step(self, cycle, strips):
+        self.cycle = cycle
+        starters = []
+        for lane, strip in enumerate(strips):
+            state = self.state[lane]
+            if not strip.valid:
+                continue
+            state.last_valid = cycle
+
+            if strip.first and self.enabled[lane]:
+                starters.append(lane)
+            elif strip.first and state.active:
+                self._deactivate(lane, cycle)
+            elif state.active:
+                if state.index >= STRIPS - 1:
+                    state.index = STRIPS
+                    state.overlong = True
+                    continue
+                state.index += 1
+                state.event.samples.append((strip.low, strip.high))
+                if state.index == STRIPS - 1:
+                    self._finish(lane, cycle, truncated=False)
+
+        if starters:
+            tag = self._start_or_join(starters, cycle)
+            for lane in starters:
+                state = self.state[lane]
+                strip = strips[lane]
+                if state.event is not None:
+                    self._finish(lane, cycle, truncated=True)
+                if not state.active:
+                    state.active = True
+                    state.overlong = False
+                state.event = LaneEvent(lane, tag, cycle, overlong=state.overlong)
+                state.overlong = False
+                state.index = 0
+                state.event.samples.append((strip.low, strip.high))
+
+        # clearing the enable also stops a lane that has gone quiet
+        for lane, state in enumerate(self.state):
+            if state.active and not self.enabled[lane]:
+                if cycle - max(state.last_valid, state.disabled_since) >= IDLE_DISABLE:
+                    self._deactivate(lane, cycle)
+
+    def run(self, cycles, actions=()):
+        pending = deque(sorted(((cycle + COMMAND_LATENCY, order, lane_code, address, value)
+                                for order, (cycle, lane_code, address, value) in enumerate(actions))))
+        for cycle, strips in enumerate(cycles):
+            self.step(cycle, strips)
+
+            # a write takes effect after the strips of its own cycle
+            while pending and pending[0][0] <= cycle:
+                _, _, lane_code, address, value = pending.popleft()
+                self.write_register(lane_code, address, value)
+
+        for lane, state in enumerate(self.state):
+            if state.event is not None:
+                self.hazards.append(f"lane {lane}: event with tag {state.event.tag} still open at the end "
+                                    "of the stimulus")
+        if pending:
+            self.hazards.append("actions after the end of the stimulus")
+        return self.assemble()
+
+    # event builder
+
+    def assemble(self):
+        queues = [deque(events) for events in self.lane_events]
+        for event in self.events:
+            event.lanes = {}
+            event.statuses = []
+            for lane in range(self.lane_count):
+                if not event.mask >> lane & 1:
+                    continue
+                queue = queues[lane]
+                while queue and 9 <= (queue[0].tag - event.tag) % 16:
+                    self.hazards.append(f"lane {lane}: entries of tag {queue[0].tag} discarded as behind "
+                                        f"at trigger {event.trigger:04x}")
+                    queue.popleft()
+                if queue and queue[0].tag == event.tag:
+                    lane_event = queue.popleft()
+                    event.lanes[lane] = lane_event.records
+                    event.statuses.append((lane, lane_event.status))
+                    continue
+                if not queue:
+                    self.hazards.append(f"lane {lane}: no later entry for trigger {event.trigger:04x}, "
+                                        "the builder would wait for its timeout")
+                elif (queue[0].tag - event.tag) % 16 == 8:
+                    self.hazards.append(f"lane {lane}: tag distance of 8 at trigger {event.trigger:04x}")
+                event.statuses.append((lane, status_word(lane, event.tag, missing=True)))
+        return self.events
+
+
+# case files
+
+def _data_lines(path, comment):
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith(comment):
+                yield line
+
+
+def load_case(directory, lanes=LANES):
+    model = Concentrator(lanes)
+
+    words = [int(line, 16) for line in _data_lines(os.path.join(directory, "pedestal.hex"), "//")]
+    if len(words) != lanes * PEDESTAL_WORDS:
+        raise ValueError(f"pedestal.hex holds {len(words)} words")
+    for lane in range(lanes):
+        for address in range(PEDESTAL_WORDS):
+            model.write_pedestal(lane, address, words[lane * PEDESTAL_WORDS + address])
+
+    for line in _data_lines(os.path.join(directory, "setup.txt"), "#"):
+        lane_code, address, value = (int(item, 16) for item in line.split())
+        model.write_register(lane_code, address, value)
+
+    cycles = [[decode_strip(int(item, 16)) for item in line.split()]
+              for line in _data_lines(os.path.join(directory, "strips.hex"), "//")]
+
+    actions = []
+    action_path = os.path.join(directory, "actions.txt")
+    if os.path.exists(action_path):
+        for line in _data_lines(action_path, "#"):
+            cycle, command, lane_code, address, value = line.split()
+            if command != "write":
+                raise ValueError(f"unknown action {command}")
+            actions.append((int(cycle), int(lane_code, 16), int(address, 16), int(value, 16)))
+    return model, cycles, actions
+
+
+def expected_lines(events):
+    lines = []
+    for event in events:
+        lines.append(f"event {event.trigger:04x} {event.mask:02x}")
+        for lane in sorted(event.lanes):
+            for word0, word1 in event.lanes[lane]:
+                lines.append(f"cluster {lane} {word0:08x} {word1:08x}")
+        for lane, word in event.statuses:
+            lines.append(f"status {lane} {word:08x}")
+        lines.append("end")
+    return lines
+
+
+def main(arguments):
+    if len(arguments) != 1:
+        print("usage: python3 model/concentrator_model.py tests/cases/<case>", file=sys.stderr)
+        return 2
+    model, cycles, actions = load_case(arguments[0])
+    events = model.run(cycles, actions)
+    for line in expected_lines(events):
+        print(line)
+    for hazard in model.hazards:
+        print(f"warning: {hazard}", file=sys.stderr)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

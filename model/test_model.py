@@ -1,0 +1,236 @@
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import concentrator_model as model
+from concentrator_model import LaneSettings, MergedStrip, StripInput
+
+
+def merged_run(first, values, seed_at=None):
+    return [MergedStrip(first + index, value, False, index == seed_at if seed_at is not None else True, True)
+            for index, value in enumerate(values)]
+
+
+# crc
+
+def test_crc_check_value():
+    assert model.crc16_bytes(b"123456789") == 0x29B1
+
+
+def test_crc_words_against_bytes():
+    crc = model.crc16_words([0x31323334, 0x35363738])
+    assert model.crc16_update(crc, ord("9"), bits=8) == 0x29B1
+
+    rng = random.Random(7)
+    for _ in range(200):
+        words = [rng.getrandbits(32) for _ in range(rng.randint(1, 40))]
+        data = b"".join(word.to_bytes(4, "big") for word in words)
+        assert model.crc16_words(words) == model.crc16_bytes(data)
+
+
+def test_record_trailer():
+    words = model.close_record([model.header_word(0x3F, 0x1234), 0x12345678])
+    assert words[0] == 0xA7E01234
+    assert words[2] == 0xE0000004
+    assert words[3] == 0xF0000000 | model.crc16_words(words[:3])
+
+
+# strip arithmetic
+
+def test_pedestal_subtraction_and_hit():
+    word_a = model.pack_word_a(1000, 2000, False)
+    strip = model.correct_strip(1201, 1990, word_a, 200)
+    assert (strip.high, strip.low, strip.bad, strip.hit) == (201, -10, False, True)
+    assert not model.correct_strip(1200, 2000, word_a, 200).hit
+    assert model.correct_strip(0, 0x3FFF, model.pack_word_a(0x3FFF, 0, True), 200).high == -0x3FFF
+    assert model.correct_strip(0, 0, model.pack_word_a(5, 5, True), 200).bad
+
+
+def test_reciprocal_rounds_half_up():
+    for count in range(1, 65):
+        exact = 65536 / count
+        assert model.reciprocal(count) == int(exact + 0.5)
+        assert model.reciprocal(count) < 1 << 17
+
+
+def test_common_mode():
+    assert model.scale_common_mode(-100, 3) == -33
+    assert model.scale_common_mode(100, 3) == 33
+    assert model.scale_common_mode(-96, 64) == -1
+    assert model.scale_common_mode(-160, 64) == -2
+    assert model.scale_common_mode(-161, 64) == -3
+
+    good = model.CorrectedStrip(10, 4, False, False)
+    hit = model.CorrectedStrip(900, 40, False, True)
+    bad = model.CorrectedStrip(-500, -500, True, False)
+    assert model.chip_common_mode([good] * 20 + [hit] * 44, 16) == (10, 4, False)
+    assert model.chip_common_mode([good] * 15 + [hit] * 49, 16) == (0, 0, True)
+    assert model.chip_common_mode([bad] * 64, 0) == (0, 0, True)
+    assert model.chip_common_mode([good] + [bad] * 63, 0) == (10, 4, False)
+
+
+def test_merge():
+    settings = LaneSettings()
+    word_b = model.pack_word_b(1280, 14000, 4)
+    strip = model.CorrectedStrip(14000, 700, False, True)
+    merged = model.merge_strip(5, strip, word_b, 3, 2, settings)
+    assert (merged.value, merged.saturated) == ((698 * 1280) >> 6, True)
+
+    strip = model.CorrectedStrip(13999, 700, False, True)
+    assert model.merge_strip(5, strip, word_b, 3, 2, settings).value == 13996
+
+    strip = model.CorrectedStrip(5000, -300, False, True)
+    assert model.merge_strip(5, strip, model.pack_word_b(1280, 0, 4), 0, 0, settings).value == -6000
+    strip = model.CorrectedStrip(5000, -1, False, True)
+    assert model.merge_strip(5, strip, model.pack_word_b(1281, 0, 4), 0, 0, settings).value == -21
+    strip = model.CorrectedStrip(-5000, 0, False, False)
+    assert model.merge_strip(5, strip, model.pack_word_b(1280, 0, 4), 0, 0, settings).saturated is False
+
+    at_seed = model.merge_strip(0, model.CorrectedStrip(20, 0, False, False), word_b, 0, 0, settings)
+    assert (at_seed.seed, at_seed.neighbour) == (False, True)
+    at_neighbour = model.merge_strip(0, model.CorrectedStrip(12, 0, False, False), word_b, 0, 0, settings)
+    assert (at_neighbour.seed, at_neighbour.neighbour) == (False, False)
+
+    bad = model.merge_strip(0, model.CorrectedStrip(5000, 0, True, True), word_b, 0, 0, settings)
+    assert (bad.value, bad.seed, bad.neighbour) == (0, False, False)
+
+
+# clusters
+
+def test_centre_of_gravity_and_record():
+    cluster = model.Cluster(10, merged_run(10, [100, 300]))
+    assert cluster.centre == 172
+    word0, word1 = model.cluster_words(3, cluster)
+    assert word0 == (3 << 29 | 10 << 21 | 2 << 15 | 172 << 3)
+    assert word1 == (3 << 29 | 400)
+
+
+def test_split_at_63():
+    clusters = model.find_clusters(merged_run(100, [50] * 70))
+    assert [(cluster.first, cluster.width, cluster.split) for cluster in clusters] == [(100, 63, True),
+                                                                                        (163, 7, False)]
+    word0, _ = model.cluster_words(0, clusters[0])
+    assert word0 >> 1 & 1
+
+
+def test_unseeded_cluster_dropped():
+    strips = merged_run(0, [30, 30, 30], seed_at=1) + [MergedStrip(3, 0, False, False, False)]
+    strips += merged_run(4, [30, 30], seed_at=-1)
+    clusters = model.find_clusters(strips)
+    assert [(cluster.first, cluster.width) for cluster in clusters] == [(0, 3)]
+
+
+def test_sum_saturation():
+    cluster = model.Cluster(0, merged_run(0, [1 << 23, 1 << 23]))
+    word0, word1 = model.cluster_words(1, cluster)
+    assert word1 & 0xFFFFFF == 0xFFFFFF and word0 >> 2 & 1
+    cluster = model.Cluster(0, merged_run(0, [1 << 23, (1 << 23) - 1]))
+    word0, word1 = model.cluster_words(1, cluster)
+    assert word1 & 0xFFFFFF == 0xFFFFFF and not word0 >> 2 & 1
+
+
+def test_status_word():
+    assert model.status_word(3, 5, sent=12, truncated=True) == 0x6250000C
+    assert model.status_word(2, 0xF, missing=True) == 0x41F00000
+    assert model.status_word(0, 1, sent=300, dropped=2) == 0x101002FF
+
+
+def test_rated_event_length():
+    event = model.BuilderEvent(0, 1, 0x3F, 0)
+    event.lanes = {lane: [(lane << 29, lane << 29)] * 12 for lane in range(6)}
+    event.statuses = [(lane, model.status_word(lane, 1, sent=12)) for lane in range(6)]
+    words = event.words()
+    assert len(words) == 153 and words[-2] == 0xE0000099
+
+
+# events
+
+def quiet_pedestal():
+    words = []
+    for _ in range(model.STRIPS):
+        words += [model.pack_word_a(1000, 1000, False), model.pack_word_b(1280, 14000, 4)]
+    return words
+
+
+def stream(lanes, length, firsts, cluster_at=None):
+    cycles = [[StripInput() for _ in range(lanes)] for _ in range(length)]
+    for lane, starts in firsts.items():
+        for start, count in starts:
+            for index in range(count):
+                high = 1000 + (300 if cluster_at is not None and index == cluster_at else 0)
+                cycles[start + index][lane] = StripInput(True, index == 0, 1000, high)
+    return cycles
+
+
+def test_spurious_first_alignment():
+    reference = model.Concentrator(2)
+    for lane in range(2):
+        reference.pedestal[lane] = quiet_pedestal()
+        reference.write_register(lane, model.CONTROL, 1)
+    reference.write_register(7, model.TRIGGER, 0xFFFF)
+
+    cycles = stream(2, 700, {0: [(0, 65), (65, 235), (300, 256)], 1: [(2, 256), (302, 256)]}, cluster_at=10)
+    events = reference.run(cycles)
+    assert not reference.hazards
+
+    assert [(event.trigger, event.tag) for event in events] == [(0xFFFF, model.FIRST_TAG), (0x0000, model.FIRST_TAG + 1), (0x0001, model.FIRST_TAG + 2)]
+    first, second, third = events
+    assert first.statuses == [(0, model.status_word(0, model.FIRST_TAG, sent=1, truncated=True)),
+                              (1, model.status_word(1, model.FIRST_TAG, sent=1))]
+    assert second.statuses == [(0, model.status_word(0, model.FIRST_TAG + 1, sent=1, truncated=True)),
+                               (1, model.status_word(1, model.FIRST_TAG + 1, missing=True))]
+    assert [status for _, status in third.statuses] == [model.status_word(0, model.FIRST_TAG + 2, sent=1),
+                                                         model.status_word(1, model.FIRST_TAG + 2, sent=1)]
+
+
+def test_missing_first_and_overlong():
+    reference = model.Concentrator(2)
+    for lane in range(2):
+        reference.pedestal[lane] = quiet_pedestal()
+        reference.write_register(lane, model.CONTROL, 1)
+    cycles = stream(2, 900, {0: [(0, 256), (300, 256), (600, 256)], 1: [(0, 556), (600, 256)]})
+    events = reference.run(cycles)
+    assert not reference.hazards
+    assert events[1].statuses[1] == (1, model.status_word(1, model.FIRST_TAG + 1, missing=True))
+    assert events[2].statuses[1] == (1, model.status_word(1, model.FIRST_TAG + 2, overlong=True))
+
+
+def test_enable_at_next_first():
+    reference = model.Concentrator(2)
+    for lane in range(2):
+        reference.pedestal[lane] = quiet_pedestal()
+    reference.write_register(0, model.CONTROL, 1)
+    cycles = stream(2, 900, {0: [(0, 256), (400, 256)], 1: [(1, 256), (401, 256)]})
+    events = reference.run(cycles, actions=[(50, 1, model.CONTROL, 1)])
+    assert [event.mask for event in events] == [0x1, 0x3]
+    assert events[1].statuses[1] == (1, model.status_word(1, model.FIRST_TAG + 1))
+
+
+def test_idle_write_refused_while_enabled():
+    reference = model.Concentrator(1)
+    reference.write_register(0, model.CONTROL, 1)
+    reference.write_register(0, model.MIN_COUNT, 3)
+    assert reference.settings[0].min_count == 16 and reference.access_drops[0] == 1
+    reference.write_register(6, model.CONTROL, 1)
+    assert reference.command_errors == 1
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
