@@ -272,9 +272,11 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With back-to-back events at rated occupancy on every lane and ``up_ready`` always high, event trailers
-follow one another every 256 cycles on average, and never more than 257. With the uplink idle and the
-event's header already sent, the first record of a cluster whose strips all lie in one chip starts on
-``up_data`` at most 40 cycles after that chip's last strip is at the lane pins.
+follow one another every 256 cycles on average. Single gaps vary by a few cycles with the position of the
+last clusters of each event, and the mean over an event train is at most 257 cycles. With the uplink idle and the
+event's header already sent, the record of a cluster whose last member is strip ``j`` of its chip (0 to 62)
+starts on ``up_data`` at most ``40 + j`` cycles after that chip's last strip is at the lane pins, because
+strip ``j`` is merged ``12 + j`` cycles after it.
 
 Command packets
 ---------------
@@ -607,5 +609,5 @@ reset of the minimum length below keeps it in reset for at least 79 ``clk`` cycl
 each reset, alone or with the other, is set at 16 ``cmd_clk`` cycles (800 ns), which covers the sequence
 with a margin of 2.8. A shorter pulse is outside this specification.
 
-After the pin rises, the port opens within ``2 Tc`` of the core side's release, and at most
+After the pin rises, the port opens within ``3 Tc`` of the core side's release, and at most
 ``5 Tc + 3 Tk`` after the rising pin.

@@ -130,7 +130,8 @@ Every register has at most one clock gate between it and the root. Each lane has
      - registers
    * - lane macro branch
      - enable bit, or lane active, or lane not drained, or configuration access pending, or core reset
-     - both SRAM clocks, port 0 address and data registers, read capture flops, lane configuration registers
+     - both SRAM clocks, port 0 address and data registers, the port 0 read capture flops, lane
+       configuration registers
    * - lane logic branch
      - enable bit, or lane active, or lane not drained, or core reset
      - every other lane register except the record FIFO rows
@@ -383,8 +384,8 @@ difference of 1 to 7 is ahead, 9 to 15 behind).
      - the stale entry is discarded; the lane is tested again
    * - lane marked absent
      - empty status with the missing flag, at once
-   * - no entry of this event 1,024 cycles after every other lane closed the event
-     - empty status with the missing flag, and the lane is marked absent
+   * - every other lane closed the event, and no lane still open has shown an entry for 1,024 cycles
+     - empty status with the missing flag for each lane still open, and each is marked absent
 
 A lane marked absent stays so until it takes a strip marked first. A dead lane therefore costs one
 timeout, and the other lanes keep their full rate.
