@@ -1,0 +1,49 @@
+# strip concentrator: simulation, layout and sign-off
+SHELL := /bin/bash
+FLOW_BUILD ?= build/concentrator
+export FLOW_BUILD
+
+include flow.mk
+include dft.mk
+
+CONFIG := signoff/concentrator.toml
+SIGNOFF := signoff
+
+.PHONY: check model-test bench-signoff early stage-check check-floorplan-fails signoff
+
+# the checks that CI runs on every landing
+check:
+	bash scripts/run_checks.sh
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# testbench on the RTL, through the sign-off command
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# constraints and taps on the placed layout
+early: $(FLOW_BUILD)/8_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/8_place.def
+
+# legal placement, supplies and slack of the placed layout against the pending list
+STAGE_CHECK ?= 8_place
+stage-check: $(FLOW_BUILD)/$(STAGE_CHECK).odb
+	CHECK_STAGE=$(STAGE_CHECK) $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log flow/check_stage.tcl > /dev/null 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL' $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log; exit $$status
+
+# The floorplan check must refuse a copy of the placed layout with one macro turned.
+check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	GOOD_DEF=$(FLOW_BUILD)/8_place.def BAD_DEF=$(FLOW_BUILD)/tests/rotated_macro.def \
+	  $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/rotate_macro.log tests/floorplan/rotate_macro.tcl > /dev/null 2>&1
+	if CHECK_DEF=$(FLOW_BUILD)/tests/rotated_macro.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_rotated.log \
+	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a turned macro"; exit 1; fi
+	grep -c 'orientation' $(FLOW_BUILD)/logs/check_rotated.log
+
+# every level from a clean checkout, then the sign-off command
+signoff: place
+	$(SIGNOFF) run $(CONFIG)

@@ -1,0 +1,305 @@
+source flow/settings.tcl
+source flow/scan.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures {}
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL $text"
+}
+proc um {dbu} {
+    return [expr {double($dbu) / $::units}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# utilization of the core by cells, taps and macros
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
+lassign $utilization_window least most
+if {$utilization < $least || $utilization > $most} {
+    fail [format "utilization %.3f outside %.2f to %.2f" $utilization $least $most]
+}
+if {[um [$die dx]] * [um [$die dy]] > $max_die_area_um2} {
+    fail [format "die of %.0f um2 over %.0f" [expr {[um [$die dx]] * [um [$die dy]]}] $max_die_area_um2]
+}
+set ratio [expr {[um [$core dx]] / [um [$core dy]]}]
+if {abs($ratio - $aspect_width) > 0.01} {
+    fail [format "core ratio %.3f, not %.2f" $ratio $aspect_width]
+}
+
+# macros: orientation, status, core and halo
+set halo [expr {round($macro_halo * $units)}]
+set keepouts {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[$inst getOrient] ne "R0"} {
+        fail "$name in orientation [$inst getOrient], not N"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    lappend keepouts [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+if {[llength $macros] != 2 * [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] lane_valid*]]} {
+    fail "[llength $macros] macros for [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] lane_valid*]] lanes"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout name x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "[$inst getName] within the halo of $name"
+            }
+        }
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout name x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            fail "row [$row getName] enters the halo of $name"
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "$intruders cells within macro halos in all"
+}
+
+# macro rows and channels
+set row_spans {}
+set rows_right 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set rows_right [expr {max($rows_right, [$box xMax])}]
+    if {[lsearch -exact -index 0 $row_spans [$box yMin]] < 0} {
+        lappend row_spans [list [$box yMin] [$box yMax]]
+    }
+}
+set row_spans [lsort -integer -index 0 $row_spans]
+
+# pins by interface and edge
+proc pin_place {bterm} {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set die [[ord::get_db_block] getDieArea]
+        set edge inside
+        if {[$box xMin] <= [$die xMin]} { set edge west }
+        if {[$box xMax] >= [$die xMax]} { set edge east }
+        if {[$box yMin] <= [$die yMin]} { set edge south }
+        if {[$box yMax] >= [$die yMax]} { set edge north }
+        return [list $edge $x $y [$layer getName]]
+    }
+    return {unplaced 0 0 none}
+}
+set signal_top [lindex [split $signal_layers -] 1]
+set signal_top_level [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]
+set lane_spans [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $bterm] edge x y layer
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $signal_top_level} {
+        fail "pin $name on $layer, above $signal_top"
+    }
+    switch -glob -- $name {
+        lane_* {
+            regexp {\[([0-9]+)\]} $name -> bit
+            set lane [expr {[string match lane_valid* $name] || [string match lane_first* $name] ? $bit : $bit / 14}]
+            set row [expr {$lane / 2}]
+            set low [expr {$row == 0 ? [$core yMin] : [lindex $row_spans $row-1 1]}]
+            set high [lindex $row_spans $row 0]
+            if {$edge ne "west" || $y < $low || $y > $high} {
+                fail "pin $name at $edge [um $x] [um $y], not on the west edge beside the channel of lane $lane"
+            }
+            dict lappend lane_spans $lane $y
+        }
+        up_* {
+            if {$edge ne "east" || [um $y] > $uplink_span} {
+                fail "pin $name at $edge [um $x] [um $y], not on the southern [format %.0f $uplink_span] um of the east edge"
+            }
+        }
+        cmd_* {
+            if {$edge ne "north" || $x < $rows_right} {
+                fail "pin $name at $edge [um $x] [um $y], not on the north edge over the east strip"
+            }
+        }
+        scan_* {
+            if {$edge ne "north" || [um $x] > $north_split * $die_width} {
+                fail "pin $name at $edge [um $x] [um $y], not on the western part of the north edge"
+            }
+        }
+        clk - rst_n {
+            if {$edge ne "north" || abs([um $x] - $die_width / 2) > 2 * $clock_pin_spacing} {
+                fail "pin $name at $edge [um $x] [um $y], not at the north centre"
+            }
+        }
+        default {
+            fail "pin $name has no interface"
+        }
+    }
+}
+
+# Each lane's pins lie together, in order of lanes up the west edge.
+set previous_top -1
+foreach lane [lsort -integer [dict keys $lane_spans]] {
+    set ys [lsort -integer [dict get $lane_spans $lane]]
+    if {[lindex $ys 0] < $previous_top} {
+        fail "pins of lane $lane interleave with the lane below"
+    }
+    set previous_top [lindex $ys end]
+}
+
+# routing layers
+if {$signal_layers ne "met1-met4" || [lsort $supply_layers] ne {met4 met5}} {
+    fail "flow settings route signals on $signal_layers and supplies on $supply_layers"
+}
+foreach net [$block getNets] {
+    set special [$net isSpecial]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            # via stacks from met1 to met4 leave small met2 and met3 landings
+            if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
+            set layer [[$box getTechLayer] getName]
+            if {$special && $layer ni [concat met1 $supply_layers]} {
+                fail "supply [$net getName] has wiring on $layer"
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {!$special && $wire ne "NULL" && $wire ne ""} {
+        foreach {layer} [odb::dbWire_getLayers $wire] {
+            if {[$layer getRoutingLevel] > $signal_top_level} {
+                fail "signal [$net getName] is routed on [$layer getName]"
+            }
+        }
+    }
+}
+foreach inst $macros {
+    foreach pin {vccd1 vssd1} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || $net eq "" || ![$net isSpecial]} {
+            fail "[$inst getName]/$pin is not on a supply net"
+        }
+    }
+}
+
+# scan chains
+
+# The scan flops whose SCD a net reaches through repair buffers, and whether it reaches scan_out[chain] through a gate.
+proc scan_loads {net chain} {
+    set flops {}
+    set reaches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend flops $inst
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL" || [$out getNet] eq ""} continue
+            foreach bterm [[$out getNet] getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    set reaches 1
+                }
+            }
+            if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+                lassign [scan_loads [$out getNet] $chain] more further
+                set flops [concat $flops $more]
+                set reaches [expr {$reaches || $further}]
+            }
+        }
+    }
+    return [list $flops $reaches]
+}
+
+set domains [dict create]
+foreach inst [scan_flops] {
+    dict set domains $inst [clock_root $inst]
+}
+set chained [dict create]
+set chains 0
+for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL" && [$block findBTerm scan_in\[$chain\]] ne ""} {incr chain} {
+    incr chains
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops {}
+    while 1 {
+        lassign [scan_loads $net $chain] next reaches
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} {
+            fail "chain $chain forks at [$net getName]"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $chained $inst]} {
+            fail "chain $chain meets [$inst getName] a second time"
+            break
+        }
+        dict set chained $inst $chain
+        lappend flops $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {!$reaches} {
+        fail "chain $chain does not end at scan_out\[$chain\] through a gate"
+    }
+    if {![llength $flops]} {
+        fail "chain $chain is empty"
+        continue
+    }
+    set clocks [lsort -unique [lmap inst $flops { dict get $domains $inst }]]
+    set expected [expr {$chain == $command_chain ? "cmd_clk" : "clk"}]
+    if {$clocks ne $expected} {
+        fail "chain $chain holds flops of $clocks, not only $expected"
+    }
+    if {[first_stage [lindex $flops end] $domains]} {
+        fail "chain $chain ends on [[lindex $flops end] getName], which samples a port or another clock"
+    }
+    puts "chain $chain: [llength $flops] flops of $clocks"
+}
+if {$chains != $scan_chains} {
+    fail "$chains scan chains, not $scan_chains"
+}
+set loose [expr {[dict size $domains] - [dict size $chained]}]
+if {$loose} {
+    fail "$loose scan flops are in no chain"
+}
+
+puts [format "utilization %.3f, %d macros, %d chains, %d scan flops" $utilization [llength $macros] $chains [dict size $chained]]
+if {[llength $failures]} {
+    error "floorplan check: [llength $failures] rules broken"
+}
+puts "floorplan check: every rule holds"

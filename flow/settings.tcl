@@ -1,0 +1,75 @@
+set design concentrator
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_file $platform_dir/setRC.tcl
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# cells kept out of the netlist
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__edf*
+}
+
+# SRAM macros, as run-time copies made by the flow
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_source_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_view_dir $build_dir/macros
+set sram_lefs [lmap master $sram_masters { string cat $sram_view_dir/$master.lef }]
+set sram_libs [lmap master $sram_masters { string cat $sram_view_dir/${master}_TT_1p8V_25C.lib }]
+
+# constraints
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# floorplan
+set target_utilization 0.55
+set aspect_width 1.6
+set die_margin 10.0
+set max_die_area_um2 7.0e6
+
+# macro rows
+set macro_halo 10.0
+set west_strip_width 200.0
+set lane_gap 80.0
+set pair_gap 100.0
+set channel_heights {150.0 250.0 250.0}
+set min_north_channel 100.0
+set min_east_strip 300.0
+
+# pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set uplink_span 300.0
+set north_split 0.4
+set clock_pin_spacing 20.0
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_strap_pitch 27.14
+set met5_strap_pitch 27.2
+
+# routing layers
+set signal_layers met1-met4
+set supply_layers {met4 met5}
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# scan
+set scan_chains 8
+set command_chain 7
+
+# floorplan check
+set utilization_window {0.53 0.60}
