@@ -32,8 +32,11 @@ set_output_delay {*}$command_arrival -max [expr {0.40 * $command_period}] [get_p
 set_output_delay {*}$command_arrival -min 0.0 [get_ports cmd_ready]
 
 # scan ports, north edge
-# The scan inputs reach only the scan pins of the first flops, which scan enable shuts off here, and
-# the scan outputs are held low by scan mode, so neither has a budget in this mode.
+# The scan inputs reach only the scan pins of the first flops, which scan enable shuts off here, so
+# they are static inputs bounded by the 20 ns of the north-edge budget. The scan outputs are held low
+# by scan mode.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Each reset enters a two-stage synchronizer in both clock domains straight from its pin.
 # Its path to the first stage is bounded to one core period, and hold is not checked.
