@@ -200,7 +200,8 @@ Status word
    * - 25
      - truncated: the event ended before strip 255, and the cut chip was not merged
    * - 24
-     - missing: the lane sent nothing for this event; every other field but lane and tag is 0
+     - missing: the lane's status for this event did not come; the counts are 0, and records of the lane
+       sent before this word stay in the record
    * - 23:20
      - event tag
    * - 19:16
@@ -276,7 +277,7 @@ follow one another every 256 cycles on average. Single gaps vary by a few cycles
 last clusters of each event, and the mean over an event train is at most 257 cycles. With the uplink idle and the
 event's header already sent, the record of a cluster whose last member is strip ``j`` of its chip (0 to 62)
 starts on ``up_data`` at most ``40 + j`` cycles after that chip's last strip is at the lane pins, because
-strip ``j`` is merged ``12 + j`` cycles after it.
+strip ``j`` is merged ``13 + j`` cycles after it.
 
 Command packets
 ---------------
@@ -484,7 +485,7 @@ of the other lanes. The outcomes of other cases are these.
      - the lane joins at its next strip marked first, with the event number that the other lanes use
    * - lane silent
      - the lane is missing from the event 1,024 cycles after the other lanes closed it, and from later
-       events at once until it takes a strip marked first
+       events as soon as the other lanes closed them, until it takes a strip marked first
    * - record FIFO full
      - the cluster is dropped and counted; the event's status is kept
    * - four events already waiting in a lane
@@ -572,6 +573,11 @@ release after two edges of their clock. A reset then proceeds in this order:
 
 The core side is therefore in reset before the write pointer can move, and it leaves reset while that
 pointer is still held, so no pointer ever jumps under a running reader.
+
+A command word accepted at or before the edge that closes the port has passed the port. A packet that
+such a word completes may be executed before the core side enters reset, or be discarded with the FIFO;
+which of the two happens depends on the phase of the clocks and is not defined. A packet whose last word
+was not accepted by then is never executed.
 
 After the port opens, ``cmd_ready`` is high but the port discards words until ``cmd_valid`` has been low
 for 16 consecutive ``cmd_clk`` cycles. A source that was in the middle of a packet when the reset came,

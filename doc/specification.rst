@@ -153,8 +153,8 @@ index counts valid strips from 0 at the strip marked first. Chip ``c`` (0 to 3) 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-Stage numbers count cycles after a strip is at the lane pins (cycle 0). The last column gives the cycle
-of each step for a chip's last strip, which sets the latency to the chip's first merged strip.
+Stage numbers count cycles after a strip is at the lane pins (cycle 0). Taken for a chip's last strip,
+they give the latency to the chip's first merged strip, whose merge starts in stage 7.
 
 .. list-table::
    :header-rows: 1
@@ -185,20 +185,25 @@ of each step for a chip's last strip, which sets the latency to the chip's first
      - common-mode multiply, two stages; merge reads issued (7) and data out of both macros (8)
      - ``lane_common_mode``
    * - 9
-     - read capture, saturation compare, both common-mode subtractions
+     - saturation compare; strip and common mode registered for the crossing to the merge channel
      - ``lane_merge``
-   * - 10, 11
+   * - 10
+     - both common-mode subtractions
+     - ``lane_merge``
+   * - 11, 12
      - ratio multiply in two stages, threshold products
      - ``lane_merge``
-   * - 12
+   * - 13
      - gain select and threshold compare: merged strip registered
      - ``lane_merge``
-   * - 13
+   * - 14
      - cluster decision
      - ``lane_cluster``
 
-The first merged strip of a chip is registered 12 cycles after the chip's last strip is at the lane pins.
-The limit is 14 cycles, which leaves two cycles for the floorplan. Every SRAM read is captured in a flop
+The first merged strip of a chip is registered 13 cycles after the chip's last strip is at the lane pins,
+against a limit of 14. The common mode is computed in the arrival channel below the macros and used in
+the merge channel above them, so one cycle carries it and the captured strip across. The read data of
+both macros is captured at the end of stage 8. Every SRAM read is captured in a flop
 at the macro's pins with no logic in between, because both macros give read data only after the falling
 edge.
 
@@ -382,13 +387,15 @@ difference of 1 to 7 is ahead, 9 to 15 behind).
      - empty status with the missing flag; the lane's entries stay for their own event
    * - record or status at the head with an earlier tag (lane behind)
      - the stale entry is discarded; the lane is tested again
-   * - lane marked absent
-     - empty status with the missing flag, at once
+   * - lane marked absent, with no entry waiting once every other lane closed the event
+     - empty status with the missing flag, without waiting for the timeout
    * - every other lane closed the event, and no lane still open has shown an entry for 1,024 cycles
      - empty status with the missing flag for each lane still open, and each is marked absent
 
 A lane marked absent stays so until it takes a strip marked first. A dead lane therefore costs one
-timeout, and the other lanes keep their full rate.
+timeout, and the other lanes keep their full rate. An absent lane is not closed at the start of an event,
+because lanes' strips marked first may differ by a few cycles. Records of a lane that were sent before it
+was closed as missing stay in the event record.
 
 CRC
 ~~~

@@ -93,14 +93,26 @@ module command_decoder #(
   end
 
   // lane read data and absent flag
-  always_comb begin
-    lane_rdata = '0;
-    lane_error = 1'b0;
+  // The answers come from registers beside the macros, across the die, so they are registered here
+  // first and used one cycle after cfg_done.
+  logic [LANES-1:0] lane_done;
+
+  always_ff @(posedge clk) begin
+    lane_rdata <= '0;
+    lane_error <= 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_select[lane]) begin
-        lane_rdata = cfg_rdata[lane*32 +: 32];
-        lane_error = cfg_error[lane];
+        lane_rdata <= cfg_rdata[lane*32 +: 32];
+        lane_error <= cfg_error[lane];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_path_rst) begin
+      lane_done <= '0;
+    end else begin
+      lane_done <= cfg_done;
     end
   end
 
@@ -113,7 +125,12 @@ module command_decoder #(
 
   assign trigger_value = cfg_wdata[15:0];
 
-  assign fifo_pop = fifo_valid && (state == HEADER || state == DATA_LOW || state == DATA_HIGH);
+  // A header waits while a trigger load or an error count of the packet before is still landing, so
+  // that a read of TRIGGER or COMMAND_ERRORS right after it sees the new value.
+  logic settling;
+
+  assign settling = trigger_load | count_error;
+  assign fifo_pop = fifo_valid && ((state == HEADER && !settling) || state == DATA_LOW || state == DATA_HIGH);
 
   // packet parser
   always_ff @(posedge clk) begin
@@ -131,7 +148,7 @@ module command_decoder #(
 
       case (state)
         HEADER: begin
-          if (fifo_valid) begin
+          if (fifo_valid && !settling) begin
             opcode    <= word_opcode;
             lane_code <= word_lane_code;
             addr      <= word_addr;
@@ -233,9 +250,9 @@ module command_decoder #(
         end
 
         ACCESS: begin
-          pending <= pending & ~cfg_done;
+          pending <= pending & ~lane_done;
 
-          if ((pending & ~cfg_done) == '0) begin
+          if ((pending & ~lane_done) == '0) begin
             if (cfg_write) begin
               state <= HEADER;
             end else begin

@@ -286,13 +286,20 @@ module event_builder #(
   end
 
   assign in_body   = state == BODY || state == RECORD_SECOND;
-  assign lane_open = in_body ? ~closed & ~absent : '0;
+  assign lane_open = in_body ? ~closed : '0;
+
+  // An absent lane is still served if its entries come, but once every other lane has closed the
+  // event it is closed as missing at once instead of after the timeout. Closing it at the start of
+  // the event instead would race the few cycles by which lanes' strips marked first differ.
+  logic [LANES-1:0] close_absent;
+
+  assign close_absent = (lane_open & ~absent) == '0 ? lane_open & absent & waiting : '0;
 
   assign eligible       = lane_open & rec_this;
   assign discard_rec    = lane_open & rec_behind;
   assign discard_status = lane_open & status_behind;
   assign close_status   = lane_open & ~rec_this & ~rec_behind & status_this & status_settled;
-  assign close_missing  = (in_body ? ~closed & absent : '0)
+  assign close_missing  = close_absent
                         | (lane_open & ~rec_this & ~rec_behind & (status_ahead | (rec_ahead & ~status_valid)));
   assign waiting        = lane_open & ~rec_valid & ~status_valid;
 

@@ -306,16 +306,16 @@ module lane #(
   );
 
   // merge and clusters
-  logic               s12_valid;
-  logic [7:0]         s12_index;
-  logic signed [21:0] s12_value;
-  logic               s12_seed;
-  logic               s12_neighbour;
-  logic               s12_low_gain;
-  logic               s12_last;
-  logic               s12_end;
-  logic [3:0]         s12_tag;
-  logic [2:0]         s12_flags;
+  logic               s13_valid;
+  logic [7:0]         s13_index;
+  logic signed [21:0] s13_value;
+  logic               s13_seed;
+  logic               s13_neighbour;
+  logic               s13_low_gain;
+  logic               s13_last;
+  logic               s13_end;
+  logic [3:0]         s13_tag;
+  logic [2:0]         s13_flags;
   logic               merge_busy;
 
   lane_merge u_merge (
@@ -333,16 +333,16 @@ module lane #(
     .cm_low           (cm_low),
     .seed_factor      (seed_factor),
     .neighbour_factor (neighbour_factor),
-    .s12_valid        (s12_valid),
-    .s12_index        (s12_index),
-    .s12_value        (s12_value),
-    .s12_seed         (s12_seed),
-    .s12_neighbour    (s12_neighbour),
-    .s12_low_gain     (s12_low_gain),
-    .s12_last         (s12_last),
-    .s12_end          (s12_end),
-    .s12_tag          (s12_tag),
-    .s12_flags        (s12_flags),
+    .s13_valid        (s13_valid),
+    .s13_index        (s13_index),
+    .s13_value        (s13_value),
+    .s13_seed         (s13_seed),
+    .s13_neighbour    (s13_neighbour),
+    .s13_low_gain     (s13_low_gain),
+    .s13_last         (s13_last),
+    .s13_end          (s13_end),
+    .s13_tag          (s13_tag),
+    .s13_flags        (s13_flags),
     .busy             (merge_busy)
   );
 
@@ -359,16 +359,16 @@ module lane #(
   ) u_cluster (
     .clk           (logic_clk),
     .rst           (rst),
-    .s12_valid     (s12_valid),
-    .s12_index     (s12_index),
-    .s12_value     (s12_value),
-    .s12_seed      (s12_seed),
-    .s12_neighbour (s12_neighbour),
-    .s12_low_gain  (s12_low_gain),
-    .s12_last      (s12_last),
-    .s12_end       (s12_end),
-    .s12_tag       (s12_tag),
-    .s12_flags     (s12_flags),
+    .s13_valid     (s13_valid),
+    .s13_index     (s13_index),
+    .s13_value     (s13_value),
+    .s13_seed      (s13_seed),
+    .s13_neighbour (s13_neighbour),
+    .s13_low_gain  (s13_low_gain),
+    .s13_last      (s13_last),
+    .s13_end       (s13_end),
+    .s13_tag       (s13_tag),
+    .s13_flags     (s13_flags),
     .record_write  (record_write),
     .record_tag    (record_tag),
     .record_data   (record_data),

@@ -3,16 +3,16 @@ module lane_cluster #(
 ) (
   input  logic               clk,
   input  logic               rst,
-  input  logic               s12_valid,
-  input  logic [7:0]         s12_index,
-  input  logic signed [21:0] s12_value,
-  input  logic               s12_seed,
-  input  logic               s12_neighbour,
-  input  logic               s12_low_gain,
-  input  logic               s12_last,
-  input  logic               s12_end,
-  input  logic [3:0]         s12_tag,
-  input  logic [2:0]         s12_flags,
+  input  logic               s13_valid,
+  input  logic [7:0]         s13_index,
+  input  logic signed [21:0] s13_value,
+  input  logic               s13_seed,
+  input  logic               s13_neighbour,
+  input  logic               s13_low_gain,
+  input  logic               s13_last,
+  input  logic               s13_end,
+  input  logic [3:0]         s13_tag,
+  input  logic [2:0]         s13_flags,
   output logic               record_write,
   output logic [3:0]         record_tag,
   output logic [63:0]        record_data,
@@ -45,13 +45,13 @@ module lane_cluster #(
 
   // An end closes the open cluster one cycle after its strip, so that a member splitting a full
   // cluster on the event's last strip still gives one closed cluster a cycle.
-  assign member   = s12_valid && (s12_seed || s12_neighbour);
-  assign adjacent = open && !pending && {1'b0, s12_index} == {1'b0, first} + 9'(width);
+  assign member   = s13_valid && (s13_seed || s13_neighbour);
+  assign adjacent = open && !pending && {1'b0, s13_index} == {1'b0, first} + 9'(width);
   assign extend   = member && adjacent && width != 6'd63;
   assign start    = member && !extend;
-  assign close    = open && (pending || (s12_valid && !extend));
+  assign close    = open && (pending || (s13_valid && !extend));
 
-  member_positive: assert property (@(posedge clk) disable iff (rst) !member || s12_value > 0);
+  member_positive: assert property (@(posedge clk) disable iff (rst) !member || s13_value > 0);
 
   // cluster decision
   always_ff @(posedge clk) begin
@@ -60,32 +60,32 @@ module lane_cluster #(
       pending <= 1'b0;
     end else begin
       open    <= start || (open && !close);
-      pending <= (s12_valid && s12_last) || s12_end;
+      pending <= (s13_valid && s13_last) || s13_end;
     end
   end
 
   // The moment is kept about the last strip, so extending adds the sum before the new value.
   always_ff @(posedge clk) begin
     if (start) begin
-      first    <= s12_index;
+      first    <= s13_index;
       width    <= 6'd1;
-      sum      <= 27'(s12_value);
+      sum      <= 27'(s13_value);
       moment   <= '0;
-      seeded   <= s12_seed;
-      low_gain <= s12_low_gain;
-      tag      <= s12_tag;
+      seeded   <= s13_seed;
+      low_gain <= s13_low_gain;
+      tag      <= s13_tag;
     end else if (extend) begin
       width    <= width + 6'd1;
-      sum      <= sum + 27'(s12_value);
+      sum      <= sum + 27'(s13_value);
       moment   <= moment + 32'(sum);
-      seeded   <= seeded || s12_seed;
-      low_gain <= low_gain || s12_low_gain;
+      seeded   <= seeded || s13_seed;
+      low_gain <= low_gain || s13_low_gain;
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_tag     <= s12_tag;
-    pending_flags   <= s12_flags;
+    pending_tag     <= s13_tag;
+    pending_flags   <= s13_flags;
   end
 
   // centre of gravity divider

@@ -236,6 +236,12 @@ module lane_pedestal (
   assign high_corrected = $signed({1'b0, s4_high}) - $signed({1'b0, word_a[13:0]});
   assign low_corrected  = $signed({1'b0, s4_low}) - $signed({1'b0, word_a[27:14]});
 
+  // hit test as one three-operand sum, H - PH - T - 1 >= 0, so that the compare does not wait for
+  // the subtraction's carry
+  logic [16:0] hit_margin;
+
+  assign hit_margin = {3'b000, s4_high} - {3'b000, word_a[13:0]} - {3'b000, hit_threshold} - 17'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
@@ -255,7 +261,7 @@ module lane_pedestal (
     s5_high     <= high_corrected;
     s5_low      <= low_corrected;
     s5_bad      <= word_a[28];
-    s5_hit      <= high_corrected > $signed({1'b0, hit_threshold});
+    s5_hit      <= !hit_margin[16];
   end
 
   assign busy = s1_valid | s2_valid | s2_close | s3_valid | s3_close | s4_valid | s4_close |
