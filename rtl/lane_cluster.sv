@@ -51,7 +51,7 @@ module lane_cluster #(
   assign start    = member && !extend;
   assign close    = open && (pending || (s13_valid && !extend));
 
-  member_positive: assert property (@(posedge clk) disable iff (rst) !member || s13_value > 0);
+  member_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !member || s13_value > 0);
 
   // cluster decision
   always_ff @(posedge clk) begin

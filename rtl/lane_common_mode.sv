@@ -302,7 +302,7 @@ module lane_common_mode (
   assign token_kept = token_pop ? {1'b0, token_valid[2:1]} : token_valid;
   assign token_slot = {3{token_push}} & ~token_kept & {token_kept[1:0], 1'b1};
 
-  token_room: assert property (@(posedge clk) disable iff (rst) !(token_push && token_kept[2]));
+  token_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(token_push && token_kept[2]));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -59,7 +59,7 @@ module lane_merge (
 
   assign busy = |{valid, token};
 
-  end_token_alone: assert property (@(posedge clk) disable iff (rst) !(m8_valid && m8_end));
+  end_token_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(m8_valid && m8_end));
 
   // read capture
   logic signed [14:0] delay_high;
