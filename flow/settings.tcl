@@ -7,7 +7,11 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_file $platform_dir/setRC.tcl
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -30,6 +34,9 @@ set sram_libs [lmap master $sram_masters { string cat $sram_view_dir/${master}_T
 # constraints
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
+
+# synthesis
+set synthesis_margin 0.4
 
 # floorplan
 set target_utilization 0.55
@@ -71,5 +78,35 @@ set place_seed 1
 set scan_chains 8
 set command_chain 7
 
+# clock tree
+# The clock pins may see 150 ps of slew at the typical corner. The tree is built at the slow one,
+# where an SRAM clock pin sees about 1.5 times its typical slew.
+# Routing has added 0.2 to 0.4 ns of spread to what the tree builder reported, so it gets a third
+# of the skew limit.
+set tree_max_skew 0.20
+set tree_max_sink_slew 0.18
+set padded_masters sky130_fd_sc_hd__conb_1
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.05
+
+# global route
+# The gap between the lane pairs binds. With larger reserves the router led nets around it by
+# millimetres, and repair then buffered wires that detailed routing never laid.
+set layer_adjustments {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
+set clock_layers met3-met4
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# finish
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 # floorplan check
 set utilization_window {0.53 0.60}
+
+# clock check
+set max_insertion_delay 4.5
+set max_clock_skew 0.6
+set max_port_register_offset 0.25
+set max_clock_gates 1

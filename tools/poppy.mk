@@ -8,4 +8,3 @@ SIM_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
 simulate = $(SIM_TOOL) sim --threads $(THREADS) -nospecify $(addprefix -D,$(SIM_DEFINES)) \
   $(addprefix +incdir+,$(3)) $(5) $(2) --top $(1) > $(4) 2>&1
 
-SIM_NO_ASSERTIONS := --no-assert

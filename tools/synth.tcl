@@ -22,6 +22,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# The estimate of the layout read 0.5 ns better than the first placed runs, so synthesis aims at
+# 0.4 ns less than the period; only this run sees the extra uncertainty.
+set_clock_uncertainty -setup [expr {0.27 + $synthesis_margin}] [get_clocks clk]
+
 set reports $::env(SYNTH_REPORTS)
 synthesize -stages $reports/stages
 report_results > $reports/synth_results.txt
