@@ -73,6 +73,7 @@ set supply_layers {met4 met5}
 # placement
 set place_density 0.62
 set place_seed 1
+set place_setup_margin 0.0
 
 # scan
 set scan_chains 8
