@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Timing is the functional mode at the slow corner
+(ss, 1.60 V, 100 C) with 5% derates and the setup uncertainty of 0.27 ns. Before the clock tree the
+clocks are ideal and wires are estimated from placement. Area is the standard-cell area after scan
+replacement, without the 2.85 mm2 of macros. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - r01
+     - 241c30c
+     - synthesis
+     - (estimate +0.22)
+     - -
+     - -
+     - -
+     - -
+     - 0.746 (before scan)
+     - first_synthesis.rst
+   * - r02
+     - e7f39b7
+     - placement
+     - -0.213
+     - -1.07
+     - +0.236
+     - -
+     - -
+     - not recorded
+     - placement_timing.rst
+   * - r03
+     - 3fe11f4
+     - placement
+     - -0.457
+     - -0.70
+     - +0.218
+     - -
+     - -
+     - 0.823
+     - placement_timing.rst
+   * - r04
+     - 3f3a491
+     - placement
+     - -0.934
+     - -19.14
+     - +0.223
+     - -
+     - -
+     - 0.849
+     - placement_timing.rst
+   * - r05
+     - 63f695e
+     - placement
+     - +0.170
+     - 0.00
+     - +0.223
+     - -
+     - -
+     - 0.849
+     - placement_timing.rst
