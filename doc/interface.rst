@@ -560,8 +560,8 @@ Sequence
 Each reset pin feeds a reset synchroniser in each clock domain. The synchronisers assert at once and
 release after two edges of their clock. A reset then proceeds in this order:
 
-#. The command side closes the port at its next ``cmd_clk`` edge: ``cmd_ready`` falls and no word is
-   written.
+#. The command side closes the port at its next ``cmd_clk`` edge: ``cmd_ready`` falls there, and no
+   later word is accepted.
 #. The core side sees the closed port through a two-stage synchroniser and then enters reset. A core
    reset takes effect in the core only now, so no command word is accepted while the logic behind the port
    is in reset.

@@ -1,0 +1,2060 @@
+`timescale 1ns/1ps
+
+module concentrator_tb;
+
+  localparam int LANES = 6;
+  localparam int MAX_LINES = 32768;
+  localparam int MAX_EVENTS = 48;
+  localparam int MAX_CLUSTERS = 128;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_ACTIONS = 64;
+  localparam int MAX_SETUP = 256;
+  localparam int MAX_ERRORS = 20;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam real CMD_PERIOD = 50.0;
+  localparam real RESET_LENGTH = 800.0;
+  localparam real DRIVE_DELAY = 1.0;
+
+  localparam logic [8:0] REG_CONTROL = 9'h000;
+  localparam logic [8:0] REG_HIT_THRESHOLD = 9'h001;
+  localparam logic [8:0] REG_MIN_COUNT = 9'h002;
+  localparam logic [8:0] REG_FACTORS = 9'h003;
+  localparam logic [8:0] REG_STATUS = 9'h004;
+  localparam logic [8:0] REG_ACCESS_DROPS = 9'h005;
+  localparam logic [8:0] REG_TRIGGER = 9'h100;
+  localparam logic [8:0] REG_COMMAND_ERRORS = 9'h101;
+  localparam logic [8:0] REG_EVENTS_DROPPED = 9'h102;
+  localparam logic [8:0] REG_LANE_COUNT = 9'h103;
+
+  localparam logic [3:0] OP_TRIGGER_LOAD = 4'd1;
+  localparam logic [3:0] OP_REG_WRITE = 4'd2;
+  localparam logic [3:0] OP_REG_READ = 4'd3;
+  localparam logic [3:0] OP_PED_WRITE = 4'd4;
+  localparam logic [3:0] OP_PED_READ = 4'd5;
+
+  localparam int MODE_LOOSE = 0;
+  localparam int MODE_STRICT = 1;
+  localparam int MODE_OVERLOAD = 2;
+
+  string test_name = "basic";
+  int seed = 1;
+  real period_ns = 8.928;
+  int errors = 0;
+  bit finishing = 0;
+
+  // ports
+  logic clk = 1'b0;
+  logic cmd_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cmd_rst_n = 1'b1;
+  logic [LANES*14-1:0] lane_high = '0;
+  logic [LANES*14-1:0] lane_low = '0;
+  logic [LANES-1:0] lane_valid = '0;
+  logic [LANES-1:0] lane_first = '0;
+  logic [31:0] up_data;
+  logic up_valid;
+  logic up_ready = 1'b1;
+  logic [15:0] cmd_data = '0;
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  concentrator dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_clk(cmd_clk),
+    .cmd_rst_n(cmd_rst_n),
+    .lane_high(lane_high),
+    .lane_low(lane_low),
+    .lane_valid(lane_valid),
+    .lane_first(lane_first),
+    .up_data(up_data),
+    .up_valid(up_valid),
+    .up_ready(up_ready),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // reporting
+
+  task automatic finish_bench();
+    finishing = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finishing)
+      return;
+    errors++;
+    $display("%0t ERROR %s", $realtime, message);
+    if (errors >= MAX_ERRORS && !finishing)
+      finish_bench();
+  endtask
+
+  task automatic note(input string message);
+    if (!finishing)
+      $display("%0t INFO %s", $realtime, message);
+  endtask
+
+  // random numbers
+
+  int unsigned rng_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  // clocks
+
+  longint edge_count = 0;
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  // reset pins
+
+  realtime rst_fall_time = 0.0;
+  realtime rst_rise_time = -1.0e9;
+  realtime pins_high_time = -1.0e9;
+  int cmd_edges_in_reset = 0;
+  bit port_open_seen = 0;
+  bit init_done = 0;
+
+  task automatic set_resets(input logic core_level, input logic cmd_level);
+    bit was_high;
+    was_high = rst_n && cmd_rst_n;
+    if (rst_n && !core_level)
+      rst_fall_time = $realtime;
+    if (!rst_n && core_level)
+      rst_rise_time = $realtime;
+    rst_n = core_level;
+    cmd_rst_n = cmd_level;
+    if (was_high && !(core_level && cmd_level)) begin
+      cmd_edges_in_reset = 0;
+      port_open_seen = 0;
+    end
+    if (!was_high && core_level && cmd_level)
+      pins_high_time = $realtime;
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit cmd, input real length);
+    set_resets(core ? 1'b0 : rst_n, cmd ? 1'b0 : cmd_rst_n);
+    #(length);
+    set_resets(1'b1, 1'b1);
+  endtask
+
+  // command port checks
+
+  longint cmd_accepts = 0;
+
+  always @(posedge cmd_clk) begin : command_port_checks
+    bit handshake;
+    handshake = (cmd_valid === 1'b1) && (cmd_ready === 1'b1);
+    if (handshake)
+      cmd_accepts++;
+    if (init_done && $isunknown(cmd_ready))
+      fail("cmd_ready is unknown");
+    if (!rst_n || !cmd_rst_n) begin
+      // the first edge after a falling pin still sees the old cmd_ready; the word is not written
+      if (cmd_edges_in_reset > 0 && cmd_ready !== 1'b0)
+        fail("cmd_ready high while a reset pin is low");
+      cmd_edges_in_reset++;
+    end else if ($realtime < pins_high_time + 2.0 * period_ns + CMD_PERIOD) begin
+      if (cmd_ready !== 1'b0)
+        fail("command port open before the core side can have left reset");
+    end else if (!port_open_seen) begin
+      if (cmd_ready === 1'b1)
+        port_open_seen = 1;
+      else if ($realtime > pins_high_time + 5.0 * CMD_PERIOD + 3.0 * period_ns + 0.001)
+        fail($sformatf("command port still closed %0.1f ns after the reset pins rose",
+                       $realtime - pins_high_time));
+    end
+  end
+
+  // uplink checks at the pins
+
+  bit hold_pending = 0;
+  logic [31:0] held_data;
+  longint word_seen_edge = -1;
+
+  function automatic bit core_reset_window();
+    if (!rst_n)
+      return $realtime > rst_fall_time + CMD_PERIOD + 5.5 * period_ns;
+    return $realtime <= rst_rise_time + 2.0 * period_ns;
+  endfunction
+
+  always @(posedge clk) begin : uplink_pin_checks
+    if (core_reset_window() && up_valid !== 1'b0)
+      fail("up_valid high while the core is in reset");
+    if (init_done && rst_n) begin
+      if ($isunknown(up_valid))
+        fail("up_valid is unknown");
+      else if (up_valid && $isunknown(up_data))
+        fail("up_data is unknown while up_valid is high");
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out is %h in the functional mode", scan_out));
+    end
+    if (hold_pending && rst_n && $realtime > rst_rise_time + 4.0 * period_ns) begin
+      if (up_valid !== 1'b1)
+        fail("up_valid fell before the word was accepted");
+      else if (up_data !== held_data)
+        fail($sformatf("up_data changed from %h to %h while stalled", held_data, up_data));
+    end
+    hold_pending = (up_valid === 1'b1) && (up_ready !== 1'b1);
+    held_data = up_data;
+    if (up_valid === 1'b1 && word_seen_edge < 0)
+      word_seen_edge = edge_count;
+    if (up_valid === 1'b1 && up_ready === 1'b1) begin
+      accept_word(up_data, word_seen_edge);
+      word_seen_edge = -1;
+    end
+    if (up_valid !== 1'b1)
+      word_seen_edge = -1;
+  end
+
+  // crc
+
+  function automatic logic [15:0] crc_word(input logic [15:0] crc, input logic [31:0] word);
+    logic feedback;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      feedback = crc[15] ^ word[bit_index];
+      crc = {crc[14:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  // expected events
+
+  int exp_count = 0;
+  int exp_next = 0;
+  logic [15:0] exp_trigger [MAX_EVENTS];
+  logic [6:0] exp_mask [MAX_EVENTS];
+  logic [31:0] exp_status [MAX_EVENTS][LANES];
+  int exp_clusters [MAX_EVENTS][LANES];
+  logic [31:0] exp_word0 [MAX_EVENTS][LANES][MAX_CLUSTERS];
+  logic [31:0] exp_word1 [MAX_EVENTS][LANES][MAX_CLUSTERS];
+
+  // received records
+
+  int check_mode = MODE_LOOSE;
+  logic [31:0] rec [MAX_WORDS];
+  longint rec_edge [MAX_WORDS];
+  longint rec_seen [MAX_WORDS];
+  int rec_len = 0;
+  logic [3:0] rec_type;
+  int events_received = 0;
+  int responses_received = 0;
+  longint trailer_edge [MAX_EVENTS];
+  longint header_edge [MAX_EVENTS];
+  longint last_word_edge = 0;
+
+  int rx_clusters [LANES];
+  logic [31:0] rx_word0 [LANES][MAX_CLUSTERS * 2];
+  logic [31:0] rx_word1 [LANES][MAX_CLUSTERS * 2];
+  logic [31:0] rx_status [LANES];
+
+  int overload_skipped = 0;
+  int overload_lane_missing = 0;
+  int overload_clusters_dropped = 0;
+  int overload_clusters_sent = 0;
+
+  // latency records, indexed by received event
+  longint first_record_seen [MAX_EVENTS];
+  logic [31:0] first_record_word [MAX_EVENTS];
+  bit first_record_valid [MAX_EVENTS];
+
+  typedef struct {
+    int id;
+    logic [3:0] opcode;
+    logic [2:0] lane;
+    logic [8:0] addr;
+    bit check;
+    bit error;
+    logic [31:0] data;
+    logic [31:0] mask;
+  } response_t;
+
+  response_t response_queue[$];
+  int next_response_id = 0;
+  logic [31:0] response_data [int];
+  bit response_error [int];
+
+  task automatic accept_word(input logic [31:0] word, input longint seen);
+    last_word_edge = edge_count;
+    if (rec_len == 0) begin
+      if (word[31:28] != 4'hA && word[31:28] != 4'hB) begin
+        fail($sformatf("uplink word %h outside a record", word));
+        return;
+      end
+      rec_type = word[31:28];
+    end
+    if (rec_len >= MAX_WORDS) begin
+      fail("uplink record longer than the bench can hold");
+      rec_len = 0;
+      return;
+    end
+    rec[rec_len] = word;
+    rec_edge[rec_len] = edge_count;
+    rec_seen[rec_len] = seen;
+    rec_len++;
+    if (rec_type == 4'hB) begin
+      if (rec_len == 4)
+        finish_record();
+    end else if (rec_len >= 3 && rec[rec_len - 2][31:28] == 4'hE) begin
+      finish_record();
+    end
+  endtask
+
+  task automatic finish_record();
+    logic [15:0] crc;
+    int length;
+    length = rec_len;
+    rec_len = 0;
+    crc = 16'hFFFF;
+    for (int i = 0; i < length - 1; i++)
+      crc = crc_word(crc, rec[i]);
+    if (rec[length - 2][31:16] != 16'hE000)
+      fail($sformatf("count word %h has a bad top half", rec[length - 2]));
+    if (rec[length - 2][15:0] != length[15:0])
+      fail($sformatf("record %h: count word says %0d, record has %0d words",
+                     rec[0], rec[length - 2][15:0], length));
+    if (rec[length - 1][31:16] != 16'hF000)
+      fail($sformatf("crc word %h has a bad top half", rec[length - 1]));
+    if (rec[length - 1][15:0] != crc)
+      fail($sformatf("record %h: crc %h, computed %h", rec[0], rec[length - 1][15:0], crc));
+    if (rec_type == 4'hB)
+      check_response();
+    else
+      check_event(length);
+  endtask
+
+  task automatic check_response();
+    response_t expected;
+    logic [31:0] header;
+    logic [31:0] data;
+    header = rec[0];
+    data = rec[1];
+    responses_received++;
+    if (rec[2] != 32'hE000_0004)
+      fail($sformatf("response count word %h", rec[2]));
+    if (header[20] && data != 32'h0)
+      fail($sformatf("refused request answered with data %h (header %h)", data, header));
+    if (response_queue.size() == 0) begin
+      fail($sformatf("read response %h %h without a request", header, data));
+      return;
+    end
+    expected = response_queue.pop_front();
+    response_data[expected.id] = data;
+    response_error[expected.id] = header[20];
+    if (header[27:24] != expected.opcode || header[23:21] != expected.lane || header[8:0] != expected.addr) begin
+      fail($sformatf("response header %h, expected opcode %0d lane %0d address %h",
+                     header, expected.opcode, expected.lane, expected.addr));
+      return;
+    end
+    if (!header[20] && expected.opcode == OP_REG_READ && data[31:16] != 16'h0)
+      fail($sformatf("register read lane %0d address %h returned %h", expected.lane, expected.addr, data));
+    if (expected.check) begin
+      if (header[20] != expected.error)
+        fail($sformatf("read opcode %0d lane %0d address %h: error bit %0d, expected %0d",
+                       expected.opcode, expected.lane, expected.addr, header[20], expected.error));
+      else if ((data & expected.mask) != (expected.data & expected.mask))
+        fail($sformatf("read opcode %0d lane %0d address %h: data %h, expected %h (mask %h)",
+                       expected.opcode, expected.lane, expected.addr, data, expected.data, expected.mask));
+    end
+  endtask
+
+  task automatic check_event(input int length);
+    logic [31:0] header;
+    logic [6:0] mask;
+    logic [15:0] trigger;
+    int status_words;
+    int cluster_words;
+    int index;
+    int lane;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] status;
+    int event_index;
+
+    header = rec[0];
+    mask = header[27:21];
+    trigger = header[15:0];
+    event_index = events_received;
+    events_received++;
+    if (event_index < MAX_EVENTS) begin
+      header_edge[event_index] = rec_edge[0];
+      trailer_edge[event_index] = rec_edge[length - 2];
+      first_record_valid[event_index] = 0;
+    end
+    if (header[20:16] != 5'h0)
+      fail($sformatf("event header %h has bits 20:16 set", header));
+    if (mask[6])
+      fail($sformatf("event header %h names lane 6", header));
+    status_words = $countones(mask[LANES-1:0]);
+    cluster_words = length - 3 - status_words;
+    if (cluster_words < 0 || cluster_words % 2 != 0) begin
+      fail($sformatf("event %h: %0d words do not fit mask %h", header, length, mask));
+      return;
+    end
+
+    for (int l = 0; l < LANES; l++)
+      rx_clusters[l] = 0;
+    for (int i = 0; i < cluster_words / 2; i++) begin
+      word0 = rec[1 + 2 * i];
+      word1 = rec[2 + 2 * i];
+      lane = word0[31:29];
+      if (i == 0 && event_index < MAX_EVENTS) begin
+        first_record_seen[event_index] = rec_seen[1];
+        first_record_word[event_index] = word0;
+        first_record_valid[event_index] = 1;
+      end
+      if (word1[31:29] != word0[31:29] || word1[28:24] != 5'h0) begin
+        fail($sformatf("trigger %h: cluster words %h %h disagree", trigger, word0, word1));
+        continue;
+      end
+      if (lane >= LANES || !mask[lane]) begin
+        fail($sformatf("trigger %h: cluster %h of lane %0d outside mask %h", trigger, word0, lane, mask));
+        continue;
+      end
+      if (word0[20:15] == 0 || word0[20:15] > 63 || int'(word0[28:21]) + int'(word0[20:15]) > 256)
+        fail($sformatf("trigger %h: cluster %h has a bad width", trigger, word0));
+      if (word0[1] && word0[20:15] != 63)
+        fail($sformatf("trigger %h: split cluster %h is not 63 strips wide", trigger, word0));
+      if (rx_clusters[lane] > 0 && word0[28:21] <= rx_word0[lane][rx_clusters[lane] - 1][28:21])
+        fail($sformatf("trigger %h: lane %0d records out of strip order (%h after %h)",
+                       trigger, lane, word0, rx_word0[lane][rx_clusters[lane] - 1]));
+      if (rx_clusters[lane] < MAX_CLUSTERS * 2) begin
+        rx_word0[lane][rx_clusters[lane]] = word0;
+        rx_word1[lane][rx_clusters[lane]] = word1;
+      end
+      rx_clusters[lane]++;
+    end
+
+    index = 1 + cluster_words;
+    for (int l = 0; l < LANES; l++) begin
+      if (!mask[l])
+        continue;
+      status = rec[index];
+      index++;
+      rx_status[l] = status;
+      if (status[31:29] != l[2:0] || status[19:16] != 4'h0) begin
+        fail($sformatf("trigger %h: status word %h in the place of lane %0d", trigger, status, l));
+        continue;
+      end
+      if (status[24] && (status[28:25] != 4'h0 || status[15:0] != 16'h0))
+        fail($sformatf("trigger %h: missing status %h carries other fields", trigger, status));
+      if (status[7:0] != ((rx_clusters[l] > 255) ? 8'd255 : 8'(rx_clusters[l])))
+        fail($sformatf("trigger %h lane %0d: status %h counts %0d sent, %0d received",
+                       trigger, l, status, status[7:0], rx_clusters[l]));
+      if (status[28] != (status[15:8] != 8'h0))
+        fail($sformatf("trigger %h lane %0d: status %h dropped flag disagrees with its count", trigger, l, status));
+    end
+
+    case (check_mode)
+      MODE_STRICT: compare_strict(trigger, mask);
+      MODE_OVERLOAD: compare_overload(trigger, mask);
+      default: ;
+    endcase
+  endtask
+
+  task automatic compare_strict(input logic [15:0] trigger, input logic [6:0] mask);
+    int e;
+    int mismatches;
+    e = exp_next;
+    if (e >= exp_count) begin
+      fail($sformatf("event trigger %h mask %h beyond the %0d expected", trigger, mask, exp_count));
+      return;
+    end
+    exp_next++;
+    if (trigger != exp_trigger[e] || mask != exp_mask[e]) begin
+      fail($sformatf("event %0d: trigger %h mask %h, expected trigger %h mask %h",
+                     e, trigger, mask, exp_trigger[e], exp_mask[e]));
+      return;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!mask[l])
+        continue;
+      mismatches = 0;
+      if (rx_clusters[l] != exp_clusters[e][l]) begin
+        fail($sformatf("event %0d trigger %h lane %0d: %0d clusters, expected %0d",
+                       e, trigger, l, rx_clusters[l], exp_clusters[e][l]));
+        for (int i = 0; i < rx_clusters[l] || i < exp_clusters[e][l]; i++)
+          $display("    %0d: got %h %h  expected %h %h", i,
+                   (i < rx_clusters[l]) ? rx_word0[l][i] : 32'h0, (i < rx_clusters[l]) ? rx_word1[l][i] : 32'h0,
+                   (i < exp_clusters[e][l]) ? exp_word0[e][l][i] : 32'h0,
+                   (i < exp_clusters[e][l]) ? exp_word1[e][l][i] : 32'h0);
+        mismatches++;
+      end
+      for (int i = 0; i < rx_clusters[l] && i < exp_clusters[e][l] && mismatches == 0; i++)
+        if (rx_word0[l][i] != exp_word0[e][l][i] || rx_word1[l][i] != exp_word1[e][l][i]) begin
+          fail($sformatf("event %0d trigger %h lane %0d cluster %0d: %h %h, expected %h %h",
+                         e, trigger, l, i, rx_word0[l][i], rx_word1[l][i],
+                         exp_word0[e][l][i], exp_word1[e][l][i]));
+          mismatches++;
+        end
+      if (rx_status[l] != exp_status[e][l])
+        fail($sformatf("event %0d trigger %h lane %0d: status %h, expected %h",
+                       e, trigger, l, rx_status[l], exp_status[e][l]));
+    end
+  endtask
+
+  task automatic compare_overload(input logic [15:0] trigger, input logic [6:0] mask);
+    int e;
+    int position;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    e = -1;
+    for (int j = exp_next; j < exp_count; j++)
+      if (exp_trigger[j] == trigger) begin
+        e = j;
+        break;
+      end
+    if (e < 0) begin
+      fail($sformatf("event trigger %h is not among the expected events left", trigger));
+      return;
+    end
+    overload_skipped += e - exp_next;
+    exp_next = e + 1;
+    if (mask != exp_mask[e]) begin
+      fail($sformatf("event trigger %h: mask %h, expected %h", trigger, mask, exp_mask[e]));
+      return;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!mask[l])
+        continue;
+      status = rx_status[l];
+      expected_status = exp_status[e][l];
+      if (status[23:20] != expected_status[23:20])
+        fail($sformatf("event trigger %h lane %0d: tag of status %h differs from %h",
+                       trigger, l, status, expected_status));
+      if (status[24] && !expected_status[24]) begin
+        overload_lane_missing++;
+        continue;
+      end
+      if (status[27:24] != expected_status[27:24])
+        fail($sformatf("event trigger %h lane %0d: flags of status %h differ from %h",
+                       trigger, l, status, expected_status));
+      if (int'(status[7:0]) + int'(status[15:8]) != exp_clusters[e][l])
+        fail($sformatf("event trigger %h lane %0d: %0d sent + %0d dropped, expected %0d clusters",
+                       trigger, l, status[7:0], status[15:8], exp_clusters[e][l]));
+      overload_clusters_dropped += status[15:8];
+      overload_clusters_sent += status[7:0];
+      position = 0;
+      for (int i = 0; i < rx_clusters[l]; i++) begin
+        while (position < exp_clusters[e][l] &&
+               (exp_word0[e][l][position] != rx_word0[l][i] || exp_word1[e][l][position] != rx_word1[l][i]))
+          position++;
+        if (position >= exp_clusters[e][l]) begin
+          fail($sformatf("event trigger %h lane %0d: record %h %h is not one of this event's clusters in order",
+                         trigger, l, rx_word0[l][i], rx_word1[l][i]));
+          break;
+        end
+        position++;
+      end
+    end
+  endtask
+
+  // command source
+
+  // a word, or an idle stretch given as minus its length
+  int cmd_items[$];
+  longint cmd_words_queued = 0;
+  longint cmd_words_sent = 0;
+  bit cmd_offering = 0;
+
+  initial begin : command_source
+    int item;
+    int idle_left;
+    idle_left = 0;
+    forever begin
+      @(posedge cmd_clk);
+      if (cmd_offering && cmd_ready === 1'b1) begin
+        cmd_offering = 0;
+        cmd_words_sent++;
+      end
+      #(DRIVE_DELAY);
+      if (cmd_offering)
+        continue;
+      if (idle_left > 0) begin
+        idle_left--;
+        cmd_valid = 1'b0;
+      end else if (cmd_items.size() > 0) begin
+        item = cmd_items.pop_front();
+        if (item < 0) begin
+          idle_left = -item - 1;
+          cmd_valid = 1'b0;
+        end else begin
+          cmd_data = item[15:0];
+          cmd_valid = 1'b1;
+          cmd_offering = 1;
+        end
+      end else begin
+        cmd_valid = 1'b0;
+      end
+    end
+  end
+
+  function automatic longint queue_word(input logic [15:0] word);
+    cmd_items.push_back(int'(word));
+    cmd_words_queued++;
+    return cmd_words_queued;
+  endfunction
+
+  function automatic void queue_idle(input int cycles);
+    if (cycles > 0)
+      cmd_items.push_back(-cycles);
+  endfunction
+
+  task automatic wait_words_sent(input longint target);
+    wait (cmd_words_sent >= target);
+  endtask
+
+  function automatic bit cmd_busy();
+    return cmd_items.size() != 0 || cmd_offering;
+  endfunction
+
+  task automatic cmd_idle(input int cycles);
+    queue_idle(cycles);
+    while (cmd_items.size() != 0)
+      @(posedge cmd_clk);
+  endtask
+
+  task automatic send_packet(input int words, input logic [15:0] word0, input logic [15:0] word1,
+                             input logic [15:0] word2);
+    longint target;
+    target = queue_word(word0);
+    if (words > 1)
+      target = queue_word(word1);
+    if (words > 2)
+      target = queue_word(word2);
+    wait_words_sent(target);
+  endtask
+
+  function automatic logic [15:0] command_header(input logic [3:0] opcode, input logic [2:0] lane,
+                                                 input logic [8:0] addr);
+    return {opcode, lane, addr};
+  endfunction
+
+  task automatic write_reg(input logic [2:0] lane, input logic [8:0] addr, input logic [15:0] value);
+    send_packet(2, command_header(OP_REG_WRITE, lane, addr), value, 16'h0);
+  endtask
+
+  task automatic write_ped(input logic [2:0] lane, input logic [8:0] addr, input logic [31:0] value);
+    send_packet(3, command_header(OP_PED_WRITE, lane, addr), value[15:0], value[31:16]);
+  endtask
+
+  task automatic load_trigger(input logic [15:0] header, input logic [15:0] value);
+    send_packet(2, header, value, 16'h0);
+  endtask
+
+  task automatic request_read(input logic [3:0] opcode, input logic [2:0] lane, input logic [8:0] addr,
+                              input bit check, input bit error, input logic [31:0] data,
+                              input logic [31:0] mask, output int id);
+    response_t request;
+    longint target;
+    id = next_response_id++;
+    request.id = id;
+    request.opcode = opcode;
+    request.lane = lane;
+    request.addr = addr;
+    request.check = check;
+    request.error = error;
+    request.data = data;
+    request.mask = mask;
+    response_queue.push_back(request);
+    target = queue_word(command_header(opcode, lane, addr));
+    wait_words_sent(target);
+  endtask
+
+  task automatic expect_reg(input logic [2:0] lane, input logic [8:0] addr, input logic [15:0] value);
+    int id;
+    request_read(OP_REG_READ, lane, addr, 1, 0, {16'h0, value}, 32'hFFFF_FFFF, id);
+  endtask
+
+  task automatic expect_reg_masked(input logic [2:0] lane, input logic [8:0] addr, input logic [15:0] value,
+                                   input logic [15:0] mask);
+    int id;
+    request_read(OP_REG_READ, lane, addr, 1, 0, {16'h0, value}, {16'hFFFF, mask}, id);
+  endtask
+
+  task automatic expect_ped(input logic [2:0] lane, input logic [8:0] addr, input logic [31:0] value);
+    int id;
+    request_read(OP_PED_READ, lane, addr, 1, 0, value, 32'hFFFF_FFFF, id);
+  endtask
+
+  task automatic expect_refused(input logic [3:0] opcode, input logic [2:0] lane, input logic [8:0] addr);
+    int id;
+    request_read(opcode, lane, addr, 1, 1, 32'h0, 32'hFFFF_FFFF, id);
+  endtask
+
+  task automatic wait_response(input int id, output logic [31:0] data, output bit error);
+    int waited;
+    waited = 0;
+    while (!response_data.exists(id) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!response_data.exists(id)) begin
+      fail($sformatf("no response to read request %0d", id));
+      data = 32'hX;
+      error = 1;
+    end else begin
+      data = response_data[id];
+      error = response_error[id];
+    end
+  endtask
+
+  task automatic read_now(input logic [3:0] opcode, input logic [2:0] lane, input logic [8:0] addr,
+                          output logic [31:0] data, output bit error);
+    int id;
+    request_read(opcode, lane, addr, 0, 0, 32'h0, 32'h0, id);
+    wait_response(id, data, error);
+  endtask
+
+  task automatic read_reg_now(input logic [2:0] lane, input logic [8:0] addr, output logic [15:0] value);
+    logic [31:0] data;
+    bit error;
+    read_now(OP_REG_READ, lane, addr, data, error);
+    if (error)
+      fail($sformatf("register read lane %0d address %h refused", lane, addr));
+    value = data[15:0];
+  endtask
+
+  task automatic drain_responses(input int limit);
+    int waited;
+    waited = 0;
+    while ((response_queue.size() != 0 || cmd_busy()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (50) @(posedge clk);
+    if (response_queue.size() != 0)
+      fail($sformatf("%0d read requests still without a response", response_queue.size()));
+  endtask
+
+  // a read round trip proves that every earlier command has been decoded
+  task automatic sync_commands();
+    int id;
+    logic [31:0] data;
+    bit error;
+    request_read(OP_REG_READ, 3'd0, REG_LANE_COUNT, 1, 0, LANES, 32'hFFFF_FFFF, id);
+    wait_response(id, data, error);
+  endtask
+
+  task automatic wait_port_open();
+    int waited;
+    waited = 0;
+    while (!(rst_n && cmd_rst_n && port_open_seen) && waited < 2000) begin
+      @(posedge cmd_clk);
+      waited++;
+    end
+    if (!port_open_seen)
+      fail("command port never opened after reset");
+  endtask
+
+  task automatic resume_after_reset();
+    wait_port_open();
+    cmd_idle(18);
+  endtask
+
+  task automatic power_up();
+    // the pins start high so that the reset has a falling edge to act on
+    #0.5;
+    set_resets(1'b0, 1'b0);
+    #(2.0 * RESET_LENGTH);
+    set_resets(1'b1, 1'b1);
+    repeat (6) @(posedge clk);
+    init_done = 1;
+    resume_after_reset();
+  endtask
+
+  // case files
+
+  string case_name = "";
+  logic [31:0] strips [MAX_LINES * LANES];
+  int strip_lines = 0;
+  logic [31:0] ped_case [LANES * 512];
+  int setup_count = 0;
+  logic [2:0] setup_lane [MAX_SETUP];
+  logic [8:0] setup_addr [MAX_SETUP];
+  logic [15:0] setup_value [MAX_SETUP];
+  int action_count = 0;
+  int action_cycle [MAX_ACTIONS];
+  logic [2:0] action_lane [MAX_ACTIONS];
+  logic [8:0] action_addr [MAX_ACTIONS];
+  logic [15:0] action_value [MAX_ACTIONS];
+  int event_lines = 0;
+  int event_line [MAX_EVENTS];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    string line;
+    string key;
+    int fd;
+    int count;
+    int lane;
+    int cycle;
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic [31:0] value2;
+    bit in_event;
+    int last_first;
+
+    case_name = name;
+    path = {"tests/cases/", name, "/"};
+    if (!file_exists({path, "strips.hex"}) || !file_exists({path, "pedestal.hex"}) ||
+        !file_exists({path, "setup.txt"}) || !file_exists({path, "expected.txt"})) begin
+      fail({"case files missing under ", path});
+      finish_bench();
+    end
+
+    for (int i = 0; i < MAX_LINES * LANES; i++)
+      strips[i] = 32'hFFFF_FFFF;
+    $readmemh({path, "strips.hex"}, strips);
+    strip_lines = 0;
+    while (strip_lines < MAX_LINES && strips[strip_lines * LANES] !== 32'hFFFF_FFFF)
+      strip_lines++;
+    for (int i = 0; i < LANES * 512; i++)
+      ped_case[i] = 32'hX;
+    $readmemh({path, "pedestal.hex"}, ped_case);
+    for (int i = 0; i < LANES * 512; i++)
+      if ($isunknown(ped_case[i])) begin
+        fail($sformatf("%spedestal.hex has no word %0d", path, i));
+        break;
+      end
+
+    setup_count = 0;
+    fd = $fopen({path, "setup.txt"}, "r");
+    while (!$feof(fd) && setup_count < MAX_SETUP) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line.substr(0, 0) == "#")
+        continue;
+      count = $sscanf(line, "%h %h %h", value0, value1, value2);
+      if (count != 3)
+        continue;
+      setup_lane[setup_count] = value0[2:0];
+      setup_addr[setup_count] = value1[8:0];
+      setup_value[setup_count] = value2[15:0];
+      setup_count++;
+    end
+    $fclose(fd);
+
+    action_count = 0;
+    fd = $fopen({path, "actions.txt"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd) && action_count < MAX_ACTIONS) begin
+        line = "";
+        void'($fgets(line, fd));
+        if (line.len() == 0 || line.substr(0, 0) == "#")
+          continue;
+        count = $sscanf(line, "%d write %h %h %h", cycle, value0, value1, value2);
+        if (count != 4)
+          continue;
+        action_cycle[action_count] = cycle;
+        action_lane[action_count] = value0[2:0];
+        action_addr[action_count] = value1[8:0];
+        action_value[action_count] = value2[15:0];
+        action_count++;
+      end
+      $fclose(fd);
+    end
+
+    exp_count = 0;
+    in_event = 0;
+    fd = $fopen({path, "expected.txt"}, "r");
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line.substr(0, 0) == "#")
+        continue;
+      key = "";
+      void'($sscanf(line, "%s", key));
+      if (key == "event") begin
+        if (exp_count >= MAX_EVENTS) begin
+          fail("expected.txt holds more events than the bench can hold");
+          break;
+        end
+        void'($sscanf(line, "event %h %h", value0, value1));
+        exp_trigger[exp_count] = value0[15:0];
+        exp_mask[exp_count] = value1[6:0];
+        for (int l = 0; l < LANES; l++) begin
+          exp_clusters[exp_count][l] = 0;
+          exp_status[exp_count][l] = 32'hX;
+        end
+        exp_count++;
+        in_event = 1;
+      end else if (key == "cluster" && in_event) begin
+        void'($sscanf(line, "cluster %d %h %h", lane, value0, value1));
+        if (lane < 0 || lane >= LANES || exp_clusters[exp_count - 1][lane] >= MAX_CLUSTERS)
+          fail({"expected.txt line out of range: ", line});
+        else begin
+          exp_word0[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value0;
+          exp_word1[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value1;
+          exp_clusters[exp_count - 1][lane]++;
+        end
+      end else if (key == "status" && in_event) begin
+        void'($sscanf(line, "status %d %h", lane, value0));
+        if (lane >= 0 && lane < LANES)
+          exp_status[exp_count - 1][lane] = value0;
+      end else if (key == "end") begin
+        in_event = 0;
+      end
+    end
+    $fclose(fd);
+    for (int e = 0; e < exp_count; e++)
+      for (int l = 0; l < LANES; l++)
+        if (exp_mask[e][l] && $isunknown(exp_status[e][l]))
+          fail($sformatf("expected.txt event %0d has no status for lane %0d", e, l));
+
+    // event starts in the stimulus: a first with no other first in the 128 lines before
+    event_lines = 0;
+    last_first = -1000;
+    for (int k = 0; k < strip_lines; k++) begin
+      bit any_first;
+      any_first = 0;
+      for (int l = 0; l < LANES; l++)
+        if (strips[k * LANES + l][29] && strips[k * LANES + l][28])
+          any_first = 1;
+      if (any_first) begin
+        if (k - last_first > 128 && event_lines < MAX_EVENTS) begin
+          event_line[event_lines] = k;
+          event_lines++;
+        end
+        last_first = k;
+      end
+    end
+    note($sformatf("case %s: %0d strip lines, %0d setup writes, %0d actions, %0d events expected",
+                   name, strip_lines, setup_count, action_count, exp_count));
+  endtask
+
+  task automatic load_pedestals();
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < 512; a++)
+        write_ped(l[2:0], a[8:0], ped_case[l * 512 + a]);
+  endtask
+
+  task automatic send_setup();
+    for (int i = 0; i < setup_count; i++)
+      write_reg(setup_lane[i], setup_addr[i], setup_value[i]);
+  endtask
+
+  task automatic configure_case();
+    load_pedestals();
+    send_setup();
+    sync_commands();
+  endtask
+
+  // strip stimulus
+
+  int stim_line = -1;
+  bit stim_abort = 0;
+  bit stim_running = 0;
+  int gap_count = 0;
+  int gap_line [8];
+  int gap_length [8];
+  int mute_from [LANES];
+  int mute_to [LANES];
+  longint line_edge [MAX_LINES];
+  int lane_event [LANES];
+  int lane_index [LANES];
+  longint chip_end [LANES][MAX_EVENTS][4];
+
+  task automatic drive_idle();
+    lane_valid = '0;
+    lane_first = '0;
+  endtask
+
+  // every input changes one DRIVE_DELAY after the edge, clear of clocks that pass through cells in the design
+  task automatic next_drive_point();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic clear_stimulus_options();
+    gap_count = 0;
+    for (int l = 0; l < LANES; l++) begin
+      mute_from[l] = 0;
+      mute_to[l] = 0;
+    end
+  endtask
+
+  task automatic track_strip(input int lane, input bit valid, input bit first);
+    if (!valid)
+      return;
+    if (first) begin
+      lane_event[lane]++;
+      lane_index[lane] = 0;
+    end else begin
+      lane_index[lane]++;
+    end
+    if (lane_event[lane] >= 0 && lane_event[lane] < MAX_EVENTS && lane_index[lane] < 256 &&
+        lane_index[lane] % 64 == 63)
+      chip_end[lane][lane_event[lane]][lane_index[lane] / 64] = edge_count;
+  endtask
+
+  task automatic drive_line(input int line);
+    logic [LANES-1:0] valid;
+    logic [LANES-1:0] first;
+    logic [LANES*14-1:0] high;
+    logic [LANES*14-1:0] low;
+    logic [31:0] field;
+    for (int l = 0; l < LANES; l++) begin
+      field = strips[line * LANES + l];
+      valid[l] = field[29] && !(line >= mute_from[l] && line < mute_to[l]);
+      first[l] = field[28] && valid[l];
+      high[l * 14 +: 14] = field[13:0];
+      low[l * 14 +: 14] = field[27:14];
+      track_strip(l, valid[l], first[l]);
+    end
+    lane_valid = valid;
+    lane_first = first;
+    lane_high = high;
+    lane_low = low;
+    line_edge[line] = edge_count;
+  endtask
+
+  task automatic play(input int from, input int to);
+    stim_running = 1;
+    stim_line = -1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_event[l] = -1;
+      lane_index[l] = 0;
+      for (int e = 0; e < MAX_EVENTS; e++)
+        for (int c = 0; c < 4; c++)
+          chip_end[l][e][c] = -1;
+    end
+    for (int line = from; line < to && !stim_abort; line++) begin
+      for (int g = 0; g < gap_count; g++)
+        if (gap_line[g] == line)
+          repeat (gap_length[g]) begin
+            next_drive_point();
+            drive_idle();
+          end
+      next_drive_point();
+      stim_line = line;
+      drive_line(line);
+    end
+    next_drive_point();
+    drive_idle();
+    stim_line = MAX_LINES;
+    stim_running = 0;
+  endtask
+
+  task automatic run_actions();
+    for (int i = 0; i < action_count; i++) begin
+      while (stim_line < action_cycle[i])
+        @(posedge clk);
+      write_reg(action_lane[i], action_addr[i], action_value[i]);
+    end
+  endtask
+
+  task automatic start_actions();
+    fork
+      run_actions();
+    join_none
+  endtask
+
+  task automatic reset_scoreboard();
+    exp_next = 0;
+    events_received = 0;
+    rec_len = 0;
+  endtask
+
+  task automatic wait_events(input int limit);
+    int waited;
+    waited = 0;
+    while ((stim_running || exp_next < exp_count) && waited < limit) begin
+      @(posedge clk);
+      if (!stim_running)
+        waited++;
+    end
+    if (exp_next < exp_count)
+      fail($sformatf("case %s: %0d of %0d expected events arrived", case_name, exp_next, exp_count));
+  endtask
+
+  task automatic wait_quiet(input int quiet_cycles, input int limit);
+    int waited;
+    waited = 0;
+    while ((stim_running || edge_count - last_word_edge < quiet_cycles || rec_len != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic check_clean_counters();
+    drain_responses(5000);
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    for (int l = 0; l < LANES; l++)
+      expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
+    drain_responses(5000);
+  endtask
+
+  task automatic check_reset_values();
+    expect_reg(3'd0, REG_TRIGGER, 16'h0);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_LANE_COUNT, LANES);
+    for (int l = 0; l < LANES; l++) begin
+      expect_reg(l[2:0], REG_CONTROL, 16'h0);
+      expect_reg(l[2:0], REG_HIT_THRESHOLD, 16'd200);
+      expect_reg(l[2:0], REG_MIN_COUNT, 16'd16);
+      expect_reg(l[2:0], REG_FACTORS, 16'h060A);
+      expect_reg(l[2:0], REG_STATUS, 16'h0002);
+      expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
+    end
+    drain_responses(5000);
+  endtask
+
+  task automatic run_case_strict(input string name);
+    load_case(name);
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    configure_case();
+    start_actions();
+    play(0, strip_lines);
+    wait_events(12000);
+    check_clean_counters();
+  endtask
+
+  // workload: rated occupancy and the throughput figure
+
+  task automatic test_workload();
+    string spacing;
+    real mean;
+    longint interval;
+    longint worst;
+    run_case_strict("workload");
+    if (events_received < 4 || events_received > MAX_EVENTS) begin
+      fail("too few events for the throughput figure");
+      return;
+    end
+    worst = 0;
+    spacing = "";
+    for (int e = 2; e < events_received; e++) begin
+      interval = trailer_edge[e] - trailer_edge[e - 1];
+      spacing = {spacing, $sformatf(" %0d", interval)};
+      if (interval > worst)
+        worst = interval;
+    end
+    mean = real'(trailer_edge[events_received - 1] - trailer_edge[1]) / real'(events_received - 2);
+    note($sformatf("trailer spacing over events 1 to %0d:%s", events_received - 1, spacing));
+    note($sformatf("trailer spacing mean %0.3f, worst %0d cycles", mean, worst));
+    $display("FIGURE event_cycles %0.2f", mean);
+    if (mean > 257.0)
+      fail($sformatf("mean trailer spacing %0.3f cycles is above 257", mean));
+  endtask
+
+  task automatic test_basic();
+    run_case_strict("basic");
+  endtask
+
+  task automatic test_firsts();
+    run_case_strict("firsts");
+  endtask
+
+  // corner: arithmetic corners, latency bound and trigger load
+
+  task automatic test_corner();
+    logic [15:0] loaded;
+    bit trigger_action;
+    int checked;
+    int skipped;
+    int lane;
+    int chip;
+    int last_strip;
+    longint deadline;
+    longint latency;
+
+    load_case("corner");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    configure_case();
+
+    trigger_action = 0;
+    for (int i = 0; i < action_count; i++)
+      if (action_addr[i] == REG_TRIGGER)
+        trigger_action = 1;
+    if (!trigger_action && exp_count > 0) begin
+      // the load wraps the 16-bit trigger number within the case
+      loaded = 16'hFFFE;
+      for (int e = exp_count - 1; e >= 0; e--)
+        exp_trigger[e] = loaded + (exp_trigger[e] - exp_trigger[0]);
+      load_trigger(command_header(OP_TRIGGER_LOAD, 3'd7, 9'h1FF), loaded);
+      expect_reg(3'd0, REG_TRIGGER, loaded);
+      drain_responses(5000);
+    end else begin
+      fail("corner case writes TRIGGER itself, so the trigger load is not tested");
+    end
+
+    start_actions();
+    play(0, strip_lines);
+    wait_events(12000);
+    check_clean_counters();
+
+    // the bound is taken from the chip's last strip, extended by one cycle for each strip that the
+    // merge must pass before the cluster can close
+    checked = 0;
+    skipped = 0;
+    for (int e = 0; e < events_received && e < MAX_EVENTS; e++) begin
+      if (!first_record_valid[e]) begin
+        skipped++;
+        continue;
+      end
+      lane = first_record_word[e][31:29];
+      chip = first_record_word[e][28:21] / 64;
+      last_strip = int'(first_record_word[e][28:21]) + int'(first_record_word[e][20:15]) - 1;
+      if (last_strip / 64 != chip || (last_strip % 64 == 63 && chip != 3) || lane >= LANES) begin
+        skipped++;
+        continue;
+      end
+      if (chip_end[lane][e][chip] < 0 || header_edge[e] > chip_end[lane][e][chip]) begin
+        skipped++;
+        continue;
+      end
+      latency = first_record_seen[e] - chip_end[lane][e][chip];
+      deadline = 40 + (last_strip % 64);
+      note($sformatf("event %0d: first record %h on up_data %0d cycles after the last strip of chip %0d (bound %0d)",
+                     e, first_record_word[e], latency, chip, deadline));
+      if (latency > deadline)
+        fail($sformatf("event %0d: record %h came %0d cycles after its chip's last strip, bound %0d",
+                       e, first_record_word[e], latency, deadline));
+      checked++;
+    end
+    note($sformatf("latency checked on %0d events, %0d not applicable", checked, skipped));
+    if (checked == 0)
+      fail("no event gave a record to check the latency bound on");
+  endtask
+
+  // overload: drops and long uplink stalls
+
+  int stall_from [4];
+  int stall_to [4];
+  int stall_count = 0;
+  bit ready_random = 0;
+  bit ready_running = 0;
+
+  longint stall_end_edge = 0;
+
+  task automatic drive_ready();
+    longint start;
+    longint now;
+    bit stalled;
+    start = edge_count;
+    stall_end_edge = start;
+    for (int s = 0; s < stall_count; s++)
+      if (start + stall_to[s] > stall_end_edge)
+        stall_end_edge = start + stall_to[s];
+    ready_running = 1;
+    while (ready_running) begin
+      next_drive_point();
+      now = edge_count - start;
+      stalled = 0;
+      for (int s = 0; s < stall_count; s++)
+        if (now >= stall_from[s] && now < stall_to[s])
+          stalled = 1;
+      if (!stalled && ready_random)
+        stalled = random_below(4) == 0;
+      up_ready = !stalled;
+    end
+    up_ready = 1'b1;
+  endtask
+
+  task automatic test_overload();
+    logic [15:0] dropped;
+    logic [15:0] trigger_step;
+    int missing;
+    int expected_total;
+    int passes;
+    int events_per_pass;
+    int pass_cycles;
+    load_case("overload");
+    check_mode = MODE_OVERLOAD;
+    reset_scoreboard();
+    overload_skipped = 0;
+    configure_case();
+
+    // the case is played several times over, so the stalls can fill the queue of four events
+    passes = MAX_EVENTS / exp_count;
+    if (passes > 4)
+      passes = 4;
+    events_per_pass = exp_count;
+    trigger_step = exp_trigger[events_per_pass - 1] - exp_trigger[0] + 16'd1;
+    for (int p = 1; p < passes; p++)
+      for (int e = 0; e < events_per_pass; e++) begin
+        int copy;
+        copy = p * events_per_pass + e;
+        exp_trigger[copy] = exp_trigger[e] + 16'(p) * trigger_step;
+        exp_mask[copy] = exp_mask[e];
+        for (int l = 0; l < LANES; l++) begin
+          exp_status[copy][l] = exp_status[e][l];
+          exp_status[copy][l][23:20] = exp_status[e][l][23:20] + 4'(p * events_per_pass);
+          exp_clusters[copy][l] = exp_clusters[e][l];
+          for (int i = 0; i < exp_clusters[e][l]; i++) begin
+            exp_word0[copy][l][i] = exp_word0[e][l][i];
+            exp_word1[copy][l][i] = exp_word1[e][l][i];
+          end
+        end
+      end
+    exp_count = passes * events_per_pass;
+    pass_cycles = strip_lines + 100;
+
+    stall_count = 2;
+    stall_from[0] = (event_lines > 1) ? event_line[1] + 50 : strip_lines / 4;
+    stall_to[0] = stall_from[0] + 2000;
+    stall_from[1] = passes * pass_cycles * 4 / 5;
+    stall_to[1] = stall_from[1] + 2500;
+    ready_random = 1;
+    note($sformatf("overload: %0d passes of %0d events, uplink stalls of 2000 and 2500 cycles", passes,
+                   events_per_pass));
+    fork
+      drive_ready();
+    join_none
+    for (int p = 0; p < passes; p++) begin
+      play(0, strip_lines);
+      repeat (pass_cycles - strip_lines - 1)
+        next_drive_point();
+    end
+    while (edge_count < stall_end_edge)
+      @(posedge clk);
+    wait_quiet(3000, 40000);
+    ready_running = 0;
+    repeat (4) @(posedge clk);
+    ready_random = 0;
+
+    missing = overload_skipped + (exp_count - exp_next);
+    read_reg_now(3'd0, REG_EVENTS_DROPPED, dropped);
+    expected_total = 0;
+    for (int e = 0; e < exp_count; e++)
+      for (int l = 0; l < LANES; l++)
+        if (exp_mask[e][l])
+          expected_total += exp_clusters[e][l];
+    note($sformatf("overload: %0d of %0d events sent, %0d dropped whole, EVENTS_DROPPED %0d",
+                   events_received, exp_count, missing, dropped));
+    note($sformatf("overload: %0d clusters sent, %0d dropped in lanes, %0d lane statuses missing, %0d expected in all",
+                   overload_clusters_sent, overload_clusters_dropped, overload_lane_missing, expected_total));
+    if (dropped != missing[15:0])
+      fail($sformatf("EVENTS_DROPPED is %0d, %0d trigger numbers are missing", dropped, missing));
+    if (missing == 0)
+      fail("the uplink stalls dropped no event, so the event drop was not exercised");
+    if (overload_clusters_dropped == 0)
+      fail("no cluster was dropped, so the record FIFO overflow was not exercised");
+    if (rec_len != 0)
+      fail("an event record was left unfinished");
+  endtask
+
+  // config: memories and registers over the command port
+
+  function automatic logic [31:0] ped_pattern(input int lane, input int addr);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (lane * 512 + addr + 1);
+    return {lane[2:0], addr[8:0], value[19:0] ^ value[31:12]};
+  endfunction
+
+  logic [31:0] ped_shadow [LANES * 512];
+
+  task automatic play_lane_events(input int lane, input int events, input int gap);
+    logic [LANES-1:0] valid;
+    logic [LANES-1:0] first;
+    stim_running = 1;
+    for (int e = 0; e < events && !stim_abort; e++) begin
+      for (int s = 0; s < 256 && !stim_abort; s++) begin
+        next_drive_point();
+        valid = '0;
+        first = '0;
+        valid[lane] = 1'b1;
+        first[lane] = (s == 0);
+        lane_valid = valid;
+        lane_first = first;
+        lane_high[lane * 14 +: 14] = 14'(2000 + random_below(64) + ((s % 37 == 5) ? 3000 : 0));
+        lane_low[lane * 14 +: 14] = 14'(1500 + random_below(16) + ((s % 37 == 5) ? 150 : 0));
+      end
+      repeat (gap) begin
+        next_drive_point();
+        drive_idle();
+      end
+    end
+    next_drive_point();
+    drive_idle();
+    stim_running = 0;
+  endtask
+
+  task automatic wait_drained(input int lane, input int limit);
+    logic [15:0] status;
+    int waited;
+    waited = 0;
+    status = 16'h0;
+    while (waited < limit) begin
+      read_reg_now(lane[2:0], REG_STATUS, status);
+      if (status[1] && !status[0])
+        break;
+      repeat (100) @(posedge clk);
+      waited += 100;
+    end
+    if (!(status[1] && !status[0]))
+      fail($sformatf("lane %0d not drained after %0d cycles (STATUS %h)", lane, limit, status));
+  endtask
+
+  task automatic test_config();
+    logic [15:0] errors_before;
+    logic [15:0] errors_after;
+    logic [15:0] value;
+    int refused_reads;
+    int addr;
+    int busy;
+    logic [31:0] broadcast;
+
+    check_mode = MODE_LOOSE;
+
+    // reset values and unlisted addresses
+    check_reset_values();
+    expect_reg(3'd0, 9'h006, 16'h0);
+    expect_reg(3'd5, 9'h0FF, 16'h0);
+    expect_reg(3'd2, 9'h104, 16'h0);
+    expect_reg(3'd0, 9'h1FF, 16'h0);
+
+    // every pedestal word of every lane
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < 512; a++) begin
+        ped_shadow[l * 512 + a] = ped_pattern(l, a);
+        write_ped(l[2:0], a[8:0], ped_shadow[l * 512 + a]);
+      end
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < 512; a++)
+        expect_ped(l[2:0], a[8:0], ped_shadow[l * 512 + a]);
+    drain_responses(20000);
+    note("pedestal memories written and read back");
+
+    // broadcast pedestal writes
+    for (int i = 0; i < 12; i++) begin
+      addr = (i < 4) ? ((i == 0) ? 0 : (i == 1) ? 1 : (i == 2) ? 510 : 511) : int'(random_below(512));
+      broadcast = random32();
+      write_ped(3'd7, addr[8:0], broadcast);
+      for (int l = 0; l < LANES; l++) begin
+        ped_shadow[l * 512 + addr] = broadcast;
+        expect_ped(l[2:0], addr[8:0], broadcast);
+      end
+    end
+
+    // lane registers: distinct values, field masks, read-only and unlisted addresses
+    for (int l = 0; l < LANES; l++) begin
+      write_reg(l[2:0], REG_HIT_THRESHOLD, 16'h2A5A ^ 16'(l * 16'h0111));
+      write_reg(l[2:0], REG_MIN_COUNT, 16'(5 + 17 * l));
+      write_reg(l[2:0], REG_FACTORS, 16'h1503 + 16'(l * 16'h0101));
+      write_reg(l[2:0], REG_STATUS, 16'hFFFF);
+      write_reg(l[2:0], REG_ACCESS_DROPS, 16'h1234);
+      write_reg(l[2:0], 9'h006, 16'hFFFF);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      expect_reg(l[2:0], REG_HIT_THRESHOLD, (16'h2A5A ^ 16'(l * 16'h0111)) & 16'h3FFF);
+      expect_reg(l[2:0], REG_MIN_COUNT, 16'(5 + 17 * l) & 16'h007F);
+      expect_reg(l[2:0], REG_FACTORS, (16'h1503 + 16'(l * 16'h0101)) & 16'h1F1F);
+      expect_reg(l[2:0], REG_STATUS, 16'h0002);
+      expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
+      expect_reg(l[2:0], 9'h006, 16'h0);
+      expect_reg(l[2:0], REG_CONTROL, 16'h0);
+    end
+    write_reg(3'd4, REG_HIT_THRESHOLD, 16'hFFFF);
+    write_reg(3'd4, REG_MIN_COUNT, 16'hFFFF);
+    write_reg(3'd4, REG_FACTORS, 16'hFFFF);
+    write_reg(3'd4, REG_CONTROL, 16'hFFFE);
+    expect_reg(3'd4, REG_HIT_THRESHOLD, 16'h3FFF);
+    expect_reg(3'd4, REG_MIN_COUNT, 16'h007F);
+    expect_reg(3'd4, REG_FACTORS, 16'h1F1F);
+    expect_reg(3'd4, REG_CONTROL, 16'h0000);
+    write_reg(3'd7, REG_MIN_COUNT, 16'h0033);
+    for (int l = 0; l < LANES; l++)
+      expect_reg(l[2:0], REG_MIN_COUNT, 16'h0033);
+
+    // global registers
+    write_reg(3'd0, REG_TRIGGER, 16'hBEEF);
+    expect_reg(3'd0, REG_TRIGGER, 16'hBEEF);
+    load_trigger(command_header(OP_TRIGGER_LOAD, 3'd7, 9'h1FF), 16'h1357);
+    expect_reg(3'd3, REG_TRIGGER, 16'h1357);
+    write_reg(3'd6, REG_TRIGGER, 16'h2468);
+    expect_reg(3'd6, REG_TRIGGER, 16'h2468);
+    write_reg(3'd0, REG_LANE_COUNT, 16'h0001);
+    write_reg(3'd0, REG_EVENTS_DROPPED, 16'h0005);
+    write_reg(3'd0, REG_COMMAND_ERRORS, 16'h0007);
+    expect_reg(3'd0, REG_LANE_COUNT, LANES);
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    drain_responses(5000);
+
+    // headers with unused opcodes, each followed by a read to prove the framing
+    for (int op = 0; op < 16; op++) begin
+      if (op >= 1 && op <= 5)
+        continue;
+      send_packet(1, command_header(op[3:0], 3'd1, 9'h002), 16'h0, 16'h0);
+      expect_reg(3'd1, REG_MIN_COUNT, 16'h0033);
+    end
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'd11);
+
+    // lane code 6 is refused for lane requests
+    write_reg(3'd6, REG_HIT_THRESHOLD, 16'h0777);
+    write_ped(3'd6, 9'd5, 32'h0BAD_0BAD);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'd13);
+    for (int l = 0; l < LANES; l++)
+      expect_ped(l[2:0], 9'd5, ped_shadow[l * 512 + 5]);
+    drain_responses(5000);
+    for (int l = 0; l < LANES; l++) begin
+      read_reg_now(l[2:0], REG_HIT_THRESHOLD, value);
+      if (value == 16'h0777)
+        fail($sformatf("register write with lane code 6 reached lane %0d", l));
+    end
+
+    // refused reads answer with the error bit
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_before);
+    expect_refused(OP_REG_READ, 3'd6, REG_HIT_THRESHOLD);
+    expect_refused(OP_REG_READ, 3'd7, REG_HIT_THRESHOLD);
+    expect_refused(OP_PED_READ, 3'd6, 9'd7);
+    expect_refused(OP_PED_READ, 3'd7, 9'd7);
+    refused_reads = 4;
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_after);
+    note($sformatf("refused reads moved COMMAND_ERRORS from %0d to %0d", errors_before, errors_after));
+    if (errors_after != errors_before && errors_after != errors_before + refused_reads)
+      fail($sformatf("COMMAND_ERRORS went from %0d to %0d over %0d refused reads",
+                     errors_before, errors_after, refused_reads));
+
+    // a running lane refuses configuration
+    busy = 2;
+    write_reg(busy[2:0], REG_CONTROL, 16'h0001);
+    expect_reg(busy[2:0], REG_CONTROL, 16'h0001);
+    drain_responses(5000);
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_before);
+    fork
+      play_lane_events(busy, 2, 0);
+    join_none
+    repeat (60) @(posedge clk);
+    expect_reg_masked(busy[2:0], REG_STATUS, 16'h0001, 16'h0003);
+    write_ped(busy[2:0], 9'd40, 32'h1111_2222);
+    expect_refused(OP_PED_READ, busy[2:0], 9'd40);
+    write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
+    write_reg(busy[2:0], REG_MIN_COUNT, 16'h0001);
+    write_reg(busy[2:0], REG_FACTORS, 16'h0101);
+    expect_reg(busy[2:0], REG_HIT_THRESHOLD, (16'h2A5A ^ 16'(busy * 16'h0111)) & 16'h3FFF);
+    expect_reg(busy[2:0], REG_MIN_COUNT, 16'h0033);
+    expect_reg(busy[2:0], REG_FACTORS, (16'h1503 + 16'(busy * 16'h0101)) & 16'h1F1F);
+    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd5);
+
+    // a broadcast with one lane running reaches every other lane
+    broadcast = 32'h5A5A_A5A5;
+    write_ped(3'd7, 9'd41, broadcast);
+    write_reg(3'd7, REG_HIT_THRESHOLD, 16'h0246);
+    for (int l = 0; l < LANES; l++) begin
+      if (l == busy) begin
+        expect_refused(OP_PED_READ, busy[2:0], 9'd41);
+        expect_reg(busy[2:0], REG_HIT_THRESHOLD, (16'h2A5A ^ 16'(busy * 16'h0111)) & 16'h3FFF);
+      end else begin
+        ped_shadow[l * 512 + 41] = broadcast;
+        expect_ped(l[2:0], 9'd41, broadcast);
+        expect_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0246);
+        expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
+      end
+    end
+    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd8);
+    drain_responses(5000);
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_after);
+    note($sformatf("refusals to the running lane moved COMMAND_ERRORS from %0d to %0d",
+                   errors_before, errors_after));
+
+    // once disabled and drained the lane takes configuration again
+    write_reg(busy[2:0], REG_CONTROL, 16'h0000);
+    wait (!stim_running);
+    wait_drained(busy, 4000);
+    expect_ped(busy[2:0], 9'd40, ped_shadow[busy * 512 + 40]);
+    expect_ped(busy[2:0], 9'd41, ped_shadow[busy * 512 + 41]);
+    write_ped(busy[2:0], 9'd40, 32'h1111_2222);
+    write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
+    expect_ped(busy[2:0], 9'd40, 32'h1111_2222);
+    expect_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
+    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd8);
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_LANE_COUNT, LANES);
+    drain_responses(10000);
+    note($sformatf("%0d events of the running lane seen", events_received));
+    if (events_received != 2)
+      fail($sformatf("the running lane gave %0d events, expected 2", events_received));
+  endtask
+
+  // lanes: disable, silent lane and re-enable during back-to-back events
+
+  task automatic test_lanes();
+    logic [15:0] status;
+    logic [31:0] original;
+    longint interval;
+    longint timeout_span;
+    int off_lane;
+    int silent_lane;
+    int silent_gap;
+
+    load_case("workload");
+    if (event_lines < 14 || exp_count < 14) begin
+      fail("the workload case is too short for the lane run");
+      return;
+    end
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    off_lane = 1;
+    silent_lane = 4;
+    silent_gap = 1400;
+
+    // lane 1 leaves after event 1 and joins again at event 10
+    for (int e = 2; e <= 9; e++) begin
+      exp_mask[e][off_lane] = 1'b0;
+      exp_clusters[e][off_lane] = 0;
+    end
+    // lane 4 is silent from event 4 to event 7
+    for (int e = 4; e <= 7; e++) begin
+      exp_clusters[e][silent_lane] = 0;
+      exp_status[e][silent_lane] = {3'(silent_lane), 4'b0000, 1'b1, exp_status[e][silent_lane][23:20], 20'h0};
+    end
+    clear_stimulus_options();
+    mute_from[silent_lane] = event_line[4];
+    mute_to[silent_lane] = event_line[8];
+    // The gap opens a few lines into event 5, after the last strips of event 4 on every lane,
+    // since the case skews the lanes' strips marked first by up to 3 cycles.
+    gap_count = 1;
+    gap_line[0] = event_line[5] + 8;
+    gap_length[0] = silent_gap;
+
+    configure_case();
+    stim_line = -1;
+    fork
+      play(0, strip_lines);
+    join_none
+
+    wait (stim_line >= event_line[1] + 40);
+    write_reg(off_lane[2:0], REG_CONTROL, 16'h0000);
+    wait (stim_line >= event_line[2] + 120);
+    wait_drained(off_lane, 1500);
+    original = ped_case[off_lane * 512 + 77];
+    write_ped(off_lane[2:0], 9'd77, ~original);
+    expect_ped(off_lane[2:0], 9'd77, ~original);
+    write_ped(off_lane[2:0], 9'd77, original);
+    expect_ped(off_lane[2:0], 9'd77, original);
+    expect_reg(off_lane[2:0], REG_ACCESS_DROPS, 16'h0);
+
+    wait (stim_line >= event_line[6] + 40);
+    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0004, 16'h0004);
+
+    wait (stim_line >= event_line[9] + 40);
+    write_reg(off_lane[2:0], REG_CONTROL, 16'h0001);
+    wait (stim_line >= event_line[10] + 100);
+    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0000, 16'h0004);
+
+    wait_events(12000);
+    check_clean_counters();
+    if (events_received < 16)
+      return;
+
+    timeout_span = trailer_edge[4] - line_edge[event_line[5] - 1];
+    note($sformatf("event 4 closed %0d cycles after its last strip", timeout_span));
+    if (timeout_span < 1024 || timeout_span > 1024 + 300)
+      fail($sformatf("silent lane closed %0d cycles after the last strip, expected 1024 and a little more",
+                     timeout_span));
+    interval = (trailer_edge[exp_count - 1] - trailer_edge[6]) / (exp_count - 7);
+    note($sformatf("mean trailer spacing over events 6 to %0d: %0d cycles", exp_count - 1, interval));
+    if (interval > 257)
+      fail($sformatf("mean trailer spacing %0d cycles with a lane absent, limit 257", interval));
+  endtask
+
+  // resets
+
+  task automatic check_kept_pedestals();
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 4; i++) begin
+        int a;
+        a = (i * 131 + l * 37) % 512;
+        expect_ped(l[2:0], a[8:0], ped_case[l * 512 + a]);
+      end
+  endtask
+
+  task automatic test_reset_core();
+    longint accepts;
+    int record_words;
+    logic [31:0] data;
+    bit error;
+
+    load_case("basic");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    configure_case();
+    fork
+      play(0, strip_lines);
+    join_none
+
+    // wait for an event on the way, then cut a TRIGGER write after its header
+    wait (events_received >= 1);
+    while (rec_len < 2 && stim_running)
+      @(posedge clk);
+    accepts = cmd_accepts;
+    fork
+      write_reg(3'd0, REG_TRIGGER, 16'h7777);
+    join_none
+    wait (cmd_accepts > accepts);
+    #1.0;
+    record_words = rec_len;
+    stim_abort = 1;
+    set_resets(1'b0, cmd_rst_n);
+    note($sformatf("rst_n falls with %0d words of a record sent and %0d events received",
+                   record_words, events_received));
+    fork
+      begin
+        #(RESET_LENGTH);
+        set_resets(1'b1, cmd_rst_n);
+      end
+    join_none
+
+    // offered before the port opens, so it meets the port in its first open cycle
+    begin
+      longint target;
+      target = queue_word(command_header(OP_PED_READ, 3'd0, 9'd3));
+      target = queue_word(command_header(OP_REG_READ, 3'd0, REG_LANE_COUNT));
+      queue_idle(15);
+      target = queue_word(command_header(OP_REG_READ, 3'd0, REG_TRIGGER));
+      queue_idle(16);
+      wait_words_sent(target);
+      cmd_idle(0);
+    end
+    wait (!stim_running);
+    stim_abort = 0;
+    rec_len = 0;
+    note($sformatf("%0d events matched before the reset", exp_next));
+
+    // the three words above must have been discarded, so the next response is this one
+    read_now(OP_REG_READ, 3'd2, REG_STATUS, data, error);
+    if (error || data != 32'h0002)
+      fail($sformatf("lane 2 STATUS after reset is %h", data));
+    check_reset_values();
+    check_kept_pedestals();
+    drain_responses(5000);
+
+    reset_scoreboard();
+    send_setup();
+    sync_commands();
+    play(0, strip_lines);
+    wait_events(12000);
+    check_clean_counters();
+  endtask
+
+  task automatic cut_packet_with_cmd_reset(input int words, input logic [15:0] word0, input logic [15:0] word1,
+                                           input logic [15:0] word2, input int offset);
+    longint sent;
+    realtime previous;
+    realtime fall;
+    sent = cmd_words_queued;
+    fork
+      send_packet(words, word0, word1, word2);
+    join_none
+    wait_words_sent(sent + words - 1);
+    previous = $realtime;
+    fall = previous + CMD_PERIOD + offset * period_ns + 1.0;
+    if (fall > $realtime)
+      #(fall - $realtime);
+    set_resets(rst_n, 1'b0);
+    note($sformatf("cmd_rst_n falls %0.1f ns from the edge meant for the last word of packet %h",
+                   $realtime - (previous + CMD_PERIOD), word0));
+
+    // waits through the reset and meets the port in its first open cycle, so it must be discarded
+    #(CMD_PERIOD * 2.0);
+    void'(queue_word(command_header(OP_REG_READ, 3'd0, REG_LANE_COUNT)));
+    #(RESET_LENGTH - CMD_PERIOD * 2.0);
+    set_resets(rst_n, 1'b1);
+    wait_words_sent(sent + words + 1);
+    resume_after_reset();
+  endtask
+
+  task automatic test_reset_cmd();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    int addr;
+    int written;
+
+    load_case("basic");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    load_pedestals();
+    write_reg(3'd3, REG_HIT_THRESHOLD, 16'h0155);
+    write_reg(3'd0, REG_TRIGGER, 16'h4321);
+
+    // the last word of a pedestal write, cut at each core cycle around its transfer
+    written = 0;
+    for (int offset = -2; offset <= 7; offset++) begin
+      addr = 100 + 2 * (offset + 2);
+      old_value = ped_case[addr];
+      new_value = ~old_value;
+      cut_packet_with_cmd_reset(3, command_header(OP_PED_WRITE, 3'd0, addr[8:0]), new_value[15:0],
+                                new_value[31:16], offset);
+      read_now(OP_PED_READ, 3'd0, addr[8:0], data, error);
+      if (error)
+        fail($sformatf("pedestal read after command reset at offset %0d refused", offset));
+      // A last word accepted at or before the edge that closes the port may or may not be
+      // executed (interface specification, Resets), so either value stands.
+      else if (data != old_value && data != new_value)
+        fail($sformatf("offset %0d: pedestal word is %h, neither %h nor %h", offset, data, old_value, new_value));
+      if (data == new_value)
+        written++;
+      write_ped(3'd0, addr[8:0], old_value);
+      expect_ped(3'd0, addr[8:0], old_value);
+    end
+    note($sformatf("%0d of 10 cut pedestal writes completed", written));
+    expect_reg(3'd3, REG_HIT_THRESHOLD, 16'h0155);
+    expect_reg(3'd0, REG_TRIGGER, 16'h4321);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    drain_responses(5000);
+    write_reg(3'd3, REG_HIT_THRESHOLD, 16'd200);
+    write_reg(3'd0, REG_TRIGGER, 16'h0000);
+
+    // command resets while the lanes and the uplink run
+    send_setup();
+    sync_commands();
+    clear_stimulus_options();
+    for (int e = 1; e < event_lines && gap_count < 3; e++) begin
+      gap_line[gap_count] = event_line[e];
+      gap_length[gap_count] = 300;
+      gap_count++;
+    end
+    fork
+      play(0, strip_lines);
+    join_none
+    repeat (100) @(posedge clk);
+    for (int offset = -1; offset <= 4; offset++) begin
+      cut_packet_with_cmd_reset(2, command_header(OP_REG_WRITE, 3'd0, REG_CONTROL), 16'h0001, 16'h0, offset);
+      expect_reg(3'd0, REG_CONTROL, 16'h0001);
+    end
+    if (!stim_running)
+      note("the strips ended before the last command reset");
+    wait_events(12000);
+    check_clean_counters();
+  endtask
+
+  // random traffic for the combined reset
+
+  bit traffic_stop = 0;
+  bit ped_dirty [LANES * 512];
+
+  task automatic random_strips(input int cycles);
+    int index [LANES];
+    int idle [LANES];
+    logic [LANES-1:0] valid;
+    logic [LANES-1:0] first;
+    logic [31:0] word_a;
+    int hit;
+    stim_running = 1;
+    for (int l = 0; l < LANES; l++) begin
+      index[l] = -1;
+      idle[l] = random_below(20);
+    end
+    for (int c = 0; c < cycles && !stim_abort; c++) begin
+      next_drive_point();
+      for (int l = 0; l < LANES; l++) begin
+        valid[l] = 0;
+        first[l] = 0;
+        if (idle[l] > 0) begin
+          idle[l]--;
+        end else if (random_below(60) == 0) begin
+          idle[l] = random_below(8);
+        end else begin
+          valid[l] = 1;
+          if (index[l] < 0 || index[l] >= 255 || random_below(500) == 0) begin
+            first[l] = (random_below(40) != 0);
+            index[l] = 0;
+          end else begin
+            index[l]++;
+          end
+          word_a = ped_case[l * 512 + 2 * index[l]];
+          hit = (random_below(12) == 0) ? int'(random_below(9000)) : 0;
+          lane_high[l * 14 +: 14] = 14'(word_a[13:0] + random_below(24) + hit);
+          lane_low[l * 14 +: 14] = 14'(word_a[27:14] + random_below(8) + hit / 20);
+        end
+      end
+      lane_valid = valid;
+      lane_first = first;
+    end
+    next_drive_point();
+    drive_idle();
+    stim_running = 0;
+  endtask
+
+  task automatic random_commands();
+    int choice;
+    int lane;
+    int addr;
+    int id;
+    logic [31:0] value;
+    while (!traffic_stop) begin
+      choice = random_below(10);
+      lane = random_below(LANES);
+      value = random32();
+      case (choice)
+        0, 1: write_reg(lane[2:0], REG_CONTROL, {15'h0, value[0] | value[1]});
+        2: write_reg(lane[2:0], 9'(1 + random_below(3)), value[15:0]);
+        3: begin
+          addr = random_below(512);
+          if (value[20]) begin
+            for (int l = 0; l < LANES; l++)
+              ped_dirty[l * 512 + addr] = 1;
+            write_ped(3'd7, addr[8:0], value);
+          end else begin
+            ped_dirty[lane * 512 + addr] = 1;
+            write_ped(lane[2:0], addr[8:0], value);
+          end
+        end
+        4: request_read(OP_REG_READ, lane[2:0], 9'(random_below(6)), 0, 0, 0, 0, id);
+        5: request_read(OP_PED_READ, lane[2:0], 9'(random_below(512)), 0, 0, 0, 0, id);
+        6: request_read(OP_REG_READ, 3'd0, REG_LANE_COUNT, 1, 0, LANES, 32'hFFFF_FFFF, id);
+        7: send_packet(1, command_header(4'(6 + random_below(10)), 3'd0, 9'h0), 16'h0, 16'h0);
+        8: load_trigger(command_header(OP_TRIGGER_LOAD, 3'd0, 9'h0), value[15:0]);
+        default: cmd_idle(1 + random_below(30));
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int length;
+    realtime skew;
+
+    load_case("basic");
+    check_mode = MODE_LOOSE;
+    reset_scoreboard();
+    load_pedestals();
+    for (int i = 0; i < LANES * 512; i++)
+      ped_dirty[i] = 0;
+    for (int l = 0; l < LANES; l++)
+      write_reg(l[2:0], REG_CONTROL, 16'h0001);
+
+    traffic_stop = 0;
+    ready_random = 1;
+    stall_count = 0;
+    fork
+      random_strips(100000);
+      random_commands();
+      drive_ready();
+    join_none
+    length = 2500 + random_below(2000);
+    repeat (length) @(posedge clk);
+    skew = real'(random_below(1000)) * period_ns / 1000.0;
+    #(skew);
+    note($sformatf("both resets fall after %0d cycles of random traffic, %0d events and %0d responses seen",
+                   length, events_received, responses_received));
+    traffic_stop = 1;
+    stim_abort = 1;
+    ready_running = 0;
+    pulse_resets(1, 1, RESET_LENGTH);
+    response_queue.delete();
+    rec_len = 0;
+    wait (!stim_running);
+    stim_abort = 0;
+    ready_random = 0;
+    while (cmd_busy())
+      @(posedge cmd_clk);
+    resume_after_reset();
+
+    check_reset_values();
+    for (int i = 0; i < LANES * 512; i++)
+      if (ped_dirty[i])
+        write_ped(3'(i / 512), 9'(i % 512), ped_case[i]);
+    check_kept_pedestals();
+    drain_responses(5000);
+
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    send_setup();
+    sync_commands();
+    play(0, strip_lines);
+    wait_events(12000);
+    check_clean_counters();
+  endtask
+
+  // watchdog
+
+  initial begin : watchdog
+    wait (period_ns > 0.0);
+    #1;
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    finish_bench();
+  end
+
+  // main
+
+  real cmd_phase;
+
+  initial begin : main
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = rng_state ^ (32'(seed) * 32'h0001_0193);
+    if (rng_state == 0)
+      rng_state = 32'h1;
+    cmd_phase = 3.0 + real'(random_below(2000)) / 100.0;
+    for (int l = 0; l < LANES; l++) begin
+      mute_from[l] = 0;
+      mute_to[l] = 0;
+    end
+    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns));
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(cmd_phase);
+        forever #(CMD_PERIOD / 2.0) cmd_clk = ~cmd_clk;
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "config": test_config();
+      "reset_core": test_reset_core();
+      "reset_cmd": test_reset_cmd();
+      "reset_both": test_reset_both();
+      "firsts": test_firsts();
+      "overload": test_overload();
+      "corner": test_corner();
+      "lanes": test_lanes();
+      "basic": test_basic();
+      default: fail({"unknown test ", test_name});
+    endcase
+    drain_responses(5000);
+    if (rec_len != 0)
+      fail($sformatf("%0d words of an unfinished record at the end", rec_len));
+    note($sformatf("%0d events and %0d read responses checked in %0d cycles",
+                   events_received, responses_received, edge_count));
+    finish_bench();
+  end
+
+endmodule
