@@ -1,0 +1,98 @@
+Integration notes
+=================
+
+``concentrator`` is one flat hardened block. Its ports, records, packets and registers are defined in
+the interface specification, and its function in the specification. These notes give what the top level
+needs to place, connect and time it.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 3300 by 2070 um, 1.6 wide to 1 tall, with its exact size fixed at RTL
+freeze (README). Signals use met1 to met4 inside the block. Pins are on met2 (north and south edges) and
+met3 (east and west edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - place
+   * - ``lane_high``, ``lane_low``, ``lane_valid``, ``lane_first``
+     - west
+     - lanes 2r and 2r + 1 together, beside the channel below macro row r
+   * - ``up_data``, ``up_valid``, ``up_ready``
+     - east
+     - southern 300 um
+   * - ``cmd_clk``, ``cmd_rst_n``, ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - north
+     - eastern part, above the east strip
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - western 40%
+   * - ``clk``, ``rst_n``
+     - north
+     - centre
+
+The revision after the top level's uplink move puts the uplink pins on the eastern third of the south
+edge; all other pins stay.
+
+Clocks
+------
+
+``clk`` (8.928 ns) and ``cmd_clk`` (50 ns) are asynchronous to each other. Both enter on the north edge
+and each has its own tree inside the block, built to at most 4.5 ns of insertion delay and 0.6 ns of
+skew at the slow corner. The top level balances its own registers that talk to the block to the same
+latency. The block's port budgets count from the mean clock arrival at its port registers, which are
+held within 0.25 ns of that mean at the slow and fast corners.
+
+Both clocks must run whenever either reset pin is low, because the reset sequence passes between the
+domains. In the shift mode both clocks run at 25 MHz.
+
+Resets and the command port
+---------------------------
+
+Each reset pin must stay low for at least 16 ``cmd_clk`` cycles (800 ns). After a reset, the command
+source must hold ``cmd_valid`` low for 16 ``cmd_clk`` cycles before its first packet, and must never
+leave a gap that long inside a packet. Lane data is discarded while the core is in reset, and every lane
+is disabled afterwards; the pedestal SRAMs keep their contents.
+
+Budgets and loads
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - lane inputs
+     - 45% of the ``clk`` period (4.02 ns)
+     -
+   * - uplink
+     - 55% (4.91 ns)
+     - 55% (4.91 ns)
+   * - command port
+     - 40% of the ``cmd_clk`` period (20 ns)
+     - 40% (20 ns)
+   * - every port, shift mode
+     - 20 ns
+     - 20 ns
+
+Inputs are assumed driven by ``sky130_fd_sc_hd__buf_2`` and the clocks by
+``sky130_fd_sc_hd__clkbuf_8``; outputs drive 20 fF.
+
+Power
+-----
+
+The supplies are ``vccd1`` and ``vssd1`` (the cells' ``VPWR`` and ``VGND``). The block's grid has met1
+rails, met4 straps between the macros and met5 straps over the whole block; the top level joins it on
+met5. The static drop inside the block is held to 3% per rail with 4 mW for each 512x32 SRAM and 3 mW
+for each 256x32; the top level's own drop adds to it.
+
+Test
+----
+
+Full scan uses eight chains. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``; chain 7 is clocked
+by ``cmd_clk`` and chains 0 to 6 by ``clk``. ``scan_mode`` and ``scan_en`` are both 1 in the shift mode
+and both 0 in operation, and ``scan_out`` is 0 while ``scan_mode`` is 0. Capture is not signed off.
