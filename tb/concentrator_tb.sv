@@ -463,7 +463,8 @@ module concentrator_tb;
       end
       if (status[24] && (status[28:25] != 4'h0 || status[15:0] != 16'h0))
         fail($sformatf("trigger %h: missing status %h carries other fields", trigger, status));
-      if (status[7:0] != ((rx_clusters[l] > 255) ? 8'd255 : 8'(rx_clusters[l])))
+      // a lane closed as missing may already have sent records, which stay in the event
+      if (!status[24] && status[7:0] != ((rx_clusters[l] > 255) ? 8'd255 : 8'(rx_clusters[l])))
         fail($sformatf("trigger %h lane %0d: status %h counts %0d sent, %0d received",
                        trigger, l, status, status[7:0], rx_clusters[l]));
       if (status[28] != (status[15:8] != 8'h0))
