@@ -15,12 +15,18 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_scan.odb
 place: $(FLOW_BUILD)/8_place.odb
+cts: $(FLOW_BUILD)/9_cts.odb
+route: $(FLOW_BUILD)/11_detail_route.odb
+finish: $(FLOW_BUILD)/12_final.odb
+gds: $(FLOW_BUILD)/12_final.gds
+picture: $(FLOW_BUILD)/layout.png
+check-clocks: $(FLOW_BUILD)/reports/clocks.txt
 
 # run-time SRAM views
 # The LEF gets an antenna gate area on each input, which the kit leaves out, so that the router
@@ -66,6 +72,45 @@ $(eval $(call layout_stage,5_scan,4_grid.odb,scan_replace,))
 $(eval $(call layout_stage,6_global_place,5_scan.odb,global_place,))
 $(eval $(call layout_stage,7_stitch,6_global_place.odb,scan_stitch,flow/scan.tcl))
 $(eval $(call layout_stage,8_place,7_stitch.odb,detail_place,))
+$(eval $(call layout_stage,9_cts,8_place.odb,cts,flow/corners.tcl))
+$(eval $(call layout_stage,10_global_route,9_cts.odb,global_route,flow/corners.tcl))
+$(eval $(call layout_stage,11_detail_route,10_global_route.odb,detail_route,flow/corners.tcl $(wildcard tools/hooks/detail_route.tcl)))
+$(eval $(call layout_stage,12_final,11_detail_route.odb,finish,flow/corners.tcl $(wildcard tools/hooks/finish.tcl)))
+
+# GDS, with the cells' and the SRAMs' own layouts in place of their abstracts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/macros/$(m).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/12_final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.def flow/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_BUILD)/12_final.gds: $(FLOW_BUILD)/gds.stamp
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/12_final.def $@ --tech $(GDS_TECH) --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+# layout picture
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+$(FLOW_BUILD)/picture.stamp: $(FLOW_BUILD)/12_final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.def flow/picture.tcl flow/settings.tcl)
+
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/picture.stamp
+	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+	@test -s $@
+
+# clock tree targets on the final layout
+# The table is kept only from a run that passed, so that a failed check runs again.
+$(FLOW_BUILD)/clocks.stamp: $(FLOW_BUILD)/12_final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.odb flow/check_clocks.tcl flow/corners.tcl $(LAYOUT_COMMON))
+
+$(FLOW_BUILD)/reports/clocks.txt: $(FLOW_BUILD)/clocks.stamp
+	CLOCK_REPORT=$@.new $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_clocks.log flow/check_clocks.tcl > /dev/null 2>&1 \
+	  || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
 
 # floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/8_place.odb

@@ -82,9 +82,10 @@ set command_chain 7
 # clock tree
 # The clock pins may see 150 ps of slew at the typical corner. The tree is built at the slow one,
 # where an SRAM clock pin sees about 1.5 times its typical slew.
-# Routing has added 0.2 to 0.4 ns of spread to what the tree builder reported, so it gets a third
-# of the skew limit.
-set tree_max_skew 0.20
+# Given a skew limit, the tree builder spends it on timing and pads the branches to registers that
+# gain from a late clock, port registers among them, which cost 0.5 ns of insertion delay. A limit of
+# 0 builds the tree without skew on purpose, and timing repair then leaves it alone.
+set tree_max_skew 0
 set tree_max_sink_slew 0.18
 set padded_masters sky130_fd_sc_hd__conb_1
 

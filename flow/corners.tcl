@@ -1,0 +1,36 @@
+source flow/stage.tcl
+
+# Both corners share the typical SRAM views, whose delays the constraints derate.
+proc open_corners {name {tree_built 1}} {
+    global build_dir func_sdc rc_file dont_use_cells slow_lib fast_lib sram_libs
+    define_corners slow fast
+    foreach corner {slow fast} cell_lib [list $slow_lib $fast_lib] {
+        read_liberty -corner $corner $cell_lib
+        foreach lib $sram_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_sdc $func_sdc
+    source $rc_file
+    set_dont_use $dont_use_cells
+}
+
+proc report_corners {stage} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set file $build_dir/reports/${stage}_timing.txt
+    set report [open $file w]
+    puts $report [format "%-6s %10s %10s %10s %10s" corner setup_ns setup_tns hold_ns hold_tns]
+    foreach corner {slow fast} {
+        set line [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        puts $report $line
+        puts "$stage: $line"
+    }
+    close $report
+    report_checks -path_delay max -corner slow -sort_by_slack -format full_clock_expanded >> $file
+    report_checks -path_delay min -corner fast -sort_by_slack -format full_clock_expanded >> $file
+}
