@@ -491,7 +491,11 @@ of the other lanes. The outcomes of other cases are these.
    * - four events already waiting in a lane
      - the lane drops the new event whole and is missing from it
    * - four events already waiting in the event builder
-     - the event is dropped whole; its trigger number is skipped
+     - the event is dropped whole, by the builder and by every lane that takes its strip marked first; its
+       trigger number is skipped, but its event tag is not, so the tags of sent events stay consecutive
+   * - enable bit changed between the lanes' strips marked first of one event
+     - a lane outside the event's mask has no status word in its record, and any records and status that it
+       has for that event or an earlier one are discarded
 
 Where requests meet
 -------------------

@@ -325,6 +325,9 @@ strip marked first. When no entry is free, the lane drops the whole event, write
 pushes no status, and the event builder reports the lane as missing for that event. A reserved entry
 guarantees that the end of every event that was started is kept, whatever happens to its clusters.
 
+An event that the event builder dropped is dropped by the lane in the same way, and the entry that it
+reserved is released two cycles later, in stage 5 of its strip marked first.
+
 A lane is drained when it is not active, its pipeline holds no strip, cluster or end, and its record FIFO
 and status queue are empty.
 
@@ -354,14 +357,17 @@ Event numbering
 Events are numbered by the builder, not by the lanes. A strip marked first that a lane takes in stage 2
 starts a new event when no event started in the last 128 cycles, or when that lane has already joined the
 current event. Otherwise the lane joins the current event. Lanes whose strips marked first arrive in the
-same cycle join the same event. At each new event the builder's 4-bit event tag and its 16-bit trigger
-number advance, and each lane copies the tag at its strip marked first. A lane enabled in the middle of an
-event therefore labels its first event with the number that the other lanes use. The first event after a
-core reset takes tag 0 and the trigger number held in ``TRIGGER`` (0 after reset).
+same cycle join the same event. At each new event the builder's 16-bit trigger number advances, and its
+4-bit event tag advances when the event is queued. Each lane copies the tag at its strip marked first,
+together with a flag that tells whether the event was dropped. A lane enabled in the middle of an event
+therefore labels its first event with the number that the other lanes use. The first event after a core
+reset takes tag 0 and the trigger number held in ``TRIGGER`` (0 after reset).
 
 The builder queues up to four started events, each with its trigger number, tag and lane mask (the enable
 bits when the event started). An event that starts while the queue is full is dropped whole. The trigger
-number still advances, so the gap shows in the next record's header.
+number still advances, so the gap shows in the next record's header. The tag does not, so the queued
+events always carry consecutive tags. Every lane that takes a strip marked first of a dropped event drops
+the event as well (section Record FIFO and status queue).
 
 Record assembly
 ~~~~~~~~~~~~~~~
@@ -373,7 +379,7 @@ mask is closed for the event, the builder sends one status word for each lane in
 then the word count and the CRC. Read responses are sent only between event records.
 
 A lane is closed for the event in one of these cases, with the tag differences taken modulo 16 (a
-difference of 1 to 7 is ahead, 9 to 15 behind).
+difference of 1 to 7 is ahead, 8 to 15 behind).
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +402,11 @@ A lane marked absent stays so until it takes a strip marked first. A dead lane t
 timeout, and the other lanes keep their full rate. An absent lane is not closed at the start of an event,
 because lanes' strips marked first may differ by a few cycles. Records of a lane that were sent before it
 was closed as missing stay in the event record.
+
+A lane outside the mask is closed from the start of the event. Until every lane in the mask is closed,
+its records and statuses with this event's tag or an earlier one are discarded. Such entries come from a
+lane whose enable bit changed between the lanes' strips marked first, so that it joined an event without
+being in its mask. Discarding them keeps its queues from blocking.
 
 CRC
 ~~~

@@ -108,6 +108,7 @@ module concentrator #(
   // lanes
   logic [LANES-1:0]    first_taken;
   logic [3:0]          event_tag;
+  logic                event_dropped;
   logic [LANES-1:0]    enable_bits;
   logic [LANES-1:0]    rec_valid;
   logic [LANES*4-1:0]  rec_tag;
@@ -121,34 +122,35 @@ module concentrator #(
 
   for (genvar n = 0; n < LANES; n++) begin : gen_lane
     lane #(.LANE(n)) u_lane (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_mode    (scan_mode),
-      .scan_en      (scan_en),
-      .pin_high     (lane_high[n*14 +: 14]),
-      .pin_low      (lane_low[n*14 +: 14]),
-      .pin_valid    (lane_valid[n]),
-      .pin_first    (lane_first[n]),
-      .first_taken  (first_taken[n]),
-      .event_tag    (event_tag),
-      .cfg_request  (cfg_request[n]),
-      .cfg_write    (cfg_write),
-      .cfg_sram     (cfg_sram),
-      .cfg_addr     (cfg_addr),
-      .cfg_wdata    (cfg_wdata),
-      .cfg_done     (cfg_done[n]),
-      .cfg_error    (cfg_error[n]),
-      .cfg_rdata    (cfg_rdata[n*32 +: 32]),
-      .enable_bit   (enable_bits[n]),
-      .rec_valid    (rec_valid[n]),
-      .rec_tag      (rec_tag[n*4 +: 4]),
-      .rec_second   (rec_second[n]),
-      .rec_word     (rec_word[n*32 +: 32]),
-      .rec_pop      (rec_pop[n]),
-      .status_valid (status_valid[n]),
-      .status_tag   (status_tag[n*4 +: 4]),
-      .status_word  (status_word[n*32 +: 32]),
-      .status_pop   (status_pop[n])
+      .clk           (clk),
+      .rst           (rst),
+      .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
+      .pin_high      (lane_high[n*14 +: 14]),
+      .pin_low       (lane_low[n*14 +: 14]),
+      .pin_valid     (lane_valid[n]),
+      .pin_first     (lane_first[n]),
+      .first_taken   (first_taken[n]),
+      .event_tag     (event_tag),
+      .event_dropped (event_dropped),
+      .cfg_request   (cfg_request[n]),
+      .cfg_write     (cfg_write),
+      .cfg_sram      (cfg_sram),
+      .cfg_addr      (cfg_addr),
+      .cfg_wdata     (cfg_wdata),
+      .cfg_done      (cfg_done[n]),
+      .cfg_error     (cfg_error[n]),
+      .cfg_rdata     (cfg_rdata[n*32 +: 32]),
+      .enable_bit    (enable_bits[n]),
+      .rec_valid     (rec_valid[n]),
+      .rec_tag       (rec_tag[n*4 +: 4]),
+      .rec_second    (rec_second[n]),
+      .rec_word      (rec_word[n*32 +: 32]),
+      .rec_pop       (rec_pop[n]),
+      .status_valid  (status_valid[n]),
+      .status_tag    (status_tag[n*4 +: 4]),
+      .status_word   (status_word[n*32 +: 32]),
+      .status_pop    (status_pop[n])
     );
   end
 
@@ -158,6 +160,7 @@ module concentrator #(
     .rst             (rst),
     .first_taken     (first_taken),
     .event_tag       (event_tag),
+    .event_dropped   (event_dropped),
     .enable_bits     (enable_bits),
     .rec_valid       (rec_valid),
     .rec_second      (rec_second),

@@ -5,6 +5,7 @@ module event_builder #(
   input  logic                rst,
   input  logic [LANES-1:0]    first_taken,
   output logic [3:0]          event_tag,
+  output logic                event_dropped,
   input  logic [LANES-1:0]    enable_bits,
   input  logic [LANES-1:0]    rec_valid,
   input  logic [LANES-1:0]    rec_second,
@@ -56,20 +57,17 @@ module event_builder #(
   // A lane that joined already starts the next event, and so does any first once the window has closed.
   assign new_event = |first_seen && (window == '0 || |(first_seen & joined));
 
-  // The tag resets to 15 so that the first event after a reset takes tag 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       first_seen <= '0;
       joined     <= '0;
       window     <= '0;
-      event_tag  <= 4'hF;
     end else begin
       first_seen <= first_taken;
 
       if (new_event) begin
-        joined    <= first_seen;
-        window    <= 8'd128;
-        event_tag <= event_tag + 4'd1;
+        joined <= first_seen;
+        window <= 8'd128;
       end else begin
         joined <= joined | first_seen;
         if (window != '0) begin
@@ -101,6 +99,20 @@ module event_builder #(
   logic             queue_pop;
 
   assign queue_push = new_event && queue_count != 3'd4;
+
+  // The tag resets to 15 so that the first queued event after a reset takes tag 0.
+  // A dropped event keeps the tag of the event before it, so the lanes that take it must drop it too.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_tag     <= 4'hF;
+      event_dropped <= 1'b0;
+    end else if (new_event) begin
+      event_dropped <= !queue_push;
+      if (queue_push) begin
+        event_tag <= event_tag + 4'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -295,9 +307,15 @@ module event_builder #(
 
   assign close_absent = (lane_open & ~absent) == '0 ? lane_open & absent & waiting : '0;
 
+  // A lane outside the mask can still have joined the event when its enable bit changed between the
+  // lanes' strips marked first, so its entries of this event and earlier ones are discarded as well.
+  logic [LANES-1:0] outside;
+
+  assign outside = in_body ? ~current_mask : '0;
+
   assign eligible       = lane_open & rec_this;
-  assign discard_rec    = lane_open & rec_behind;
-  assign discard_status = lane_open & status_behind;
+  assign discard_rec    = (lane_open & rec_behind) | (outside & (rec_this | rec_behind));
+  assign discard_status = (lane_open & status_behind) | (outside & (status_this | status_behind));
   assign close_status   = lane_open & ~rec_this & ~rec_behind & status_this & status_settled;
   assign close_missing  = close_absent
                         | (lane_open & ~rec_this & ~rec_behind & (status_ahead | (rec_ahead & ~status_valid)));

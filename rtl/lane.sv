@@ -12,6 +12,7 @@ module lane #(
   input  logic        pin_first,
   output logic        first_taken,
   input  logic [3:0]  event_tag,
+  input  logic        event_dropped,
 
   input  logic        cfg_request,
   input  logic        cfg_write,
@@ -215,6 +216,7 @@ module lane #(
   // arrival
   logic        reserve;
   logic        reserve_ok;
+  logic        release_entry;
   logic        s5_valid;
   logic [7:0]  s5_index;
   logic [14:0] s5_high;
@@ -273,36 +275,37 @@ module lane #(
   logic               common_mode_busy;
 
   lane_common_mode u_common_mode (
-    .clk         (logic_clk),
-    .rst         (rst),
-    .min_count   (min_count),
-    .event_tag   (event_tag),
-    .s5_valid    (s5_valid),
-    .s5_index    (s5_index),
-    .s5_high     (s5_high),
-    .s5_low      (s5_low),
-    .s5_bad      (s5_bad),
-    .s5_hit      (s5_hit),
-    .s5_start    (s5_start),
-    .s5_refused  (s5_refused),
-    .s5_overlong (s5_overlong),
-    .s5_close    (s5_close),
-    .delay_csb0  (delay_csb0),
-    .delay_addr0 (delay_addr0),
-    .delay_din0  (delay_din0),
-    .delay_csb1  (delay_csb1),
-    .delay_addr1 (delay_addr1),
-    .wordb_csb1  (wordb_csb1),
-    .wordb_addr1 (wordb_addr1),
-    .cm_high     (cm_high),
-    .cm_low      (cm_low),
-    .m8_valid    (m8_valid),
-    .m8_index    (m8_index),
-    .m8_last     (m8_last),
-    .m8_end      (m8_end),
-    .m8_tag      (m8_tag),
-    .m8_flags    (m8_flags),
-    .busy        (common_mode_busy)
+    .clk           (logic_clk),
+    .rst           (rst),
+    .min_count     (min_count),
+    .event_tag     (event_tag),
+    .event_dropped (event_dropped),
+    .s5_valid      (s5_valid),
+    .s5_index      (s5_index),
+    .s5_high       (s5_high),
+    .s5_low        (s5_low),
+    .s5_bad        (s5_bad),
+    .s5_hit        (s5_hit),
+    .s5_start      (s5_start),
+    .s5_refused    (s5_refused),
+    .s5_overlong   (s5_overlong),
+    .s5_close      (s5_close),
+    .delay_csb0    (delay_csb0),
+    .delay_addr0   (delay_addr0),
+    .delay_din0    (delay_din0),
+    .delay_csb1    (delay_csb1),
+    .delay_addr1   (delay_addr1),
+    .wordb_csb1    (wordb_csb1),
+    .wordb_addr1   (wordb_addr1),
+    .cm_high       (cm_high),
+    .cm_low        (cm_low),
+    .m8_valid      (m8_valid),
+    .m8_index      (m8_index),
+    .m8_last       (m8_last),
+    .m8_end        (m8_end),
+    .m8_tag        (m8_tag),
+    .m8_flags      (m8_flags),
+    .busy          (common_mode_busy)
   );
 
   // merge and clusters
@@ -381,6 +384,9 @@ module lane #(
   // record FIFO and status queue
   logic fifo_empty;
 
+  // An event that the builder dropped gives back the status entry that it reserved at stage 3.
+  assign release_entry = s5_start & event_dropped & !s5_refused;
+
   lane_fifo #(
     .LANE (LANE)
   ) u_fifo (
@@ -397,6 +403,7 @@ module lane #(
     .end_flags     (end_flags),
     .reserve       (reserve),
     .reserve_ok    (reserve_ok),
+    .release_entry (release_entry),
     .rec_valid     (rec_valid),
     .rec_tag       (rec_tag),
     .rec_second    (rec_second),

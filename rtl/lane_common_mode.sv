@@ -3,6 +3,7 @@ module lane_common_mode (
   input  logic               rst,
   input  logic [6:0]         min_count,
   input  logic [3:0]         event_tag,
+  input  logic               event_dropped,
 
   input  logic               s5_valid,
   input  logic [7:0]         s5_index,
@@ -51,8 +52,8 @@ module lane_common_mode (
   end
 
   // event state
-  // The builder's tag is valid in stage 5 of the strip marked first, so it is taken here rather
-  // than in the pedestal unit.
+  // The builder's tag and dropped flag are valid in stage 5 of the strip marked first, so they are
+  // taken here rather than in the pedestal unit. An event that the builder dropped is refused.
   logic [3:0] event_tag_q;
   logic       event_refused;
   logic       event_overlong;
@@ -63,7 +64,7 @@ module lane_common_mode (
   always_ff @(posedge clk) begin
     if (s5_start) begin
       event_tag_q    <= event_tag;
-      event_refused  <= s5_refused;
+      event_refused  <= s5_refused | event_dropped;
       event_overlong <= s5_overlong;
     end
   end

@@ -16,6 +16,7 @@ module lane_fifo #(
 
   input  logic        reserve,
   output logic        reserve_ok,
+  input  logic        release_entry,
 
   output logic        rec_valid,
   output logic [3:0]  rec_tag,
@@ -191,9 +192,12 @@ module lane_fifo #(
     if (rst) begin
       used <= 3'd0;
     end else begin
-      used <= used + 3'(reserve & reserve_ok) - 3'(status_pop & status_valid);
+      used <= used + 3'(reserve & reserve_ok) - 3'(status_pop & status_valid) - 3'(release_entry);
     end
   end
+
+  release_taken: assert property (@(posedge logic_clk) disable iff (rst !== 1'b0)
+                                  !(release_entry && used == 3'd0));
 
   assign empty = (used == 3'd0) & (row_count == 5'd0) & !rec_valid;
 
