@@ -36,7 +36,7 @@ class HalfLadder:
                 self.low_pedestal.append(low_level + rng.gauss(0, 15))
         self.noise = [rng.uniform(3.0, 5.0) for _ in range(STRIPS)]
         self.low_noise = [rng.uniform(1.0, 1.6) for _ in range(STRIPS)]
-        self.ratio = [20.0 * rng.uniform(0.97, 1.03) for _ in range(STRIPS)]
+        self.ratio = [rng.uniform(15.0, 25.0) for _ in range(STRIPS)]
 
         if bad is None:
             bad = {strip: rng.choice(("dead", "noisy", "stuck"))
@@ -49,6 +49,9 @@ class HalfLadder:
             high_pedestal = clip(self.high_pedestal[strip])
             low_pedestal = clip(self.low_pedestal[strip])
             ratio = round(self.ratio[strip] * 64)
+            # an integer ratio would leave the fraction product of the merge at zero
+            if ratio % 64 == 0:
+                ratio += 1
             saturation = FULL_SCALE - high_pedestal - 400
             noise = max(1, round(self.noise[strip]))
             words.append(model.pack_word_a(high_pedestal, low_pedestal, strip in self.bad))
@@ -108,6 +111,23 @@ def heavy(rng, first, width, per_strip):
     return {first + index: per_strip * rng.uniform(0.8, 1.2) for index in range(width)}
 
 
+def flat_deposit(rng, first, width):
+    return {first + index: rng.uniform(300, 500) for index in range(width)}
+
+
+def free_spot(rng, ladder, width, occupied, region=(4, STRIPS - 4)):
+    for _ in range(2000):
+        first = rng.randrange(region[0], region[1] - width + 1)
+        if free_span(first, width, occupied, ladder.bad, gap=3):
+            return first
+    raise RuntimeError(f"no room for a deposit of {width} strips")
+
+
+def saturating(rng, ladder, occupied=(), region=(4, STRIPS - 4)):
+    width = rng.randint(1, 3)
+    return heavy(rng, free_spot(rng, ladder, width, set(occupied), region), width, 30000)
+
+
 def pick_width(rng):
     return rng.choices((1, 2, 3, 4, 5), weights=(35, 35, 15, 10, 5))[0]
 
@@ -152,6 +172,7 @@ class Case:
         self.filler = None
         self.comments = []
         self.busy_lanes = set()
+        self.required = [(range(LANES), "low gain and no held sum", low_gain_record)]
 
     def configure(self, lane_code, address, value):
         self.setup.append((lane_code, address, value))
@@ -161,7 +182,12 @@ class Case:
         clusters, _, _ = model.evaluate_samples(samples, self.pedestal[lane], self.mirror.settings[lane])
         return len(clusters)
 
-    def event(self, lane, tracks=0, extra=None, common=None, region=(0, STRIPS), exact=None):
+    def clusters(self, lane, samples):
+        hazards = []
+        clusters, _, _ = model.evaluate_samples(samples, self.pedestal[lane], self.mirror.settings[lane], hazards)
+        return clusters, hazards
+
+    def event(self, lane, tracks=0, extra=None, common=None, region=(0, STRIPS), exact=None, accept=None):
         ladder = self.ladders[lane]
         for _ in range(500):
             charges = dict(extra or {})
@@ -171,9 +197,14 @@ class Case:
                 samples = ladder.readout(charges)
             else:
                 samples = ladder.readout(charges, *common())
-            if exact is None or self.count(lane, samples) == exact:
-                return samples
-        raise RuntimeError(f"{self.name}: lane {lane} never gave {exact} clusters")
+            if exact is not None and self.count(lane, samples) != exact:
+                continue
+            if accept is not None:
+                clusters, hazards = self.clusters(lane, samples)
+                if hazards or len(clusters) > FIFO_SAFE or not accept(clusters):
+                    continue
+            return samples
+        raise RuntimeError(f"{self.name}: lane {lane} never gave the wanted clusters")
 
     def place(self, lane, cycle, samples, first=True, pauses=None):
         stream = self.streams[lane]
@@ -256,8 +287,48 @@ class Case:
                 if cycle <= start <= cycle + 150:
                     problems.append(f"action at {cycle} lies {start - cycle} cycles before an event start")
 
+        for lanes, label, test in self.required:
+            for lane in lanes:
+                words = [word0 for event in events for word0, _ in event.lanes.get(lane, [])]
+                if not any(test(word) for word in words):
+                    problems.append(f"lane {lane}: no record with {label}")
+
         if problems:
             raise RuntimeError(f"{self.name}: " + "; ".join(problems))
+
+
+# record tests on word 0 of a cluster record
+
+def record_width(word):
+    return word >> 15 & 0x3F
+
+
+def low_gain_record(word):
+    return word & 1 and not word >> 2 & 1
+
+
+def wide_record(word):
+    return 32 <= record_width(word) <= 62
+
+
+def split_record(word):
+    return word >> 1 & 1
+
+
+def held_sum_record(word):
+    return word >> 2 & 1
+
+
+def low_gain_cluster(clusters):
+    return any(cluster.low_gain and not cluster.saturated_sum for cluster in clusters)
+
+
+def wide_cluster(clusters):
+    return any(32 <= cluster.width <= 62 for cluster in clusters)
+
+
+def split_cluster(clusters):
+    return any(cluster.split for cluster in clusters)
 
 
 def summary(name, events, length):
@@ -282,7 +353,12 @@ def workload():
     skews = (0, 2, 1, 3, 0, 2)
     for event in range(16):
         for lane in range(LANES):
-            samples = case.event(lane, tracks=12, exact=12)
+            # events 10 to 15, where the lanes run has every lane enabled and talking
+            if event == 10 + lane:
+                extra = saturating(case.rng, case.ladders[lane])
+                samples = case.event(lane, tracks=11, extra=extra, exact=12, accept=low_gain_cluster)
+            else:
+                samples = case.event(lane, tracks=12, exact=12)
             case.place(lane, event * STRIPS + skews[lane], samples)
     return case
 
@@ -311,9 +387,13 @@ def basic():
         (3, 0): heavy(rng, 90, 3, 60000),
         (3, 4): spread_charge(rng, 126, 4, 380),
     }
+    saturated = {(0, 1), (2, 3), (2, 5), (3, 0), (1, 4), (3, 2)}
+    special[(1, 4)] = saturating(rng, case.ladders[4])
+    special[(3, 2)] = saturating(rng, case.ladders[2])
     for event, start in enumerate(starts):
         for lane in range(LANES):
-            samples = case.event(lane, tracks=rng.randint(3, 8), extra=special.get((event, lane)))
+            accept = low_gain_cluster if (event, lane) in saturated else None
+            samples = case.event(lane, tracks=rng.randint(3, 8), extra=special.get((event, lane)), accept=accept)
             case.place(lane, start + skews[lane], samples)
     return case
 
@@ -334,14 +414,18 @@ def firsts():
     spurious = {1: (0, 64), 2: (2, 1), 3: (1, 65), 5: (4, 128), 8: (5, 63)}
     missing = {4: 3}
 
-    def readout(lane):
+    def readout(lane, saturated=False):
         ladder = case.ladders[lane]
-        early = track(rng, rng.randrange(4, 36), 2, ladder.noise[20])
-        return case.event(lane, tracks=rng.randint(2, 6), extra=early)
+        extra = track(rng, rng.randrange(4, 36), 2, ladder.noise[20])
+        if not saturated:
+            return case.event(lane, tracks=rng.randint(2, 6), extra=extra)
+        extra.update(saturating(rng, ladder, extra, region=(60, STRIPS - 4)))
+        return case.event(lane, tracks=rng.randint(2, 6), extra=extra, accept=low_gain_cluster)
 
     for event, start in enumerate(starts):
         for lane in range(LANES):
-            case.place(lane, start + skews[lane], readout(lane), first=missing.get(event) != lane)
+            samples = readout(lane, saturated=event == 9)
+            case.place(lane, start + skews[lane], samples, first=missing.get(event) != lane)
         if event in spurious:
             lane, strip = spurious[event]
             case.place(lane, start + skews[lane] + strip, readout(lane))
@@ -394,6 +478,22 @@ def corner():
     special[(4, 5)] = {0: 210.0, 1: 60.0, 254: 70.0, 255: 220.0}
     special[(4, 3)] = undershoot((30, 31, 160, 161, 162), 150)
 
+    # every lane gets a low-gain cluster, a cluster of 32 to 62 strips and one that is split
+    wanted = {}
+    for lane in range(LANES):
+        ladder = case.ladders[lane]
+        kept = {125, 126, 127} if lane == 1 else set()
+        extra = special.setdefault((0, lane), {})
+        extra.update(saturating(rng, ladder, set(extra) | kept))
+        wanted[(0, lane)] = low_gain_cluster
+        for event, width, test in ((1, rng.randint(32, 62), wide_cluster), (4, rng.randint(66, 90), split_cluster)):
+            extra = special.setdefault((event, lane), {})
+            extra.update(flat_deposit(rng, free_spot(rng, ladder, width, set(extra) | kept), width))
+            wanted[(event, lane)] = test
+    case.required += [(range(LANES), "a width of 32 to 62", wide_record),
+                      (range(LANES), "the split flag", split_record),
+                      ([4], "a held sum", held_sum_record)]
+
     for event, start in enumerate(starts):
         for lane in range(LANES):
             extra = dict(special.get((event, lane), {}))
@@ -401,7 +501,7 @@ def corner():
                 extra.update(spread_charge(rng, 125, 3, 260))
             common = quiet_chip(2, 1) if lane == 2 else None
             samples = case.event(lane, tracks=rng.randint(2, 5), extra=extra, common=common,
-                                 region=(4, STRIPS - 4))
+                                 region=(4, STRIPS - 4), accept=wanted.get((event, lane)))
             pauses = {101: 3, 192: 25} if (event, lane) == (1, 0) else None
             case.place(lane, start + lane, samples, pauses=pauses)
     return case
@@ -443,6 +543,9 @@ def overload():
                         break
                 if samples is None:
                     raise RuntimeError("overload: no event with 60 clusters")
+            elif event == 2:
+                extra = saturating(rng, case.ladders[lane])
+                samples = case.event(lane, tracks=rng.randint(1, 3), extra=extra, accept=low_gain_cluster)
             else:
                 samples = case.event(lane, tracks=rng.randint(1, 3))
             case.place(lane, start + lane % 3, samples)

@@ -545,6 +545,8 @@ module concentrator_tb;
         continue;
       status = rx_status[l];
       expected_status = exp_status[e][l];
+      // a dropped event takes a trigger number but no tag
+      expected_status[23:20] = expected_status[23:20] - 4'(overload_skipped);
       if (status[23:20] != expected_status[23:20])
         fail($sformatf("event trigger %h lane %0d: tag of status %h differs from %h",
                        trigger, l, status, expected_status));
@@ -1432,8 +1434,11 @@ module concentrator_tb;
     logic [15:0] value;
     int refused_reads;
     int addr;
-    int busy;
     logic [31:0] broadcast;
+    logic [15:0] hit;
+    logic [15:0] hit_shadow [LANES];
+    logic [15:0] factors_shadow [LANES];
+    int drops [LANES];
 
     check_mode = MODE_LOOSE;
 
@@ -1547,65 +1552,77 @@ module concentrator_tb;
       fail($sformatf("COMMAND_ERRORS went from %0d to %0d over %0d refused reads",
                      errors_before, errors_after, refused_reads));
 
-    // a running lane refuses configuration
-    busy = 2;
-    write_reg(busy[2:0], REG_CONTROL, 16'h0001);
-    expect_reg(busy[2:0], REG_CONTROL, 16'h0001);
-    drain_responses(5000);
-    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_before);
-    fork
-      play_lane_events(busy, 2, 0);
-    join_none
-    repeat (60) @(posedge clk);
-    expect_reg_masked(busy[2:0], REG_STATUS, 16'h0001, 16'h0003);
-    write_ped(busy[2:0], 9'd40, 32'h1111_2222);
-    expect_refused(OP_PED_READ, busy[2:0], 9'd40);
-    write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
-    write_reg(busy[2:0], REG_MIN_COUNT, 16'h0001);
-    write_reg(busy[2:0], REG_FACTORS, 16'h0101);
-    expect_reg(busy[2:0], REG_HIT_THRESHOLD, (16'h2A5A ^ 16'(busy * 16'h0111)) & 16'h3FFF);
-    expect_reg(busy[2:0], REG_MIN_COUNT, 16'h0033);
-    expect_reg(busy[2:0], REG_FACTORS, (16'h1503 + 16'(busy * 16'h0101)) & 16'h1F1F);
-    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd5);
-
-    // a broadcast with one lane running reaches every other lane
-    broadcast = 32'h5A5A_A5A5;
-    write_ped(3'd7, 9'd41, broadcast);
-    write_reg(3'd7, REG_HIT_THRESHOLD, 16'h0246);
+    // every lane in turn runs and refuses configuration, while a broadcast reaches the others
     for (int l = 0; l < LANES; l++) begin
-      if (l == busy) begin
-        expect_refused(OP_PED_READ, busy[2:0], 9'd41);
-        expect_reg(busy[2:0], REG_HIT_THRESHOLD, (16'h2A5A ^ 16'(busy * 16'h0111)) & 16'h3FFF);
-      end else begin
-        ped_shadow[l * 512 + 41] = broadcast;
-        expect_ped(l[2:0], 9'd41, broadcast);
-        expect_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0246);
-        expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
-      end
+      hit_shadow[l] = (l == 4) ? 16'h3FFF : (16'h2A5A ^ 16'(l * 16'h0111)) & 16'h3FFF;
+      factors_shadow[l] = (l == 4) ? 16'h1F1F : (16'h1503 + 16'(l * 16'h0101)) & 16'h1F1F;
+      drops[l] = 0;
     end
-    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd8);
-    drain_responses(5000);
-    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_after);
-    note($sformatf("refusals to the running lane moved COMMAND_ERRORS from %0d to %0d",
-                   errors_before, errors_after));
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_before);
+    for (int busy = 0; busy < LANES; busy++) begin
+      write_reg(busy[2:0], REG_CONTROL, 16'h0001);
+      expect_reg(busy[2:0], REG_CONTROL, 16'h0001);
+      drain_responses(5000);
+      fork
+        play_lane_events(busy, 2, 0);
+      join_none
+      repeat (60) @(posedge clk);
 
-    // once disabled and drained the lane takes configuration again
-    write_reg(busy[2:0], REG_CONTROL, 16'h0000);
-    wait (!stim_running);
-    wait_drained(busy, 4000);
-    expect_ped(busy[2:0], 9'd40, ped_shadow[busy * 512 + 40]);
-    expect_ped(busy[2:0], 9'd41, ped_shadow[busy * 512 + 41]);
-    write_ped(busy[2:0], 9'd40, 32'h1111_2222);
-    write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
-    expect_ped(busy[2:0], 9'd40, 32'h1111_2222);
-    expect_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
-    expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd8);
+      expect_reg_masked(busy[2:0], REG_STATUS, 16'h0001, 16'h0003);
+      write_ped(busy[2:0], 9'd40, 32'h1111_2222 + busy);
+      expect_refused(OP_PED_READ, busy[2:0], 9'd40);
+      write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
+      write_reg(busy[2:0], REG_MIN_COUNT, 16'h0001);
+      write_reg(busy[2:0], REG_FACTORS, 16'h0101);
+      expect_reg(busy[2:0], REG_HIT_THRESHOLD, hit_shadow[busy]);
+      expect_reg(busy[2:0], REG_MIN_COUNT, 16'h0033);
+      expect_reg(busy[2:0], REG_FACTORS, factors_shadow[busy]);
+      expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'd5);
+
+      broadcast = random32();
+      hit = 16'h0240 + 16'(busy);
+      write_ped(3'd7, 9'd41, broadcast);
+      write_reg(3'd7, REG_HIT_THRESHOLD, hit);
+      for (int l = 0; l < LANES; l++) begin
+        if (l == busy) begin
+          expect_refused(OP_PED_READ, busy[2:0], 9'd41);
+          expect_reg(busy[2:0], REG_HIT_THRESHOLD, hit_shadow[busy]);
+        end else begin
+          ped_shadow[l * 512 + 41] = broadcast;
+          hit_shadow[l] = hit;
+          expect_ped(l[2:0], 9'd41, broadcast);
+          expect_reg(l[2:0], REG_HIT_THRESHOLD, hit);
+          expect_reg(l[2:0], REG_ACCESS_DROPS, 16'(drops[l]));
+        end
+      end
+      drops[busy] = 8;
+      expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'(drops[busy]));
+      drain_responses(5000);
+
+      // once disabled and drained the lane takes configuration again
+      write_reg(busy[2:0], REG_CONTROL, 16'h0000);
+      wait (!stim_running);
+      wait_drained(busy, 4000);
+      expect_ped(busy[2:0], 9'd40, ped_shadow[busy * 512 + 40]);
+      expect_ped(busy[2:0], 9'd41, ped_shadow[busy * 512 + 41]);
+      ped_shadow[busy * 512 + 40] = 32'h1111_2222 + busy;
+      hit_shadow[busy] = 16'h0123;
+      write_ped(busy[2:0], 9'd40, ped_shadow[busy * 512 + 40]);
+      write_reg(busy[2:0], REG_HIT_THRESHOLD, hit_shadow[busy]);
+      expect_ped(busy[2:0], 9'd40, ped_shadow[busy * 512 + 40]);
+      expect_reg(busy[2:0], REG_HIT_THRESHOLD, hit_shadow[busy]);
+      expect_reg(busy[2:0], REG_ACCESS_DROPS, 16'(drops[busy]));
+      drain_responses(10000);
+    end
+    read_reg_now(3'd0, REG_COMMAND_ERRORS, errors_after);
+    note($sformatf("refusals to the running lanes moved COMMAND_ERRORS from %0d to %0d",
+                   errors_before, errors_after));
     expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
     expect_reg(3'd0, REG_LANE_COUNT, LANES);
     drain_responses(10000);
-    note($sformatf("%0d events of the running lane seen", events_received));
-    if (events_received != 2)
-      fail($sformatf("the running lane gave %0d events, expected 2", events_received));
+    note($sformatf("%0d events of the running lanes seen", events_received));
+    if (events_received != 2 * LANES)
+      fail($sformatf("the running lanes gave %0d events, expected %0d", events_received, 2 * LANES));
   endtask
 
   // lanes: disable, silent lane and re-enable during back-to-back events
