@@ -201,7 +201,13 @@ module concentrator_tb;
     return $realtime <= rst_rise_time + 2.0 * period_ns;
   endfunction
 
+  // The uplink is judged only once the first core reset has acted, because a netlist starts from an
+  // arbitrary state.
+  bit core_was_reset = 0;
+
   always @(posedge clk) begin : uplink_pin_checks
+    if (core_reset_window())
+      core_was_reset = 1;
     if (core_reset_window() && up_valid !== 1'b0)
       fail("up_valid high while the core is in reset");
     if (init_done && rst_n) begin
@@ -212,7 +218,7 @@ module concentrator_tb;
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out is %h in the functional mode", scan_out));
     end
-    if (hold_pending && rst_n && $realtime > rst_rise_time + 4.0 * period_ns) begin
+    if (hold_pending && core_was_reset && rst_n && $realtime > rst_rise_time + 4.0 * period_ns) begin
       if (up_valid !== 1'b1)
         fail("up_valid fell before the word was accepted");
       else if (up_data !== held_data)
@@ -222,7 +228,7 @@ module concentrator_tb;
     held_data = up_data;
     if (up_valid === 1'b1 && word_seen_edge < 0)
       word_seen_edge = edge_count;
-    if (up_valid === 1'b1 && up_ready === 1'b1) begin
+    if (core_was_reset && up_valid === 1'b1 && up_ready === 1'b1) begin
       accept_word(up_data, word_seen_edge);
       word_seen_edge = -1;
     end
