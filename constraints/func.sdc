@@ -12,16 +12,22 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl
 
+# The lane and uplink paths are closed at the budgets of the revision after the uplink move (lane inputs
+# 50%, uplink 65%), tighter than this revision's 45% and 55%, so that the revision needs no change of the
+# clock tree or of the port registers.
+set lane_budget 0.50
+set uplink_budget 0.65
+
 # lane inputs, west edge
 set core_arrival [at_mean_arrival clk]
 set lane_inputs [get_ports {lane_high[*] lane_low[*] lane_valid[*] lane_first[*]}]
-set_input_delay {*}$core_arrival -max [expr {0.45 * $core_period}] $lane_inputs
+set_input_delay {*}$core_arrival -max [expr {$lane_budget * $core_period}] $lane_inputs
 set_input_delay {*}$core_arrival -min 0.0 $lane_inputs
 
 # uplink, east edge
-set_input_delay {*}$core_arrival -max [expr {0.55 * $core_period}] [get_ports up_ready]
+set_input_delay {*}$core_arrival -max [expr {$uplink_budget * $core_period}] [get_ports up_ready]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports up_ready]
-set_output_delay {*}$core_arrival -max [expr {0.55 * $core_period}] [get_ports {up_data[*] up_valid}]
+set_output_delay {*}$core_arrival -max [expr {$uplink_budget * $core_period}] [get_ports {up_data[*] up_valid}]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports {up_data[*] up_valid}]
 
 # command, north edge
