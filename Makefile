@@ -9,7 +9,7 @@ include dft.mk
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff
 
-.PHONY: check model-test bench-signoff early stage-check check-floorplan-fails signoff
+.PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails eco-budgets signoff
 
 # the checks that CI runs on every landing
 check:
@@ -21,13 +21,13 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# testbench on the RTL, through the sign-off command
+# testbench, coverage and mutants on the RTL, through the sign-off command
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed layout
 early: $(FLOW_BUILD)/8_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/8_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/8_place.def --out build/signoff/early
 
 # legal placement, supplies and slack of the placed layout against the pending list
 STAGE_CHECK ?= 8_place
@@ -44,6 +44,13 @@ check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a turned macro"; exit 1; fi
 	grep -c 'orientation' $(FLOW_BUILD)/logs/check_rotated.log
 
-# every level from a clean checkout, then the sign-off command
-signoff: place
+# port paths of the routed layout at this revision's budgets and at those of the uplink move
+eco-budgets: $(FLOW_BUILD)/12_final.odb
+	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
+	cat $(FLOW_BUILD)/reports/eco_budgets.txt
+
+# the level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: gds
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks
+	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final

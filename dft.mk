@@ -3,7 +3,7 @@ include tools/eqcheck.mk
 
 DFT_TOP := concentrator
 DFT_BUILD := build/dft
-DFT_STAGE ?= 8_place
+DFT_STAGE ?= 12_final
 CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

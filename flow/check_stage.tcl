@@ -1,10 +1,14 @@
-source flow/stage.tcl
+source flow/corners.tcl
 set stage $::env(CHECK_STAGE)
-open_stage $stage
-set_routing_layers -signal $signal_layers
-if {[string match *route* $stage] || [string match *final* $stage]} {
-    estimate_parasitics -global_routing
+set routed [expr {$stage eq "12_final"}]
+if {$routed} {
+    open_corners $stage
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    }
 } else {
+    open_corners $stage 0
+    set_routing_layers -signal $signal_layers
     estimate_parasitics -placement
 }
 
@@ -39,22 +43,37 @@ verdict $placement_ok legal_placement "check_placement on $stage"
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach term [$inst getITerms] {
-        set mterm [$term getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
             incr unconnected
         }
     }
 }
 verdict [expr {$unconnected == 0}] supply_pins "$unconnected supply pins on no net"
 
-# setup slack against the pending list
-set worst [sta::worst_slack -max]
-set allowed [dict exists $pending setup_slack_$stage]
-verdict [expr {$worst >= 0 || $allowed}] setup_slack_$stage [format "worst setup slack %.3f ns%s" $worst [expr {$allowed ? " (listed as pending)" : ""}]]
+# signal nets without wires, once routed
+if {$routed} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    verdict [expr {$unrouted == 0}] routed_nets "$unrouted signal nets without wires"
+}
 
-set worst_hold [sta::worst_slack -min]
-set allowed [dict exists $pending hold_slack_$stage]
-verdict [expr {$worst_hold >= 0 || $allowed}] hold_slack_$stage [format "worst hold slack %.3f ns%s" $worst_hold [expr {$allowed ? " (listed as pending)" : ""}]]
+# slack against the pending list
+foreach corner {slow fast} {
+    foreach kind {max min} check {setup hold} {
+        set key ${check}_slack_${stage}_$corner
+        set worst [worst_slack -$kind -corner $corner]
+        set allowed [dict exists $pending $key]
+        verdict [expr {$worst >= 0 || $allowed}] $key \
+            [format "worst %s slack %.3f ns at %s%s" $check $worst $corner [expr {$allowed ? " (pending)" : ""}]]
+    }
+}
 
 if {$failures > 0} {
     puts "stage check: $failures failed"

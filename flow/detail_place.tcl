@@ -3,6 +3,21 @@ open_stage 7_stitch
 
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
+
+# Both constraint files hold scan enable and scan mode constant, which hides their nets from repair,
+# yet scan enable switches in the shift mode and reaches every flop. Both are left free here so that
+# repair builds their buffer trees.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# The scan outputs are constant in the functional mode, so no step buffers them; each gets its own.
+foreach port [get_ports scan_out*] {
+    set name [get_full_name $port]
+    regexp {\[([0-9]+)\]} $name -> chain
+    insert_buffer -net [get_nets $name] -buffer_cell $port_buffer_cell \
+        -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+}
+
 repair_design
 
 # Synthesis maps the common-mode and merge adders for its own wire estimate, and the placed wires

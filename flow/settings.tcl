@@ -74,6 +74,7 @@ set supply_layers {met4 met5}
 set place_density 0.62
 set place_seed 1
 set place_setup_margin 0.0
+set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # scan
 set scan_chains 8

@@ -6,12 +6,18 @@ cd "$(dirname "$0")/.."
 steps=(
   "model-test"
   "bench-signoff"
-  "place"
+  "gds"
   "check-floorplan"
   "check-floorplan-fails"
-  "stage-check"
+  "stage-check STAGE_CHECK=8_place"
+  "stage-check STAGE_CHECK=12_final"
+  "check-clocks"
   "early"
-  "equiv EQUIV_NETLIST=${FLOW_BUILD:-build/concentrator}/synth.v"
+  "equiv DFT_STAGE=12_final"
+  "scan DFT_STAGE=12_final"
+  "scan-broken DFT_STAGE=12_final"
+  "reset"
+  "reset-broken"
 )
 
 passed=0
@@ -19,7 +25,7 @@ failed=0
 failures=()
 mkdir -p build/checks
 for step in "${steps[@]}"; do
-  name=${step%% *}
+  name=$(echo "$step" | tr ' =' '__')
   log=build/checks/$name.log
   start=$(date +%s)
   if make --no-print-directory $step > "$log" 2>&1; then

@@ -41,12 +41,6 @@ from = ["rst_n", "cmd_rst_n"]
 reason = "each reset pin enters a reset synchroniser in both clock domains"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data reaches only the scan pins of the first flops, which scan enable holds off in the functional mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_control.port_closed", "u_reset_control.cmd_path_rst"]
 reason = "the closed port is handed to the core and the core's command-path reset back to the command side"
