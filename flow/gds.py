@@ -27,15 +27,20 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_layouts = libraries
+# The SRAM LEFs name no FOREIGN cell, so by default their abstracts would be streamed in place of their
+# layouts; every macro is taken from its GDS instead.
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
 
+# Both SRAMs hold bit-cell and flop layouts of the same names but not the same shapes; the reader keeps
+# the second under a numbered name, so a name counts without that number.
 missing = sorted(
     cell.name
     for cell in (layout.cell(index) for index in top.called_cells())
-    if cell.name not in library_cells and not cell.name.startswith("VIA")
+    if cell.name.split("$")[0] not in library_cells and not cell.name.startswith("VIA")
 )
 if missing:
     raise SystemExit(f"gds: no layout for {len(missing)} cells, such as {missing[:5]}")
