@@ -69,3 +69,33 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - -
      - 0.849
      - placement_timing.rst
+   * - r06
+     - b5a6332
+     - GDS
+     - +0.009
+     - 0.00
+     - +0.100
+     - 0 (2,700 tracks over the adjusted capacity)
+     - 0
+     - 0.849
+     - routing.rst
+   * - s1
+     - b5a6332
+     - whole sign-off of r06
+     - see record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_first.rst
+   * - r07
+     - 4c89ff1
+     - GDS
+     - +0.022
+     - 0.00
+     - +0.120
+     - 0 (2,141 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - routing.rst
