@@ -8,6 +8,7 @@ include dft.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff
+SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails eco-budgets signoff
 
@@ -23,11 +24,11 @@ cases:
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed layout
 early: $(FLOW_BUILD)/8_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/8_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/8_place.def --out build/signoff/early
 
 # legal placement, supplies and slack of the placed layout against the pending list
 STAGE_CHECK ?= 8_place
@@ -51,6 +52,6 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 
 # the level from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: gds
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks
 	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final
