@@ -14,8 +14,14 @@ estimate_parasitics -global_routing
 report_corners 10_global_route_unrepaired
 
 # repair on global routes
+# Scan enable and scan mode are left free for the design repair, as at placement, so that their trees
+# are held to the slew limit on routed wires too; the margin covers the step to extracted wires.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -95,6 +95,7 @@ set setup_margin 0.0
 set hold_margin 0.05
 
 # global route
+set routed_slew_margin 20
 # The gap between the lane pairs binds. With larger reserves the router led nets around it by
 # millimetres, and repair then buffered wires that detailed routing never laid.
 set layer_adjustments {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
