@@ -219,7 +219,31 @@ foreach inst $macros {
 
 # scan chains
 
-# The scan flops whose SCD a net reaches through repair buffers, and whether it reaches scan_out[chain] through a gate.
+# Repair puts buffers, inverter pairs and delay cells on scan paths; the shift simulation checks the
+# polarity, so here they are only passed through.
+proc is_repeater {inst} {
+    return [regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]
+}
+
+# Whether a net reaches scan_out[chain] through repeaters.
+proc reaches_port {net chain} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ni {NULL ""} && [reaches_port [$out getNet] $chain]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The scan flops whose SCD a net reaches through repeaters, and whether it reaches scan_out[chain] through a gate.
 proc scan_loads {net chain} {
     set flops {}
     set reaches 0
@@ -232,12 +256,10 @@ proc scan_loads {net chain} {
         }
         foreach out [$inst getITerms] {
             if {![$out isOutputSignal] || [$out getNet] eq "NULL" || [$out getNet] eq ""} continue
-            foreach bterm [[$out getNet] getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set reaches 1
-                }
+            if {[reaches_port [$out getNet] $chain]} {
+                set reaches 1
             }
-            if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            if {[is_repeater $inst]} {
                 lassign [scan_loads [$out getNet] $chain] more further
                 set flops [concat $flops $more]
                 set reaches [expr {$reaches || $further}]
