@@ -99,3 +99,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 0.848
      - routing.rst
+   * - s2
+     - e464017
+     - whole sign-off of r07
+     - +0.114
+     - 0.00
+     - +0.071
+     - -
+     - 0
+     - 1.030 (with repair)
+     - signoff_second.rst
+   * - r08
+     - 49accaf
+     - GDS
+     - +0.016
+     - 0.00
+     - +0.123
+     - 0 (2,230 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - routing.rst

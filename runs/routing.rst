@@ -120,3 +120,41 @@ These paths still end at the east edge; the revision's own pins on the south edg
 the uplink flops to them.
 
 Not run on these layouts: KLayout's DRC and Magic's LVS outside the sign-off command.
+
+Run r08
+-------
+
+Run r08 (commit 49accaf) repeats the design repair on the global routes with scan enable and scan
+mode free and a 20% margin, so that the scan enable tree also meets the slew limit on routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (r08)
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - clock tree, repaired
+     - +0.198
+     - +0.129
+     - +0.065
+   * - global route, repaired
+     - -1.094
+     - +0.243
+     - +0.101
+   * - final, extracted
+     - +0.016
+     - +0.272
+     - +0.123
+
+The global-route figure breaks the rule of starting detailed routing only with timing nearly met. Its
+worst path is the round trip between lane 5's record FIFO head and the event builder
+(``gen_lane[5].u_lane.u_fifo.rec_tag[3]`` to ``row_count[4]``), over a net that the global router led
+around the gap between the lane pairs; detailed routing laid it straight and the extracted layout meets
+the clock. The placer puts each lane's record FIFO beside its lane, not in the east strip that the plan
+gives them, which makes this loop long; the plan's region for them is not enforced yet.
+
+Clock check on r08: clk insertion 3.991 ns and skew 0.413 ns at the slow corner, 0.145 ns at the fast
+one; lane and uplink registers 0.070 and 0.106 ns from the mean. Port paths at the budgets of the
+uplink move (``make eco-budgets``): lane inputs +1.265 ns, uplink input +0.276 ns, uplink output
++0.357 ns of setup at the slow corner, hold +0.158, +0.293 and +0.173 ns at the fast corner.
