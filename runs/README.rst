@@ -119,3 +119,13 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 0.848
      - routing.rst
+   * - r09
+     - 9b0d468 with an east-strip region
+     - clock tree; global route failed
+     - -0.237
+     - -7.14
+     - +0.058
+     - GRT-0116, 11,344 nets over 2,416 tracks
+     - -
+     - -
+     - east_strip.rst
