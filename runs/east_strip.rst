@@ -35,6 +35,6 @@ The global router reported::
 The six record interfaces, the FIFO rows' clock-gate enables and the placer's pull of their neighbours
 into the strip all cross the one edge between the macro rows and the strip, which has met3 and met4
 tracks only between and beside the macros. The region was dropped; the FIFOs stay beside their lanes.
-The floorplan's east strip therefore holds only the uplink, command and scan port logic, and this is a
+In the placed layouts the east strip holds little logic (the layout picture shows it), and this is a
 departure from the plan. Keeping the FIFOs in the strip would need a wider strip or a narrower record
 interface, both changes of the plan.
