@@ -453,8 +453,13 @@ channel above. Each macro keeps a 10 um halo.
    * - channel C3, above R3
      - merge and cluster logic of lanes 4 and 5, north pin logic
    * - east strip
-     - record FIFOs, event builder, CRC, decoder, command FIFO at the north end, uplink flops at the south
-       end, port 1 side registers of the east 256x32s
+     - uplink flops at the south end, command port logic at the north end, port 1 side registers of the
+       east 256x32s
+
+The record FIFOs and the event builder are left to the placer, which puts each FIFO beside its lane. A
+placement region that held them in the east strip overflowed global routing at the strip's west edge,
+where the six record interfaces and their neighbours met the few tracks between the macros (run record
+"Record FIFOs in the east strip").
 
 The uplink flops sit in the south-east corner and the uplink pins on the southern end of the east edge, so
 that the later move of those pins to the south edge only re-buffers short nets. Lane input flops sit at the
