@@ -1,4 +1,3 @@
-# strip concentrator: simulation, layout and sign-off
 SHELL := /bin/bash
 FLOW_BUILD ?= build/concentrator
 export FLOW_BUILD
