@@ -129,3 +129,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - -
      - -
      - east_strip.rst
+   * - r10
+     - 488ed35
+     - GDS
+     - +0.016
+     - 0.00
+     - +0.123
+     - 0 (as r08)
+     - 0
+     - 0.848
+     - routing.rst
+   * - s4
+     - 488ed35
+     - whole sign-off of r10: SIGNOFF PASS
+     - +0.134
+     - 0.00
+     - +0.073
+     - -
+     - 0
+     - 1.035 (with repair)
+     - signoff_final.rst

@@ -158,3 +158,12 @@ Clock check on r08: clk insertion 3.991 ns and skew 0.413 ns at the slow corner,
 one; lane and uplink registers 0.070 and 0.106 ns from the mean. Port paths at the budgets of the
 uplink move (``make eco-budgets``): lane inputs +1.265 ns, uplink input +0.276 ns, uplink output
 +0.357 ns of setup at the slow corner, hold +0.158, +0.293 and +0.173 ns at the fast corner.
+
+Run r10
+-------
+
+Run r10 (commit 488ed35) repeats only the stages from detailed routing on, with the repair on
+extracted wires keeping a 20% margin on slew and capacitance and seeing the scan inputs free; sign-off
+run s3 on r08 had left 3 pins over the slew limit, the worst 0.585 ns at the far end of a long repair
+net (``rebuffer11220/A``). The repair inserted 11 buffers and resized 6 cells. Final: setup +0.016 ns
+at the slow corner, hold +0.123 ns at the fast corner, clock insertion 4.024 ns and skew 0.445 ns.
