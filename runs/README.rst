@@ -119,6 +119,16 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 0.848
      - routing.rst
+   * - s3
+     - 49accaf
+     - sign-off of r08, stopped after electrical (3 slew pins over)
+     - see r10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - routing.rst
    * - r09
      - 9b0d468 with an east-strip region
      - clock tree; global route failed
