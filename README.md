@@ -7,43 +7,61 @@ on a 32-bit uplink. Configuration arrives in-band on a 16-bit command stream in 
 The block is one flat hardened level, `concentrator`, in sky130hd at 112 MHz, with twelve SRAM macros
 and full scan.
 
+![routed layout](doc/layout.png)
+
 ## Targets and results
 
-Figures are from commit 63f695e (run r05 in [runs/](runs/README.rst)) unless the row names another.
-The layout has been taken through placement; later stages are open.
+The base revision is signed off: the sign-off command's whole run on layout r10 (commit 488ed35) ended
+in SIGNOFF PASS, and the project's own checks passed on the same layout. Figures come from that run
+(s4) and that layout (r10), both recorded in [runs/](runs/README.rst), unless a row names another
+source.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, placed, ideal clock | 8.928 ns, WNS >= 0 | WNS +0.170 ns, TNS 0 | r05 |
-| placed worst setup slack within 5% of the period | >= -0.45 ns | +0.170 ns | r05 |
-| first merged strip after a chip's last strip | <= 14 cycles | 13 cycles (by construction) | specification |
-| throughput, mean cycles between event trailers | <= 257 | 256.2 (bench, not yet signed off) | bench `+test=workload` |
-| outline | <= 7 mm2, 1.6 : 1 | 3301.42 x 2072.64 um, 6.843 mm2 | r05 |
-| utilisation of the core | 55% at the floorplan | 58.2% after placement | r05 |
-| cells | about 85,000 | 75,328 synthesised, 17,787 registers | r05 |
-| scan chains | 8, chain 7 on cmd_clk | 7 x 2,519 and 157 flops, shift simulated | r05 |
-| clock insertion, skew at ss | <= 4.5 ns, <= 0.6 ns | not yet measured on this commit | open |
-| hold at ff, routing, DRC, LVS, IR drop | signed off | not run | open |
+| setup, every mode and corner, extracted | >= 0 | +0.134 ns worst (functional, ss) | s4 |
+| hold, every mode and corner | >= 0 | +0.073 ns worst (shift, ff) | s4 |
+| core clock | 8.928 ns (112 MHz) | met | s4 |
+| clock insertion at ss | <= 4.5 ns | 4.024 ns (project check), 3.625 ns mean at the registers (sign-off) | r10, s4 |
+| clock skew at ss | <= 0.6 ns | 0.445 ns | r10 |
+| port registers from the mean arrival, ss and ff | <= 0.25 ns | 0.106 ns at most | r10 |
+| clock slew at typical | <= 150 ps | 103.9 ps | s4 |
+| lane inputs / uplink budgets | 45% / 55% of the period | closed at 50% / 65%, the uplink move's budgets | r10 |
+| static IR drop per rail | <= 3% | 0.03%, fed at the block's met5 pins | s4 |
+| first merged strip after a chip's last strip | <= 14 cycles | 13 cycles | specification |
+| throughput, mean cycles between event trailers | <= 257 | 255.86 | s4 (bench) |
+| outline | <= 7 mm2, 1.6 : 1 | 3301.42 x 2072.64 um, 6.843 mm2 | s4 |
+| utilisation | 55% at the floorplan | 58.7% routed | s4 |
+| cells | about 85,000 | 75,884 synthesised, 17,788 registers | s4 |
+| DRC, LVS, antennas, router | clean | 0 markers, 11 of 11, 0, 0 | s4 |
+| coverage, mutants | 90% / 85% and 70% | 99.1% lines, 98.6% branches; 90% and 90% | s4 |
+| scan | 8 chains, chain 7 on cmd_clk | 7 x 2,519 and 157 flops, 18,044 bits shifted | r10 |
+
+The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
+estimate, and their power is the configured 4 and 3 mW for each macro.
 
 ## Status
 
+RTL freeze: commit 67cb4e0. Later RTL changes need a reason from a report, a review or a failing test.
+The frozen RTL gives a die of 3301.42 by 2072.64 um (6.843 mm2) with a core of 3281.18 by 2050.88 um.
+
 Closed:
 
-- specification, interface and review table in `doc/`, reference model and bench cases in `model/` and
-  `tests/cases/`;
-- the full RTL at six lanes, the self-checking testbench (`tb/`), constraints of both modes;
-- the flow through placement with scan replacement and stitching, the floorplan check, the early sign-off
-  of constraints and taps, the scan shift and four-state reset simulations, equivalence of the
-  synthesized netlist with the RTL.
+- specification, interface, integration notes and review table in `doc/`; reference model and bench
+  cases in `model/` and `tests/cases/`;
+- the RTL at six lanes and the self-checking testbench (ten runs, all passing in 19 s);
+- the flow from synthesis to GDS with scan, clock trees and routing, and the hand-off views
+  (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC);
+- the whole sign-off of the base revision, and the project's own checks: floorplan rules, clock targets,
+  stage check, scan shift through every chain, four-state reset, equivalence of the routed netlist.
 
 Open:
 
-- clock tree, routing, GDS and the whole sign-off run;
-- bench runs that still fail are listed in `signoff/pending`;
-- mutants and coverage in CI;
-- the ECO revision.
-
-The design is not signed off.
+- the ECO revision after the top level's uplink move (uplink pins on the south edge, 65% and 50%
+  budgets) has not been started; the base is already closed at those budgets;
+- the record FIFOs and the event builder sit beside the lanes, not in the east strip that the plan
+  gives them (runs/east_strip.rst); the round trip between a FIFO head and the builder is the tightest
+  loop;
+- no item is pending on the sign-off list.
 
 ## Use
 
@@ -51,13 +69,15 @@ The test command is
 
     make check
 
-which runs the model's unit tests, the bench through the sign-off command, the flow through placement,
-the floorplan and stage checks, the early sign-off and the equivalence check, and ends with a count of
-passed and failed steps. CI runs it through `.ci/run`. `make signoff` runs the whole sign-off.
+which runs the model's unit tests, the bench with coverage and mutants through the sign-off command,
+the flow to GDS, the floorplan, stage and clock checks, the early sign-off, and the equivalence, scan
+and reset checks on the routed netlist, and ends with a count of passed and failed steps. CI runs it
+through `.ci/run`. `make signoff` builds the level from a clean checkout to GDS and runs the whole
+sign-off and the project's checks; `make handoff` writes the views for the top level.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
 equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, KLayout,
-Python 3 and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
+Python 3, the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
 sky130hd platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Layout of the repository
