@@ -96,3 +96,18 @@ Test
 Full scan uses eight chains. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``; chain 7 is clocked
 by ``cmd_clk`` and chains 0 to 6 by ``clk``. ``scan_mode`` and ``scan_en`` are both 1 in the shift mode
 and both 0 in operation, and ``scan_out`` is 0 while ``scan_mode`` is 0. Capture is not signed off.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block into ``build/concentrator/handoff/``:
+``concentrator.gds`` (pin shapes on datatypes 16 and 20), ``concentrator.lef`` (pins and obstructions
+over the whole block on li1 to met5), ``concentrator_<corner>.lib`` for ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 (functional mode, scan inputs at 0), ``concentrator.v`` (without fill and tap cells, with no
+supply connections), ``concentrator_<corner>.spef`` and ``concentrator_func.sdc`` and
+``concentrator_shift.sdc``.
+
+The timing models carry the block's 5% derates, and 10% on the SRAMs, inside their arcs, so the top
+level should not derate the block again. The SRAMs have typical views only, which every corner's model
+uses. The delivered SDCs take the port budgets from the mean clock arrival through the sign-off
+command's own helper, which the top level reads as well.
