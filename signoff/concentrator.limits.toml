@@ -88,3 +88,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_event_cycles"
 max = 257.0
+
+# outline at 55% utilisation, fixed at RTL freeze: 3301.42 x 2072.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 6842000.0
+max = 6843300.0
