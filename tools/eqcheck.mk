@@ -1,6 +1,7 @@
 EQUIV_TOOL := eqcheck
 REFERENCE_TOOL := gatesyn
 EQUIV_WALL_S := 1800
+EQUIV_TEMPLATE := tools/eqcheck_job.tpl
 
 comma := ,
 empty :=
@@ -27,7 +28,7 @@ define EQUIV_RUN
 	  -e "s|@CLOCKS@|$(call quoted_list,$(EQUIV_CLOCKS))|" \
 	  -e "s|@CONSTANTS@|$(call zero_map,$(EQUIV_HELD))|" \
 	  -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/eqcheck_job.tpl > $(EQUIV_DIR)/job.yaml
+	  $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	folder="$$(realpath $(EQUIV_DIR))"; cd "$$folder" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" "$$folder/run.log"; \
 	  if [ $$status -ne 0 ]; then tail -20 "$$folder/run.log"; exit 1; fi

@@ -16,3 +16,7 @@ tool-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@$(TOOL_VERSIONS)
+
+# simulation and equivalence
+include tools/poppy.mk
+include tools/eqcheck.mk
