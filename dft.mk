@@ -1,8 +1,5 @@
-include tools/poppy.mk
-include tools/eqcheck.mk
-
 DFT_TOP := concentrator
-DFT_BUILD := build/dft
+DFT_BUILD ?= build/dft
 DFT_STAGE ?= 12_final
 CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
@@ -95,5 +92,5 @@ $(EQUIV_COPY): $(EQUIV_NETLIST)
 	  s/^(\s*)output\b([^;]*?)\b\Q$$port\E\s*;/$$1wire$$2$$port;/m or die "no output $$port\n" }' $< > $@.new
 	mv $@.new $@
 
-equiv: $(EQUIV_COPY) $(FLOW_BUILD)/synth.v $(RTL_FILES) $(filter %.lib,$(SRAM_VIEWS)) tools/eqcheck_job.tpl
+equiv: $(EQUIV_COPY) $(FLOW_BUILD)/synth.v $(RTL_FILES) $(filter %.lib,$(SRAM_VIEWS)) $(EQUIV_TEMPLATE)
 	$(EQUIV_RUN)
