@@ -161,6 +161,15 @@ module concentrator_tb;
     set_resets(1'b1, 1'b1);
   endtask
 
+  // The design's assertions are off until both resets have reached its registers, because a run may
+  // start from a random state in which they would fire before any reset.
+  initial begin : assertion_enable
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0 && cmd_rst_n === 1'b0);
+    wait (rst_n === 1'b1 && cmd_rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   // command port checks
 
   longint cmd_accepts = 0;
