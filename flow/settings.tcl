@@ -45,13 +45,15 @@ set die_margin 10.0
 set max_die_area_um2 7.0e6
 
 # macro rows
+# The gap between the lane pairs holds the record FIFO heads and the event builder, where the six record
+# interfaces meet. The east strip keeps only the uplink and command logic.
 set macro_halo 10.0
 set west_strip_width 200.0
 set lane_gap 80.0
-set pair_gap 100.0
+set pair_gap 440.0
 set channel_heights {150.0 250.0 250.0}
 set min_north_channel 100.0
-set min_east_strip 300.0
+set min_east_strip 150.0
 
 # pins
 set pin_layer_horizontal met3
