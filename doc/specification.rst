@@ -445,25 +445,31 @@ channel above. Each macro keeps a 10 um halo.
      - lane input flops, lane buses into the channels, port 0 side registers of the west 512x32s
    * - macro rows R1 to R3
      - row ``r`` holds lanes ``2r`` (west) and ``2r + 1`` (east), each as its 512x32 then its 256x32,
-       80 um apart, pairs 100 um apart
+       80 um apart
    * - channel C0, below R1
      - arrival logic of lanes 0 and 1
    * - channels C1 and C2, between rows
      - merge and cluster logic of the row below, arrival logic of the row above
    * - channel C3, above R3
      - merge and cluster logic of lanes 4 and 5, north pin logic
-   * - east strip
-     - uplink flops at the south end, command port logic at the north end, port 1 side registers of the
+   * - gap between the lane pairs, 440 um
+     - record FIFO heads, event builder with the uplink flops, command decoder
+   * - east strip, 156 um
+     - uplink pin buffers at the south end, command pins at the north end, port 1 side registers of the
        east 256x32s
 
-The record FIFOs and the event builder are left to the placer, which puts each FIFO beside its lane. A
-placement region that held them in the east strip overflowed global routing at the strip's west edge,
-where the six record interfaces and their neighbours met the few tracks between the macros (run record
-"Record FIFOs in the east strip").
+The six record interfaces meet the event builder in the gap between the lane pairs, so the white space
+that the fixed outline leaves is placed there. A gap of 100 um left most of the core's congestion at its
+mouths and made the round trip between a FIFO head and the builder the worst path at global route
+(-1.094 ns), while an east strip of 495 um stayed almost empty. With the gap at 440 um the placer puts the
+builder, the command decoder and five of the six record FIFOs in it, and the worst path is inside a lane
+(run record "White space between the lane pairs"). Placement regions were tried for the FIFOs in the east
+strip and for the builder in the gap, and both made congestion worse, so the FIFOs and the builder are
+left to the placer.
 
-The uplink flops sit in the south-east corner and the uplink pins on the southern end of the east edge, so
-that the later move of those pins to the south edge only re-buffers short nets. Lane input flops sit at the
-west edge.
+The uplink flops sit with the builder at the east side of the gap, in channel C1, about 1,350 um from the
+uplink pins on the southern end of the east edge. The later move of those pins to the south edge keeps
+that distance, so it only re-buffers those nets. Lane input flops sit at the west edge.
 
 The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
 most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
