@@ -9,7 +9,8 @@ CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 
-.PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails eco-budgets signoff
+.PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails edge-feeds check-edge-feeds \
+  check-edge-feeds-fails eco-budgets signoff
 
 # the checks that CI runs on every landing
 check:
@@ -44,6 +45,30 @@ check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a turned macro"; exit 1; fi
 	grep -c 'orientation' $(FLOW_BUILD)/logs/check_rotated.log
 
+# supply feeds at both ends of every met5 strap, where the top level joins the grid
+FEEDS := signoff/concentrator.feeds.toml
+
+edge-feeds: $(FLOW_BUILD)/12_final.odb
+	python3 signoff/edge_feeds.py $(FLOW_BUILD)/12_final.def $(FEEDS)
+
+check-edge-feeds: $(FLOW_BUILD)/12_final.odb
+	python3 signoff/edge_feeds.py $(FLOW_BUILD)/12_final.def $(FEEDS) --check
+
+# The feed check must refuse a copy of the routed DEF whose top VDD strap starts 40 um late, and a list
+# with one point moved.
+check-edge-feeds-fails: $(FLOW_BUILD)/12_final.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	sed '0,/NEW met5 1600 + SHAPE STRIPE ( 10120 /s//NEW met5 1600 + SHAPE STRIPE ( 50120 /' \
+	  $(FLOW_BUILD)/12_final.def > $(FLOW_BUILD)/tests/cut_strap.def
+	@mkdir -p $(FLOW_BUILD)/logs
+	if python3 signoff/edge_feeds.py $(FLOW_BUILD)/tests/cut_strap.def $(FLOW_BUILD)/tests/cut_strap.feeds.toml \
+	  > $(FLOW_BUILD)/logs/cut_strap.log 2>&1; then echo "feed check passed a cut strap"; exit 1; fi
+	grep 'lies on no routed met5 strap' $(FLOW_BUILD)/logs/cut_strap.log
+	sed 's/3290.5, 2050.88/3290.5, 2050.8/' $(FEEDS) > $(FLOW_BUILD)/tests/moved_point.feeds.toml
+	if python3 signoff/edge_feeds.py $(FLOW_BUILD)/12_final.def $(FLOW_BUILD)/tests/moved_point.feeds.toml --check \
+	  > $(FLOW_BUILD)/logs/moved_point.log 2>&1; then echo "feed check passed a moved point"; exit 1; fi
+	grep 'differs from the feeds' $(FLOW_BUILD)/logs/moved_point.log
+
 # port paths of the routed layout at this revision's budgets and at those of the uplink move
 eco-budgets: $(FLOW_BUILD)/12_final.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
@@ -51,6 +76,7 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 
 # the level from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: gds
+	$(MAKE) --no-print-directory check-edge-feeds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks
 	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final

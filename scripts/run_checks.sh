@@ -9,6 +9,8 @@ steps=(
   "gds"
   "check-floorplan"
   "check-floorplan-fails"
+  "check-edge-feeds"
+  "check-edge-feeds-fails"
   "stage-check STAGE_CHECK=8_place"
   "stage-check STAGE_CHECK=12_final"
   "check-clocks"

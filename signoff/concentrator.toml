@@ -1,4 +1,4 @@
-include = "signoff/concentrator.limits.toml"
+include = ["signoff/concentrator.limits.toml", "signoff/concentrator.feeds.toml"]
 design = "design.json"
 patience = 4
 
