@@ -85,10 +85,49 @@ Inputs are assumed driven by ``sky130_fd_sc_hd__buf_2`` and the clocks by
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1`` (the cells' ``VPWR`` and ``VGND``). The block's grid has met1
-rails, met4 straps between the macros and met5 straps over the whole block; the top level joins it on
-met5. The static drop inside the block is held to 3% per rail with 4 mW for each 512x32 SRAM and 3 mW
-for each 256x32; the top level's own drop adds to it.
+The supply pins are ``VDD`` and ``VSS``. Inside the block they join the cells' ``VPWR`` and ``VGND`` and
+the SRAMs' ``vccd1`` and ``vssd1``. The block's grid has met1 rails, met4 straps between the macros and
+met5 straps over the whole block. The static drop inside the block is held to 3% per rail with 4 mW for
+each 512x32 SRAM and 3 mW for each 256x32. The top level's own drop adds to it.
+
+Supply connections
+~~~~~~~~~~~~~~~~~~
+
+Every met5 strap is 1.6 um wide and runs west to east across the core, from x = 10.12 um to
+x = 3291.30 um (block coordinates, layout r10). Each supply has 75 straps at a pitch of 27.2 um, and the
+straps of the two supplies alternate 13.6 um apart. Every strap is a pin shape of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - strap centre lines, y (um)
+     - west end, x (um)
+     - east end, x (um)
+   * - ``VDD``
+     - 75
+     - 2050.88 - 27.2 k for k = 0 to 74 (2050.88 down to 38.08)
+     - 10.12
+     - 3291.30
+   * - ``VSS``
+     - 75
+     - 2037.28 - 27.2 k for k = 0 to 74 (2037.28 down to 24.48)
+     - 10.12
+     - 3291.30
+
+Because met5 is the kit's top metal, the top level can't run its own straps over the block. It joins
+every strap at both ends, on the west and east edges, with a met5 wire of the strap's width on the
+strap's centre line that overlaps the strap's end. That makes 150 joins for each supply.
+
+The strap ends lie 10.12 um inside the outline. The block has no other met5 shape in that margin, but
+the abstract view obstructs met5 over the whole outline, so the top level's joining wires must be
+allowed to cross 10.12 um of the obstruction.
+
+The sign-off IR check feeds each supply at exactly these joins, in the 1.6 um square at each strap
+end. ``make edge-feeds`` writes that list from the routed layout, and ``make check-edge-feeds`` fails
+when the committed list no longer matches it. The drop fed this way is given in the run record
+*Static IR drop fed at the strap ends*.
 
 Test
 ----
