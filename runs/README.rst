@@ -159,3 +159,13 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.035 (with repair)
      - signoff_final.rst
+   * - s5
+     - d3508c9
+     - power and IR drop of r10, fed at the met5 strap ends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ir_edge_feed.rst

@@ -26,7 +26,7 @@ source.
 | port registers from the mean arrival, ss and ff | <= 0.25 ns | 0.106 ns at most | r10 |
 | clock slew at typical | <= 150 ps | 103.9 ps | s4 |
 | lane inputs / uplink budgets | 45% / 55% of the period | closed at 50% / 65%, the uplink move's budgets | r10 |
-| static IR drop per rail | <= 3% | 0.03%, fed at the block's met5 pins | s4 |
+| static IR drop per rail | <= 3% | 0.28%, fed at the met5 strap ends where the top level joins | s5 |
 | first merged strip after a chip's last strip | <= 14 cycles | 13 cycles | specification |
 | throughput, mean cycles between event trailers | <= 257 | 255.86 | s4 (bench) |
 | outline | <= 7 mm2, 1.6 : 1 | 3301.42 x 2072.64 um, 6.843 mm2 | s4 |
@@ -70,8 +70,9 @@ The test command is
     make check
 
 which runs the model's unit tests, the bench with coverage and mutants through the sign-off command,
-the flow to GDS, the floorplan, stage and clock checks, the early sign-off, and the equivalence, scan
-and reset checks on the routed netlist, and ends with a count of passed and failed steps. CI runs it
+the flow to GDS, the floorplan, supply feed, stage and clock checks, the early sign-off, and the
+equivalence, scan and reset checks on the routed netlist, and ends with a count of passed and failed
+steps. CI runs it
 through `.ci/run`. `make signoff` builds the level from a clean checkout to GDS and runs the whole
 sign-off and the project's checks; `make handoff` writes the views for the top level.
 
