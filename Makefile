@@ -4,6 +4,7 @@ export FLOW_BUILD
 
 include flow.mk
 include dft.mk
+include handoff.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff

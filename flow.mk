@@ -15,7 +15,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks handoff FORCE
+.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -115,51 +115,3 @@ $(FLOW_BUILD)/reports/clocks.txt: $(FLOW_BUILD)/clocks.stamp
 # floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/8_place.odb
 	CHECK_DEF=$(FLOW_BUILD)/8_place.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
-
-# views of the routed block for the chip's top level
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_GDS := $(HANDOFF_DIR)/concentrator.gds
-HANDOFF_SDC := $(HANDOFF_DIR)/concentrator_func.sdc $(HANDOFF_DIR)/concentrator_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF_DIR)/concentrator.lef $(HANDOFF_DIR)/concentrator.v \
-  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/concentrator_$(c).spef)
-HANDOFF_MODELS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/concentrator_$(c).lib)
-
-handoff: $(HANDOFF_GDS) $(HANDOFF_SDC) $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
-
-# The flow's GDS already has its pins on the drawing datatype as well, so a copy serves.
-$(HANDOFF_GDS): $(FLOW_BUILD)/12_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/sdc.stamp: FORCE
-	$(call content_stamp,$@,$(SDC_FILES) flow.mk)
-
-# constraints with the shared file inlined
-$(HANDOFF_SDC) &: $(HANDOFF_DIR)/sdc.stamp
-	for mode in func shift; do \
-	  sed -e '/^source constraints\/common\.sdc/{r constraints/common.sdc' -e 'd}' constraints/$$mode.sdc \
-	    > $(HANDOFF_DIR)/concentrator_$$mode.sdc; \
-	done
-
-$(HANDOFF_DIR)/views.stamp: $(FLOW_BUILD)/12_final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.odb flow/views.tcl flow/settings.tcl)
-
-$(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.stamp
-	@mkdir -p $(HANDOFF_DIR)/logs
-	$(LAYOUT_RUN) -log $(HANDOFF_DIR)/logs/views.log flow/views.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
-	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "empty: $$view"; exit 1; }; done
-
-define timing_model
-$(HANDOFF_DIR)/model_$(1).stamp: $(HANDOFF_DIR)/concentrator_$(1).spef $(HANDOFF_DIR)/concentrator_func.sdc FORCE
-	$$(call content_stamp,$$@,$(FLOW_BUILD)/12_final.odb $(HANDOFF_DIR)/concentrator_$(1).spef \
-	  $(HANDOFF_DIR)/concentrator_func.sdc $(SRAM_VIEWS) flow/timing_model.tcl flow/settings.tcl)
-
-$(HANDOFF_DIR)/concentrator_$(1).lib: $(HANDOFF_DIR)/model_$(1).stamp
-	VIEW_CORNER=$(1) $$(LAYOUT_RUN) -log $(HANDOFF_DIR)/logs/timing_model_$(1).log flow/timing_model.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/logs/timing_model_$(1).log; exit 1; }
-	@test -s $$@
-endef
-
-$(foreach c,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(c))))

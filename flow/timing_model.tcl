@@ -20,9 +20,7 @@ set channel [file tempfile model_sdc .sdc]
 puts $channel [regsub -all -line {^\s*set_driving_cell\M.*$} $sdc_text ""]
 close $channel
 
-set ::clock_tree_built 1
 read_sdc $model_sdc
 file delete $model_sdc
-set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
