@@ -51,7 +51,8 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 	cat $(FLOW_BUILD)/reports/eco_budgets.txt
 
 # the level from a clean checkout to GDS, the sign-off command and the project's own checks
-signoff: gds
+# The pin list goes first, because the sign-off run compares it with the committed one.
+signoff: gds build/concentrator/handoff/concentrator_pins.csv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks
 	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final

@@ -3,6 +3,8 @@
 HANDOFF_REVISIONS := concentrator concentrator_eco
 HANDOFF_CONSTRAINTS_concentrator := constraints
 HANDOFF_CONSTRAINTS_concentrator_eco := constraints/eco
+HANDOFF_TITLE_concentrator := Pins of the base revision
+HANDOFF_TITLE_concentrator_eco := Pins of the ECO revision
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -24,12 +26,13 @@ define handoff_revision
 HANDOFF_VIEWS_$(1) := $$(addprefix build/$(1)/handoff/concentrator,.lef .v $$(foreach c,$(HANDOFF_CORNERS),_$$(c).spef))
 HANDOFF_SDC_$(1) := $$(foreach m,$(HANDOFF_MODES),build/$(1)/handoff/concentrator_$$(m).sdc)
 HANDOFF_SDC_SOURCES_$(1) := $$(sort $$(wildcard $(HANDOFF_CONSTRAINTS_$(1))/*.sdc) constraints/common.sdc)
+HANDOFF_PINS_$(1) := build/$(1)/handoff/concentrator_pins.csv build/$(1)/handoff/concentrator_pins.rst
 HANDOFF_REPORT_$(1) ?= $$(firstword $$(wildcard build/signoff/$(1)/report.json build/signoff/$(1)/report.txt) \
   build/signoff/$(1)/report.json)
 
 handoff-$(1): $$(addprefix build/$(1)/handoff/concentrator,.odb .def .gds) $$(HANDOFF_VIEWS_$(1)) \
   $$(HANDOFF_SDC_$(1)) $$(foreach c,$(HANDOFF_CORNERS),build/$(1)/handoff/concentrator_$$(c).lib) \
-  build/$(1)/handoff/concentrator_signoff.txt
+  $$(HANDOFF_PINS_$(1)) build/$(1)/handoff/concentrator_signoff.txt
 
 # The flow's GDS already has its pins on the drawing datatype as well, so a copy serves.
 $$(addprefix build/$(1)/handoff/concentrator.,odb def gds): build/$(1)/handoff/concentrator.%: build/$(1)/12_final.%
@@ -47,6 +50,11 @@ $$(HANDOFF_VIEWS_$(1)) &: build/$(1)/handoff/views.stamp
 
 $$(foreach m,$(HANDOFF_MODES),$$(eval $$(call handoff_sdc,$(1),$$(m))))
 $$(foreach c,$(HANDOFF_CORNERS),$$(eval $$(call timing_model,$(1),$$(c))))
+
+$$(HANDOFF_PINS_$(1)) &: build/$(1)/12_final.odb build/$(1)/handoff/concentrator_func.sdc flow/pin_list.tcl handoff.mk
+	FLOW_BUILD=build/$(1) PIN_LIST_TITLE="$(HANDOFF_TITLE_$(1))" \
+	  $$(LAYOUT_RUN) -log build/$(1)/handoff/logs/pin_list.log flow/pin_list.tcl > /dev/null 2>&1 \
+	  || { tail -20 build/$(1)/handoff/logs/pin_list.log; exit 1; }
 
 # excerpt of the last sign-off run of this revision
 build/$(1)/handoff/concentrator_signoff.txt: build/$(1)/12_final.def FORCE

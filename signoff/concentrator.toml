@@ -57,3 +57,11 @@ reason = "a FIFO word is read only after the synchronised write pointer has pass
 
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "doc/pins_base.csv"
+built = "build/concentrator/handoff/concentrator_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pins_base.rst"
+built = "build/concentrator/handoff/concentrator_pins.rst"
