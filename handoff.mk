@@ -7,8 +7,14 @@ HANDOFF_TITLE_concentrator := Pins of the base revision
 HANDOFF_TITLE_concentrator_eco := Pins of the ECO revision
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CHECK_ROLES := slow fast
+HANDOFF_SPEF_slow := ss_100C_1v60
+HANDOFF_SPEF_fast := ff_n40C_1v95
+HANDOFF_TOLERANCE_PCT := 2
+HANDOFF_RECORD := runs/signoff.csv
+TIMING_RUN := sta -no_splash -exit
 
-.PHONY: handoff $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r))
+.PHONY: handoff handoff-check handoff-check-fails $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) handoff-check-$(r))
 
 # The ECO's layout is made elsewhere, so its views are built only once that layout exists.
 ifneq ($(wildcard build/concentrator_eco/12_final.odb),)
@@ -19,6 +25,9 @@ endif
 HANDOFF_SKIPPED = $(if $(filter concentrator_eco,$(HANDOFF_BUILT)),,@echo "skipped the ECO revision: build/concentrator_eco has no 12_final.odb")
 
 handoff: $(foreach r,$(HANDOFF_BUILT),handoff-$(r))
+	$(HANDOFF_SKIPPED)
+
+handoff-check: $(foreach r,$(HANDOFF_BUILT),handoff-check-$(r))
 	$(HANDOFF_SKIPPED)
 
 # one revision: $(1) is its name, which is also that of its build folder and sign-off configuration
@@ -60,6 +69,11 @@ $$(HANDOFF_PINS_$(1)) &: build/$(1)/12_final.odb build/$(1)/handoff/concentrator
 build/$(1)/handoff/concentrator_signoff.txt: build/$(1)/12_final.def FORCE
 	python3 flow/signoff_excerpt.py $$(HANDOFF_REPORT_$(1)) --layout build/$(1)/12_final.def -o $$@
 
+# the hand-off SDC alone against the recorded sign-off slacks
+$$(foreach m,$(HANDOFF_MODES),$$(foreach r,$(HANDOFF_CHECK_ROLES),$$(eval $$(call check_session,$(1),check,$$(m),$$(r),build/$(1)/handoff/concentrator_$$(m).sdc))))
+
+handoff-check-$(1): $$(foreach m,$(HANDOFF_MODES),$$(foreach r,$(HANDOFF_CHECK_ROLES),build/$(1)/handoff/check/$$(m)_$$(r).txt))
+	python3 flow/compare_slacks.py --record $(HANDOFF_RECORD) --name $(1) --percent $(HANDOFF_TOLERANCE_PCT) $$^
 endef
 
 # a mode's SDC with every port delay resolved on the final layout
@@ -87,4 +101,49 @@ build/$(1)/handoff/concentrator_$(2).lib: build/$(1)/handoff/model_$(2).stamp
 	@test -s $$@
 endef
 
+# The check reads the views as the top level will, so it runs in the open timer alone.
+# $(1) revision, $(2) folder, $(3) mode, $(4) corner role, $(5) SDC
+define check_session
+build/$(1)/handoff/$(2)/$(3)_$(4).txt: $(5) build/$(1)/handoff/concentrator_$(HANDOFF_SPEF_$(4)).spef \
+  build/$(1)/handoff/concentrator.v flow/handoff_check.tcl FORCE
+	@mkdir -p $$(@D)
+	rm -f $$@
+	FLOW_BUILD=build/$(1) CHECK_MODE=$(3) CHECK_ROLE=$(4) CHECK_SDC=$(5) CHECK_RESULT=$$@ \
+	  CHECK_SPEF=build/$(1)/handoff/concentrator_$(HANDOFF_SPEF_$(4)).spef \
+	  $$(TIMING_RUN) flow/handoff_check.tcl > build/$(1)/handoff/$(2)/$(3)_$(4).log 2>&1 \
+	  || { tail -5 build/$(1)/handoff/$(2)/$(3)_$(4).log; exit 1; }
+	@cat $$@
+endef
+
 $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(r))))
+
+# The check must refuse an SDC with the uplink budget raised, an SDC that reads another file, and a
+# missing sign-off report.
+HANDOFF_BROKEN := build/concentrator/handoff/check_broken
+
+$(HANDOFF_BROKEN)/concentrator_func.sdc: build/concentrator/handoff/concentrator_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^set uplink_budget .*/set uplink_budget 0.95/' $< > $@
+	@! cmp -s $< $@ || { echo "the broken copy has no changed budget"; exit 1; }
+
+$(HANDOFF_BROKEN)/concentrator_sourcing.sdc: build/concentrator/handoff/concentrator_func.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo "source constraints/common.sdc"; } > $@
+
+$(foreach r,$(HANDOFF_CHECK_ROLES),$(eval $(call check_session,concentrator,check_broken,func,$(r),$(HANDOFF_BROKEN)/concentrator_func.sdc)))
+
+handoff-check-fails: $(foreach r,$(HANDOFF_CHECK_ROLES),$(HANDOFF_BROKEN)/func_$(r).txt build/concentrator/handoff/check/shift_$(r).txt) \
+  $(HANDOFF_BROKEN)/concentrator_sourcing.sdc
+	if python3 flow/compare_slacks.py --record $(HANDOFF_RECORD) --name concentrator --percent $(HANDOFF_TOLERANCE_PCT) \
+	  $(filter %.txt,$^) > $(HANDOFF_BROKEN)/compare.log 2>&1; then \
+	  echo "the hand-off check passed a raised uplink budget"; exit 1; fi
+	grep 'OUTSIDE\|outside' $(HANDOFF_BROKEN)/compare.log
+	if FLOW_BUILD=build/concentrator CHECK_MODE=func CHECK_ROLE=slow CHECK_SDC=$(HANDOFF_BROKEN)/concentrator_sourcing.sdc \
+	  CHECK_SPEF=build/concentrator/handoff/concentrator_ss_100C_1v60.spef CHECK_RESULT=$(HANDOFF_BROKEN)/sourcing.txt \
+	  $(TIMING_RUN) flow/handoff_check.tcl > $(HANDOFF_BROKEN)/sourcing.log 2>&1; then \
+	  echo "the hand-off check read an SDC that sources another file"; exit 1; fi
+	grep 'not self-contained' $(HANDOFF_BROKEN)/sourcing.log
+	if python3 flow/signoff_excerpt.py $(HANDOFF_BROKEN)/no_report.json --layout build/concentrator/12_final.def \
+	  -o $(HANDOFF_BROKEN)/no_report.txt > $(HANDOFF_BROKEN)/no_report.log 2>&1; then \
+	  echo "the sign-off excerpt passed without a report"; exit 1; fi
+	cat $(HANDOFF_BROKEN)/no_report.log
