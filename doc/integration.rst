@@ -37,6 +37,9 @@ met3 (east and west edges).
 The revision after the top level's uplink move puts the uplink pins on the eastern third of the south
 edge; all other pins stay.
 
+The position, layer, width and budget of each pin of the base revision are given in the pin list,
+Pins of the base revision.
+
 Clocks
 ------
 
@@ -100,14 +103,92 @@ and both 0 in operation, and ``scan_out`` is 0 while ``scan_mode`` is 0. Capture
 Views
 -----
 
-``make handoff`` writes the views of the routed block into ``build/concentrator/handoff/``:
-``concentrator.gds`` (pin shapes on datatypes 16 and 20), ``concentrator.lef`` (pins and obstructions
-over the whole block on li1 to met5), ``concentrator_<corner>.lib`` for ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 (functional mode, scan inputs at 0), ``concentrator.v`` (without fill and tap cells, with no
-supply connections), ``concentrator_<corner>.spef`` and ``concentrator_func.sdc`` and
-``concentrator_shift.sdc``.
+``make handoff`` writes the views of each revision into the ``handoff`` folder of its build folder
+(``build/concentrator/handoff/`` for the base, ``build/concentrator_eco/handoff/`` for the ECO
+revision). The ECO revision's views are skipped, with a message, while its build folder holds no
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``concentrator.odb``, ``concentrator.def``
+     - the routed database and its DEF
+   * - ``concentrator.gds``
+     - the layout, with pin shapes on datatypes 16 and 20
+   * - ``concentrator.lef``
+     - pins, and obstructions over the whole block on li1 to met5
+   * - ``concentrator.v``
+     - netlist without fill and tap cells, with no supply connections
+   * - ``concentrator_<corner>.spef``
+     - parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``concentrator_<corner>.lib``
+     - timing model at each corner (functional mode, scan inputs at 0)
+   * - ``concentrator_func.sdc``, ``concentrator_shift.sdc``
+     - constraints of each mode
+   * - ``concentrator_pins.csv``, ``concentrator_pins.rst``
+     - edge, layer, position, width, clock and budget of every signal pin
+   * - ``concentrator_signoff.txt``
+     - verdict, main figures and checks of the revision's last sign-off run
 
 The timing models carry the block's 5% derates, and 10% on the SRAMs, inside their arcs, so the top
 level should not derate the block again. The SRAMs have typical views only, which every corner's model
-uses. The delivered SDCs take the port budgets from the mean clock arrival through the sign-off
-command's own helper, which the top level reads as well.
+uses. Each model is written in a session with only its own corner loaded.
+
+The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
+derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
+register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
+mean clock arrival in a session of the router at the slow corner. For the base these are
+``gen_lane[5].u_lane.u_common_mode.m8_tag[0]$_DFF_P_/CLK`` for ``clk`` and
+``u_command_fifo.words[3][2]$_DFFE_PP_/CLK`` for ``cmd_clk``. ``at_mean_arrival`` picks its pin again
+at each corner, and at the fast corner it picks another ``clk`` register, whose clock arrival in the
+router's timer is 0.023 ns earlier than that of the slow corner's pin. The budgets are those at which
+the layout was closed, 50% of the period on the lane inputs and 65% on the uplink for the base.
+
+The excerpt of the sign-off report is taken from ``build/signoff/<name>/report.json`` of the revision's
+configuration, or from a text report saved as ``report.txt`` beside it. ``make handoff`` stops when
+neither exists, or when the report names another final DEF than the one in the build folder.
+
+Check of the hand-off SDCs
+--------------------------
+
+``make handoff-check`` reads each mode's hand-off SDC in OpenSTA with only the hand-off netlist and SPEF
+and the kit's cell and SRAM Liberty, at the slow and the fast corner, and compares the slacks with the
+revision's figures in the sign-off record. It fails when a slack lies more than 2% of the ``clk`` period
+(0.179 ns) from the record. The record holds the worst setup and hold slack over every mode and corner,
+and the check compares a slack for each mode and corner as well where the record holds one.
+``make handoff-check-fails`` shows the check refusing a copy of the functional SDC with the uplink budget
+raised to 95%, and a copy that sources another file.
+
+On layout r10, with the flow of commit 326ac7d, the check gave these slacks (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - functional
+     - ss
+     - +0.017
+     - +0.273
+   * - functional
+     - ff
+     - +1.915
+     - +0.123
+   * - shift
+     - ss
+     - +13.653
+     - +0.273
+   * - shift
+     - ff
+     - +17.805
+     - +0.076
+
+Against run s4, the worst setup slack is 0.117 ns lower (+0.134 in the record) and the worst hold
+slack 0.002 ns higher (+0.073), both within the tolerance. The hand-off SPEF is the router's own
+extraction, on which the flow's final report reads the same +0.016 ns, while the sign-off command
+extracts the parasitics afresh. With the uplink budget raised to 95%, the functional setup slack fell
+to -2.402 ns and the check failed.

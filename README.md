@@ -49,8 +49,10 @@ Closed:
 - specification, interface, integration notes and review table in `doc/`; reference model and bench
   cases in `model/` and `tests/cases/`;
 - the RTL at six lanes and the self-checking testbench (ten runs, all passing in 19 s);
-- the flow from synthesis to GDS with scan, clock trees and routing, and the hand-off views
-  (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC);
+- the flow from synthesis to GDS with scan, clock trees and routing, and the hand-off views of each
+  revision (`make handoff`: database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDCs that read
+  no other file, pin list, sign-off excerpt), with `make handoff-check` timing the SDCs against the
+  sign-off record;
 - the whole sign-off of the base revision, and the project's own checks: floorplan rules, clock targets,
   stage check, scan shift through every chain, four-state reset, equivalence of the routed netlist.
 
@@ -73,10 +75,11 @@ which runs the model's unit tests, the bench with coverage and mutants through t
 the flow to GDS, the floorplan, stage and clock checks, the early sign-off, and the equivalence, scan
 and reset checks on the routed netlist, and ends with a count of passed and failed steps. CI runs it
 through `.ci/run`. `make signoff` builds the level from a clean checkout to GDS and runs the whole
-sign-off and the project's checks; `make handoff` writes the views for the top level.
+sign-off and the project's checks; `make handoff` writes the views for the top level, and
+`make handoff-check` times its SDCs alone against the sign-off record.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
-equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, KLayout,
+equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, OpenSTA, KLayout,
 Python 3, the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
 sky130hd platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
@@ -84,7 +87,7 @@ sky130hd platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, pin list of the base |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of the bench cases |
