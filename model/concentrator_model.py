@@ -14,6 +14,8 @@ SUM_LIMIT = (1 << 24) - 1
 JOIN_WINDOW = 128
 COMMAND_LATENCY = 100
 IDLE_DISABLE = 1024
+BUILDER_QUEUE = 4
+COUNTER_LIMIT = 0xFFFF
 
 # the first event after a core reset carries tag 0, as its trigger number does
 FIRST_TAG = 0
@@ -272,6 +274,7 @@ class LaneEvent:
     low_count: bool = False
     clusters: list = field(default_factory=list)
     merged: list = field(default_factory=list)
+    dropped: bool = False
 
     @property
     def records(self):
@@ -317,6 +320,8 @@ class BuilderEvent:
     joined: set = field(default_factory=set)
     lanes: dict = field(default_factory=dict)
     statuses: list = field(default_factory=list)
+    dropped: bool = False
+    order: list = None
 
     def words(self, order=None):
         if order is None:
@@ -326,6 +331,32 @@ class BuilderEvent:
             body += [word0, word1]
         body += [word for _, word in self.statuses]
         return close_record(body)
+
+
+@dataclass
+class Response:
+    after: int
+    opcode: int
+    lane_code: int
+    address: int
+    value: int
+    error: bool
+
+
+def round_robin(counts, last_served, lanes=LANES):
+    """Lane of each record in turn when every record of every lane is waiting at once."""
+    left = dict(counts)
+    order = []
+    lane = last_served
+    while any(left.values()):
+        for step in range(1, lanes + 1):
+            candidate = (lane + step) % lanes
+            if left.get(candidate, 0):
+                lane = candidate
+                break
+        order.append(lane)
+        left[lane] -= 1
+    return order
 
 
 @dataclass
@@ -354,6 +385,11 @@ class Concentrator:
         self.enabled = [False] * lanes
         self.access_drops = [0] * lanes
         self.command_errors = 0
+        self.events_dropped = 0
+        self.stalled = False
+        self.waiting = 0
+        self.stall_spans = []
+        self.responses = []
         self.trigger = 0
         self.tag = (FIRST_TAG - 1) & 15
         self.state = [LaneState() for _ in range(lanes)]
@@ -379,14 +415,60 @@ class Concentrator:
             return list(range(self.lane_count))
         if lane_code < self.lane_count:
             return [lane_code]
-        self.command_errors = min(self.command_errors + 1, 0xFFFF)
+        self._count_error()
         return []
+
+    def _count_error(self):
+        self.command_errors = min(self.command_errors + 1, COUNTER_LIMIT)
 
     def _idle_write_allowed(self, lane):
         if self.enabled[lane] or not self._drained(lane):
-            self.access_drops[lane] = min(self.access_drops[lane] + 1, 0xFFFF)
+            self.access_drops[lane] = min(self.access_drops[lane] + 1, COUNTER_LIMIT)
             return False
         return True
+
+    def discard_header(self):
+        self._count_error()
+
+    def read_register(self, lane_code, address):
+        if address & 0x100:
+            values = {TRIGGER: self.trigger, COMMAND_ERRORS: self.command_errors,
+                      EVENTS_DROPPED: self.events_dropped, LANE_COUNT: self.lane_count}
+            return values.get(address, 0), False
+        if lane_code >= self.lane_count:
+            self._count_error()
+            return 0, True
+        settings = self.settings[lane_code]
+        state = self.state[lane_code]
+        values = {CONTROL: int(self.enabled[lane_code]), HIT_THRESHOLD: settings.hit_threshold,
+                  MIN_COUNT: settings.min_count,
+                  FACTORS: settings.seed_factor | settings.neighbour_factor << 8,
+                  STATUS: int(state.active) | int(not state.active) << 1,
+                  ACCESS_DROPS: self.access_drops[lane_code]}
+        return values.get(address, 0), False
+
+    # uplink held low: events beyond the builder queue are dropped whole
+
+    def stall(self):
+        self.stalled = True
+        self.waiting = 0
+        self.stall_spans.append([self.cycle, None])
+
+    def release(self):
+        self.stalled = False
+        self.waiting = 0
+        if self.stall_spans:
+            self.stall_spans[-1][1] = self.cycle
+
+    # A read answered while the uplink is held goes out right after the record that was on the uplink
+    # when it was held, ahead of any event waiting by then.
+    def answer_read(self, lane_code, address):
+        value, error = self.read_register(lane_code, address)
+        if not self.stalled:
+            self.hazards.append(f"cycle {self.cycle}: read answered while the uplink runs, order not fixed")
+        stall_start = self.stall_spans[-1][0] if self.stall_spans else self.cycle
+        after = sum(1 for event in self.events if event.start_cycle < stall_start) - 1
+        self.responses.append(Response(after, 3, lane_code, address, value, error))
 
     def write_pedestal(self, lane_code, address, word):
         for lane in self._target_lanes(lane_code):
@@ -422,12 +504,14 @@ class Concentrator:
     def _finish(self, lane, cycle, truncated):
         state = self.state[lane]
         event = state.event
+        state.event = None
+        if event.dropped:
+            return
         event.truncated = truncated
         event.end_cycle = cycle
         event.clusters, event.low_count, event.merged = evaluate_samples(
             event.samples, self.pedestal[lane], self.settings[lane], self.hazards)
         self.lane_events[lane].append(event)
-        state.event = None
 
     def _deactivate(self, lane, cycle):
         state = self.state[lane]
@@ -444,14 +528,20 @@ class Concentrator:
                                 f"cycles after the event start, near the {JOIN_WINDOW}-cycle window")
 
         if current is None or rejoin or cycle - current.start_cycle >= JOIN_WINDOW:
-            self.tag = (self.tag + 1) & 15
             mask = sum(1 << lane for lane in range(self.lane_count) if self.enabled[lane])
-            current = BuilderEvent(self.trigger, self.tag, mask, cycle)
+            dropped = self.stalled and self.waiting >= BUILDER_QUEUE
+            if dropped:
+                self.events_dropped = min(self.events_dropped + 1, COUNTER_LIMIT)
+            else:
+                self.tag = (self.tag + 1) & 15
+                self.waiting += self.stalled
+            current = BuilderEvent(self.trigger, self.tag, mask, cycle, dropped=dropped)
             self.trigger = (self.trigger + 1) & 0xFFFF
-            self.events.append(current)
+            if not dropped:
+                self.events.append(current)
             self.current = current
         current.joined.update(lanes)
-        return current.tag
+        return current
 
     def step(self, cycle, strips):
         self.cycle = cycle
@@ -477,7 +567,7 @@ class Concentrator:
                     self._finish(lane, cycle, truncated=False)
 
         if starters:
-            tag = self._start_or_join(starters, cycle)
+            builder_event = self._start_or_join(starters, cycle)
             for lane in starters:
                 state = self.state[lane]
                 strip = strips[lane]
@@ -486,7 +576,8 @@ class Concentrator:
                 if not state.active:
                     state.active = True
                     state.overlong = False
-                state.event = LaneEvent(lane, tag, cycle, overlong=state.overlong)
+                state.event = LaneEvent(lane, builder_event.tag, cycle, overlong=state.overlong,
+                                        dropped=builder_event.dropped)
                 state.overlong = False
                 state.index = 0
                 state.event.samples.append((strip.low, strip.high))
@@ -497,22 +588,37 @@ class Concentrator:
                 if cycle - max(state.last_valid, state.disabled_since) >= IDLE_DISABLE:
                     self._deactivate(lane, cycle)
 
-    def run(self, cycles, actions=()):
+    def run(self, cycles, actions=(), loads=(), stalls=()):
         pending = deque(sorted(((cycle + COMMAND_LATENCY, order, lane_code, address, value)
                                 for order, (cycle, lane_code, address, value) in enumerate(actions))))
+        exact = deque(sorted(loads))
+        uplink = deque(sorted(stalls))
         for cycle, strips in enumerate(cycles):
+            while uplink and uplink[0][0] <= cycle:
+                _, held = uplink.popleft()
+                if held:
+                    self.stall()
+                else:
+                    self.release()
+
             self.step(cycle, strips)
 
             # a write takes effect after the strips of its own cycle
             while pending and pending[0][0] <= cycle:
                 _, _, lane_code, address, value = pending.popleft()
-                self.write_register(lane_code, address, value)
+                if value is None:
+                    self.answer_read(lane_code, address)
+                else:
+                    self.write_register(lane_code, address, value)
+            while exact and exact[0][0] <= cycle:
+                _, value = exact.popleft()
+                self.write_register(0, TRIGGER, value)
 
         for lane, state in enumerate(self.state):
             if state.event is not None:
                 self.hazards.append(f"lane {lane}: event with tag {state.event.tag} still open at the end "
                                     "of the stimulus")
-        if pending:
+        if pending or exact or uplink:
             self.hazards.append("actions after the end of the stimulus")
         return self.assemble()
 
@@ -542,7 +648,28 @@ class Concentrator:
                 elif (queue[0].tag - event.tag) % 16 == 8:
                     self.hazards.append(f"lane {lane}: tag distance of 8 at trigger {event.trigger:04x}")
                 event.statuses.append((lane, status_word(lane, event.tag, missing=True)))
+        self._order_held_events()
         return self.events
+
+    # Events whose lanes all ended while the uplink was held have every record waiting at once.
+    def _order_held_events(self):
+        last_served = self.lane_count - 1
+        for event in self.events:
+            counts = {lane: len(records) for lane, records in event.lanes.items() if records}
+            ends = [lane_event.end_cycle for lane_events in self.lane_events for lane_event in lane_events
+                    if lane_event.tag == event.tag and lane_event.start_cycle >= event.start_cycle]
+            held = any(start <= event.start_cycle and end is not None and ends and max(ends) < end
+                       for start, end in self.stall_spans)
+            if held:
+                if last_served is None:
+                    self.hazards.append(f"trigger {event.trigger:04x}: lane served last not known")
+                event.order = round_robin(counts, last_served, self.lane_count)
+            if len(counts) == 1:
+                last_served = next(iter(counts))
+            elif held and event.order:
+                last_served = event.order[-1]
+            elif counts:
+                last_served = None
 
 
 # case files
@@ -573,26 +700,42 @@ def load_case(directory, lanes=LANES):
               for line in _data_lines(os.path.join(directory, "strips.hex"), "//")]
 
     actions = []
+    loads = []
+    stalls = []
     action_path = os.path.join(directory, "actions.txt")
     if os.path.exists(action_path):
         for line in _data_lines(action_path, "#"):
-            cycle, command, lane_code, address, value = line.split()
-            if command != "write":
-                raise ValueError(f"unknown action {command}")
-            actions.append((int(cycle), int(lane_code, 16), int(address, 16), int(value, 16)))
-    return model, cycles, actions
+            items = line.split()
+            cycle, command = int(items[0]), items[1]
+            if command == "write" and len(items) == 5:
+                actions.append((cycle, int(items[2], 16), int(items[3], 16), int(items[4], 16)))
+            elif command == "read" and len(items) == 4:
+                actions.append((cycle, int(items[2], 16), int(items[3], 16), None))
+            elif command == "load" and len(items) == 3:
+                loads.append((cycle, int(items[2], 16)))
+            elif command in ("stall", "release") and len(items) == 2:
+                stalls.append((cycle, command == "stall"))
+            else:
+                raise ValueError(f"unknown action: {line}")
+    return model, cycles, (actions, loads, stalls)
 
 
-def expected_lines(events):
+def expected_lines(events, responses=()):
     lines = []
-    for event in events:
+    for index, event in enumerate(events):
         lines.append(f"event {event.trigger:04x} {event.mask:02x}")
         for lane in sorted(event.lanes):
             for word0, word1 in event.lanes[lane]:
                 lines.append(f"cluster {lane} {word0:08x} {word1:08x}")
+        if event.order:
+            lines.append("order " + " ".join(str(lane) for lane in event.order))
         for lane, word in event.statuses:
             lines.append(f"status {lane} {word:08x}")
         lines.append("end")
+        for response in responses:
+            if response.after == index:
+                lines.append(f"response {response.opcode:x} {response.lane_code:x} {response.address:03x} "
+                             f"{int(response.error)} {response.value:08x}")
     return lines
 
 
@@ -600,9 +743,9 @@ def main(arguments):
     if len(arguments) != 1:
         print("usage: python3 model/concentrator_model.py tests/cases/<case>", file=sys.stderr)
         return 2
-    model, cycles, actions = load_case(arguments[0])
-    events = model.run(cycles, actions)
-    for line in expected_lines(events):
+    model, cycles, (actions, loads, stalls) = load_case(arguments[0])
+    events = model.run(cycles, actions, loads, stalls)
+    for line in expected_lines(events, model.responses):
         print(line)
     for hazard in model.hazards:
         print(f"warning: {hazard}", file=sys.stderr)

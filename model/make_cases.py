@@ -168,6 +168,10 @@ class Case:
         self.mirror = model.Concentrator()
         self.setup = []
         self.actions = []
+        self.loads = []
+        self.stalls = []
+        self.reads = []
+        self.final_reads = []
         self.streams = [dict() for _ in range(LANES)]
         self.filler = None
         self.comments = []
@@ -249,18 +253,32 @@ class Case:
                     fields.append(self.idle_field() if strip is None else model.encode_strip(strip))
                 handle.write(" ".join(f"{value:08x}" for value in fields) + "\n")
 
-        if self.actions:
+        lines = [(cycle, 0, f"{cycle} write {lane_code:x} {address:03x} {value:04x}")
+                 for cycle, lane_code, address, value in self.actions]
+        lines += [(cycle, 0, f"{cycle} read {lane_code:x} {address:03x}") for cycle, lane_code, address in self.reads]
+        lines += [(cycle, 1, f"{cycle} load {value:04x}") for cycle, value in self.loads]
+        lines += [(cycle, 2, f"{cycle} {'stall' if held else 'release'}") for cycle, held in self.stalls]
+        if lines:
             with open(os.path.join(directory, "actions.txt"), "w") as handle:
                 handle.write(TEXT_COMMENT + "\n")
-                handle.writelines(f"{cycle} write {lane_code:x} {address:03x} {value:04x}\n"
-                                  for cycle, lane_code, address, value in self.actions)
+                handle.writelines(text + "\n" for _, _, text in sorted(lines))
 
-        reference, cycles, actions = model.load_case(directory)
-        events = reference.run(cycles, actions)
+        reference, cycles, (actions, loads, stalls) = model.load_case(directory)
+        events = reference.run(cycles, actions, loads, stalls)
         with open(os.path.join(directory, "expected.txt"), "w") as handle:
             handle.write(TEXT_COMMENT + "\n")
             handle.writelines(f"# {comment}\n" for comment in self.comments)
-            handle.writelines(line + "\n" for line in model.expected_lines(events))
+            handle.writelines(line + "\n" for line in model.expected_lines(events, reference.responses))
+
+        stale = os.path.join(directory, "reads.txt")
+        if os.path.exists(stale):
+            os.remove(stale)
+        if self.final_reads:
+            with open(stale, "w") as handle:
+                handle.write(TEXT_COMMENT + "\n")
+                for lane, address in self.final_reads:
+                    value, error = reference.read_register(lane, address)
+                    handle.write(f"{lane:x} {address:03x} {int(error)} {value:04x}\n")
 
         self.check(reference, events, cycles, length)
         return reference, events, length
@@ -552,17 +570,171 @@ def overload():
     return case
 
 
-BUILDERS = {"workload": workload, "basic": basic, "firsts": firsts, "corner": corner, "overload": overload}
+# requests that meet
+
+def broadcast():
+    case = Case("broadcast", 606)
+    running = (0, 2, 4)
+    for lane in running:
+        case.configure(lane, model.CONTROL, 1)
+    case.required = [(running, "low gain and no held sum", low_gain_record)]
+
+    starts = [0, STRIPS + 200, 2 * STRIPS + 400]
+    for event, start in enumerate(starts):
+        for lane in running:
+            extra = saturating(case.rng, case.ladders[lane]) if event == 1 else None
+            accept = low_gain_cluster if event == 1 else None
+            samples = case.event(lane, tracks=case.rng.randint(3, 6), extra=extra, accept=accept)
+            case.place(lane, start + lane, samples)
+
+    # broadcasts of every idle register in the middle of the running lanes' events
+    for event, (address, value) in enumerate(((model.HIT_THRESHOLD, 0x0123), (model.MIN_COUNT, 0x0021),
+                                              (model.FACTORS, 0x0508))):
+        case.actions.append((starts[event] + 20, 7, address, value))
+    for lane in range(LANES):
+        for address in (model.HIT_THRESHOLD, model.MIN_COUNT, model.FACTORS, model.ACCESS_DROPS):
+            case.final_reads.append((lane, address))
+    case.final_reads.append((0, model.COMMAND_ERRORS))
+    return case
+
+
+def uplink():
+    case = Case("uplink", 707)
+    enable_all(case)
+    case.comments.append("the uplink is held from early in the first event until every lane has ended "
+                         "the second, and a read is made while it is held")
+    rng = case.rng
+    busy_lane = 3
+    starts = [0, STRIPS + 40]
+    for event, start in enumerate(starts):
+        for lane in range(LANES):
+            if event == 0 and lane != busy_lane:
+                samples = case.event(lane, tracks=0, exact=0)
+            else:
+                extra = saturating(rng, case.ladders[lane]) if event == 1 else None
+                samples = case.event(lane, tracks=rng.randint(2, 4) if event == 0 else rng.randint(3, 7),
+                                     extra=extra, accept=low_gain_cluster if event == 1 else None)
+            case.place(lane, start + lane % 3, samples)
+    case.required = [(range(LANES), "low gain and no held sum", low_gain_record)]
+
+    hold = starts[0] + 30
+    release = starts[1] + STRIPS + 400
+    case.stalls += [(hold, True), (release, False)]
+    case.streams[0][release + 1] = None
+    case.reads.append((hold + 150 - model.COMMAND_LATENCY, 1, model.HIT_THRESHOLD))
+    return case
+
+
+# counters driven to their limit by streams of refused requests, written as steps for the testbench
+
+BURST_TAIL = STRIPS - 1
+UNUSED_HEADER = 0xF000
+
+
+class Steps:
+    def __init__(self, name):
+        self.name = name
+        self.model = model.Concentrator()
+        self.lines = []
+        self.cycle = 0
+        self.events = []
+
+    def enable(self, mask):
+        self.lines.append(f"enable {mask:02x}")
+        for lane in range(LANES):
+            self.model.write_register(lane, model.CONTROL, mask >> lane & 1)
+
+    def refused_writes(self, count):
+        self.lines.append(f"refused {count}")
+        for index in range(count):
+            self.model.write_register(7, model.HIT_THRESHOLD, index & 0x3FFF)
+
+    def bad_headers(self, count):
+        self.lines.append(f"headers {count} {UNUSED_HEADER:04x}")
+        for _ in range(count):
+            self.model.discard_header()
+
+    def read(self, lane, address):
+        value, error = self.model.read_register(lane, address)
+        if error:
+            raise RuntimeError(f"{self.name}: read of {address:03x} refused")
+        self.lines.append(f"read {lane} {address:03x} {value:04x}")
+        return value
+
+    # strips marked first on one lane in consecutive cycles, with the uplink held low throughout
+    def burst(self, lane, count):
+        self.lines.append(f"firsts {lane} {count}")
+        reference = self.model
+        before = len(reference.events)
+        reference.stall()
+        idle = [StripInput() for _ in range(LANES)]
+        for index in range(count + BURST_TAIL):
+            strips = list(idle)
+            strips[lane] = StripInput(True, index < count, 1000, 1000)
+            reference.step(self.cycle, strips)
+            self.cycle += 1
+        reference.release()
+        self.events.append((len(self.lines), before, len(reference.events)))
+        self.lines.append(None)
+        self.cycle += 2000
+
+    def write(self):
+        reference = self.model
+        events = reference.assemble()
+        if reference.hazards:
+            raise RuntimeError(f"{self.name}: " + "; ".join(reference.hazards))
+        lines = list(self.lines)
+        for position, first, last in reversed(self.events):
+            lines[position:position + 1] = model.expected_lines(events[first:last])
+        directory = os.path.join(CASES, self.name)
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, "steps.txt"), "w") as handle:
+            handle.write(TEXT_COMMENT + "\n")
+            handle.writelines(line + "\n" for line in lines)
+        return events
+
+
+def saturation():
+    steps = Steps("saturation")
+    limit = model.COUNTER_LIMIT
+
+    steps.enable(0x3F)
+    for count in (limit - 1, 1, 1):
+        steps.refused_writes(count)
+        for lane in range(LANES):
+            steps.read(lane, model.ACCESS_DROPS)
+
+    for count in (limit - 1, 1, 1):
+        steps.bad_headers(count)
+        steps.read(0, model.COMMAND_ERRORS)
+
+    steps.enable(0x01)
+    for count in (limit - 1, 1, 1):
+        steps.burst(0, model.BUILDER_QUEUE + count)
+        steps.read(0, model.EVENTS_DROPPED)
+        steps.read(0, model.TRIGGER)
+    return steps
+
+
+STEP_BUILDERS = {"saturation": saturation}
+
+BUILDERS = {"workload": workload, "basic": basic, "firsts": firsts, "corner": corner, "overload": overload,
+            "broadcast": broadcast, "uplink": uplink}
 
 
 def main(names):
-    names = names or list(BUILDERS)
+    names = names or list(BUILDERS) + list(STEP_BUILDERS)
     total = 0
     for name in names:
+        if name in STEP_BUILDERS:
+            steps = STEP_BUILDERS[name]()
+            events = steps.write()
+            print(summary(name, events, steps.cycle))
+            continue
         case = BUILDERS[name]()
         _, events, length = case.write()
         print(summary(name, events, length))
-    for name in BUILDERS:
+    for name in list(BUILDERS) + list(STEP_BUILDERS):
         directory = os.path.join(CASES, name)
         if os.path.isdir(directory):
             total += sum(os.path.getsize(os.path.join(directory, item)) for item in os.listdir(directory))

@@ -217,6 +217,61 @@ def test_idle_write_refused_while_enabled():
     assert reference.command_errors == 1
 
 
+def test_counters_hold_at_limit():
+    reference = model.Concentrator(2)
+    reference.write_register(7, model.CONTROL, 1)
+    for _ in range(0xFFFE):
+        reference.write_register(7, model.HIT_THRESHOLD, 5)
+    assert reference.read_register(1, model.ACCESS_DROPS) == (0xFFFE, False)
+    for _ in range(2):
+        reference.write_register(7, model.HIT_THRESHOLD, 5)
+        assert reference.read_register(0, model.ACCESS_DROPS) == (0xFFFF, False)
+    assert reference.settings[0].hit_threshold == 200
+
+    for _ in range(0xFFFE):
+        reference.discard_header()
+    assert reference.read_register(0, model.COMMAND_ERRORS) == (0xFFFE, False)
+    reference.discard_header()
+    reference.write_register(6, model.HIT_THRESHOLD, 1)
+    assert reference.read_register(0, model.COMMAND_ERRORS) == (0xFFFF, False)
+    assert reference.read_register(7, model.HIT_THRESHOLD) == (0, True)
+    assert reference.command_errors == 0xFFFF
+
+
+def test_events_dropped_while_stalled():
+    reference = model.Concentrator(1)
+    reference.pedestal[0] = quiet_pedestal()
+    reference.write_register(0, model.CONTROL, 1)
+    reference.write_register(0, model.TRIGGER, 0xFFFE)
+    reference.stall()
+    for cycle in range(7):
+        reference.step(cycle, [StripInput(True, True, 1000, 1000)])
+    reference.release()
+    for cycle in range(7, 7 + 255):
+        reference.step(cycle, [StripInput(True, False, 1000, 1000)])
+    reference.step(400, [StripInput(True, True, 1000, 1000)])
+    for cycle in range(401, 401 + 255):
+        reference.step(cycle, [StripInput(True, False, 1000, 1000)])
+    events = reference.assemble()
+    assert not reference.hazards
+    assert reference.events_dropped == 3
+    assert [(event.trigger, event.tag) for event in events] == [(0xFFFE, 0), (0xFFFF, 1), (0, 2), (1, 3), (5, 4)]
+    assert events[0].statuses == [(0, model.status_word(0, 0, truncated=True))]
+    assert events[4].statuses == [(0, model.status_word(0, 4))]
+    assert reference.read_register(0, model.EVENTS_DROPPED) == (3, False)
+    assert reference.read_register(0, model.TRIGGER) == (6, False)
+
+
+def test_events_dropped_holds_at_limit():
+    reference = model.Concentrator(1)
+    reference.write_register(0, model.CONTROL, 1)
+    reference.stall()
+    for cycle in range(model.BUILDER_QUEUE + 0xFFFF + 2):
+        reference.step(cycle, [StripInput(True, True, 1000, 1000)])
+    assert reference.events_dropped == 0xFFFF
+    assert len(reference.events) == model.BUILDER_QUEUE
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
