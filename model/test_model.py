@@ -272,6 +272,25 @@ def test_events_dropped_holds_at_limit():
     assert len(reference.events) == model.BUILDER_QUEUE
 
 
+def test_round_robin_after_last_served():
+    assert model.round_robin({0: 2, 3: 1, 4: 2}, 3) == [4, 0, 3, 4, 0]
+    assert model.round_robin({0: 2, 3: 1, 4: 2}, 5) == [0, 3, 4, 0, 4]
+    assert model.round_robin({}, 2) == []
+
+
+def test_read_during_stall_follows_record_on_uplink():
+    reference = model.Concentrator(1)
+    reference.pedestal[0] = quiet_pedestal()
+    reference.write_register(0, model.CONTROL, 1)
+    cycles = stream(1, 700, {0: [(0, 256), (300, 256)]})
+    events = reference.run(cycles, actions=[(50 - model.COMMAND_LATENCY, 0, model.CONTROL, None)],
+                           stalls=[(20, True), (650, False)])
+    assert not reference.hazards
+    assert [response.after for response in reference.responses] == [0]
+    assert reference.responses[0].value == 1
+    assert events[0].order is None and events[1].order == []
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
