@@ -34,7 +34,7 @@
     "files": ["tb/concentrator_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=config",
@@ -45,7 +45,9 @@
       "+test=overload",
       "+test=corner",
       "+test=lanes",
-      "+test=basic"
+      "+test=basic",
+      "+test=uplink,broadcast",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,6 +259,16 @@ module concentrator_tb;
   int exp_clusters [MAX_EVENTS][LANES];
   logic [31:0] exp_word0 [MAX_EVENTS][LANES][MAX_CLUSTERS];
   logic [31:0] exp_word1 [MAX_EVENTS][LANES][MAX_CLUSTERS];
+  string exp_order [MAX_EVENTS];
+
+  // read responses that must follow a given event, from expected.txt
+  int response_count = 0;
+  int response_after [MAX_ACTIONS];
+  logic [3:0] response_opcode [MAX_ACTIONS];
+  logic [2:0] response_lane [MAX_ACTIONS];
+  logic [8:0] response_addr [MAX_ACTIONS];
+  bit response_error_bit [MAX_ACTIONS];
+  logic [31:0] response_word [MAX_ACTIONS];
 
   // received records
 
@@ -278,6 +288,8 @@ module concentrator_tb;
   logic [31:0] rx_word0 [LANES][MAX_CLUSTERS * 2];
   logic [31:0] rx_word1 [LANES][MAX_CLUSTERS * 2];
   logic [31:0] rx_status [LANES];
+  string rx_order;
+  int orders_checked = 0;
 
   int overload_skipped = 0;
   int overload_lane_missing = 0;
@@ -303,6 +315,8 @@ module concentrator_tb;
   response_t response_queue[$];
   int next_response_id = 0;
   logic [31:0] response_data [int];
+  int response_events_before [int];
+  longint response_header_edge [int];
   bit response_error [int];
 
   task automatic accept_word(input logic [31:0] word, input longint seen);
@@ -370,6 +384,8 @@ module concentrator_tb;
       return;
     end
     expected = response_queue.pop_front();
+    response_events_before[expected.id] = events_received;
+    response_header_edge[expected.id] = rec_edge[0];
     response_data[expected.id] = data;
     response_error[expected.id] = header[20];
     if (header[27:24] != expected.opcode || header[23:21] != expected.lane || header[8:0] != expected.addr) begin
@@ -425,6 +441,7 @@ module concentrator_tb;
 
     for (int l = 0; l < LANES; l++)
       rx_clusters[l] = 0;
+    rx_order = "";
     for (int i = 0; i < cluster_words / 2; i++) begin
       word0 = rec[1 + 2 * i];
       word1 = rec[2 + 2 * i];
@@ -449,6 +466,7 @@ module concentrator_tb;
       if (rx_clusters[lane] > 0 && word0[28:21] <= rx_word0[lane][rx_clusters[lane] - 1][28:21])
         fail($sformatf("trigger %h: lane %0d records out of strip order (%h after %h)",
                        trigger, lane, word0, rx_word0[lane][rx_clusters[lane] - 1]));
+      rx_order = {rx_order, (rx_order.len() == 0) ? "" : " ", $sformatf("%0d", lane)};
       if (rx_clusters[lane] < MAX_CLUSTERS * 2) begin
         rx_word0[lane][rx_clusters[lane]] = word0;
         rx_word1[lane][rx_clusters[lane]] = word1;
@@ -493,6 +511,12 @@ module concentrator_tb;
       return;
     end
     exp_next++;
+    if (exp_order[e].len() != 0) begin
+      orders_checked++;
+      if (rx_order != exp_order[e])
+        fail($sformatf("event %0d trigger %h: records came from lanes %s, expected %s", e, trigger, rx_order,
+                       exp_order[e]));
+    end
     if (trigger != exp_trigger[e] || mask != exp_mask[e]) begin
       fail($sformatf("event %0d: trigger %h mask %h, expected trigger %h mask %h",
                      e, trigger, mask, exp_trigger[e], exp_mask[e]));
@@ -808,6 +832,10 @@ module concentrator_tb;
   logic [8:0] setup_addr [MAX_SETUP];
   logic [15:0] setup_value [MAX_SETUP];
   int action_count = 0;
+  bit action_read [MAX_ACTIONS];
+  int stall_actions = 0;
+  int stall_line [MAX_ACTIONS];
+  bit stall_level [MAX_ACTIONS];
   int action_cycle [MAX_ACTIONS];
   logic [2:0] action_lane [MAX_ACTIONS];
   logic [8:0] action_addr [MAX_ACTIONS];
@@ -824,6 +852,64 @@ module concentrator_tb;
     return 1;
   endfunction
 
+  // one line of expected events: event, cluster, status or end
+  task automatic add_expected(input string key, input string line, inout bit in_event, output bit ok);
+    int lane;
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic [31:0] error_bit;
+    logic [31:0] data_word;
+    if (key == "event") begin
+      if (exp_count >= MAX_EVENTS) begin
+        fail("expected.txt holds more events than the bench can hold");
+        ok = 0;
+        return;
+      end
+      void'($sscanf(line, "event %h %h", value0, value1));
+      exp_trigger[exp_count] = value0[15:0];
+      exp_mask[exp_count] = value1[6:0];
+      for (int l = 0; l < LANES; l++) begin
+        exp_clusters[exp_count][l] = 0;
+        exp_status[exp_count][l] = 32'hX;
+      end
+      exp_order[exp_count] = "";
+      exp_count++;
+      in_event = 1;
+    end else if (key == "cluster" && in_event) begin
+      void'($sscanf(line, "cluster %d %h %h", lane, value0, value1));
+      if (lane < 0 || lane >= LANES || exp_clusters[exp_count - 1][lane] >= MAX_CLUSTERS)
+        fail({"expected.txt line out of range: ", line});
+      else begin
+        exp_word0[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value0;
+        exp_word1[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value1;
+        exp_clusters[exp_count - 1][lane]++;
+      end
+    end else if (key == "status" && in_event) begin
+      void'($sscanf(line, "status %d %h", lane, value0));
+      if (lane >= 0 && lane < LANES)
+        exp_status[exp_count - 1][lane] = value0;
+    end else if (key == "order" && in_event) begin
+      exp_order[exp_count - 1] = line.substr(6, line.len() - 1);
+      while (exp_order[exp_count - 1].len() > 0 &&
+             exp_order[exp_count - 1].getc(exp_order[exp_count - 1].len() - 1) inside {8'h0A, 8'h0D, 8'h20})
+        exp_order[exp_count - 1] = exp_order[exp_count - 1].substr(0, exp_order[exp_count - 1].len() - 2);
+    end else if (key == "response" && !in_event && response_count < MAX_ACTIONS) begin
+      void'($sscanf(line, "response %h %h %h %h %h", value0, lane, value1, error_bit, data_word));
+      response_after[response_count] = exp_count - 1;
+      response_opcode[response_count] = value0[3:0];
+      response_lane[response_count] = lane[2:0];
+      response_addr[response_count] = value1[8:0];
+      response_error_bit[response_count] = error_bit[0];
+      response_word[response_count] = data_word;
+      response_count++;
+    end else if (key == "end") begin
+      in_event = 0;
+    end else begin
+      fail({"expected line not understood: ", line});
+    end
+    ok = 1;
+  endtask
+
   task automatic load_case(input string name);
     string path;
     string line;
@@ -836,6 +922,7 @@ module concentrator_tb;
     logic [31:0] value1;
     logic [31:0] value2;
     bit in_event;
+    bit parsed;
     int last_first;
 
     case_name = name;
@@ -879,6 +966,8 @@ module concentrator_tb;
     $fclose(fd);
 
     action_count = 0;
+    stall_actions = 0;
+    response_count = 0;
     fd = $fopen({path, "actions.txt"}, "r");
     if (fd != 0) begin
       while (!$feof(fd) && action_count < MAX_ACTIONS) begin
@@ -886,10 +975,26 @@ module concentrator_tb;
         void'($fgets(line, fd));
         if (line.len() == 0 || line.substr(0, 0) == "#")
           continue;
-        count = $sscanf(line, "%d write %h %h %h", cycle, value0, value1, value2);
-        if (count != 4)
+        key = "";
+        count = $sscanf(line, "%d %s", cycle, key);
+        if (count == 2 && (key == "stall" || key == "release")) begin
+          if (stall_actions < MAX_ACTIONS) begin
+            stall_line[stall_actions] = cycle;
+            stall_level[stall_actions] = key == "release";
+            stall_actions++;
+          end
           continue;
+        end
+        if (key == "write")
+          count = $sscanf(line, "%d write %h %h %h", cycle, value0, value1, value2);
+        else if (key == "read")
+          count = $sscanf(line, "%d read %h %h", cycle, value0, value1) + 1;
+        if (count != 4) begin
+          fail({"actions.txt line not understood: ", line});
+          continue;
+        end
         action_cycle[action_count] = cycle;
+        action_read[action_count] = key == "read";
         action_lane[action_count] = value0[2:0];
         action_addr[action_count] = value1[8:0];
         action_value[action_count] = value2[15:0];
@@ -908,36 +1013,9 @@ module concentrator_tb;
         continue;
       key = "";
       void'($sscanf(line, "%s", key));
-      if (key == "event") begin
-        if (exp_count >= MAX_EVENTS) begin
-          fail("expected.txt holds more events than the bench can hold");
-          break;
-        end
-        void'($sscanf(line, "event %h %h", value0, value1));
-        exp_trigger[exp_count] = value0[15:0];
-        exp_mask[exp_count] = value1[6:0];
-        for (int l = 0; l < LANES; l++) begin
-          exp_clusters[exp_count][l] = 0;
-          exp_status[exp_count][l] = 32'hX;
-        end
-        exp_count++;
-        in_event = 1;
-      end else if (key == "cluster" && in_event) begin
-        void'($sscanf(line, "cluster %d %h %h", lane, value0, value1));
-        if (lane < 0 || lane >= LANES || exp_clusters[exp_count - 1][lane] >= MAX_CLUSTERS)
-          fail({"expected.txt line out of range: ", line});
-        else begin
-          exp_word0[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value0;
-          exp_word1[exp_count - 1][lane][exp_clusters[exp_count - 1][lane]] = value1;
-          exp_clusters[exp_count - 1][lane]++;
-        end
-      end else if (key == "status" && in_event) begin
-        void'($sscanf(line, "status %d %h", lane, value0));
-        if (lane >= 0 && lane < LANES)
-          exp_status[exp_count - 1][lane] = value0;
-      end else if (key == "end") begin
-        in_event = 0;
-      end
+      add_expected(key, line, in_event, parsed);
+      if (!parsed)
+        break;
     end
     $fclose(fd);
     for (int e = 0; e < exp_count; e++)
@@ -1079,11 +1157,56 @@ module concentrator_tb;
     stim_running = 0;
   endtask
 
+  int action_id [MAX_ACTIONS];
+  longint action_accept_edge [MAX_ACTIONS];
+  int broadcast_meetings = 0;
+
+  // a broadcast meets running lanes when some enabled lane is inside an event and some other lane is idle
+  task automatic note_broadcast_meeting(input int action);
+    int running;
+    int idle;
+    running = 0;
+    idle = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_valid[l] && lane_event[l] >= 0 && lane_index[l] >= 1 && lane_index[l] <= 200)
+        running++;
+      else if (!lane_valid[l])
+        idle++;
+    end
+    note($sformatf("broadcast write %0d accepted with %0d lanes inside an event and %0d idle", action, running,
+                   idle));
+    if (running > 0 && idle > 0)
+      broadcast_meetings++;
+  endtask
+
   task automatic run_actions();
+    int reads;
+    reads = 0;
     for (int i = 0; i < action_count; i++) begin
       while (stim_line < action_cycle[i])
         @(posedge clk);
-      write_reg(action_lane[i], action_addr[i], action_value[i]);
+      if (action_read[i]) begin
+        if (reads >= response_count) begin
+          fail("actions.txt has a read without a response in expected.txt");
+          continue;
+        end
+        request_read(OP_REG_READ, action_lane[i], action_addr[i], 1, response_error_bit[reads],
+                     response_word[reads], 32'hFFFF_FFFF, action_id[i]);
+        reads++;
+      end else begin
+        write_reg(action_lane[i], action_addr[i], action_value[i]);
+        if (action_lane[i] == 3'd7)
+          note_broadcast_meeting(i);
+      end
+      action_accept_edge[i] = edge_count;
+    end
+  endtask
+
+  task automatic drive_stall_actions();
+    for (int i = 0; i < stall_actions; i++) begin
+      while (stim_line < stall_line[i])
+        @(posedge clk);
+      up_ready = stall_level[i];
     end
   endtask
 
@@ -2023,13 +2146,259 @@ module concentrator_tb;
     check_clean_counters();
   endtask
 
+  // uplink: a read response and an event waiting together, then records of every lane waiting together
+
+  task automatic test_uplink();
+    int read_action;
+    int id;
+    int held_event;
+    longint release_edge;
+    longint last_strip;
+    longint previous_trailer;
+    int lane_left [LANES];
+    int contested;
+    int index;
+
+    load_case("uplink");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    if (stall_actions != 2 || response_count != 1 || exp_count != 2) begin
+      fail("uplink case does not hold one stall, one read and two events");
+      return;
+    end
+    configure_case();
+    orders_checked = 0;
+    fork
+      run_actions();
+      drive_stall_actions();
+    join_none
+    play(0, strip_lines);
+    wait_events(12000);
+    drain_responses(5000);
+
+    read_action = -1;
+    for (int i = 0; i < action_count; i++)
+      if (action_read[i])
+        read_action = i;
+    if (read_action < 0 || !response_events_before.exists(action_id[read_action])) begin
+      fail("the read of the uplink case was not answered");
+      return;
+    end
+    id = action_id[read_action];
+    held_event = response_after[0];
+    if (response_events_before[id] != held_event + 1)
+      fail($sformatf("read response came after %0d events, expected after %0d", response_events_before[id],
+                     held_event + 1));
+
+    // both must have waited: the read well before the trailer of the event before, and the next event
+    // started at the pins well before it too
+    previous_trailer = trailer_edge[held_event] + 1;
+    note($sformatf("response header %0d cycles after the trailer, read accepted %0d cycles before it, next event's first strip %0d cycles before it",
+                   response_header_edge[id] - previous_trailer, previous_trailer - action_accept_edge[read_action],
+                   previous_trailer - line_edge[event_line[held_event + 1]]));
+    if (previous_trailer - action_accept_edge[read_action] < 100 ||
+        previous_trailer - line_edge[event_line[held_event + 1]] < 100)
+      fail("the read response and the next event were not both waiting when the event before ended");
+
+    // every lane's records of the held event were waiting together: its last strips were at the pins
+    // longer before the release than the interface's latency bound of 40 + 63 cycles
+    release_edge = -1;
+    for (int i = 0; i < stall_actions; i++)
+      if (stall_level[i])
+        release_edge = line_edge[stall_line[i]];
+    last_strip = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < 4; c++)
+        if (chip_end[l][held_event + 1][c] > last_strip)
+          last_strip = chip_end[l][held_event + 1][c];
+    note($sformatf("uplink released %0d cycles after the last strip of event %0d", release_edge - last_strip,
+                   held_event + 1));
+    if (release_edge - last_strip < 150)
+      fail("the uplink was released before every lane's records could be waiting");
+    contested = 0;
+    for (int l = 0; l < LANES; l++)
+      lane_left[l] = exp_clusters[held_event + 1][l];
+    index = 0;
+    for (int k = 0; k < exp_order[held_event + 1].len(); k += 2) begin
+      int waiting_lanes;
+      int lane;
+      waiting_lanes = 0;
+      for (int l = 0; l < LANES; l++)
+        if (lane_left[l] > 0)
+          waiting_lanes++;
+      if (waiting_lanes >= 2)
+        contested++;
+      lane = exp_order[held_event + 1].getc(k) - 8'h30;
+      if (lane >= 0 && lane < LANES)
+        lane_left[lane]--;
+    end
+    note($sformatf("%0d records picked among two or more waiting lanes, %0d orders checked", contested,
+                   orders_checked));
+    if (contested == 0 || orders_checked == 0)
+      fail("no record of the held event was picked among waiting lanes");
+    check_clean_counters();
+  endtask
+
+  // broadcast: idle registers written to every lane while some lanes run events
+
+  task automatic test_broadcast();
+    string path;
+    string line;
+    int fd;
+    int reads;
+    int broadcasts;
+    logic [31:0] lane;
+    logic [31:0] addr;
+    logic [31:0] error_bit;
+    logic [31:0] value;
+
+    load_case("broadcast");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    configure_case();
+    broadcast_meetings = 0;
+    broadcasts = 0;
+    for (int i = 0; i < action_count; i++)
+      if (!action_read[i] && action_lane[i] == 3'd7)
+        broadcasts++;
+    start_actions();
+    play(0, strip_lines);
+    wait_events(12000);
+    drain_responses(5000);
+    note($sformatf("%0d of %0d broadcast writes met running lanes", broadcast_meetings, broadcasts));
+    if (broadcasts == 0 || broadcast_meetings != broadcasts)
+      fail("a broadcast write did not meet running and idle lanes together");
+
+    path = "tests/cases/broadcast/reads.txt";
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"case file missing: ", path});
+      return;
+    end
+    reads = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line.substr(0, 0) == "#")
+        continue;
+      if ($sscanf(line, "%h %h %h %h", lane, addr, error_bit, value) != 4) begin
+        fail({"reads.txt line not understood: ", line});
+        continue;
+      end
+      expect_reg(lane[2:0], addr[8:0], value[15:0]);
+      reads++;
+    end
+    $fclose(fd);
+    drain_responses(5000);
+    if (reads == 0)
+      fail("no register read in reads.txt");
+  endtask
+
+  // saturation: every counter of the registers driven to its limit and one step past
+
+  // Strips marked first on one lane in consecutive cycles, with the uplink held low, then the rest of
+  // the last event so that it closes.
+  task automatic first_burst(input int lane, input int count);
+    wait_quiet(50, 20000);
+    next_drive_point();
+    up_ready = 1'b0;
+    for (int i = 0; i < count + 255; i++) begin
+      next_drive_point();
+      lane_valid = '0;
+      lane_first = '0;
+      lane_valid[lane] = 1'b1;
+      lane_first[lane] = i < count;
+      lane_high[lane * 14 +: 14] = 14'd1000;
+      lane_low[lane * 14 +: 14] = 14'd1000;
+    end
+    next_drive_point();
+    drive_idle();
+    repeat (300) next_drive_point();
+    up_ready = 1'b1;
+  endtask
+
+  task automatic queue_words(input int count, input logic [15:0] header, input bit with_data);
+    longint target;
+    for (int i = 0; i < count; i++) begin
+      target = queue_word(header);
+      if (with_data)
+        target = queue_word(16'(i));
+    end
+    wait_words_sent(target);
+  endtask
+
+  task automatic test_saturation();
+    string path;
+    string line;
+    string key;
+    int fd;
+    int count;
+    int lane;
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic [31:0] value2;
+    bit in_event;
+    bit parsed;
+    int reads;
+
+    path = "tests/cases/saturation/steps.txt";
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"case file missing: ", path});
+      return;
+    end
+    watchdog_limit = edge_count + 1600000;
+    case_name = "saturation";
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    exp_count = 0;
+    in_event = 0;
+    reads = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line.substr(0, 0) == "#")
+        continue;
+      key = "";
+      void'($sscanf(line, "%s", key));
+      if (key == "event" || key == "cluster" || key == "status" || key == "end") begin
+        add_expected(key, line, in_event, parsed);
+      end else if (key == "enable" && $sscanf(line, "enable %h", value0) == 1) begin
+        for (int l = 0; l < LANES; l++)
+          write_reg(l[2:0], REG_CONTROL, {15'h0, value0[l]});
+        sync_commands();
+      end else if (key == "refused" && $sscanf(line, "refused %d", count) == 1) begin
+        queue_words(count, command_header(OP_REG_WRITE, 3'd7, REG_HIT_THRESHOLD), 1);
+      end else if (key == "headers" && $sscanf(line, "headers %d %h", count, value0) == 2) begin
+        queue_words(count, value0[15:0], 0);
+      end else if (key == "firsts" && $sscanf(line, "firsts %d %d", lane, count) == 2) begin
+        first_burst(lane, count);
+      end else if (key == "read" && $sscanf(line, "read %d %h %h", lane, value1, value2) == 3) begin
+        wait_events(20000);
+        expect_reg(lane[2:0], value1[8:0], value2[15:0]);
+        drain_responses(5000);
+        reads++;
+      end else begin
+        fail({"steps.txt line not understood: ", line});
+      end
+    end
+    $fclose(fd);
+    wait_events(20000);
+    note($sformatf("saturation: %0d register reads and %0d events checked", reads, exp_next));
+    if (reads == 0 || exp_next != exp_count)
+      fail("saturation steps incomplete");
+  endtask
+
   // watchdog
+
+  longint watchdog_limit = WATCHDOG_CYCLES;
 
   initial begin : watchdog
     wait (period_ns > 0.0);
     #1;
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    while (edge_count < watchdog_limit)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
     finish_bench();
   end
 
@@ -2060,7 +2429,17 @@ module concentrator_tb;
     join_none
 
     power_up();
-    case (test_name)
+    run_tests(test_name);
+    drain_responses(5000);
+    if (rec_len != 0)
+      fail($sformatf("%0d words of an unfinished record at the end", rec_len));
+    note($sformatf("%0d events and %0d read responses checked in %0d cycles",
+                   events_received, responses_received, edge_count));
+    finish_bench();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "config": test_config();
       "reset_core": test_reset_core();
@@ -2071,14 +2450,42 @@ module concentrator_tb;
       "corner": test_corner();
       "lanes": test_lanes();
       "basic": test_basic();
-      default: fail({"unknown test ", test_name});
+      "saturation": test_saturation();
+      "uplink": test_uplink();
+      "broadcast": test_broadcast();
+      default: fail({"unknown test ", name});
     endcase
-    drain_responses(5000);
-    if (rec_len != 0)
-      fail($sformatf("%0d words of an unfinished record at the end", rec_len));
-    note($sformatf("%0d events and %0d read responses checked in %0d cycles",
-                   events_received, responses_received, edge_count));
-    finish_bench();
-  end
+  endtask
+
+  // A list of tests separated by commas runs in one simulation, with both resets pulsed between them.
+  task automatic run_tests(input string list);
+    string name;
+    int start;
+    int count;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",")
+        continue;
+      name = list.substr(start, i - 1);
+      start = i + 1;
+      if (name.len() == 0) begin
+        fail({"empty name in test list ", list});
+        continue;
+      end
+      if (count++ > 0) begin
+        drain_responses(5000);
+        wait_quiet(50, 20000);
+        pulse_resets(1, 1, RESET_LENGTH);
+        response_queue.delete();
+        rec_len = 0;
+        resume_after_reset();
+        up_ready = 1'b1;
+      end
+      note({"start of test ", name});
+      watchdog_limit = edge_count + WATCHDOG_CYCLES;
+      run_test(name);
+    end
+  endtask
 
 endmodule
