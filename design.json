@@ -45,7 +45,8 @@
       "+test=overload",
       "+test=corner",
       "+test=lanes",
-      "+test=basic"
+      "+test=basic",
+      "+test=uplink,broadcast"
     ]
   },
   "spec": "doc/specification.rst",
