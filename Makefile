@@ -55,17 +55,20 @@ edge-feeds: $(FLOW_BUILD)/12_final.odb
 check-edge-feeds: $(FLOW_BUILD)/12_final.odb
 	python3 signoff/edge_feeds.py $(FLOW_BUILD)/12_final.def $(FEEDS) --check
 
-# The feed check must refuse a copy of the routed DEF whose top VDD strap starts 40 um late, and a list
+# The feed check must refuse a copy of the routed DEF whose first met5 strap starts 40 um late, and a list
 # with one point moved.
 check-edge-feeds-fails: $(FLOW_BUILD)/12_final.odb
 	@mkdir -p $(FLOW_BUILD)/tests
-	sed '0,/NEW met5 1600 + SHAPE STRIPE ( 10120 /s//NEW met5 1600 + SHAPE STRIPE ( 50120 /' \
+	perl -pe 'if (!$$cut && s/(NEW met5 \d+ \+ SHAPE STRIPE \( )(\d+) /$$1 . ($$2 + 40000) . " "/e) { $$cut = 1 }' \
 	  $(FLOW_BUILD)/12_final.def > $(FLOW_BUILD)/tests/cut_strap.def
+	if cmp -s $(FLOW_BUILD)/12_final.def $(FLOW_BUILD)/tests/cut_strap.def; then echo "no met5 strap to cut"; exit 1; fi
 	@mkdir -p $(FLOW_BUILD)/logs
 	if python3 signoff/edge_feeds.py $(FLOW_BUILD)/tests/cut_strap.def $(FLOW_BUILD)/tests/cut_strap.feeds.toml \
 	  > $(FLOW_BUILD)/logs/cut_strap.log 2>&1; then echo "feed check passed a cut strap"; exit 1; fi
 	grep 'lies on no routed met5 strap' $(FLOW_BUILD)/logs/cut_strap.log
-	sed 's/3290.5, 2050.88/3290.5, 2050.8/' $(FEEDS) > $(FLOW_BUILD)/tests/moved_point.feeds.toml
+	perl -pe 'if (!$$moved && s/(\["met5", [0-9.]+, [0-9.]+)\]/$${1}1]/) { $$moved = 1 }' $(FEEDS) \
+	  > $(FLOW_BUILD)/tests/moved_point.feeds.toml
+	if cmp -s $(FEEDS) $(FLOW_BUILD)/tests/moved_point.feeds.toml; then echo "no feed point to move"; exit 1; fi
 	if python3 signoff/edge_feeds.py $(FLOW_BUILD)/12_final.def $(FLOW_BUILD)/tests/moved_point.feeds.toml --check \
 	  > $(FLOW_BUILD)/logs/moved_point.log 2>&1; then echo "feed check passed a moved point"; exit 1; fi
 	grep 'differs from the feeds' $(FLOW_BUILD)/logs/moved_point.log

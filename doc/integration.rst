@@ -96,9 +96,10 @@ each 512x32 SRAM and 3 mW for each 256x32. The top level's own drop adds to it.
 Supply connections
 ~~~~~~~~~~~~~~~~~~
 
-Every met5 strap is 1.6 um wide and runs west to east across the core, from x = 10.12 um to
-x = 3291.30 um (block coordinates, layout r10). Each supply has 75 straps at a pitch of 27.2 um, and the
-straps of the two supplies alternate 13.6 um apart. Every strap is a pin shape of its net.
+Every met5 strap is 1.6 um wide and runs west to east across the whole die, from x = 0 to
+x = 3301.42 um, so that both of its ends lie on the block's edge. Each supply has 75 straps at a pitch of
+27.2 um, and the straps of the two supplies alternate 13.6 um apart. Every strap is a pin shape of its
+net, and the pin also has a 1.6 um square at each end of the strap.
 
 .. list-table::
    :header-rows: 1
@@ -111,21 +112,17 @@ straps of the two supplies alternate 13.6 um apart. Every strap is a pin shape o
    * - ``VDD``
      - 75
      - 2050.88 - 27.2 k for k = 0 to 74 (2050.88 down to 38.08)
-     - 10.12
-     - 3291.30
+     - 0
+     - 3301.42
    * - ``VSS``
      - 75
      - 2037.28 - 27.2 k for k = 0 to 74 (2037.28 down to 24.48)
-     - 10.12
-     - 3291.30
+     - 0
+     - 3301.42
 
 Because met5 is the kit's top metal, the top level can't run its own straps over the block. It joins
 every strap at both ends, on the west and east edges, with a met5 wire of the strap's width on the
-strap's centre line that overlaps the strap's end. That makes 150 joins for each supply.
-
-The strap ends lie 10.12 um inside the outline. The block has no other met5 shape in that margin, but
-the abstract view obstructs met5 over the whole outline, so the top level's joining wires must be
-allowed to cross 10.12 um of the obstruction.
+strap's centre line that abuts the end square. That makes 150 joins for each supply.
 
 The sign-off IR check feeds each supply at exactly these joins, in the 1.6 um square at each strap
 end. ``make edge-feeds`` writes that list from the routed layout, and ``make check-edge-feeds`` fails

@@ -13,10 +13,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # met1 rails, met4 straps between the macros, met5 straps over the whole die
+# met5 is the top metal, so the top level cannot cross the block and joins its met5 straps only at the
+# west and east edges. The straps therefore run out to the die's edge.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2}] \
+    -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -86,6 +86,14 @@ for supply in ("VDD", "VSS"):
     if not pins.get(supply):
         fail(f"{args.def_file} has no met5 pin shapes of {supply}")
 
+# A strap that reaches the die's edge also gets a pin square at each end, inside its own pin shape.
+for supply, rects in pins.items():
+    pins[supply] = [
+        rect for rect in rects
+        if not any(other != rect and other[0] <= rect[0] and other[1] <= rect[1] and other[2] >= rect[2]
+                   and other[3] >= rect[3] for other in rects)
+    ]
+
 # one feed at each end of every pin shape, in the end square of the strap
 feeds = {}
 for supply in sorted(pins):
