@@ -14,6 +14,8 @@ steps=(
   "stage-check STAGE_CHECK=8_place"
   "stage-check STAGE_CHECK=12_final"
   "check-clocks"
+  "handoff-check"
+  "handoff-check-fails"
   "early"
   "equiv DFT_STAGE=12_final"
   "scan DFT_STAGE=12_final"
