@@ -169,3 +169,43 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - -
      - -
      - ir_edge_feed.rst
+   * - r11
+     - 775ecf5 with the pair gap at 290 um
+     - GDS
+     - +0.165
+     - 0.00
+     - +0.075
+     - 0 (79 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - floorplan_gap.rst
+   * - r12
+     - 775ecf5 as r11, with a builder region
+     - GDS
+     - -0.187
+     - -0.44
+     - +0.104
+     - 0 (978 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - floorplan_gap.rst
+   * - r13
+     - f9ced8e
+     - GDS
+     - +0.207
+     - 0.00
+     - +0.091
+     - 0 (47 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - floorplan_gap.rst
+   * - r14
+     - 9078577
+     - GDS
+     - +0.219
+     - 0.00
+     - +0.118
+     - 0 (39 tracks over the adjusted capacity)
+     - 0
+     - 0.848
+     - floorplan_gap.rst

@@ -95,3 +95,8 @@ things worse than r11 on every figure of the table but hold. Its layout was not 
 r13 is kept: it has the largest setup margin in the flow's extraction and the least congestion and wire.
 Its hold slack is 32 ps below r10's and still positive with the 50 ps hold uncertainty. The sign-off
 figures of r13 are in the run table and in the sign-off record.
+
+Layout r14 is r13 with the met5 straps run out to the die's edge, where the top level joins them
+(commit 9078577). Its placement and global route give the same figures as r13's. The timing repair on
+the extracted wires then ended at +0.219 ns of setup and +0.118 ns of hold, with 4.31 m of wire and 39
+tracks over the adjusted capacity, and r14 is the base layout that is signed off.
