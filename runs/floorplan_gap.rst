@@ -99,4 +99,4 @@ figures of r13 are in the run table and in the sign-off record.
 Layout r14 is r13 with the met5 straps run out to the die's edge, where the top level joins them
 (commit 9078577). Its placement and global route give the same figures as r13's. The timing repair on
 the extracted wires then ended at +0.219 ns of setup and +0.118 ns of hold, with 4.31 m of wire and 39
-tracks over the adjusted capacity, and r14 is the base layout that is signed off.
+tracks over the adjusted capacity. r14 is the base layout taken to sign-off.
