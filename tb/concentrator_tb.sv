@@ -1214,7 +1214,7 @@ module concentrator_tb;
   task automatic drive_stall_actions();
     for (int i = 0; i < stall_actions; i++) begin
       while (stim_line < stall_line[i])
-        @(posedge clk);
+        next_drive_point();
       up_ready = stall_level[i];
     end
   endtask
