@@ -625,6 +625,68 @@ def uplink():
     return case
 
 
+MEET_STEPS = 9
+MEET_HELD = 0x5A00
+MEET_LOADED = 0x1234
+MEET_GAP = 40
+
+
+# Each step writes TRIGGER well ahead, then starts event A on every lane and event B one cycle later, and
+# event C after a gap. The load lands from four cycles after A to four cycles before it.
+def trigger_meet():
+    case = Case("trigger_meet", 808)
+    enable_all(case)
+    rng = case.rng
+    middle = MEET_STEPS // 2
+    skews = (0, 2, 1, 3, 0, 1)
+    start = 300
+    for step in range(MEET_STEPS):
+        case.actions.append((start - 260, 0, model.TRIGGER, MEET_HELD))
+        case.loads.append((start + middle - step, MEET_LOADED))
+        for lane in range(LANES):
+            opening = case.event(lane, tracks=1)
+            case.place(lane, start, opening[:1])
+            saturated = step == lane
+            extra = saturating(rng, case.ladders[lane]) if saturated else None
+            samples = case.event(lane, tracks=rng.randint(2, 5), extra=extra,
+                                 accept=low_gain_cluster if saturated else None)
+            case.place(lane, start + 1, samples)
+            samples = case.event(lane, tracks=rng.randint(2, 5))
+            case.place(lane, start + 1 + STRIPS + MEET_GAP + skews[lane], samples)
+        start += 1 + 2 * STRIPS + MEET_GAP + 300
+    return case
+
+
+STATUS_LANE = 1
+STATUS_STEPS = 40
+STATUS_SPACING = STRIPS + 150
+STATUS_RELEASE = 80
+
+
+# Back-to-back events of one lane with the uplink held, so that the status of each event waits in the
+# lane until the next event's status is pushed. The testbench moves each release to sweep the pop.
+def status_meet():
+    case = Case("status_meet", 909)
+    lane = STATUS_LANE
+    case.configure(lane, model.CONTROL, 1)
+    case.required = [([lane], "low gain and no held sum", low_gain_record)]
+    starts = [100 + index * STATUS_SPACING for index in range(STATUS_STEPS + 1)]
+    for index, start in enumerate(starts):
+        extra = saturating(case.rng, case.ladders[lane]) if index == 0 else None
+        samples = case.event(lane, tracks=3 if index else 2, extra=extra, exact=3,
+                             accept=low_gain_cluster if index == 0 else None)
+        case.place(lane, start, samples)
+
+    case.stalls.append((starts[0] - 20, True))
+    for index, start in enumerate(starts[1:], 1):
+        release = start + STRIPS - 1 + STATUS_RELEASE
+        case.stalls.append((release, False))
+        if index < STATUS_STEPS:
+            case.stalls.append((release + 30, True))
+    case.streams[lane][starts[-1] + STRIPS + 300] = None
+    return case
+
+
 # counters driven to their limit by streams of refused requests, written as steps for the testbench
 
 BURST_TAIL = STRIPS - 1
@@ -719,7 +781,7 @@ def saturation():
 STEP_BUILDERS = {"saturation": saturation}
 
 BUILDERS = {"workload": workload, "basic": basic, "firsts": firsts, "corner": corner, "overload": overload,
-            "broadcast": broadcast, "uplink": uplink}
+            "broadcast": broadcast, "uplink": uplink, "trigger_meet": trigger_meet, "status_meet": status_meet}
 
 
 def main(names):

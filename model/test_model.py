@@ -291,6 +291,21 @@ def test_read_during_stall_follows_record_on_uplink():
     assert events[0].order is None and events[1].order == []
 
 
+def test_load_in_the_cycle_of_an_event_start():
+    outcomes = []
+    for offset in (-1, 0, 1, 2):
+        reference = model.Concentrator(1)
+        reference.pedestal[0] = quiet_pedestal()
+        reference.write_register(0, model.CONTROL, 1)
+        reference.write_register(0, model.TRIGGER, 0x5A00)
+        cycles = stream(1, 700, {0: [(10, 1), (11, 256), (400, 256)]})
+        events = reference.run(cycles, loads=[(10 + offset, 0x1234)])
+        assert not reference.hazards
+        outcomes.append([event.trigger for event in events])
+    assert outcomes == [[0x1234, 0x1235, 0x1236], [0x5A00, 0x1234, 0x1235], [0x5A00, 0x5A01, 0x1234],
+                        [0x5A00, 0x5A01, 0x1234]]
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
