@@ -7,7 +7,7 @@ module concentrator_tb;
   localparam int MAX_EVENTS = 48;
   localparam int MAX_CLUSTERS = 128;
   localparam int MAX_WORDS = 4096;
-  localparam int MAX_ACTIONS = 64;
+  localparam int MAX_ACTIONS = 128;
   localparam int MAX_SETUP = 256;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 400000;
@@ -37,6 +37,7 @@ module concentrator_tb;
   localparam int MODE_OVERLOAD = 2;
 
   string test_name = "basic";
+  string case_root = "tests/cases/";
   int seed = 1;
   real period_ns = 8.928;
   int errors = 0;
@@ -269,6 +270,9 @@ module concentrator_tb;
   logic [31:0] exp_word0 [MAX_EVENTS][LANES][MAX_CLUSTERS];
   logic [31:0] exp_word1 [MAX_EVENTS][LANES][MAX_CLUSTERS];
   string exp_order [MAX_EVENTS];
+  logic [15:0] rx_trigger [MAX_EVENTS];
+  longint status_seen [MAX_EVENTS];
+  bit trigger_swept = 0;
 
   // read responses that must follow a given event, from expected.txt
   int response_count = 0;
@@ -436,6 +440,7 @@ module concentrator_tb;
       header_edge[event_index] = rec_edge[0];
       trailer_edge[event_index] = rec_edge[length - 2];
       first_record_valid[event_index] = 0;
+      rx_trigger[event_index] = trigger;
     end
     if (header[20:16] != 5'h0)
       fail($sformatf("event header %h has bits 20:16 set", header));
@@ -484,6 +489,8 @@ module concentrator_tb;
     end
 
     index = 1 + cluster_words;
+    if (event_index < MAX_EVENTS)
+      status_seen[event_index] = rec_seen[index];
     for (int l = 0; l < LANES; l++) begin
       if (!mask[l])
         continue;
@@ -526,7 +533,8 @@ module concentrator_tb;
         fail($sformatf("event %0d trigger %h: records came from lanes %s, expected %s", e, trigger, rx_order,
                        exp_order[e]));
     end
-    if (trigger != exp_trigger[e] || mask != exp_mask[e]) begin
+    // a swept run judges its trigger numbers once all events are in
+    if ((trigger != exp_trigger[e] && !trigger_swept) || mask != exp_mask[e]) begin
       fail($sformatf("event %0d: trigger %h mask %h, expected trigger %h mask %h",
                      e, trigger, mask, exp_trigger[e], exp_mask[e]));
       return;
@@ -851,6 +859,9 @@ module concentrator_tb;
   logic [15:0] action_value [MAX_ACTIONS];
   int event_lines = 0;
   int event_line [MAX_EVENTS];
+  int load_count = 0;
+  int load_line [MAX_ACTIONS];
+  logic [15:0] load_value [MAX_ACTIONS];
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -935,7 +946,7 @@ module concentrator_tb;
     int last_first;
 
     case_name = name;
-    path = {"tests/cases/", name, "/"};
+    path = {case_root, name, "/"};
     if (!file_exists({path, "strips.hex"}) || !file_exists({path, "pedestal.hex"}) ||
         !file_exists({path, "setup.txt"}) || !file_exists({path, "expected.txt"})) begin
       fail({"case files missing under ", path});
@@ -976,6 +987,7 @@ module concentrator_tb;
 
     action_count = 0;
     stall_actions = 0;
+    load_count = 0;
     response_count = 0;
     fd = $fopen({path, "actions.txt"}, "r");
     if (fd != 0) begin
@@ -991,6 +1003,16 @@ module concentrator_tb;
             stall_line[stall_actions] = cycle;
             stall_level[stall_actions] = key == "release";
             stall_actions++;
+          end
+          continue;
+        end
+        if (key == "load") begin
+          if ($sscanf(line, "%d load %h", cycle, value0) != 2 || load_count >= MAX_ACTIONS)
+            fail({"actions.txt line not understood: ", line});
+          else begin
+            load_line[load_count] = cycle;
+            load_value[load_count] = value0[15:0];
+            load_count++;
           end
           continue;
         end
@@ -1139,7 +1161,7 @@ module concentrator_tb;
     line_edge[line] = edge_count;
   endtask
 
-  task automatic play(input int from, input int to);
+  task automatic begin_stimulus();
     stim_running = 1;
     stim_line = -1;
     for (int l = 0; l < LANES; l++) begin
@@ -1149,6 +1171,23 @@ module concentrator_tb;
         for (int c = 0; c < 4; c++)
           chip_end[l][e][c] = -1;
     end
+  endtask
+
+  task automatic play_line(input int line);
+    next_drive_point();
+    stim_line = line;
+    drive_line(line);
+  endtask
+
+  task automatic end_stimulus();
+    next_drive_point();
+    drive_idle();
+    stim_line = MAX_LINES;
+    stim_running = 0;
+  endtask
+
+  task automatic play(input int from, input int to);
+    begin_stimulus();
     for (int line = from; line < to && !stim_abort; line++) begin
       for (int g = 0; g < gap_count; g++)
         if (gap_line[g] == line)
@@ -1156,15 +1195,26 @@ module concentrator_tb;
             next_drive_point();
             drive_idle();
           end
-      next_drive_point();
-      stim_line = line;
-      drive_line(line);
+      play_line(line);
     end
-    next_drive_point();
-    drive_idle();
-    stim_line = MAX_LINES;
-    stim_running = 0;
+    end_stimulus();
   endtask
+
+  function automatic int firsts_in_line(input int line);
+    int count;
+    count = 0;
+    for (int l = 0; l < LANES; l++)
+      if (strips[line * LANES + l][29] && strips[line * LANES + l][28])
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit line_idle(input int line);
+    for (int l = 0; l < LANES; l++)
+      if (strips[line * LANES + l][29])
+        return 0;
+    return 1;
+  endfunction
 
   int action_id [MAX_ACTIONS];
   longint action_accept_edge [MAX_ACTIONS];
@@ -1226,6 +1276,7 @@ module concentrator_tb;
   endtask
 
   task automatic reset_scoreboard();
+    trigger_swept = 0;
     exp_next = 0;
     events_received = 0;
     rec_len = 0;
@@ -2278,7 +2329,7 @@ module concentrator_tb;
     if (broadcasts == 0 || broadcast_meetings != broadcasts)
       fail("a broadcast write did not meet running and idle lanes together");
 
-    path = "tests/cases/broadcast/reads.txt";
+    path = {case_root, "broadcast/reads.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail({"case file missing: ", path});
@@ -2301,6 +2352,274 @@ module concentrator_tb;
     drain_responses(5000);
     if (reads == 0)
       fail("no register read in reads.txt");
+  endtask
+
+  // trigger_meet: a trigger load swept over the cycles around an event start
+
+  // First step's cycles from the core edge after the load's data word is taken to event A's strip
+  // marked first; every later step adds one.
+  localparam int SWEEP_FIRST = -6;
+  localparam int SWEEP_LEAD = 40;
+
+  int sweep_offset [MAX_EVENTS];
+
+  // The data word is offered for a cmd_clk edge that lies between 30% and 70% of a core cycle, so that
+  // its crossing takes the same number of core cycles in every step. It is held back one cmd_clk cycle,
+  // so that event A can start before the word is taken.
+  task automatic plan_load(input logic [15:0] value, output longint load_edge, output realtime taken_at,
+                           output longint word);
+    real phase;
+    word = queue_word(command_header(OP_TRIGGER_LOAD, 3'd5, 9'h0A5));
+    wait_words_sent(word);
+    do begin
+      @(posedge cmd_clk);
+      taken_at = $realtime + 2.0 * CMD_PERIOD;
+      phase = (taken_at - period_ns / 2.0) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < 0.3 || phase > 0.7);
+    queue_idle(1);
+    word = queue_word(value);
+    load_edge = longint'($floor((taken_at - period_ns / 2.0) / period_ns)) + 2;
+  endtask
+
+  task automatic check_load_taken(input int step, input longint word, input realtime taken_at);
+    wait_words_sent(word);
+    if ($realtime < taken_at - 0.5 || $realtime > taken_at + 0.5)
+      fail($sformatf("step %0d: trigger load taken at %0t, planned for %0t", step, $realtime, taken_at));
+  endtask
+
+  function automatic bit model_steps_alike(input int first, input int second);
+    for (int i = 0; i < 3; i++)
+      if (exp_trigger[3 * first + i] != exp_trigger[3 * second + i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit step_matches(input int step, input int model_step);
+    for (int i = 0; i < 3; i++)
+      if (rx_trigger[3 * step + i] != exp_trigger[3 * model_step + i])
+        return 0;
+    return 1;
+  endfunction
+
+  // The crossing adds an unknown but fixed number of cycles, so the model's steps are matched to the
+  // received ones through the one step whose headers show the load meeting the start.
+  task automatic check_trigger_sweep(input int steps);
+    int model_meet;
+    int model_meetings;
+    int meet;
+    int meetings;
+    int shift;
+    int step;
+    model_meet = -1;
+    model_meetings = 0;
+    for (int s = 0; s < steps; s++)
+      if (!model_steps_alike(s, 0) && !model_steps_alike(s, steps - 1)) begin
+        model_meet = s;
+        model_meetings++;
+      end
+    if (model_meetings != 1 || model_steps_alike(0, steps - 1)) begin
+      fail("trigger_meet case has no single step in which the load meets the start");
+      return;
+    end
+    meet = -1;
+    meetings = 0;
+    for (int s = 0; s < steps; s++)
+      if (step_matches(s, model_meet)) begin
+        meet = s;
+        meetings++;
+      end
+    if (meetings != 1) begin
+      fail($sformatf("%0d steps show the triggers %h %h %h of a load meeting the start, expected one", meetings,
+                     exp_trigger[3 * model_meet], exp_trigger[3 * model_meet + 1], exp_trigger[3 * model_meet + 2]));
+      return;
+    end
+    if (meet == 0 || meet == steps - 1)
+      fail($sformatf("the load met the start in step %0d, at an end of the sweep", meet));
+    shift = model_meet - meet;
+    for (int s = 0; s < steps; s++) begin
+      step = s + shift;
+      step = (step < 0) ? 0 : (step >= steps) ? steps - 1 : step;
+      note($sformatf("step %0d: first of event A %0d cycles after the load word, triggers %h %h %h", s,
+                     sweep_offset[s], rx_trigger[3 * s], rx_trigger[3 * s + 1], rx_trigger[3 * s + 2]));
+      if (!step_matches(s, step))
+        fail($sformatf("step %0d: triggers %h %h %h, the model gives %h %h %h", s, rx_trigger[3 * s],
+                       rx_trigger[3 * s + 1], rx_trigger[3 * s + 2], exp_trigger[3 * step],
+                       exp_trigger[3 * step + 1], exp_trigger[3 * step + 2]));
+    end
+    note($sformatf("the load met the start of event A in step %0d, %0d cycles after the load word", meet,
+                   sweep_offset[meet]));
+  endtask
+
+  task automatic test_trigger_meet();
+    int step_line [MAX_EVENTS];
+    int steps;
+    int line;
+    longint target;
+    longint load_edge;
+    longint word;
+    realtime taken_at;
+
+    load_case("trigger_meet");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    trigger_swept = 1;
+
+    // a step starts where every lane has a strip marked first in two consecutive lines
+    steps = 0;
+    for (int k = 0; k + 1 < strip_lines && steps < MAX_EVENTS; k++)
+      if (firsts_in_line(k) == LANES && firsts_in_line(k + 1) == LANES) begin
+        step_line[steps] = k;
+        steps++;
+      end
+    if (steps < 3 || steps != load_count || exp_count != 3 * steps) begin
+      fail($sformatf("trigger_meet case has %0d steps, %0d loads and %0d events", steps, load_count, exp_count));
+      return;
+    end
+    for (int s = 0; s < steps; s++)
+      for (int k = step_line[s] - SWEEP_LEAD; k < step_line[s]; k++)
+        if (k < 0 || !line_idle(k)) begin
+          fail($sformatf("trigger_meet step %0d has strips in the %0d lines before it", s, SWEEP_LEAD));
+          return;
+        end
+
+    configure_case();
+    start_actions();
+    begin_stimulus();
+    line = 0;
+    for (int s = 0; s < steps; s++) begin
+      for (; line < step_line[s] - SWEEP_LEAD; line++)
+        play_line(line);
+
+      // the idle lines before event A give way to the wait for the load
+      plan_load(load_value[s], load_edge, taken_at, word);
+      fork
+        check_load_taken(s, word, taken_at);
+      join_none
+      sweep_offset[s] = SWEEP_FIRST + s;
+      target = load_edge + sweep_offset[s];
+      next_drive_point();
+      drive_idle();
+      if (edge_count >= target) begin
+        fail($sformatf("step %0d: event A cannot start %0d cycles after the load word", s, sweep_offset[s]));
+        break;
+      end
+      while (edge_count < target - 1) begin
+        next_drive_point();
+        drive_idle();
+      end
+      line = step_line[s];
+      play_line(line);
+      line++;
+    end
+    for (; line < strip_lines; line++)
+      play_line(line);
+    end_stimulus();
+    wait_events(12000);
+    if (events_received == 3 * steps)
+      check_trigger_sweep(steps);
+    check_clean_counters();
+  endtask
+
+  // status_meet: a status push and a status pop on one lane in the same cycle
+
+  // Cycles from the last strip of event k + 1 at the drive point to the status word of event k on
+  // up_data, that the sweep must cover (tb/README.rst, status_meet).
+  localparam int POP_FIRST = 74;
+  localparam int POP_LAST = 108;
+
+  task automatic test_status_meet();
+    int lane;
+    int steps;
+    int target;
+    int offset;
+    int waited;
+    int last_line;
+    longint last_edge;
+    longint release_edge;
+    longint lag;
+    bit covered [POP_FIRST:POP_LAST];
+    string missing;
+
+    load_case("status_meet");
+    check_mode = MODE_STRICT;
+    reset_scoreboard();
+    lane = -1;
+    for (int l = 0; l < LANES; l++)
+      if (exp_count > 0 && exp_mask[0] == 7'(1 << l))
+        lane = l;
+    steps = exp_count - 1;
+    if (lane < 0 || steps < 2 || event_lines != exp_count || stall_actions != 2 * steps || stall_level[0]) begin
+      fail("status_meet case is not one lane's events with a hold and a release for each");
+      return;
+    end
+    for (int e = 0; e < exp_count; e++) begin
+      last_line = event_line[e] + 255;
+      if (last_line + 1 >= strip_lines || !strips[last_line * LANES + lane][29] || !line_idle(last_line + 1))
+        fail($sformatf("status_meet event %0d does not end 256 lines after its first", e));
+    end
+    for (int s = 0; s < steps; s++)
+      if (stall_line[2 * s + 1] <= event_line[s + 1] + 255 ||
+          (s + 2 < exp_count && stall_line[2 * s + 1] >= event_line[s + 2]))
+        fail($sformatf("status_meet release %0d does not lie between event %0d and the next", s, s + 1));
+    configure_case();
+
+    for (int o = POP_FIRST; o <= POP_LAST; o++)
+      covered[o] = 0;
+    up_ready = 1'b1;
+    stim_line = -1;
+    fork
+      play(0, strip_lines);
+    join_none
+    while (stim_line < stall_line[0])
+      next_drive_point();
+    up_ready = 1'b0;
+
+    // Each release aims at the lowest offset not yet covered, with the lag from release to status word
+    // taken from the step before.
+    lag = 12;
+    for (int s = 0; s < steps; s++) begin
+      last_line = event_line[s + 1] + 255;
+      while (stim_line < last_line)
+        next_drive_point();
+      last_edge = line_edge[last_line];
+      target = POP_LAST;
+      for (int o = POP_LAST; o >= POP_FIRST; o--)
+        if (!covered[o])
+          target = o;
+      release_edge = last_edge + target - lag;
+      while (edge_count < release_edge)
+        next_drive_point();
+      up_ready = 1'b1;
+      waited = 0;
+      while (events_received <= s && waited < 5000) begin
+        next_drive_point();
+        waited++;
+      end
+      if (s + 1 < steps)
+        up_ready = 1'b0;
+      if (events_received <= s) begin
+        fail($sformatf("step %0d: event %0d not sent after the release", s, s));
+        break;
+      end
+      offset = int'(status_seen[s] - last_edge);
+      lag = status_seen[s] - release_edge;
+      if (offset >= POP_FIRST && offset <= POP_LAST)
+        covered[offset] = 1;
+      note($sformatf("step %0d: status of event %0d on up_data %0d cycles after the last strip of event %0d, %0d after the release",
+                     s, s, offset, s + 1, lag));
+      if (s + 2 < exp_count && stim_line >= event_line[s + 2])
+        fail($sformatf("step %0d: the uplink was held again only after event %0d started", s, s + 2));
+    end
+    wait_events(12000);
+
+    missing = "";
+    for (int o = POP_FIRST; o <= POP_LAST; o++)
+      if (!covered[o])
+        missing = {missing, $sformatf(" %0d", o)};
+    if (missing.len() != 0)
+      fail({"status word never seen at offsets", missing});
+    check_clean_counters();
   endtask
 
   // saturation: every counter of the registers driven to its limit and one step past
@@ -2350,7 +2669,7 @@ module concentrator_tb;
     bit parsed;
     int reads;
 
-    path = "tests/cases/saturation/steps.txt";
+    path = {case_root, "saturation/steps.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail({"case file missing: ", path});
@@ -2418,6 +2737,7 @@ module concentrator_tb;
   initial begin : main
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     rng_state = rng_state ^ (32'(seed) * 32'h0001_0193);
@@ -2462,6 +2782,8 @@ module concentrator_tb;
       "saturation": test_saturation();
       "uplink": test_uplink();
       "broadcast": test_broadcast();
+      "trigger_meet": test_trigger_meet();
+      "status_meet": test_status_meet();
       default: fail({"unknown test ", name});
     endcase
   endtask
