@@ -5,6 +5,7 @@ export FLOW_BUILD
 include flow.mk
 include dft.mk
 include handoff.mk
+include bench.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 steps=(
   "model-test"
   "bench-signoff"
+  "bench-saturation"
+  "bench-broken"
   "gds"
   "check-floorplan"
   "check-floorplan-fails"
