@@ -46,7 +46,8 @@
       "+test=corner",
       "+test=lanes",
       "+test=basic",
-      "+test=uplink,broadcast"
+      "+test=uplink,broadcast",
+      "+test=trigger_meet,status_meet"
     ]
   },
   "spec": "doc/specification.rst",
