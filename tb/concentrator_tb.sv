@@ -2523,8 +2523,8 @@ module concentrator_tb;
 
   // status_meet: a status push and a status pop on one lane in the same cycle
 
-  // Cycles from the last strip of event k + 1 at the drive point to the status word of event k on
-  // up_data, that the sweep must cover (tb/README.rst, status_meet).
+  // Cycles from the drive point of event k + 1's last strip to the status word of event k on up_data,
+  // which the sweep must cover. They span the push window of the latency figures with a few to spare.
   localparam int POP_FIRST = 74;
   localparam int POP_LAST = 108;
 
