@@ -2357,7 +2357,7 @@ module concentrator_tb;
   // trigger_meet: a trigger load swept over the cycles around an event start
 
   // First step's cycles from the core edge after the load's data word is taken to event A's strip
-  // marked first; every later step adds one.
+  // marked first. Every later step adds one.
   localparam int SWEEP_FIRST = -6;
   localparam int SWEEP_LEAD = 40;
 
