@@ -4,6 +4,7 @@ export FLOW_BUILD
 
 include flow.mk
 include dft.mk
+include eco.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff

@@ -1,0 +1,77 @@
+# revision after the uplink move, as scripted stages on the routed base
+ECO_BASE := build/concentrator
+ECO_BUILD := build/concentrator_eco
+ECO_SDC := constraints/eco/func.sdc constraints/common.sdc
+ECO_COMMON := flow/eco.tcl flow/corners.tcl flow/stage.tcl flow/settings.tcl $(ECO_SDC)
+ECO_CONFIG := signoff/concentrator_eco.toml
+
+.PHONY: eco eco-route eco-finish eco-gds eco-touched eco-touched-fails eco-clock-tree eco-clock-tree-fails \
+  eco-signoff
+
+eco: eco-gds
+eco-route: $(ECO_BUILD)/eco_route.odb
+eco-finish: $(ECO_BUILD)/eco_finish.done
+
+# The base is read, never made from here: its final database is hashed in the recipe and not named
+# as a prerequisite, so that make leaves the base's own stages alone.
+$(ECO_BUILD)/eco_base.stamp: FORCE
+	$(call content_stamp,$@,$(ECO_BASE)/12_final.odb $(ECO_BASE)/synth.v $(wildcard $(ECO_BASE)/macros/*))
+
+$(ECO_BUILD)/eco_base.odb: $(ECO_BUILD)/eco_base.stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/macros
+	cp -p $(ECO_BASE)/macros/* $(ECO_BUILD)/macros/
+	cp -p $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
+	rm -rf $(ECO_BUILD)/reports/stages
+	cp -rp $(ECO_BASE)/reports/stages $(ECO_BUILD)/reports/stages
+	cp $(ECO_BASE)/12_final.odb $@
+
+define eco_stage
+$(ECO_BUILD)/$(1).stamp: $(ECO_BUILD)/$(2).odb FORCE
+	$$(call content_stamp,$$@,$(ECO_BUILD)/$(2).odb flow/$(1).tcl $(ECO_COMMON))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp
+	FLOW_BUILD=$(ECO_BUILD) $$(LAYOUT_RUN) -log $(ECO_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@test -s $$@
+	@grep '^$(1): ' $(ECO_BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call eco_stage,eco_pins,eco_base))
+$(eval $(call eco_stage,eco_repair,eco_pins))
+$(eval $(call eco_stage,eco_route,eco_repair))
+
+# The final layout takes the base's names (12_final.odb, .def, both corners' SPEF), so that the
+# project's checks and hand-off run on it with FLOW_BUILD=$(ECO_BUILD). Its earlier stages are
+# the base's and stand there as placeholders that no stage can read, so that a change which would
+# make the flow rebuild them in this folder stops with an error.
+ECO_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_stitch 8_place 9_cts \
+  10_global_route 11_detail_route
+ECO_CHAIN := $(ECO_BUILD)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).odb) \
+  $(foreach m,$(SRAM_MASTERS),$(ECO_BUILD)/macros/$(m).lef $(ECO_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
+ECO_CHAIN_STAMPS := $(foreach s,macros synth $(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).stamp)
+
+$(ECO_BUILD)/eco_finish.stamp: $(ECO_BUILD)/eco_route.odb FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/eco_route.odb flow/eco_finish.tcl $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON))
+
+# The flow's own stamps are written by make itself, with every database left as it is, and dated
+# back so that each database counts as made from them.
+$(ECO_BUILD)/eco_finish.done: $(ECO_BUILD)/eco_finish.stamp
+	rm -f $@
+	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
+	@grep '^12_final: ' $(ECO_BUILD)/logs/eco_finish.log
+	for stage in $(ECO_STAGES); do \
+	  echo "$$stage of the revision after the uplink move is the base's, in $(ECO_BASE)" > $(ECO_BUILD)/$$stage.odb; \
+	done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_CHAIN)) $(ECO_CHAIN_STAMPS)
+	touch -d @0 $(ECO_CHAIN_STAMPS)
+	touch $@
+
+eco-gds: $(ECO_BUILD)/eco_finish.done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) gds
+
+# Synthesis and the floorplan would start the flow afresh in this folder, over the revision's own
+# layout, so there they only stop with a message.
+ECO_FROZEN = echo "$(ECO_BUILD): the base's netlist and floorplan are frozen here; run make eco after a change of the base"; false
+$(ECO_BUILD)/synth.v: SYNTH_RUN = $(ECO_FROZEN)
+$(ECO_BUILD)/1_floorplan.odb: LAYOUT_RUN = $(ECO_FROZEN)

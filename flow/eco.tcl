@@ -1,0 +1,161 @@
+source flow/corners.tcl
+
+# The revision after the uplink move keeps every setting of the base and only takes its own budgets.
+set func_sdc constraints/eco/func.sdc
+set uplink_ports up_*
+
+proc uplink_bterms {} {
+    global uplink_ports
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $uplink_ports [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+# Clock network from the clock ports down to the registers: the cells in it (buffers, inverters and
+# clock gates), its nets, and the pins that end it (register and macro clock pins, antenna diodes).
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set nets [dict create]
+    set sinks [dict create]
+    foreach root {clk cmd_clk} {
+        set pending [list [[$block findBTerm $root] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set tree_cell [regexp {dlclkp|__(clk)?(buf|inv|bufinv|bufbuf|dlybuf4s[0-9]+|dlygate4sd[0-9])[a-z]*_[0-9]+$} $master]
+                if {!$tree_cell || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    dict set sinks "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+                    continue
+                }
+                dict set cells [$inst getName] $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ni {"" NULL}} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict create cells $cells nets $nets sinks $sinks]
+}
+
+# Every cell and net of the clock network, and every register or macro that it clocks, is kept from
+# the repairs, because the tree of the base stays as it is.
+proc hold_clock_network {} {
+    set network [clock_network]
+    dict for {name inst} [dict get $network cells] {
+        $inst setDoNotTouch 1
+    }
+    dict for {name net} [dict get $network nets] {
+        $net setDoNotTouch 1
+    }
+    dict for {name iterm} [dict get $network sinks] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+    puts [format "eco: clock network held, %d cells, %d nets, %d sinks" \
+        [dict size [dict get $network cells]] [dict size [dict get $network nets]] [dict size [dict get $network sinks]]]
+    return $network
+}
+
+# name, master, status and place of every cell
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Cells that are as they were in the snapshot are locked while the new, resized and moved ones are
+# legalized, so that no other cell moves; each gets its own status back afterwards.
+proc place_changed {snapshot} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name]} {
+            lassign [dict get $snapshot $name] master status location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                $inst setPlacementStatus LOCKED
+                continue
+            }
+        }
+        lappend changed $inst
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name]} {
+            $inst setPlacementStatus [lindex [dict get $snapshot $name] 1]
+        }
+    }
+    check_placement
+    return $changed
+}
+
+# The signal nets of the given cells lose their wires, so that the router lays them again.
+proc unwire {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net in {"" NULL} || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ni {"" NULL}} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [dict size $nets]
+}
+
+proc read_extracted {stage} {
+    global build_dir
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    }
+}
+
+proc extract_corners {stage} {
+    global build_dir slow_rc_rules fast_rc_rules
+    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $build_dir/${stage}_$corner.spef
+    }
+    read_extracted $stage
+}
+
+# worst slack of each port group, in the form of the base's budget report
+proc report_ports {stage} {
+    global build_dir
+    set groups [list \
+        lane -from {lane_high[*] lane_low[*] lane_valid[*] lane_first[*]} \
+        uplink_in -from up_ready \
+        uplink_out -to {up_data[*] up_valid} \
+        command_in -from {cmd_data[*] cmd_valid} \
+        command_out -to cmd_ready]
+    set report [open $build_dir/reports/${stage}_ports.txt w]
+    puts $report [format "%-11s %-6s %-6s %s" ports corner check slack_ns]
+    foreach {group direction ports} $groups {
+        foreach corner {slow fast} kind {max min} {
+            set paths [find_timing_paths $direction [get_ports $ports] -path_delay $kind -corner $corner]
+            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+            set line [format "%-11s %-6s %-6s %s" $group $corner [expr {$kind eq "max" ? "setup" : "hold"}] $slack]
+            puts $report $line
+            puts "$stage: $line"
+        }
+    }
+    close $report
+}

@@ -1,0 +1,118 @@
+source flow/eco.tcl
+open_corners eco_base
+file mkdir $build_dir/reports
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set east_end [expr {$die_width - $die_margin}]
+set west_end [expr {$die_width - $die_width / 3.0}]
+
+# pin shape and tracks of the base's pins on the north and south edges
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set pin_size {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in [lmap uplink [uplink_bterms] { $uplink getName }]} continue
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        if {[$box getTechLayer] eq $pin_layer} {
+            set pin_size [list [microns [$box getDX]] [microns [$box getDY]]]
+        }
+    }
+    if {[llength $pin_size]} break
+}
+if {![llength $pin_size]} {
+    error "eco pins: no pin of the base on $pin_layer_vertical"
+}
+set tracks [$block findTrackGrid $pin_layer]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step [microns $track_step]
+set pin_spacing [expr {2 * $track_step}]
+
+# Each pin goes below the cell that drives or takes it, within the eastern third of the south edge.
+set wanted {}
+foreach bterm [uplink_bterms] {
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0} {
+        error "eco pins: [$bterm getName] reaches no cell"
+    }
+    set sum 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    }
+    set x [expr {min(max($sum / [llength $iterms], $west_end), $east_end)}]
+    lappend wanted [list $x [$bterm getName]]
+}
+set wanted [lsort -real -index 0 $wanted]
+
+# Pins are packed from the east end westward, two tracks apart and on a track.
+set places {}
+set limit $east_end
+foreach entry [lreverse $wanted] {
+    lassign $entry x name
+    set x [expr {min($x, $limit)}]
+    set x [expr {$track_origin + floor(($x - $track_origin) / $track_step) * $track_step}]
+    if {$x < $west_end} {
+        error "eco pins: no room for $name in the eastern third of the south edge"
+    }
+    dict set places $name $x
+    set limit [expr {$x - $pin_spacing}]
+}
+
+set snapshot [cell_snapshot]
+remove_fillers
+dict for {name x} $places {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0.0] -pin_size $pin_size \
+        -force_to_die_boundary -placed_status
+}
+
+set moved_nets {}
+foreach bterm [uplink_bterms] {
+    set box [$bterm getBBox]
+    if {[$box yMin] != [$die yMin] || [microns [$box xMin]] < $west_end || [microns [$box xMax]] > $east_end} {
+        error "eco pins: [$bterm getName] left outside the eastern third of the south edge"
+    }
+    puts [format "eco pins: %s at x %.3f um" [$bterm getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    lappend moved_nets [$bterm getNet]
+}
+puts "eco pins: [llength $moved_nets] pins moved"
+
+# The cell that takes an input stood beside the input's old pin and goes beside the new one, so that
+# it, and not the outside driver of the constraints, drives the long way up to the logic.
+set core [$block getCoreArea]
+foreach bterm [uplink_bterms] {
+    set loads [[$bterm getNet] getITerms]
+    if {[$bterm getIoType] ne "INPUT" || [llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    puts "eco pins: [$inst getName] beside [$bterm getName]"
+}
+set changed [place_changed $snapshot]
+
+# only the nets without wires are routed, the rest stays as it is
+foreach net $moved_nets {
+    if {[$net getWire] ni {"" NULL}} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set unwired [unwire $changed]
+puts "eco pins: [llength $changed] cells moved, [expr {[llength $moved_nets] + $unwired}] nets to route again"
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_pins_drc.txt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+save_stage eco_pins
+extract_corners eco_pins
+report_corners eco_pins
+report_ports eco_pins
