@@ -75,3 +75,50 @@ eco-gds: $(ECO_BUILD)/eco_finish.done
 ECO_FROZEN = echo "$(ECO_BUILD): the base's netlist and floorplan are frozen here; run make eco after a change of the base"; false
 $(ECO_BUILD)/synth.v: SYNTH_RUN = $(ECO_FROZEN)
 $(ECO_BUILD)/1_floorplan.odb: LAYOUT_RUN = $(ECO_FROZEN)
+
+# cells and nets that the revision changed against the base
+ECO_TOUCH_LIMIT := 2000
+ECO_FILL := __fill_[0-9]+$$
+eco_touched = python3 flow/eco_touched.py $(ECO_BASE)/12_final.def $(1) --report $(2) --fill '$(ECO_FILL)' \
+  --limit $(ECO_TOUCH_LIMIT)
+
+eco-touched: $(ECO_BUILD)/eco_finish.done
+	$(call eco_touched,$(ECO_BUILD)/12_final.def,$(ECO_BUILD)/reports/touched.txt)
+
+# layout copies with cells moved by one site, for the revision's own checks to refuse
+eco_moved = GOOD_DEF=$(ECO_BUILD)/12_final.def BAD_DEF=$(1) MOVE_CELLS=$(2) FLOW_BUILD=$(ECO_BUILD) \
+  $(LAYOUT_RUN) -log $(3) tests/eco/move_cells.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
+
+# The count must refuse a copy of the final layout with 2,001 more cells moved.
+eco-touched-fails: $(ECO_BUILD)/eco_finish.done
+	@mkdir -p $(ECO_BUILD)/tests
+	$(call eco_moved,$(ECO_BUILD)/tests/moved_cells.def,2001,$(ECO_BUILD)/logs/move_cells.log)
+	@grep '^moved' $(ECO_BUILD)/logs/move_cells.log
+	if $(call eco_touched,$(ECO_BUILD)/tests/moved_cells.def,$(ECO_BUILD)/tests/touched.txt); then \
+	  echo "touched cells: the count passed 2,001 moved cells"; exit 1; fi
+	grep '^FAIL' $(ECO_BUILD)/tests/touched.txt
+
+# The clock network (cells, sinks and the pins of its nets) must equal the base's, and the clock
+# check must give the base's figures.
+eco_clock_dump = CLOCK_DEF=$(1) CLOCK_DUMP=$(2) FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(3) flow/eco_clock_tree.tcl \
+  > /dev/null 2>&1 || { tail -20 $(3); exit 1; }; grep '^clock tree' $(3)
+
+eco-clock-tree: $(ECO_BUILD)/eco_finish.done
+	$(call eco_clock_dump,$(ECO_BASE)/12_final.def,$(ECO_BUILD)/reports/clock_tree_base.txt,$(ECO_BUILD)/logs/clock_tree_base.log)
+	$(call eco_clock_dump,$(ECO_BUILD)/12_final.def,$(ECO_BUILD)/reports/clock_tree.txt,$(ECO_BUILD)/logs/clock_tree.log)
+	diff $(ECO_BUILD)/reports/clock_tree_base.txt $(ECO_BUILD)/reports/clock_tree.txt > $(ECO_BUILD)/reports/clock_tree_diff.txt \
+	  || { head -20 $(ECO_BUILD)/reports/clock_tree_diff.txt; echo "clock tree: the revision's differs from the base's"; exit 1; }
+	$(MAKE) --no-print-directory check-clocks FLOW_BUILD=$(ECO_BUILD)
+	diff $(ECO_BASE)/reports/clocks.txt $(ECO_BUILD)/reports/clocks.txt \
+	  || { echo "clock tree: the clock check's figures differ from the base's"; exit 1; }
+	@echo "clock tree: equal to the base's, with the base's clock figures"
+
+# The comparison must refuse a copy of the final layout with one clock cell moved by one site.
+eco-clock-tree-fails: $(ECO_BUILD)/eco_finish.done
+	@mkdir -p $(ECO_BUILD)/tests
+	$(call eco_moved,$(ECO_BUILD)/tests/moved_clock_cell.def,clock,$(ECO_BUILD)/logs/move_clock_cell.log)
+	@grep '^moved' $(ECO_BUILD)/logs/move_clock_cell.log
+	$(call eco_clock_dump,$(ECO_BASE)/12_final.def,$(ECO_BUILD)/tests/clock_tree_base.txt,$(ECO_BUILD)/logs/clock_tree_base.log)
+	$(call eco_clock_dump,$(ECO_BUILD)/tests/moved_clock_cell.def,$(ECO_BUILD)/tests/clock_tree.txt,$(ECO_BUILD)/logs/clock_tree_moved.log)
+	if diff $(ECO_BUILD)/tests/clock_tree_base.txt $(ECO_BUILD)/tests/clock_tree.txt; then \
+	  echo "clock tree: the comparison passed a moved clock cell"; exit 1; fi
