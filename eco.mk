@@ -12,6 +12,26 @@ eco: eco-gds
 eco-route: $(ECO_BUILD)/eco_route.odb
 eco-finish: $(ECO_BUILD)/eco_finish.done
 
+# The final layout takes the base's names (12_final.odb, .def, both corners' SPEF), so that the
+# project's checks and hand-off run on it with FLOW_BUILD=$(ECO_BUILD). Its earlier stages are
+# the base's and stand there as placeholders that no stage can read, so that a change which would
+# make the flow rebuild them in this folder stops with an error.
+ECO_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_stitch 8_place 9_cts \
+  10_global_route 11_detail_route
+ECO_CHAIN := $(ECO_BUILD)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).odb) \
+  $(foreach m,$(SRAM_MASTERS),$(ECO_BUILD)/macros/$(m).lef $(ECO_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
+ECO_CHAIN_STAMPS := $(foreach s,macros synth $(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).stamp)
+
+# The flow's own stamps are written by make itself, with every database left as it is, and dated
+# back so that each database counts as made from them.
+define eco_adopt
+	for stage in $(ECO_STAGES); do \
+	  echo "$$stage of the revision after the uplink move is the base's, in $(ECO_BASE)" > $(ECO_BUILD)/$$stage.odb; \
+	done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_CHAIN)) $(ECO_CHAIN_STAMPS)
+	touch -d @0 $(ECO_CHAIN_STAMPS)
+endef
+
 # The base is read, never made from here: its final database is hashed in the recipe and not named
 # as a prerequisite, so that make leaves the base's own stages alone.
 $(ECO_BUILD)/eco_base.stamp: FORCE
@@ -23,11 +43,12 @@ $(ECO_BUILD)/eco_base.odb: $(ECO_BUILD)/eco_base.stamp
 	cp -p $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
 	rm -rf $(ECO_BUILD)/reports/stages
 	cp -rp $(ECO_BASE)/reports/stages $(ECO_BUILD)/reports/stages
+	$(eco_adopt)
 	cp $(ECO_BASE)/12_final.odb $@
 
 define eco_stage
 $(ECO_BUILD)/$(1).stamp: $(ECO_BUILD)/$(2).odb FORCE
-	$$(call content_stamp,$$@,$(ECO_BUILD)/$(2).odb flow/$(1).tcl $(ECO_COMMON))
+	$$(call content_stamp,$$@,$(ECO_BUILD)/$(2).odb flow/$(1).tcl $(3) $(ECO_COMMON))
 
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp
 	FLOW_BUILD=$(ECO_BUILD) $$(LAYOUT_RUN) -log $(ECO_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
@@ -37,34 +58,18 @@ $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp
 endef
 
 $(eval $(call eco_stage,eco_pins,eco_base))
-$(eval $(call eco_stage,eco_repair,eco_pins))
+$(eval $(call eco_stage,eco_repair,eco_pins,$(wildcard tools/hooks/eco_repair.tcl)))
 $(eval $(call eco_stage,eco_route,eco_repair))
-
-# The final layout takes the base's names (12_final.odb, .def, both corners' SPEF), so that the
-# project's checks and hand-off run on it with FLOW_BUILD=$(ECO_BUILD). Its earlier stages are
-# the base's and stand there as placeholders that no stage can read, so that a change which would
-# make the flow rebuild them in this folder stops with an error.
-ECO_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_stitch 8_place 9_cts \
-  10_global_route 11_detail_route
-ECO_CHAIN := $(ECO_BUILD)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).odb) \
-  $(foreach m,$(SRAM_MASTERS),$(ECO_BUILD)/macros/$(m).lef $(ECO_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
-ECO_CHAIN_STAMPS := $(foreach s,macros synth $(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).stamp)
 
 $(ECO_BUILD)/eco_finish.stamp: $(ECO_BUILD)/eco_route.odb FORCE
 	$(call content_stamp,$@,$(ECO_BUILD)/eco_route.odb flow/eco_finish.tcl $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON))
 
-# The flow's own stamps are written by make itself, with every database left as it is, and dated
-# back so that each database counts as made from them.
 $(ECO_BUILD)/eco_finish.done: $(ECO_BUILD)/eco_finish.stamp
 	rm -f $@
 	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
 	@grep '^12_final: ' $(ECO_BUILD)/logs/eco_finish.log
-	for stage in $(ECO_STAGES); do \
-	  echo "$$stage of the revision after the uplink move is the base's, in $(ECO_BASE)" > $(ECO_BUILD)/$$stage.odb; \
-	done
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_CHAIN)) $(ECO_CHAIN_STAMPS)
-	touch -d @0 $(ECO_CHAIN_STAMPS)
+	$(eco_adopt)
 	touch $@
 
 eco-gds: $(ECO_BUILD)/eco_finish.done
@@ -122,3 +127,9 @@ eco-clock-tree-fails: $(ECO_BUILD)/eco_finish.done
 	$(call eco_clock_dump,$(ECO_BUILD)/tests/moved_clock_cell.def,$(ECO_BUILD)/tests/clock_tree.txt,$(ECO_BUILD)/logs/clock_tree_moved.log)
 	if diff $(ECO_BUILD)/tests/clock_tree_base.txt $(ECO_BUILD)/tests/clock_tree.txt; then \
 	  echo "clock tree: the comparison passed a moved clock cell"; exit 1; fi
+
+# the revision's whole sign-off and its own checks
+eco-signoff: eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco
+	$(MAKE) --no-print-directory eco-touched eco-clock-tree
+	$(MAKE) --no-print-directory equiv scan DFT_STAGE=12_final FLOW_BUILD=$(ECO_BUILD) DFT_BUILD=build/dft_eco

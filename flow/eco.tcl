@@ -121,10 +121,17 @@ proc unwire {insts} {
     return [dict size $nets]
 }
 
+# The port budgets count from the mean clock arrival, so the constraints are read again once the
+# extracted wires are in, and the wires once more because the constraints set the port loads.
 proc read_extracted {stage} {
-    global build_dir
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    global build_dir func_sdc
+    foreach pass {wires budgets} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build_dir/${stage}_$corner.spef
+        }
+        if {$pass eq "wires"} {
+            read_sdc $func_sdc
+        }
     }
 }
 
