@@ -18,6 +18,8 @@ steps=(
   "scan-broken DFT_STAGE=12_final"
   "reset"
   "reset-broken"
+  "eco-route"
+  "equiv DFT_STAGE=eco_route FLOW_BUILD=build/concentrator_eco DFT_BUILD=build/dft_eco"
 )
 
 passed=0
@@ -25,7 +27,7 @@ failed=0
 failures=()
 mkdir -p build/checks
 for step in "${steps[@]}"; do
-  name=$(echo "$step" | tr ' =' '__')
+  name=$(echo "$step" | tr ' =/' '___')
   log=build/checks/$name.log
   start=$(date +%s)
   if make --no-print-directory $step > "$log" 2>&1; then
