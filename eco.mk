@@ -1,4 +1,3 @@
-# revision after the uplink move, as scripted stages on the routed base
 ECO_BASE := build/concentrator
 ECO_BUILD := build/concentrator_eco
 ECO_SDC := constraints/eco/func.sdc constraints/common.sdc
