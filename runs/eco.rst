@@ -130,7 +130,7 @@ networks equal to the base's in name, master, place and orientation, with every 
 pins. The clock check then gave the base's figures line for line: insertion 4.024 ns and skew 0.445 ns
 at the slow corner, port registers 0.070 (lane) and 0.106 ns (uplink) from the mean. Both comparisons
 were seen to fail on copies of the final DEF: ``eco-clock-tree-fails`` moves ``clkbuf_0_clk`` by one
-site, and ``eco-touched-fails`` moves 2,001 more cells (2,012 counted, ``FAIL``).
+site, and ``eco-touched-fails`` moves 2,001 more cells (2,015 counted, ``FAIL``).
 
 Checks
 ------
