@@ -6,6 +6,7 @@ include flow.mk
 include dft.mk
 include handoff.mk
 include bench.mk
+include eco.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff

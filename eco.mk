@@ -1,0 +1,134 @@
+ECO_BASE := build/concentrator
+ECO_BUILD := build/concentrator_eco
+ECO_SDC := constraints/eco/func.sdc constraints/common.sdc
+ECO_COMMON := flow/eco.tcl flow/corners.tcl flow/stage.tcl flow/settings.tcl $(ECO_SDC)
+ECO_CONFIG := signoff/concentrator_eco.toml
+
+.PHONY: eco eco-route eco-finish eco-gds eco-touched eco-touched-fails eco-clock-tree eco-clock-tree-fails \
+  eco-signoff
+
+eco: eco-gds
+eco-route: $(ECO_BUILD)/eco_route.odb
+eco-finish: $(ECO_BUILD)/eco_finish.done
+
+# The final layout takes the base's names (12_final.odb, .def, both corners' SPEF), so that the
+# project's checks and hand-off run on it with FLOW_BUILD=$(ECO_BUILD). Its earlier stages are
+# the base's and stand there as placeholders that no stage can read, so that a change which would
+# make the flow rebuild them in this folder stops with an error.
+ECO_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_stitch 8_place 9_cts \
+  10_global_route 11_detail_route
+ECO_CHAIN := $(ECO_BUILD)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).odb) \
+  $(foreach m,$(SRAM_MASTERS),$(ECO_BUILD)/macros/$(m).lef $(ECO_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
+ECO_CHAIN_STAMPS := $(foreach s,macros synth $(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).stamp)
+
+# The flow's own stamps are written by make itself, with every database left as it is, and dated
+# back so that each database counts as made from them.
+define eco_adopt
+	for stage in $(ECO_STAGES); do \
+	  echo "$$stage of the revision after the uplink move is the base's, in $(ECO_BASE)" > $(ECO_BUILD)/$$stage.odb; \
+	done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_CHAIN)) $(ECO_CHAIN_STAMPS)
+	touch -d @0 $(ECO_CHAIN_STAMPS)
+endef
+
+# The base is read, never made from here: its final database is hashed in the recipe and not named
+# as a prerequisite, so that make leaves the base's own stages alone.
+$(ECO_BUILD)/eco_base.stamp: FORCE
+	$(call content_stamp,$@,$(ECO_BASE)/12_final.odb $(ECO_BASE)/synth.v $(wildcard $(ECO_BASE)/macros/*))
+
+$(ECO_BUILD)/eco_base.odb: $(ECO_BUILD)/eco_base.stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/macros
+	cp -p $(ECO_BASE)/macros/* $(ECO_BUILD)/macros/
+	cp -p $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
+	rm -rf $(ECO_BUILD)/reports/stages
+	cp -rp $(ECO_BASE)/reports/stages $(ECO_BUILD)/reports/stages
+	$(eco_adopt)
+	cp $(ECO_BASE)/12_final.odb $@
+
+define eco_stage
+$(ECO_BUILD)/$(1).stamp: $(ECO_BUILD)/$(2).odb FORCE
+	$$(call content_stamp,$$@,$(ECO_BUILD)/$(2).odb flow/$(1).tcl $(3) $(ECO_COMMON))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp
+	FLOW_BUILD=$(ECO_BUILD) $$(LAYOUT_RUN) -log $(ECO_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@test -s $$@
+	@grep '^$(1): ' $(ECO_BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call eco_stage,eco_pins,eco_base))
+$(eval $(call eco_stage,eco_repair,eco_pins,$(wildcard tools/hooks/eco_repair.tcl)))
+$(eval $(call eco_stage,eco_route,eco_repair))
+
+$(ECO_BUILD)/eco_finish.stamp: $(ECO_BUILD)/eco_route.odb FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/eco_route.odb flow/eco_finish.tcl $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON))
+
+$(ECO_BUILD)/eco_finish.done: $(ECO_BUILD)/eco_finish.stamp
+	rm -f $@
+	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
+	@grep '^12_final: ' $(ECO_BUILD)/logs/eco_finish.log
+	$(eco_adopt)
+	touch $@
+
+eco-gds: $(ECO_BUILD)/eco_finish.done
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) gds
+
+# Synthesis and the floorplan would start the flow afresh in this folder, over the revision's own
+# layout, so there they only stop with a message.
+ECO_FROZEN = echo "$(ECO_BUILD): the base's netlist and floorplan are frozen here; run make eco after a change of the base"; false
+$(ECO_BUILD)/synth.v: SYNTH_RUN = $(ECO_FROZEN)
+$(ECO_BUILD)/1_floorplan.odb: LAYOUT_RUN = $(ECO_FROZEN)
+
+# cells and nets that the revision changed against the base
+ECO_TOUCH_LIMIT := 2000
+ECO_FILL := __fill_[0-9]+$$
+eco_touched = python3 flow/eco_touched.py $(ECO_BASE)/12_final.def $(1) --report $(2) --fill '$(ECO_FILL)' \
+  --limit $(ECO_TOUCH_LIMIT)
+
+eco-touched: $(ECO_BUILD)/eco_finish.done
+	$(call eco_touched,$(ECO_BUILD)/12_final.def,$(ECO_BUILD)/reports/touched.txt)
+
+# layout copies with cells moved by one site, for the revision's own checks to refuse
+eco_moved = GOOD_DEF=$(ECO_BUILD)/12_final.def BAD_DEF=$(1) MOVE_CELLS=$(2) FLOW_BUILD=$(ECO_BUILD) \
+  $(LAYOUT_RUN) -log $(3) tests/eco/move_cells.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
+
+# The count must refuse a copy of the final layout with 2,001 more cells moved.
+eco-touched-fails: $(ECO_BUILD)/eco_finish.done
+	@mkdir -p $(ECO_BUILD)/tests
+	$(call eco_moved,$(ECO_BUILD)/tests/moved_cells.def,2001,$(ECO_BUILD)/logs/move_cells.log)
+	@grep '^moved' $(ECO_BUILD)/logs/move_cells.log
+	if $(call eco_touched,$(ECO_BUILD)/tests/moved_cells.def,$(ECO_BUILD)/tests/touched.txt); then \
+	  echo "touched cells: the count passed 2,001 moved cells"; exit 1; fi
+	grep '^FAIL' $(ECO_BUILD)/tests/touched.txt
+
+# The clock network (cells, sinks and the pins of its nets) must equal the base's, and the clock
+# check must give the base's figures.
+eco_clock_dump = CLOCK_DEF=$(1) CLOCK_DUMP=$(2) FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(3) flow/eco_clock_tree.tcl \
+  > /dev/null 2>&1 || { tail -20 $(3); exit 1; }; grep '^clock tree' $(3)
+
+eco-clock-tree: $(ECO_BUILD)/eco_finish.done
+	$(call eco_clock_dump,$(ECO_BASE)/12_final.def,$(ECO_BUILD)/reports/clock_tree_base.txt,$(ECO_BUILD)/logs/clock_tree_base.log)
+	$(call eco_clock_dump,$(ECO_BUILD)/12_final.def,$(ECO_BUILD)/reports/clock_tree.txt,$(ECO_BUILD)/logs/clock_tree.log)
+	diff $(ECO_BUILD)/reports/clock_tree_base.txt $(ECO_BUILD)/reports/clock_tree.txt > $(ECO_BUILD)/reports/clock_tree_diff.txt \
+	  || { head -20 $(ECO_BUILD)/reports/clock_tree_diff.txt; echo "clock tree: the revision's differs from the base's"; exit 1; }
+	$(MAKE) --no-print-directory check-clocks FLOW_BUILD=$(ECO_BUILD)
+	diff $(ECO_BASE)/reports/clocks.txt $(ECO_BUILD)/reports/clocks.txt \
+	  || { echo "clock tree: the clock check's figures differ from the base's"; exit 1; }
+	@echo "clock tree: equal to the base's, with the base's clock figures"
+
+# The comparison must refuse a copy of the final layout with one clock cell moved by one site.
+eco-clock-tree-fails: $(ECO_BUILD)/eco_finish.done
+	@mkdir -p $(ECO_BUILD)/tests
+	$(call eco_moved,$(ECO_BUILD)/tests/moved_clock_cell.def,clock,$(ECO_BUILD)/logs/move_clock_cell.log)
+	@grep '^moved' $(ECO_BUILD)/logs/move_clock_cell.log
+	$(call eco_clock_dump,$(ECO_BASE)/12_final.def,$(ECO_BUILD)/tests/clock_tree_base.txt,$(ECO_BUILD)/logs/clock_tree_base.log)
+	$(call eco_clock_dump,$(ECO_BUILD)/tests/moved_clock_cell.def,$(ECO_BUILD)/tests/clock_tree.txt,$(ECO_BUILD)/logs/clock_tree_moved.log)
+	if diff $(ECO_BUILD)/tests/clock_tree_base.txt $(ECO_BUILD)/tests/clock_tree.txt; then \
+	  echo "clock tree: the comparison passed a moved clock cell"; exit 1; fi
+
+# the revision's whole sign-off and its own checks
+eco-signoff: eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco
+	$(MAKE) --no-print-directory eco-touched eco-clock-tree
+	$(MAKE) --no-print-directory equiv scan DFT_STAGE=12_final FLOW_BUILD=$(ECO_BUILD) DFT_BUILD=build/dft_eco
