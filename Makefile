@@ -13,7 +13,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails edge-feeds check-edge-feeds \
-  check-edge-feeds-fails eco-budgets signoff
+  check-edge-feeds-fails port-budgets eco-budgets signoff
 
 # the checks that CI runs on every landing
 check:
@@ -75,15 +75,27 @@ check-edge-feeds-fails: $(FLOW_BUILD)/12_final.odb
 	  > $(FLOW_BUILD)/logs/moved_point.log 2>&1; then echo "feed check passed a moved point"; exit 1; fi
 	grep 'differs from the feeds' $(FLOW_BUILD)/logs/moved_point.log
 
+# port budgets of a routed revision: its constraints must be at least as tight as the targets, and met
+PORT_SDC ?= constraints/func.sdc
+PORT_TARGETS ?= 4.0176 4.9104
+port-budgets: $(FLOW_BUILD)/12_final.odb
+	PORT_SDC=$(PORT_SDC) PORT_TARGETS="$(PORT_TARGETS)" $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/port_budgets.log \
+	  flow/check_port_budgets.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -A4 '^ports\|^port budgets' $(FLOW_BUILD)/logs/port_budgets.log; exit $$status
+
 # port paths of the routed layout at this revision's budgets and at those of the uplink move
 eco-budgets: $(FLOW_BUILD)/12_final.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
 	cat $(FLOW_BUILD)/reports/eco_budgets.txt
 
-# the level from a clean checkout to GDS, the sign-off command and the project's own checks
+# both revisions from a clean checkout to GDS, the sign-off command and the project's own checks on each,
+# then the hand-off views
 # The pin list goes first, because the sign-off run compares it with the committed one.
+SIGNOFF_FLAGS ?=
 signoff: gds build/concentrator/handoff/concentrator_pins.csv
 	$(MAKE) --no-print-directory check-edge-feeds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks port-budgets
 	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory handoff

@@ -5,7 +5,7 @@ ECO_COMMON := flow/eco.tcl flow/corners.tcl flow/stage.tcl flow/settings.tcl $(E
 ECO_CONFIG := signoff/concentrator_eco.toml
 
 .PHONY: eco eco-route eco-finish eco-gds eco-touched eco-touched-fails eco-clock-tree eco-clock-tree-fails \
-  eco-signoff
+  eco-port-budgets eco-port-budgets-fails eco-signoff
 
 eco: eco-gds
 eco-route: $(ECO_BUILD)/eco_route.odb
@@ -127,8 +127,25 @@ eco-clock-tree-fails: $(ECO_BUILD)/eco_finish.done
 	if diff $(ECO_BUILD)/tests/clock_tree_base.txt $(ECO_BUILD)/tests/clock_tree.txt; then \
 	  echo "clock tree: the comparison passed a moved clock cell"; exit 1; fi
 
+# The sign-off command's port entries for the new budgets do not bind, because the locked entries for the
+# same ports come first, so the project's own report holds the revision to them.
+ECO_PORT_TARGETS := 4.5 5.8
+
+eco-port-budgets: $(ECO_BUILD)/eco_finish.done
+	$(MAKE) --no-print-directory port-budgets FLOW_BUILD=$(ECO_BUILD) PORT_SDC=constraints/eco/func.sdc \
+	  PORT_TARGETS="$(ECO_PORT_TARGETS)"
+
+# The report must refuse a copy of the revision's constraints with the lane budget cut to 4.2 ns.
+eco-port-budgets-fails: $(ECO_BUILD)/eco_finish.done
+	@mkdir -p $(ECO_BUILD)/tests
+	sed 's/^set lane_delay .*/set lane_delay 4.2/' constraints/eco/func.sdc > $(ECO_BUILD)/tests/kind_func.sdc
+	@! cmp -s constraints/eco/func.sdc $(ECO_BUILD)/tests/kind_func.sdc || { echo "no lane budget to change"; exit 1; }
+	if $(MAKE) --no-print-directory port-budgets FLOW_BUILD=$(ECO_BUILD) PORT_SDC=$(ECO_BUILD)/tests/kind_func.sdc \
+	  PORT_TARGETS="$(ECO_PORT_TARGETS)"; then echo "port budgets: the report passed a kind lane budget"; exit 1; fi
+	grep 'FAIL the constraints' $(ECO_BUILD)/logs/port_budgets.log
+
 # the revision's whole sign-off and its own checks
-eco-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco
-	$(MAKE) --no-print-directory eco-touched eco-clock-tree
+eco-signoff: eco $(ECO_BUILD)/handoff/concentrator_pins.csv
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-touched eco-clock-tree eco-port-budgets
 	$(MAKE) --no-print-directory equiv scan DFT_STAGE=12_final FLOW_BUILD=$(ECO_BUILD) DFT_BUILD=build/dft_eco
