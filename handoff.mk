@@ -3,6 +3,8 @@
 HANDOFF_REVISIONS := concentrator concentrator_eco
 HANDOFF_CONSTRAINTS_concentrator := constraints
 HANDOFF_CONSTRAINTS_concentrator_eco := constraints/eco
+# a mode that a revision does not constrain anew takes the base's SDC
+handoff_mode_sdc = $(firstword $(wildcard $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc) constraints/$(2).sdc)
 HANDOFF_TITLE_concentrator := Pins of the base revision
 HANDOFF_TITLE_concentrator_eco := Pins of the ECO revision
 HANDOFF_MODES := func shift
@@ -16,25 +18,18 @@ TIMING_RUN := sta -no_splash -exit
 
 .PHONY: handoff handoff-check handoff-check-fails $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) handoff-check-$(r))
 
-# The ECO's layout is made elsewhere, so its views are built only once that layout exists.
-ifneq ($(wildcard build/concentrator_eco/12_final.odb),)
-HANDOFF_BUILT := concentrator concentrator_eco
-else
-HANDOFF_BUILT := concentrator
-endif
-HANDOFF_SKIPPED = $(if $(filter concentrator_eco,$(HANDOFF_BUILT)),,@echo "skipped the ECO revision: build/concentrator_eco has no 12_final.odb")
+# The ECO revision's layout is made from the base's by its own stages, which run first.
+handoff: handoff-concentrator eco
+	$(MAKE) --no-print-directory handoff-concentrator_eco
 
-handoff: $(foreach r,$(HANDOFF_BUILT),handoff-$(r))
-	$(HANDOFF_SKIPPED)
-
-handoff-check: $(foreach r,$(HANDOFF_BUILT),handoff-check-$(r))
-	$(HANDOFF_SKIPPED)
+handoff-check: handoff-check-concentrator eco
+	$(MAKE) --no-print-directory handoff-check-concentrator_eco
 
 # one revision: $(1) is its name, which is also that of its build folder and sign-off configuration
 define handoff_revision
 HANDOFF_VIEWS_$(1) := $$(addprefix build/$(1)/handoff/concentrator,.lef .v $$(foreach c,$(HANDOFF_CORNERS),_$$(c).spef))
 HANDOFF_SDC_$(1) := $$(foreach m,$(HANDOFF_MODES),build/$(1)/handoff/concentrator_$$(m).sdc)
-HANDOFF_SDC_SOURCES_$(1) := $$(sort $$(wildcard $(HANDOFF_CONSTRAINTS_$(1))/*.sdc) constraints/common.sdc)
+HANDOFF_SDC_SOURCES_$(1) := $$(sort $$(wildcard $(HANDOFF_CONSTRAINTS_$(1))/*.sdc constraints/*.sdc))
 HANDOFF_PINS_$(1) := build/$(1)/handoff/concentrator_pins.csv build/$(1)/handoff/concentrator_pins.rst
 HANDOFF_REPORT_$(1) ?= $$(firstword $$(wildcard build/signoff/$(1)/report.json build/signoff/$(1)/report.txt) \
   build/signoff/$(1)/report.json)
@@ -78,12 +73,12 @@ endef
 
 # a mode's SDC with every port delay resolved on the final layout
 define handoff_sdc
-build/$(1)/handoff/sdc_$(2).stamp: build/$(1)/handoff/concentrator_ss_100C_1v60.spef $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc FORCE
+build/$(1)/handoff/sdc_$(2).stamp: build/$(1)/handoff/concentrator_ss_100C_1v60.spef $(call handoff_mode_sdc,$(1),$(2)) FORCE
 	$$(call content_stamp,$$@,build/$(1)/12_final.odb build/$(1)/handoff/concentrator_ss_100C_1v60.spef \
 	  $$(HANDOFF_SDC_SOURCES_$(1)) flow/handoff_sdc.tcl flow/settings.tcl)
 
 build/$(1)/handoff/concentrator_$(2).sdc: build/$(1)/handoff/sdc_$(2).stamp
-	FLOW_BUILD=build/$(1) HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc HANDOFF_SDC=$$@ \
+	FLOW_BUILD=build/$(1) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1),$(2)) HANDOFF_SDC=$$@ \
 	  $$(LAYOUT_RUN) -log build/$(1)/handoff/logs/sdc_$(2).log flow/handoff_sdc.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/handoff/logs/sdc_$(2).log; exit 1; }
 	@grep 'arrival:' build/$(1)/handoff/logs/sdc_$(2).log

@@ -141,8 +141,7 @@ Views
 
 ``make handoff`` writes the views of each revision into the ``handoff`` folder of its build folder
 (``build/concentrator/handoff/`` for the base, ``build/concentrator_eco/handoff/`` for the ECO
-revision). The ECO revision's views are skipped, with a message, while its build folder holds no
-final layout.
+revision). It builds the ECO revision's layout first, from the base's, with the ECO's own stages.
 
 .. list-table::
    :header-rows: 1
