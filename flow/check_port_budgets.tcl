@@ -5,6 +5,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/12_final_$corner.spef
 }
 
+# The constraints pick their reference register from the clock arrivals, so they are read again on the
+# extracted wires, where the targets below pick theirs.
+read_sdc $func_sdc
+
 # worst setup slack at the slow corner of each port group
 set lane_inputs {lane_high[*] lane_low[*] lane_valid[*] lane_first[*]}
 set groups [list lane -from $lane_inputs uplink_in -from up_ready uplink_out -to {up_data[*] up_valid}]
