@@ -1,4 +1,4 @@
-include = "signoff/concentrator.limits.toml"
+include = ["signoff/concentrator.limits.toml", "signoff/concentrator.feeds.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,14 @@ patience = 4
 synth = "build/concentrator_eco/synth.v"
 def = "build/concentrator_eco/12_final.def"
 gds = "build/concentrator_eco/12_final.gds"
+
+[[rebuilt]]
+committed = "doc/pins_eco.csv"
+built = "build/concentrator_eco/handoff/concentrator_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pins_eco.rst"
+built = "build/concentrator_eco/handoff/concentrator_pins.rst"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
