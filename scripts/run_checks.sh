@@ -16,8 +16,7 @@ steps=(
   "stage-check STAGE_CHECK=8_place"
   "stage-check STAGE_CHECK=12_final"
   "check-clocks"
-  "handoff-check"
-  "handoff-check-fails"
+  "port-budgets"
   "early"
   "equiv DFT_STAGE=12_final"
   "scan DFT_STAGE=12_final"
@@ -26,6 +25,14 @@ steps=(
   "reset-broken"
   "eco-route"
   "equiv DFT_STAGE=eco_route FLOW_BUILD=build/concentrator_eco DFT_BUILD=build/dft_eco"
+  "eco-touched"
+  "eco-touched-fails"
+  "eco-clock-tree"
+  "eco-clock-tree-fails"
+  "eco-port-budgets"
+  "eco-port-budgets-fails"
+  "handoff-check"
+  "handoff-check-fails"
 )
 
 passed=0
