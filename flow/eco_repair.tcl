@@ -57,7 +57,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # The wires to the outputs' new pins are the longest on these paths, and sign-off's extraction read up
-# to 17% more slew than the router's on a long net, so the outputs keep 0.1 ns of setup in hand.
+# to 17% more slew than the router's on a long net, so the outputs keep 0.1 ns of setup in hand. The
+# buffers that the first repair added are on those paths too, so the paths are found again.
+set output_paths [cells_of [get_fanin -to [get_ports {up_data[*] up_valid}] -flat -only_cells]]
 free_only $output_paths
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 
