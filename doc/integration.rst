@@ -34,11 +34,47 @@ met3 (east and west edges).
      - north
      - centre
 
-The revision after the top level's uplink move puts the uplink pins on the eastern third of the south
-edge; all other pins stay.
+Revisions
+~~~~~~~~~
 
-The position, layer, width and budget of each pin of the base revision are given in the pin list,
-Pins of the base revision.
+Two revisions ship. The base revision has the uplink on the east edge. The ECO revision follows the top
+level's move of the uplink serializer beside its pads: its uplink pins lie on the eastern third of the
+south edge and its lane inputs take a longer route from their receivers, so its budgets differ. It is
+the base's routed layout changed by a script, with the same netlist function, clock tree and outline,
+and every other pin as in the base. The top level takes the base revision until its floorplan revision
+with the moved serializer is approved, and the ECO revision from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base: edge
+     - base: budget
+     - ECO: edge
+     - ECO: budget
+   * - ``lane_high``, ``lane_low``, ``lane_valid``, ``lane_first``
+     - west
+     - input 45% (4.02 ns)
+     - west
+     - input 4.5 ns (50%)
+   * - ``up_ready``
+     - east, southern 300 um
+     - input 55% (4.91 ns)
+     - south, x from 3128 to 3291 um
+     - input 5.8 ns (65%)
+   * - ``up_data``, ``up_valid``
+     - east, southern 300 um
+     - output 55% (4.91 ns)
+     - south, x from 3128 to 3291 um
+     - output 5.8 ns (65%)
+   * - ``cmd_*``, ``scan_*``, ``clk``, ``rst_n``
+     - north
+     - as in the base
+     - north
+     - as in the base
+
+The position, layer, width, clock and budget of each pin are given in the pin lists *Pins of the base
+revision* and *Pins of the ECO revision*, which are generated from each final layout.
 
 Clocks
 ------
