@@ -99,6 +99,10 @@ is disabled afterwards; the pedestal SRAMs keep their contents.
 Budgets and loads
 -----------------
 
+The table gives the base revision's budgets. The ECO revision's lane and uplink budgets are in the
+table of revisions above. The base was closed at the ECO's figures too (50% and 65% in its own
+constraints), so its slack at its own budgets is larger than the hand-off constraints show.
+
 .. list-table::
    :header-rows: 1
 
