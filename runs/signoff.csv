@@ -1,15 +1,15 @@
 name,figure,value
 concentrator,bench_event_cycles,255.86
-concentrator,cell_area_um2,1.03517e+06
+concentrator,cell_area_um2,1.02139e+06
 concentrator,core_area_um2,6.72931e+06
 concentrator,die_area_um2,6.84266e+06
 concentrator,excepted_endpoints,660
 concentrator,exceptions,18
-concentrator,hold_slack_ns,0.073438
+concentrator,hold_slack_ns,0.052818
 concentrator,max_delays_ns,68.928
 concentrator,period_ns,8.928
-concentrator,power_mw,66.9768
-concentrator,setup_slack_ns,0.134251
+concentrator,power_mw,66.7082
+concentrator,setup_slack_ns,0.342524
 concentrator,synth_cells,75884
 concentrator,timed_endpoints,72654
-concentrator,wire_length_um,4.55732e+06
+concentrator,wire_length_um,4.31254e+06
