@@ -209,3 +209,33 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 0.848
      - floorplan_gap.rst
+   * - s6
+     - 1b87a1f
+     - whole sign-off of r14: SIGNOFF PASS
+     - +0.343
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - 1.021 (with repair)
+     - signoff_r14.rst
+   * - e1
+     - cb42377 on r10
+     - uplink move, GDS
+     - +0.016
+     - 0.00
+     - +0.123
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - e2
+     - see eco.rst, on r14
+     - uplink move, GDS
+     - +0.049
+     - 0.00
+     - +0.118
+     - -
+     - 0
+     - 1.021 (with repair)
+     - eco.rst

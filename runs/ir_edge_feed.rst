@@ -44,8 +44,18 @@ of each instance pin). The worst point is a 4 mW pedestal SRAM in the middle ban
 drop is ten times that of the whole-pin feed and still under a tenth of the limit, so the grid stays
 as it is.
 
+The straps then ended 10.12 um inside the outline, where the abstract view obstructs met5, so layout
+r14 runs them out to the die's edge (commit 9078577) and the feeds move to the 1.6 um squares at
+x = 0 to 1.6 um and x = 3299.82 to 3301.42 um. The whole sign-off run s6 on r14 fed the grid there::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD  0.24213 % (at most 3), 3.87 mV at clkbuf_7_5_0_clk (1660.6, 960.16)
+    drop/VSS  0.23894 % (at most 3), 3.82 mV at clkbuf_4_0_0_clk (1663.36, 957.44)
+
+The worst point is now a clock buffer in the gap between the lane pairs at mid-height, about midway
+between the two edges, with 66.7 mW on the workload of which 50.2 mW in the macros.
+
 Not checked: the resistance of the joins and the top level's own drop (the feeds are ideal sources),
 current density, dynamic drop, and any SRAM power beyond the configured 4 and 3 mW for each macro. The
-activity comes from a run without cell delays, so glitch power is left out. That the top level's
-joining wires can cross the 10.12 um margin, which the abstract view obstructs on met5, has not been
-tried at the top level.
+activity comes from a run without cell delays, so glitch power is left out. No top level has joined
+the straps yet.
