@@ -214,12 +214,13 @@ uses. Each model is written in a session with only its own corner loaded.
 The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
 derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
 register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
-mean clock arrival in a session of the router at the slow corner. For the base these are
-``gen_lane[5].u_lane.u_common_mode.m8_tag[0]$_DFF_P_/CLK`` for ``clk`` and
-``u_command_fifo.words[3][2]$_DFFE_PP_/CLK`` for ``cmd_clk``. ``at_mean_arrival`` picks its pin again
-at each corner, and at the fast corner it picks another ``clk`` register, whose clock arrival in the
-router's timer is 0.023 ns earlier than that of the slow corner's pin. The budgets are those at which
-the layout was closed, 50% of the period on the lane inputs and 65% on the uplink for the base.
+mean clock arrival in a session of the router at the slow corner. For the base revision on layout r14
+these are ``gen_lane[4].u_lane.u_fifo.entry_sent[3][7]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_command_fifo.words[5][5]$_DFFE_PP_/CLK`` for ``cmd_clk``, and the ECO revision, whose clock tree is
+the base's, gives the same two. ``at_mean_arrival`` picks its pin again at each corner, so at the fast
+corner it may pick another register; on layout r10 that register's clock arrived 0.023 ns earlier than
+the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
+lane inputs and 65% on the uplink for the base, 4.5 ns and 5.8 ns for the ECO revision.
 
 The excerpt of the sign-off report is taken from ``build/signoff/<name>/report.json`` of the revision's
 configuration, or from a text report saved as ``report.txt`` beside it. ``make handoff`` stops when
@@ -236,7 +237,7 @@ and the check compares a slack for each mode and corner as well where the record
 ``make handoff-check-fails`` shows the check refusing a copy of the functional SDC with the uplink budget
 raised to 95%, and a copy that sources another file.
 
-On layout r10, with the flow of commit 326ac7d, the check gave these slacks (ns):
+On layout r14 the check gave these slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -247,23 +248,23 @@ On layout r10, with the flow of commit 326ac7d, the check gave these slacks (ns)
      - hold
    * - functional
      - ss
-     - +0.017
-     - +0.273
+     - +0.219
+     - +0.387
    * - functional
      - ff
-     - +1.915
-     - +0.123
+     - +1.960
+     - +0.118
    * - shift
      - ss
-     - +13.653
-     - +0.273
+     - +13.640
+     - +0.387
    * - shift
      - ff
-     - +17.805
-     - +0.076
+     - +17.804
+     - +0.088
 
-Against run s4, the worst setup slack is 0.117 ns lower (+0.134 in the record) and the worst hold
-slack 0.002 ns higher (+0.073), both within the tolerance. The hand-off SPEF is the router's own
-extraction, on which the flow's final report reads the same +0.016 ns, while the sign-off command
+Against run s6, the worst setup slack is 0.124 ns lower (+0.343 in the record) and the worst hold
+slack 0.035 ns higher (+0.053), both within the tolerance. The hand-off SPEF is the router's own
+extraction, on which the flow's final report reads the same +0.219 ns, while the sign-off command
 extracts the parasitics afresh. With the uplink budget raised to 95%, the functional setup slack fell
-to -2.402 ns and the check failed.
+to -2.290 ns and the check failed.
