@@ -239,3 +239,13 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.021 (with repair)
      - eco.rst
+   * - s7
+     - 3df11e7
+     - whole sign-off of e2: SIGNOFF PASS
+     - +0.271
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - 1.021 (with repair)
+     - eco.rst

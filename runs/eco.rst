@@ -1,98 +1,104 @@
 Uplink move
 ===========
 
-Run e1 is the revision after the top level's uplink move, made by ``make eco`` with the stages of commit
-cb42377 on a copy of the routed base, layout r10 (commit 488ed35). The stages are ``flow/eco_pins.tcl``,
-``flow/eco_repair.tcl``, ``flow/eco_route.tcl`` and ``flow/eco_finish.tcl``, timed with
-``constraints/eco/func.sdc`` (lane inputs 4.5 ns, uplink 5.8 ns). From a fresh copy of the base they
-took 39, 26, 36 and 36 s with four threads, while a sign-off run shared the machine, and the GDS 15 s
-more. That second run gave the same cells, pins and wires as the first.
+The revision after the top level's uplink move is made by ``make eco`` on a copy of the routed base,
+with the stages ``flow/eco_pins.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl`` and
+``flow/eco_finish.tcl``, timed with ``constraints/eco/func.sdc`` (lane inputs 4.5 ns, uplink 5.8 ns)
+and the base's shift constraints. Run e2 is the revision on the signed-off base r14, made with the
+stages of commit abb4d93 in about two minutes with four threads. Run e1 was the first, on r10, and is
+summarised at the end.
 
 What moved
 ----------
 
 The 34 uplink pins (``up_data``, ``up_valid``, ``up_ready``) left the southern 300 um of the east edge
-for the south edge, on met2 with the base's pin shape, between x = 2912.49 and 3290.61 um. Each pin is
-placed below the cells that drive or take it, within the eastern third (2200.95 to 3291.42 um), two
+for the south edge, on met2 with the base's pin shape, between x = 3128.23 and 3290.61 um, inside the
+eastern third (2200.95 to 3291.42 um). Each pin is placed below the cells that drive or take it, two
 tracks apart at least. Every other pin kept its shape, layer and place.
 
-``up_ready`` feeds a single inverter (``remap48217``), which stood beside the old pin at y = 261 um.
-The first trials read the constraints before the extracted wires. That put the mean-arrival reference
-on another register and read this path 0.094 ns worse than sign-off's order does (+0.186 against
-+0.280 ns on r10). Read so, the input path missed setup by 0.127 ns once the pin had moved, because
-the outside driver of the constraints (``buf_2``) then drove 261 um of wire. A buffer at the new pin
-left -0.139 ns, since it added two stages, while the inverter moved beside the new pin gave +0.096 ns.
-The stages now read the constraints after the wires, and with the inverter moved the input path meets
-setup by 0.191 ns before any repair.
+``up_ready`` feeds a single inverter, which stood beside the old pin. The stage moves it beside the new
+pin, because the constraints' outside driver (``buf_2``) would otherwise drive 245 um of wire. On r10 a
+buffer at the new pin instead left the input path at -0.139 ns, while the moved inverter gave +0.096 ns
+in the same reading.
 
 Repair
 ------
 
-The repair may change only the cells on the uplink's paths between its pins and registers, 409 cells
-found by fan-in and fan-out from the ports. Every other cell and net, the clock network and the
-registers that it clocks are held. It found 9 slew violations, all on the long output nets to the new pins,
-and buffered them (``load_slew*``), which took the worst output path (``up_data[27]``) from +0.317 to
-+0.032 ns. A second round on the output paths alone, with 0.1 ns of setup in hand for the longer wires,
-resized 30 inverters and buffers and brought it to +0.078 ns. Unchanged cells were locked around
-legalization, so only new and resized cells moved (four of the resized ones, by 2 to 16 sites).
-Only the nets of changed cells and moved pins were routed again.
+The repair may change only the cells on the uplink's paths between its pins and registers (424 cells
+on r14, found by fan-in and fan-out from the ports). Every other cell and net, the clock network and
+the registers that it clocks are held. It buffered the long output nets to the new pins (13
+``load_slew`` buffers for the slew limit), resized 3 inverters and moved 2 cells. Unchanged cells
+were locked around legalization, so only new and resized cells moved, and only the nets of changed cells
+and moved pins were routed again.
+
+The buffers cost the outputs most of their margin: the worst output path, ``up_data[21]``, went from
++0.379 ns with the pins moved to +0.049 ns after repair and routing, in the flow's extraction. A second
+round of timing repair on the output paths alone, with 0.1 ns of setup in hand, changed nothing further
+on r14, also after it was made to see the new buffers (commit abb4d93).
 
 Port slacks
 -----------
 
 Slack in ns of the worst path of each port group, setup at the slow corner and hold at the fast one.
-The first column comes from ``flow/report_eco_budgets.tcl`` on the base, run through a scratch folder
-of links so that nothing was written into the base's build. The others read the move's constraints
-after the extracted wires, as the ECO stages do.
+The first two columns come from ``make eco-budgets`` on the base, which reads the constraints before
+the extracted wires; the others read the move's constraints after the wires, as the ECO stages do.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - check
-     - r10, budgets 45% / 55%
-     - r10, move's budgets
+     - r14, budgets 45% / 55%
+     - r14, move's budgets
      - pins moved, before repair
-     - e1
+     - e2
    * - lane inputs
      - setup
-     - +1.710
-     - +1.228
-     - +1.231
-     - +1.228
+     - +1.625
+     - +1.178
+     - +1.150
+     - +1.142
    * - lane inputs
      - hold
-     - +0.158
-     - +0.145
-     - +0.144
-     - +0.145
+     - +0.165
+     - +0.165
+     - +0.168
+     - +0.169
    * - ``up_ready``
      - setup
-     - +1.170
-     - +0.280
-     - +0.191
-     - +0.180
+     - +1.280
+     - +0.387
+     - +0.307
+     - +0.290
    * - ``up_ready``
      - hold
-     - +0.293
-     - +0.280
-     - +0.295
-     - +0.296
+     - +0.381
+     - +0.381
+     - +0.411
+     - +0.415
    * - ``up_data``, ``up_valid``
      - setup
-     - +1.249
-     - +0.360
-     - +0.317
-     - +0.078
+     - +1.383
+     - +0.490
+     - +0.379
+     - +0.049
    * - ``up_data``, ``up_valid``
      - hold
-     - +0.174
-     - +0.188
-     - +0.186
-     - +0.186
+     - +0.379
+     - +0.379
+     - +0.383
+     - +0.383
 
-The worst slack of the whole layout stayed at +0.016 ns (setup, slow) and +0.123 ns (hold, fast) in
-the flow's own extraction.
+The worst setup slack of the whole layout fell from +0.219 to +0.049 ns (the output path above), and
+the worst hold slack stayed at +0.118 ns, in the flow's own extraction.
+
+The sign-off command's ``[[timing.port]]`` entries for the move's budgets do not bind: the locked
+limits' entries for ``lane_*`` and ``up_*`` (45% and 55%) come first, and a copy of the move's
+constraints with lane inputs at 4.2 ns and the uplink at 5.5 ns passed its sdc check on e1. The
+project's ``make eco-port-budgets`` therefore holds the revision to them: it times the port groups
+with the revision's constraints and again with the budgets set to 4.5 and 5.8 ns, and fails when a group
+misses them or when the constraints give it more time. On e2 it read +1.142, +0.290 and +0.049 ns both
+ways, and ``make eco-port-budgets-fails`` shows it refusing a copy with the lane budget cut to 4.2 ns.
 
 Touched cells
 -------------
@@ -105,79 +111,105 @@ are counted apart.
    :header-rows: 1
 
    * - figure
-     - e1
+     - e2
    * - cells added / removed
-     - 9 / 0
+     - 13 / 0
    * - cells resized / moved
-     - 32 / 5
+     - 3 / 2
    * - cells added and moved (at most 2,000)
-     - 14
+     - 15
    * - fillers added / removed / changed
-     - 68 / 63 / 7
+     - 12 / 15 / 3
    * - nets added / rerouted
-     - 9 / 80
+     - 13 / 39
    * - pins changed
      - 34
-
-The sign-off command's frozen check gave the same cells (9 added, 0 removed, 32 resized, 5 moved) and
-88 nets rerouted.
 
 Clock tree
 ----------
 
-``make eco-clock-tree`` found the 2,088 cells, 2,089 nets and 17,814 sink pins of the two clock
+``make eco-clock-tree`` found the 2,183 cells, 2,184 nets and 17,814 sink pins of the two clock
 networks equal to the base's in name, master, place and orientation, with every clock net on the same
-pins. The clock check then gave the base's figures line for line: insertion 4.024 ns and skew 0.445 ns
-at the slow corner, port registers 0.070 (lane) and 0.106 ns (uplink) from the mean. Both comparisons
-were seen to fail on copies of the final DEF: ``eco-clock-tree-fails`` moves ``clkbuf_0_clk`` by one
-site, and ``eco-touched-fails`` moves 2,001 more cells (2,015 counted, ``FAIL``).
+pins. The clock check then gave the base's figures line for line: insertion 3.521 ns and skew 0.275 ns
+at the slow corner, port registers 0.070 (lane) and 0.053 ns (uplink) from the mean. Both comparisons
+are seen to fail on copies of the final DEF: ``eco-clock-tree-fails`` moves ``clkbuf_0_clk`` by one
+site, and ``eco-touched-fails`` moves 2,001 more cells (2,016 counted, ``FAIL``).
 
 Checks
 ------
 
-The routed netlist is equivalent to the RTL (``make equiv DFT_STAGE=12_final
+The routed netlist of e2 is equivalent to the RTL (``make equiv DFT_STAGE=12_final
 FLOW_BUILD=build/concentrator_eco DFT_BUILD=build/dft_eco`` ended ``EQUIVALENT``), and the scan bench
-shifted 18,044 bits through the 8 chains of the final layout without error. The stage check
-passed on the final layout (legal placement, no unrouted net), and the hand-off views were written
-from it.
+shifted 18,044 bits through the 8 chains of the final layout without error.
 
-The sign-off command's run with ``--only lock,design,frozen,timing`` on e1 (``signoff/concentrator_eco.toml``,
-8 min 43 s with four jobs) ended::
+Sign-off
+--------
+
+Run s7 was the sign-off command's whole run of ``signoff/concentrator_eco.toml``, with ``--record``, on
+e2 from the tree of commit 3df11e7. It took 38 minutes with 12 cores. Its verdict::
 
     PASS  lock         1 of 1 items passed
+    PASS  rebuilt      2 of 2 items passed
     PASS  design       14 of 14 items passed
-    PASS  frozen       4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  antenna      1 of 1 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  electrical   19 of 19 items passed
     PASS  corners      12 of 12 items passed
     PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  frozen       4 of 4 items passed
     PASS  constrained  19 of 19 items passed
-    PASS  exceptions   3 of 3 items passed
     PASS  clocks       16 of 16 items passed
     PASS  sdc          21 of 21 items passed
-    SIGNOFF PARTIAL concentrator_eco (not signed off): 11 passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS concentrator_eco: 31 passed; not applicable: levels, faults, record
 
-The frozen check kept logic, clock tree, outline and ports against the base's final DEF. The run's
-figures equal those of the base's run s4: setup +0.134 ns, hold +0.073 ns, clock latency 3.625 ns, skew
-0.455 ns, clock slew 103.9 ps and port registers 0.088 ns from the mean. Its setup report at the slow
-corner shows the ``up_ready`` path at +0.177 ns (the flow read +0.180 ns). No output path of the uplink
-is among the five worst paths of the core clock there, the fifth of which has +0.184 ns. An earlier run
-that also asked for the goals group passed the move's goal (14 cells added and moved, at most 2,000)
-and failed the locked goals on the bench's throughput and the die area, whose figures come from groups
-that it did not run.
+The frozen check found logic, clock tree, outline and ports unchanged against the base's final DEF, and
+counted 13 cells added, 0 removed, 3 resized, 2 moved and 52 nets rerouted (the 39 rerouted and 13 new
+nets of the project's count), so the move's goal read 15 cells added and moved. Its figures equal the
+base's run s6 but where the move touched them: setup +0.271 ns (``up_ready`` to the event builder's
+skid register, at the slow corner; +0.343 ns in s6), the worst uplink output +0.291 ns, hold +0.053 ns,
+clock latency 3.315 ns and skew 0.262 ns, clock slew 95.7 ps, port registers 0.089 ns from the mean,
+IR drop 0.24% on each rail, 66.7 mW, 4.32 m of wire and 102,592 placed cells.
+
+Sign-off reads the output paths 0.24 ns better than the flow. The flow's session loads both corners,
+and there the mean-arrival reference of the constraints falls on a register behind a lane's clock gate
+whose clock arrives early; sign-off times one corner at a time and picks a register at the mean, as the
+hand-off SDC does, which OpenSTA reads at +0.27 ns.
 
 What failed or was left unchecked
 ---------------------------------
 
-- The new ``[[timing.port]]`` entries do not bind. A copy of the move's constraints with lane inputs at
-  4.2 ns and the uplink at 5.5 ns passed the sdc check (21 of 21), with the entries in ns and again in
-  percent. The locked limits' entries for ``lane_*`` and ``up_*`` (45% and 55%) come first, and for
-  each key the first entry that matches binds. The move's budgets are held only by its own
-  constraints file.
-- The hand-off SDC and timing models are made from the base's constraints, so those written for e1
-  carry the base's budgets.
-- ``placement`` and ``pins`` of the frozen check do not hold by design (five cells moved, 34 pins).
-- No whole sign-off run was made on e1: DRC, LVS, routing, antenna, power, IR drop, the benches and the
-  equivalence checks of the sign-off command have not run on it.
-- Sign-off's slack of the uplink outputs is known only to lie above +0.184 ns. The table gives the
-  flow's figures.
+- The new ``[[timing.port]]`` entries do not bind (above); the project's port-budget report stands in.
+- ``placement`` and ``pins`` of the frozen check do not hold by design (two cells moved, 34 pins), and
+  are not kept.
+- The move needs no RTL or test change, so ``eco/`` holds no patch.
+
+First run on r10 (e1)
+---------------------
+
+Run e1 used the stages of commit cb42377 on r10. It added 9 buffers, resized 32 cells and moved 5 (14
+added and moved), rerouted 80 nets, left the worst output path at +0.078 ns and kept the whole layout's
++0.016 ns, and its clock network (2,088 cells) equalled r10's. Sign-off's ``--only
+lock,design,frozen,timing`` run on it passed all 11 checks, with the frozen check counting the same
+cells and 88 nets rerouted.
