@@ -474,6 +474,39 @@ that distance, so it only re-buffers those nets. Lane input flops sit at the wes
 The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
 most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
 to within 0.25 ns of the mean arrival at the slow and fast corners, because port budgets count from that
-mean. The power grid has met1 rails, met4 straps between the macros and met5 straps over the whole die,
-which reach the macros' met4 supply pins. Signals use met1 to met4. Static drop is at most 3% per rail at
+mean. The power grid has met1 rails, met4 straps between the macros and met5 straps across the whole die,
+which reach the macros' met4 supply pins and run out to the west and east edges, where the top level
+joins them. Signals use met1 to met4. Static drop is at most 3% per rail at
 the slow corner, with 4 mW for each 512x32 and 3 mW for each 256x32.
+
+Revision after the uplink move
+------------------------------
+
+The top level later moves the uplink serializer beside its pads. The revision that follows the move
+differs from the base only in the uplink pins and the port budgets, and is made by a script on the
+base's routed layout, so the netlist function, the clock tree and the outline stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - revision after the move
+   * - uplink pins
+     - southern 300 um of the east edge
+     - eastern third of the south edge
+   * - uplink input and output delay
+     - 4.91 ns (55%)
+     - 5.8 ns (65%)
+   * - lane input delay
+     - 4.02 ns (45%)
+     - 4.5 ns (50.4%)
+
+With 5.8 ns outside, an uplink path keeps 8.928 - 5.8 - 0.27 = 2.86 ns inside the block, from the
+mean clock arrival to the pin. Clock to output of the uplink flop takes about 0.85 ns at the slow corner,
+which leaves about 2 ns for the roughly 1,900 um (Manhattan) from the flops in the gap to the new pins,
+so those nets need buffers but no new register stage. The base is closed at nearly the move's budgets
+already, because its own constraints use 50% and 65% (the lane figure is 36 ps short of 4.5 ns), so the
+move only buffers, resizes and moves cells on the uplink's nets. No clock cell is added, moved or
+resized, and at most 2,000 cells are added or moved.
+
