@@ -249,3 +249,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.021 (with repair)
      - eco.rst
+   * - s8
+     - e71f4f8, clean clone
+     - make signoff with the release bars, base r14: SIGNOFF PASS
+     - +0.343
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - 1.021 (with repair)
+     - release.rst
+   * - s9
+     - e71f4f8, clean clone
+     - make signoff with the release bars, ECO e2: SIGNOFF PASS
+     - +0.271
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - 1.021 (with repair)
+     - release.rst
