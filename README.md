@@ -53,8 +53,8 @@ group misses them or when the constraints give it more time.
 ## Status
 
 Release 1.0: the figures come from commit e71f4f8 and the runs above; later commits change only
-documents and records. RTL freeze: commit 67cb4e0; the outline of
-3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the specification's limits.
+documents and records. RTL freeze: commit 67cb4e0. The outline of 3301.42 by 2072.64 um (6.843 mm2,
+core 3281.18 by 2050.88 um) is a goal of the specification's limits.
 
 Closed:
 
@@ -99,8 +99,9 @@ the saturation and damaged-case runs, the flow to GDS, the floorplan, supply fee
 port-budget checks, the early sign-off, the equivalence, scan and reset checks on the routed netlist,
 the ECO revision through detailed routing and finishing with its equivalence, touched-cell, clock-tree
 and port-budget checks, and the hand-off check of both revisions, and ends with a count of passed and
-failed steps. CI runs it through `.ci/run`; on a clean clone of commit e71f4f8 with an empty HOME it
-passed all 29 steps in 19 min 39 s, while a sign-off run shared the machine.
+failed steps. CI runs it through `.ci/run`; on a clean clone of commit 7c6371d with an empty HOME it
+passed all 29 steps in 19 min 39 s, while a sign-off run shared the machine. Later commits change only
+documents and records.
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
 project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
 bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top level alone, and `make handoff-check`
