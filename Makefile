@@ -39,7 +39,8 @@ stage-check: $(FLOW_BUILD)/$(STAGE_CHECK).odb
 	CHECK_STAGE=$(STAGE_CHECK) $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log flow/check_stage.tcl > /dev/null 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL' $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log; exit $$status
 
-# The floorplan check must refuse a copy of the placed layout with one macro turned.
+# The floorplan check must refuse a copy of the placed layout with one macro turned, and one without
+# the spare group that alone covers some register.
 check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	GOOD_DEF=$(FLOW_BUILD)/8_place.def BAD_DEF=$(FLOW_BUILD)/tests/rotated_macro.def \
@@ -47,6 +48,12 @@ check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	if CHECK_DEF=$(FLOW_BUILD)/tests/rotated_macro.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_rotated.log \
 	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a turned macro"; exit 1; fi
 	grep -c 'orientation' $(FLOW_BUILD)/logs/check_rotated.log
+	GOOD_DEF=$(FLOW_BUILD)/8_place.def BAD_DEF=$(FLOW_BUILD)/tests/spare_group_removed.def \
+	  $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/remove_spare_group.log tests/floorplan/remove_spare_group.tcl > /dev/null 2>&1
+	@grep '^removed' $(FLOW_BUILD)/logs/remove_spare_group.log
+	if CHECK_DEF=$(FLOW_BUILD)/tests/spare_group_removed.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_spare_group.log \
+	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a layout without a spare group"; exit 1; fi
+	grep 'from the nearest spare group' $(FLOW_BUILD)/logs/check_spare_group.log
 
 # supply feeds at both ends of every met5 strap, where the top level joins the grid
 FEEDS := signoff/concentrator.feeds.toml

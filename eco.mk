@@ -1,7 +1,7 @@
 ECO_BASE := build/concentrator
 ECO_BUILD := build/concentrator_eco
 ECO_SDC := constraints/eco/func.sdc constraints/common.sdc
-ECO_COMMON := flow/eco.tcl flow/corners.tcl flow/stage.tcl flow/settings.tcl $(ECO_SDC)
+ECO_COMMON := flow/eco.tcl flow/spares.tcl flow/corners.tcl flow/stage.tcl flow/settings.tcl $(ECO_SDC)
 ECO_CONFIG := signoff/concentrator_eco.toml
 
 .PHONY: eco eco-route eco-finish eco-gds eco-touched eco-touched-fails eco-clock-tree eco-clock-tree-fails \
@@ -61,11 +61,12 @@ $(eval $(call eco_stage,eco_repair,eco_pins,$(wildcard tools/hooks/eco_repair.tc
 $(eval $(call eco_stage,eco_route,eco_repair))
 
 $(ECO_BUILD)/eco_finish.stamp: $(ECO_BUILD)/eco_route.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/eco_route.odb flow/eco_finish.tcl $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON))
+	$(call content_stamp,$@,$(ECO_BUILD)/eco_route.odb flow/finish.tcl $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON))
 
+# The base's finish stage, started from the revision's routed database.
 $(ECO_BUILD)/eco_finish.done: $(ECO_BUILD)/eco_finish.stamp
 	rm -f $@
-	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 \
+	ECO_START=eco_route FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/finish.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
 	@grep '^12_final: ' $(ECO_BUILD)/logs/eco_finish.log
 	$(eco_adopt)
@@ -82,9 +83,9 @@ $(ECO_BUILD)/1_floorplan.odb: LAYOUT_RUN = $(ECO_FROZEN)
 
 # cells and nets that the revision changed against the base
 ECO_TOUCH_LIMIT := 2000
-ECO_FILL := __fill_[0-9]+$$
+ECO_FILL := __(fill|decap)_[0-9]+$$
 eco_touched = python3 flow/eco_touched.py $(ECO_BASE)/12_final.def $(1) --report $(2) --fill '$(ECO_FILL)' \
-  --limit $(ECO_TOUCH_LIMIT)
+  --limit $(ECO_TOUCH_LIMIT) --spares spare_
 
 eco-touched: $(ECO_BUILD)/eco_finish.done
 	$(call eco_touched,$(ECO_BUILD)/12_final.def,$(ECO_BUILD)/reports/touched.txt)
@@ -93,7 +94,8 @@ eco-touched: $(ECO_BUILD)/eco_finish.done
 eco_moved = GOOD_DEF=$(ECO_BUILD)/12_final.def BAD_DEF=$(1) MOVE_CELLS=$(2) FLOW_BUILD=$(ECO_BUILD) \
   $(LAYOUT_RUN) -log $(3) tests/eco/move_cells.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 
-# The count must refuse a copy of the final layout with 2,001 more cells moved.
+# The count must refuse a copy of the final layout with 2,001 more cells moved, and one with a spare
+# cell moved.
 eco-touched-fails: $(ECO_BUILD)/eco_finish.done
 	@mkdir -p $(ECO_BUILD)/tests
 	$(call eco_moved,$(ECO_BUILD)/tests/moved_cells.def,2001,$(ECO_BUILD)/logs/move_cells.log)
@@ -101,6 +103,11 @@ eco-touched-fails: $(ECO_BUILD)/eco_finish.done
 	if $(call eco_touched,$(ECO_BUILD)/tests/moved_cells.def,$(ECO_BUILD)/tests/touched.txt); then \
 	  echo "touched cells: the count passed 2,001 moved cells"; exit 1; fi
 	grep '^FAIL' $(ECO_BUILD)/tests/touched.txt
+	$(call eco_moved,$(ECO_BUILD)/tests/moved_spare.def,spare,$(ECO_BUILD)/logs/move_spare.log)
+	@grep '^moved' $(ECO_BUILD)/logs/move_spare.log
+	if $(call eco_touched,$(ECO_BUILD)/tests/moved_spare.def,$(ECO_BUILD)/tests/touched_spare.txt); then \
+	  echo "touched cells: the count passed a moved spare cell"; exit 1; fi
+	grep '^FAIL' $(ECO_BUILD)/tests/touched_spare.txt
 
 # The clock network (cells, sinks and the pins of its nets) must equal the base's, and the clock
 # check must give the base's figures.

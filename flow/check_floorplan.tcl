@@ -217,6 +217,74 @@ foreach inst $macros {
     }
 }
 
+# spare cells
+# Each group holds the whole mix and one tie cell, every spare input is on its group's tie net, and
+# every register lies within the reach of a group's centre, counted along the axes as wires run.
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(g\\d+)_(\\w+)_\\d+\$" [$inst getName] -> group kind]} continue
+    dict lappend groups $group $inst
+}
+set wanted_mix [dict create tie 1]
+foreach {master number} $spare_mix {
+    regexp {__([a-z0-9]+)_[0-9]+$} $master -> kind
+    dict set wanted_mix $kind $number
+}
+set centres {}
+dict for {group insts} $groups {
+    set mix [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    set tie_net ""
+    foreach inst $insts {
+        regexp "^${spare_prefix}g\\d+_(\\w+)_\\d+\$" [$inst getName] -> kind
+        dict incr mix $kind
+        if {$kind eq "tie"} {
+            set tie_net [[$inst findITerm LO] getNet]
+        }
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    if {[lsort -stride 2 $mix] ne [lsort -stride 2 $wanted_mix]} {
+        fail "spare group $group holds $mix, not $wanted_mix"
+    }
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ($tie_net in {"" NULL} || [$iterm getNet] ne $tie_net)} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] is not tied by its group"
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ni {"" NULL} && [$iterm getNet] ne $tie_net} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+            }
+        }
+    }
+    lappend centres [list $group [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+if {![llength $centres]} {
+    fail "no spare cell group"
+}
+set worst_reach 0.0
+set worst_register ""
+foreach inst [scan_flops] {
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest Inf
+    foreach centre $centres {
+        lassign $centre group centre_x centre_y
+        set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    if {$nearest > $worst_reach} {
+        set worst_reach $nearest
+        set worst_register [$inst getName]
+    }
+}
+if {$worst_reach > $spare_reach} {
+    fail [format "register %s lies %.1f um from the nearest spare group, over %.0f" $worst_register $worst_reach $spare_reach]
+}
+puts [format "spare cells: %d groups, farthest register %.1f um from a group (%s)" [llength $centres] $worst_reach $worst_register]
+
 # scan chains
 
 # Repair puts buffers, inverter pairs and delay cells on scan paths; the shift simulation checks the

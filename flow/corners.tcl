@@ -34,3 +34,26 @@ proc report_corners {stage} {
     report_checks -path_delay max -corner slow -sort_by_slack -format full_clock_expanded >> $file
     report_checks -path_delay min -corner fast -sort_by_slack -format full_clock_expanded >> $file
 }
+
+# The port budgets count from the mean clock arrival, so the constraints are read again once the
+# extracted wires are in, and the wires once more because the constraints set the port loads.
+proc read_extracted {stage} {
+    global build_dir func_sdc
+    foreach pass {wires budgets} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build_dir/${stage}_$corner.spef
+        }
+        if {$pass eq "wires"} {
+            read_sdc $func_sdc
+        }
+    }
+}
+
+proc extract_corners {stage} {
+    global build_dir slow_rc_rules fast_rc_rules
+    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $build_dir/${stage}_$corner.spef
+    }
+    read_extracted $stage
+}

@@ -24,6 +24,11 @@ repair_design
 # across the macro rows leave them up to 1 ns short; sizing and buffering with ideal clocks closes that
 # before the tree is built.
 repair_timing -setup -setup_margin $place_setup_margin
+
+source flow/spares.tcl
+insert_spares
+hold_spares
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/spares.tcl
 
 # The revision after the uplink move keeps every setting of the base and only takes its own budgets.
 set func_sdc constraints/eco/func.sdc
@@ -77,9 +78,22 @@ proc cell_snapshot {} {
 }
 
 # Cells that are as they were in the snapshot are locked while the new, resized and moved ones are
-# legalized, so that no other cell moves; each gets its own status back afterwards.
-proc place_changed {snapshot} {
+# legalized, so that no other cell moves; each gets its own status back afterwards. Decap and fill cells
+# are taken out meanwhile, and each comes back with its name wherever no changed cell now stands.
+proc place_changed {snapshot prefix} {
+    global fill_masters
     set block [ord::get_db_block]
+    set fill {}
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst]} {
+            set box [$inst getBBox]
+            lappend fill [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getLocation] \
+                [$box xMin] [$box yMin] [$box xMax]]
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
+    }
+
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -99,7 +113,38 @@ proc place_changed {snapshot} {
             $inst setPlacementStatus [lindex [dict get $snapshot $name] 1]
         }
     }
+
+    set taken [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set displaced 0
+    foreach entry $fill {
+        lassign $entry name master orient location x_min y_min x_max
+        set free 1
+        if {[dict exists $taken $y_min]} {
+            foreach span [dict get $taken $y_min] {
+                lassign $span left right
+                if {$x_min < $right && $x_max > $left} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            incr displaced
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement -prefix $prefix $fill_masters
+    global_connect
     check_placement
+    puts "eco: [llength $changed] cells placed, $displaced decap and fill cells displaced"
     return $changed
 }
 
@@ -119,29 +164,6 @@ proc unwire {insts} {
         }
     }
     return [dict size $nets]
-}
-
-# The port budgets count from the mean clock arrival, so the constraints are read again once the
-# extracted wires are in, and the wires once more because the constraints set the port loads.
-proc read_extracted {stage} {
-    global build_dir func_sdc
-    foreach pass {wires budgets} {
-        foreach corner {slow fast} {
-            read_spef -corner $corner $build_dir/${stage}_$corner.spef
-        }
-        if {$pass eq "wires"} {
-            read_sdc $func_sdc
-        }
-    }
-}
-
-proc extract_corners {stage} {
-    global build_dir slow_rc_rules fast_rc_rules
-    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $build_dir/${stage}_$corner.spef
-    }
-    read_extracted $stage
 }
 
 # worst slack of each port group, in the form of the base's budget report

@@ -62,7 +62,6 @@ foreach entry [lreverse $wanted] {
 }
 
 set snapshot [cell_snapshot]
-remove_fillers
 dict for {name x} $places {
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0.0] -pin_size $pin_size \
         -force_to_die_boundary -placed_status
@@ -90,7 +89,7 @@ foreach bterm [uplink_bterms] {
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
     puts "eco pins: [$inst getName] beside [$bterm getName]"
 }
-set changed [place_changed $snapshot]
+set changed [place_changed $snapshot ECO_PINS_]
 
 # only the nets without wires are routed, the rest stays as it is
 foreach net $moved_nets {

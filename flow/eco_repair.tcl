@@ -63,16 +63,17 @@ set output_paths [cells_of [get_fanin -to [get_ports {up_data[*] up_valid}] -fla
 free_only $output_paths
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 
-set changed [place_changed $snapshot]
+set changed [place_changed $snapshot ECO_REPAIR_]
 set unwired [unwire $changed]
 global_route -end_incremental
 puts "eco repair: [llength $changed] cells added, resized or moved, $unwired nets to route again"
 
+# The spares stay held, as the base leaves them.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [expr {[is_spare $inst] && ![regexp {__s?df} [[$inst getMaster] getName]]}]
 }
 foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [string match ${spare_prefix}*_tie_lo [$net getName]]
 }
 save_stage eco_repair

@@ -9,6 +9,7 @@ parser.add_argument("eco_def")
 parser.add_argument("--report", required=True)
 parser.add_argument("--fill", required=True, help="pattern of the filler masters")
 parser.add_argument("--limit", type=int, required=True, help="most cells added and moved together")
+parser.add_argument("--spares", required=True, help="name prefix of the spare cells, which must stay as they are")
 args = parser.parse_args()
 
 
@@ -82,6 +83,23 @@ new_nets = [name for name in eco_nets if name not in base_nets]
 gone_nets = [name for name in base_nets if name not in eco_nets]
 moved_pins = [name for name, shape in eco_pins.items() if base_pins.get(name) != shape]
 
+
+def spare_pins(nets):
+    pins = {}
+    for name, (connections, _) in nets.items():
+        for connection in connections:
+            if connection.startswith(args.spares):
+                pins[connection] = name
+    return pins
+
+
+spares = [name for name in base_cells if name.startswith(args.spares)]
+base_spare_pins = spare_pins(base_nets)
+eco_spare_pins = spare_pins(eco_nets)
+spares_changed = sorted({name for name in spares if eco_cells.get(name) != base_cells[name]}
+                        | {pin.split()[0] for pin in set(base_spare_pins) | set(eco_spare_pins)
+                           if base_spare_pins.get(pin) != eco_spare_pins.get(pin)})
+
 touched = len(counts["added"]) + len(counts["moved"])
 rows = [
     ("cells added", len(counts["added"])),
@@ -97,6 +115,8 @@ rows = [
     ("nets rerouted", len(rerouted)),
     ("pins changed", len(moved_pins)),
     ("cells added and moved", touched),
+    ("spare cells", len(spares)),
+    ("spare cells used or moved", len(spares_changed)),
 ]
 lines = [f"base {args.base_def}", f"eco  {args.eco_def}", ""]
 lines += [f"{label:<24} {value:>8}" for label, value in rows]
@@ -108,10 +128,12 @@ for key in ("added", "removed", "resized", "moved"):
             lines.append(f"{key} {name} {before[0]} ({before[1]} {before[2]} {before[3]}) -> {after[0]} ({after[1]} {after[2]} {after[3]})")
         else:
             lines.append(f"{key} {name} {eco_cells.get(name, base_cells.get(name))[0]}")
+lines += [f"spare {name}" for name in spares_changed]
 lines += [f"pin {name}" for name in sorted(moved_pins)]
 lines += [f"rerouted {name}" for name in sorted(rerouted)]
-verdict = "PASS" if touched <= args.limit else "FAIL"
-lines.append(f"{verdict} {touched} cells added or moved, at most {args.limit}")
+verdict = "PASS" if touched <= args.limit and spares and not spares_changed else "FAIL"
+lines.append(f"{verdict} {touched} cells added or moved, at most {args.limit}; "
+             f"{len(spares_changed)} of {len(spares)} spare cells used or moved")
 
 with open(args.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

@@ -1,7 +1,13 @@
 source flow/corners.tcl
-open_corners 11_detail_route
+set start 11_detail_route
+if {[info exists ::env(ECO_START)]} {
+    source flow/eco.tcl
+    set start $::env(ECO_START)
+}
+open_corners $start
 
-filler_placement $fill_masters
+# The decaps went in before routing, so this fills only gaps that later repairs left.
+filler_placement -prefix FINISH_ $fill_masters
 global_connect
 check_placement
 
@@ -28,12 +34,8 @@ if {$antenna_nets > 0} {
 
 # Extraction drops the router's patches, so the database and DEF are written first.
 save_stage 12_final
-
-foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build_dir/12_final_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/12_final_$corner.spef
-}
+extract_corners 12_final
 report_corners 12_final
+if {[info exists ::env(ECO_START)]} {
+    report_ports 12_final
+}

@@ -55,6 +55,7 @@ proc clock_root {inst} {
 proc scan_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${::spare_prefix}* [$inst getName]]} continue
         if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCD] ne "" && [$inst findITerm SCE] ne "NULL" && [$inst findITerm SCE] ne ""} {
             lappend found $inst
         }

@@ -78,6 +78,29 @@ set place_seed 1
 set place_setup_margin 0.0
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
+# spare cells
+# Groups follow the placed logic, and more are added until every register lies within the reach. Each
+# holds the netlist's function mix at drive 2, with the design's scan flop.
+set spare_prefix spare_
+set spare_logic_groups 56
+set spare_reach 300.0
+set spare_legalization_margin 20.0
+set spare_keepout_gap 150.0
+set spare_keepout_margin 20.0
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_mix {
+    sky130_fd_sc_hd__inv_2 1
+    sky130_fd_sc_hd__nand2_2 2
+    sky130_fd_sc_hd__nor2_2 1
+    sky130_fd_sc_hd__a21oi_2 1
+    sky130_fd_sc_hd__o21ai_2 1
+    sky130_fd_sc_hd__xor2_2 1
+    sky130_fd_sc_hd__xnor2_2 1
+    sky130_fd_sc_hd__mux2_2 1
+    sky130_fd_sc_hd__buf_4 1
+    sky130_fd_sc_hd__sdfxtp_1 3
+}
+
 # scan
 set scan_chains 8
 set command_chain 7
@@ -105,8 +128,13 @@ set clock_layers met3-met4
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 
-# finish
-set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# fill
+# Decoupling cells go wherever one fits, the largest first, and plain fill only into gaps of one or two
+# sites. They are placed before detailed routing.
+set fill_masters {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
 
 # floorplan check
 set utilization_window {0.53 0.60}

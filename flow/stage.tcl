@@ -59,3 +59,8 @@ proc sram_instances {} {
     }
     return $found
 }
+
+proc is_fill {inst} {
+    return [regexp {__(fill|decap)_[0-9]+$} [[$inst getMaster] getName]]
+}
+

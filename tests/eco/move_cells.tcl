@@ -7,12 +7,20 @@ foreach lef $sram_lefs {
 }
 read_def $::env(GOOD_DEF)
 
-# Moves one clock-network cell, or the first MOVE_CELLS logic cells, by one site to the east, for
-# the revision's own checks to refuse.
+# Moves one clock-network cell, one spare cell, or the first MOVE_CELLS logic cells, by one site to
+# the east, for the revision's own checks to refuse.
 set block [ord::get_db_block]
 set step [[[lindex [$block getRows] 0] getSite] getWidth]
 if {$::env(MOVE_CELLS) eq "clock"} {
     set cells [lrange [dict values [dict get [clock_network] cells]] 0 0]
+} elseif {$::env(MOVE_CELLS) eq "spare"} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            lappend cells $inst
+            break
+        }
+    }
 } else {
     set cells {}
     foreach inst [$block getInsts] {
