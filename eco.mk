@@ -156,3 +156,30 @@ eco-signoff: eco $(ECO_BUILD)/handoff/concentrator_pins.csv
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-touched eco-clock-tree eco-port-budgets
 	$(MAKE) --no-print-directory equiv scan DFT_STAGE=12_final FLOW_BUILD=$(ECO_BUILD) DFT_BUILD=build/dft_eco
+
+# metal-only change on a copy of a routed revision, from an edit script that wires spare cells in
+METAL_BASE ?= $(ECO_BASE)
+METAL_BUILD ?= build/metal_trial
+METAL_EDIT ?= tests/eco/metal_trial.tcl
+METAL_CONFIG ?= signoff/metal_trial.toml
+METAL_REGISTER ?= u_event_builder.enable_delay\[1\]\[1\]$$_DFF_P_
+
+.PHONY: eco-metal metal-trial
+
+eco-metal: $(METAL_BUILD)/12_final.odb
+
+$(METAL_BUILD)/metal.stamp: FORCE
+	$(call content_stamp,$@,$(METAL_BASE)/12_final.odb flow/eco_metal.tcl $(METAL_EDIT) $(ECO_COMMON))
+
+$(METAL_BUILD)/12_final.odb: $(METAL_BUILD)/metal.stamp
+	@mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports $(METAL_BUILD)/macros
+	cp -p $(METAL_BASE)/macros/* $(METAL_BUILD)/macros/
+	cp $(METAL_BASE)/12_final.odb $(METAL_BUILD)/metal_start.odb
+	METAL_EDIT=$(METAL_EDIT) METAL_REGISTER='$(METAL_REGISTER)' FLOW_BUILD=$(METAL_BUILD) \
+	  $(LAYOUT_RUN) -log $(METAL_BUILD)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/logs/eco_metal.log; exit 1; }
+	@grep '^metal trial\|^eco metal\|^12_final' $(METAL_BUILD)/logs/eco_metal.log
+
+# the trial on the base, with the sign-off command's check that every base layer is as it was
+metal-trial: eco-metal
+	$(SIGNOFF) run $(METAL_CONFIG) --only frozen --out build/signoff/metal_trial

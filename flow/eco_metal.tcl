@@ -1,0 +1,53 @@
+source flow/corners.tcl
+source flow/spares.tcl
+open_corners metal_start
+
+proc placement_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+set before [placement_snapshot]
+set metal_nets [dict create]
+source $::env(METAL_EDIT)
+puts "eco metal: [dict size $metal_nets] nets to route again"
+
+# Only the changed nets lose their wires. No cell is placed, moved or sized, and the fill stays.
+dict for {name net} $metal_nets {
+    if {[$net getWire] ni {"" NULL}} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_metal_drc.txt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+if {[placement_snapshot] ne $before} {
+    error "eco metal: the cells differ from the start"
+}
+
+set drc_report $build_dir/reports/final_drc.txt
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+    error "eco metal: $markers router DRC violations in $drc_report"
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/final_antennas.txt]
+if {$antenna_nets > 0} {
+    error "eco metal: $antenna_nets nets break the antenna rules"
+}
+
+save_stage 12_final
+extract_corners 12_final
+report_corners 12_final
