@@ -15,7 +15,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks FORCE
+.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks fill-report spare-drive FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -115,3 +115,15 @@ $(FLOW_BUILD)/reports/clocks.txt: $(FLOW_BUILD)/clocks.stamp
 # floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/8_place.odb
 	CHECK_DEF=$(FLOW_BUILD)/8_place.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# decap and fill cells of the final layout, their area and the decaps' leakage at the power corner
+fill-report: $(FLOW_BUILD)/12_final.odb
+	python3 flow/fill_report.py $(FLOW_BUILD)/12_final.def --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --report $(FLOW_BUILD)/reports/fill.txt
+
+# drive of the spare masters over the reach, for the specification's reach rule
+spare-drive:
+	python3 flow/spare_drive.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --settings flow/settings.tcl --slew 0.5 --wire-ff-per-um 0.168 --reach 300

@@ -36,7 +36,7 @@ HANDOFF_REPORT_$(1) ?= $$(firstword $$(wildcard build/signoff/$(1)/report.json b
 
 handoff-$(1): $$(addprefix build/$(1)/handoff/concentrator,.odb .def .gds) $$(HANDOFF_VIEWS_$(1)) \
   $$(HANDOFF_SDC_$(1)) $$(foreach c,$(HANDOFF_CORNERS),build/$(1)/handoff/concentrator_$$(c).lib) \
-  $$(HANDOFF_PINS_$(1)) build/$(1)/handoff/concentrator_signoff.txt
+  $$(HANDOFF_PINS_$(1)) build/$(1)/handoff/concentrator_spares.csv build/$(1)/handoff/concentrator_signoff.txt
 
 # The flow's GDS already has its pins on the drawing datatype as well, so a copy serves.
 $$(addprefix build/$(1)/handoff/concentrator.,odb def gds): build/$(1)/handoff/concentrator.%: build/$(1)/12_final.%
@@ -59,6 +59,10 @@ $$(HANDOFF_PINS_$(1)) &: build/$(1)/12_final.odb build/$(1)/handoff/concentrator
 	FLOW_BUILD=build/$(1) PIN_LIST_TITLE="$(HANDOFF_TITLE_$(1))" \
 	  $$(LAYOUT_RUN) -log build/$(1)/handoff/logs/pin_list.log flow/pin_list.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/handoff/logs/pin_list.log; exit 1; }
+
+build/$(1)/handoff/concentrator_spares.csv: build/$(1)/12_final.def flow/spare_list.py
+	@mkdir -p $$(@D)
+	python3 flow/spare_list.py $$< $$@ --prefix spare_
 
 # excerpt of the last sign-off run of this revision
 build/$(1)/handoff/concentrator_signoff.txt: build/$(1)/12_final.def FORCE
