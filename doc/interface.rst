@@ -421,6 +421,10 @@ Global registers (address bit 8 set):
 Memories
 --------
 
+While ``scan_mode`` is 1, both ports of every SRAM are deselected, so nothing is written to them and the
+contents survive the shift mode. A pedestal write executed in that time is lost, a pedestal read answers
+with undefined data, and strips taken in that time give undefined records.
+
 Pedestal memory
 ~~~~~~~~~~~~~~~
 

@@ -225,8 +225,8 @@ module concentrator_tb;
         fail("up_valid is unknown");
       else if (up_valid && $isunknown(up_data))
         fail("up_data is unknown while up_valid is high");
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %h in the functional mode", scan_out));
+      if (scan_mode === 1'b0 && scan_out !== 8'h00)
+        fail($sformatf("scan_out is %h while scan_mode is 0", scan_out));
     end
     if (hold_pending && core_was_reset && rst_n && $realtime > rst_rise_time + 4.0 * period_ns) begin
       if (up_valid !== 1'b1)
@@ -1574,6 +1574,7 @@ module concentrator_tb;
   endfunction
 
   logic [31:0] ped_shadow [LANES * 512];
+  localparam logic [8:0] SCAN_ADDR [4] = '{9'd2, 9'd3, 9'd300, 9'd509};
 
   task automatic play_lane_events(input int lane, input int events, input int gap);
     logic [LANES-1:0] valid;
@@ -1660,6 +1661,21 @@ module concentrator_tb;
         expect_ped(l[2:0], addr[8:0], broadcast);
       end
     end
+    drain_responses(5000);
+
+    // a pedestal write while scan_mode is high must not reach any SRAM
+    next_drive_point();
+    scan_mode = 1'b1;
+    for (int i = 0; i < 4; i++)
+      write_ped(3'd7, SCAN_ADDR[i], ~ped_shadow[SCAN_ADDR[i]]);
+    sync_commands();
+    next_drive_point();
+    scan_mode = 1'b0;
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < LANES; l++)
+        expect_ped(l[2:0], SCAN_ADDR[i], ped_shadow[l * 512 + SCAN_ADDR[i]]);
+    drain_responses(5000);
+    note("pedestal words kept over broadcast writes with scan_mode high");
 
     // lane registers: distinct values, field masks, read-only and unlisted addresses
     for (int l = 0; l < LANES; l++) begin
