@@ -31,3 +31,28 @@ bench-broken: $(BENCH_FILES) tests/bench/damage_cases.py
 	  echo "$$name ($$test): $$(grep -m1 -F "$$message" $$log)"; \
 	done < $(BENCH_BROKEN_DIR)/damages.txt
 	@echo "bench-broken: $$(wc -l < $(BENCH_BROKEN_DIR)/damages.txt) damaged cases failed as they should"
+
+# trigger_meet must fail on a copy of the RTL in which the load wins: the event that starts in the load's
+# cycle takes the loaded number and the event after it the loaded number plus one.
+BENCH_LOAD_WINS_DIR := $(BENCH_DIR)/load_wins
+LOAD_WINS_MESSAGE := outside 4 to 5
+
+.PHONY: bench-load-wins
+
+bench-load-wins: $(BENCH_FILES) $(wildcard tests/cases/trigger_meet/*)
+	rm -rf $(BENCH_LOAD_WINS_DIR)
+	@mkdir -p $(BENCH_LOAD_WINS_DIR)
+	perl -p -e '$$edits += s/(trigger_next <= trigger_value);/$$1 + 16'\''(new_event);/;' \
+	  -e '$$edits += s/(queue_trigger\[queue_write\] <= )trigger_next;/$${1}trigger_load ? trigger_value : trigger_next;/;' \
+	  -e 'END { exit($$edits == 2 ? 0 : 1) }' rtl/event_builder.sv > $(BENCH_LOAD_WINS_DIR)/event_builder.sv \
+	  || { echo "the load-wins edit no longer matches rtl/event_builder.sv"; exit 1; }
+	sed 's|^rtl/event_builder.sv$$|$(BENCH_LOAD_WINS_DIR)/event_builder.sv|' tb/bench.f > $(BENCH_LOAD_WINS_DIR)/bench.f
+	grep -qx '$(BENCH_LOAD_WINS_DIR)/event_builder.sv' $(BENCH_LOAD_WINS_DIR)/bench.f \
+	  || { echo "tb/bench.f does not list rtl/event_builder.sv"; exit 1; }
+	$(call simulate,concentrator_tb,-f $(BENCH_LOAD_WINS_DIR)/bench.f,,$(BENCH_LOAD_WINS_DIR)/trigger_meet.log,+test=trigger_meet) \
+	  < /dev/null; true
+	@verdict=$$($(call bench_verdict,$(BENCH_LOAD_WINS_DIR)/trigger_meet.log)); \
+	  case "$$verdict" in "BENCH FAIL"*) ;; *) echo "load_wins: the bench did not fail ($$verdict)"; exit 1;; esac
+	@grep -qF '$(LOAD_WINS_MESSAGE)' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log \
+	  || { echo "load_wins: no '$(LOAD_WINS_MESSAGE)'"; grep 'ERROR' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log | head -5; exit 1; }
+	@grep 'ERROR\|met the start\|^BENCH' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log

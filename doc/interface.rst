@@ -530,6 +530,39 @@ Where requests meet
    * - a broadcast write with some lanes running
      - written to each disabled, drained lane; refused and counted in each other
 
+Trigger load timing
+~~~~~~~~~~~~~~~~~~~
+
+The cycle of a trigger load and that of an event start are fixed at the ports as follows. Edges are rising
+edges of ``clk``, counted from the ``cmd_clk`` edge at which the load's data word is taken (``cmd_valid``
+and ``cmd_ready`` high). Edge 1 is the first ``clk`` edge after it, edge 0 the last one at or before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - edge
+   * - write pointer taken by the first stage of its synchroniser
+     - 1, or 2 when edge 1 comes too soon after the ``cmd_clk`` edge
+   * - write pointer in the second stage
+     - 2 or 3
+   * - data word read by the decoder
+     - 3 or 4
+   * - load takes effect, ``TRIGGER`` holds the loaded number
+     - 4 or 5
+
+The load therefore takes effect at edge 4 or 5 at every phase of the two clocks. This needs the decoder to
+be waiting for the data word, as it is when the header was taken at an earlier ``cmd_clk`` edge and every
+earlier packet has been executed (a read once its response has been sent), and a ``cmd_clk`` period of more
+than three ``clk`` periods, which the periods of section Ports give.
+
+An event starts at the fourth edge after the edge at which the strip marked first that starts it is at the
+lane pins. An event that starts at the load's edge takes the old number, and the next event to start takes
+the loaded one. Counted at the pins, a strip marked first at edge 0 or 1 can therefore meet the load. An
+event whose strip is at edge -1 or before starts before the load takes effect, and one at edge 2 or later
+starts after it.
+
 Resets
 ------
 

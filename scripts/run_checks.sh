@@ -8,6 +8,7 @@ steps=(
   "bench-signoff"
   "bench-saturation"
   "bench-broken"
+  "bench-load-wins"
   "gds"
   "check-floorplan"
   "check-floorplan-fails"

@@ -2377,7 +2377,15 @@ module concentrator_tb;
   localparam int SWEEP_FIRST = -6;
   localparam int SWEEP_LEAD = 40;
 
+  // clk edges from the load's data word to its effect, counting the first edge after the cmd_clk edge
+  // as 1, and from a strip marked first at the pins to its event's start
+  localparam int LOAD_EDGES_MIN = 4;
+  localparam int LOAD_EDGES_MAX = 5;
+  localparam int START_EDGES = 4;
+
   int sweep_offset [MAX_EVENTS];
+  longint sweep_load_edge [MAX_EVENTS];
+  longint sweep_first_edge [MAX_EVENTS];
 
   // The data word is offered for a cmd_clk edge that lies between 30% and 70% of a core cycle, so that
   // its crossing takes the same number of core cycles in every step. It is held back one cmd_clk cycle,
@@ -2418,8 +2426,10 @@ module concentrator_tb;
     return 1;
   endfunction
 
-  // The crossing adds an unknown but fixed number of cycles, so the model's steps are matched to the
-  // received ones through the one step whose headers show the load meeting the start.
+  // The model's steps are matched to the received ones through the one step whose headers show the
+  // load meeting the start. That step fixes the edge of the load's effect, which must lie in the range
+  // of the interface, so a crossing that is a cycle longer or shorter is told apart from a load that
+  // wins the meeting.
   task automatic check_trigger_sweep(input int steps);
     int model_meet;
     int model_meetings;
@@ -2427,6 +2437,7 @@ module concentrator_tb;
     int meetings;
     int shift;
     int step;
+    longint effect;
     model_meet = -1;
     model_meetings = 0;
     for (int s = 0; s < steps; s++)
@@ -2452,6 +2463,10 @@ module concentrator_tb;
     end
     if (meet == 0 || meet == steps - 1)
       fail($sformatf("the load met the start in step %0d, at an end of the sweep", meet));
+    effect = sweep_first_edge[meet] + START_EDGES - sweep_load_edge[meet] + 1;
+    if (effect < LOAD_EDGES_MIN || effect > LOAD_EDGES_MAX)
+      fail($sformatf("step %0d shows the load meeting the start of event A, which puts its effect at clk edge %0d after the data word, outside %0d to %0d",
+                     meet, effect, LOAD_EDGES_MIN, LOAD_EDGES_MAX));
     shift = model_meet - meet;
     for (int s = 0; s < steps; s++) begin
       step = s + shift;
@@ -2463,8 +2478,8 @@ module concentrator_tb;
                        rx_trigger[3 * s + 1], rx_trigger[3 * s + 2], exp_trigger[3 * step],
                        exp_trigger[3 * step + 1], exp_trigger[3 * step + 2]));
     end
-    note($sformatf("the load met the start of event A in step %0d, %0d cycles after the load word", meet,
-                   sweep_offset[meet]));
+    note($sformatf("the load met the start of event A in step %0d, %0d cycles after the load word, so it took effect at clk edge %0d after the data word",
+                   meet, sweep_offset[meet], effect));
   endtask
 
   task automatic test_trigger_meet();
@@ -2513,6 +2528,7 @@ module concentrator_tb;
         check_load_taken(s, word, taken_at);
       join_none
       sweep_offset[s] = SWEEP_FIRST + s;
+      sweep_load_edge[s] = load_edge;
       target = load_edge + sweep_offset[s];
       next_drive_point();
       drive_idle();
@@ -2526,6 +2542,7 @@ module concentrator_tb;
       end
       line = step_line[s];
       play_line(line);
+      sweep_first_edge[s] = line_edge[line] + 1;
       line++;
     end
     for (; line < strip_lines; line++)
