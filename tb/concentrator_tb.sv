@@ -174,12 +174,15 @@ module concentrator_tb;
   // command port checks
 
   longint cmd_accepts = 0;
+  longint cmd_waits = 0;
 
   always @(posedge cmd_clk) begin : command_port_checks
     bit handshake;
     handshake = (cmd_valid === 1'b1) && (cmd_ready === 1'b1);
     if (handshake)
       cmd_accepts++;
+    if (rst_n && cmd_rst_n && port_open_seen && cmd_valid === 1'b1 && cmd_ready === 1'b0)
+      cmd_waits++;
     if (init_done && $isunknown(cmd_ready))
       fail("cmd_ready is unknown");
     if (!rst_n || !cmd_rst_n) begin
@@ -1629,6 +1632,7 @@ module concentrator_tb;
     logic [15:0] hit_shadow [LANES];
     logic [15:0] factors_shadow [LANES];
     int drops [LANES];
+    longint waits;
 
     check_mode = MODE_LOOSE;
 
@@ -1676,6 +1680,34 @@ module concentrator_tb;
         expect_ped(l[2:0], SCAN_ADDR[i], ped_shadow[l * 512 + SCAN_ADDR[i]]);
     drain_responses(5000);
     note("pedestal words kept over broadcast writes with scan_mode high");
+
+    // Command FIFO filled behind a held uplink, once at each parity of its read pointer. Every word of
+    // a round differs from the others, so that a word written over an unread one shows.
+    for (int round = 0; round < 2; round++) begin
+      waits = cmd_waits;
+      next_drive_point();
+      up_ready = 1'b0;
+      fork
+        begin
+          repeat (400) @(posedge clk);
+          next_drive_point();
+          up_ready = 1'b1;
+        end
+      join_none
+      expect_reg(3'd0, REG_LANE_COUNT, LANES);
+      expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+      expect_reg(3'd1, REG_ACCESS_DROPS, 16'h0);
+      expect_reg(3'd2, REG_CONTROL, 16'h0);
+      for (int l = 0; l < LANES; l++)
+        write_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0A00 + 16'(16 * round + l));
+      for (int l = 0; l < LANES; l++)
+        expect_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0A00 + 16'(16 * round + l));
+      expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+      drain_responses(5000);
+      if (cmd_waits == waits)
+        fail("the command FIFO never filled while the uplink was held");
+    end
+    note("command FIFO filled twice behind a held uplink");
 
     // lane registers: distinct values, field masks, read-only and unlisted addresses
     for (int l = 0; l < LANES; l++) begin
