@@ -174,12 +174,15 @@ module concentrator_tb;
   // command port checks
 
   longint cmd_accepts = 0;
+  longint cmd_waits = 0;
 
   always @(posedge cmd_clk) begin : command_port_checks
     bit handshake;
     handshake = (cmd_valid === 1'b1) && (cmd_ready === 1'b1);
     if (handshake)
       cmd_accepts++;
+    if (rst_n && cmd_rst_n && port_open_seen && cmd_valid === 1'b1 && cmd_ready === 1'b0)
+      cmd_waits++;
     if (init_done && $isunknown(cmd_ready))
       fail("cmd_ready is unknown");
     if (!rst_n || !cmd_rst_n) begin
@@ -225,8 +228,8 @@ module concentrator_tb;
         fail("up_valid is unknown");
       else if (up_valid && $isunknown(up_data))
         fail("up_data is unknown while up_valid is high");
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %h in the functional mode", scan_out));
+      if (scan_mode === 1'b0 && scan_out !== 8'h00)
+        fail($sformatf("scan_out is %h while scan_mode is 0", scan_out));
     end
     if (hold_pending && core_was_reset && rst_n && $realtime > rst_rise_time + 4.0 * period_ns) begin
       if (up_valid !== 1'b1)
@@ -1574,6 +1577,7 @@ module concentrator_tb;
   endfunction
 
   logic [31:0] ped_shadow [LANES * 512];
+  localparam logic [8:0] SCAN_ADDR [4] = '{9'd2, 9'd3, 9'd300, 9'd509};
 
   task automatic play_lane_events(input int lane, input int events, input int gap);
     logic [LANES-1:0] valid;
@@ -1628,6 +1632,7 @@ module concentrator_tb;
     logic [15:0] hit_shadow [LANES];
     logic [15:0] factors_shadow [LANES];
     int drops [LANES];
+    longint waits;
 
     check_mode = MODE_LOOSE;
 
@@ -1660,6 +1665,49 @@ module concentrator_tb;
         expect_ped(l[2:0], addr[8:0], broadcast);
       end
     end
+    drain_responses(5000);
+
+    // a pedestal write while scan_mode is high must not reach any SRAM
+    next_drive_point();
+    scan_mode = 1'b1;
+    for (int i = 0; i < 4; i++)
+      write_ped(3'd7, SCAN_ADDR[i], ~ped_shadow[SCAN_ADDR[i]]);
+    sync_commands();
+    next_drive_point();
+    scan_mode = 1'b0;
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < LANES; l++)
+        expect_ped(l[2:0], SCAN_ADDR[i], ped_shadow[l * 512 + SCAN_ADDR[i]]);
+    drain_responses(5000);
+    note("pedestal words kept over broadcast writes with scan_mode high");
+
+    // Command FIFO filled behind a held uplink, once at each parity of its read pointer. Every word of
+    // a round differs from the others, so that a word written over an unread one shows.
+    for (int round = 0; round < 2; round++) begin
+      waits = cmd_waits;
+      next_drive_point();
+      up_ready = 1'b0;
+      fork
+        begin
+          repeat (400) @(posedge clk);
+          next_drive_point();
+          up_ready = 1'b1;
+        end
+      join_none
+      expect_reg(3'd0, REG_LANE_COUNT, LANES);
+      expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+      expect_reg(3'd1, REG_ACCESS_DROPS, 16'h0);
+      expect_reg(3'd2, REG_CONTROL, 16'h0);
+      for (int l = 0; l < LANES; l++)
+        write_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0A00 + 16'(16 * round + l));
+      for (int l = 0; l < LANES; l++)
+        expect_reg(l[2:0], REG_HIT_THRESHOLD, 16'h0A00 + 16'(16 * round + l));
+      expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+      drain_responses(5000);
+      if (cmd_waits == waits)
+        fail("the command FIFO never filled while the uplink was held");
+    end
+    note("command FIFO filled twice behind a held uplink");
 
     // lane registers: distinct values, field masks, read-only and unlisted addresses
     for (int l = 0; l < LANES; l++) begin
@@ -2361,7 +2409,15 @@ module concentrator_tb;
   localparam int SWEEP_FIRST = -6;
   localparam int SWEEP_LEAD = 40;
 
+  // clk edges from the load's data word to its effect, counting the first edge after the cmd_clk edge
+  // as 1, and from a strip marked first at the pins to its event's start
+  localparam int LOAD_EDGES_MIN = 4;
+  localparam int LOAD_EDGES_MAX = 5;
+  localparam int START_EDGES = 4;
+
   int sweep_offset [MAX_EVENTS];
+  longint sweep_load_edge [MAX_EVENTS];
+  longint sweep_first_edge [MAX_EVENTS];
 
   // The data word is offered for a cmd_clk edge that lies between 30% and 70% of a core cycle, so that
   // its crossing takes the same number of core cycles in every step. It is held back one cmd_clk cycle,
@@ -2402,8 +2458,10 @@ module concentrator_tb;
     return 1;
   endfunction
 
-  // The crossing adds an unknown but fixed number of cycles, so the model's steps are matched to the
-  // received ones through the one step whose headers show the load meeting the start.
+  // The model's steps are matched to the received ones through the one step whose headers show the
+  // load meeting the start. That step fixes the edge of the load's effect, which must lie in the range
+  // of the interface, so a crossing that is a cycle longer or shorter is told apart from a load that
+  // wins the meeting.
   task automatic check_trigger_sweep(input int steps);
     int model_meet;
     int model_meetings;
@@ -2411,6 +2469,7 @@ module concentrator_tb;
     int meetings;
     int shift;
     int step;
+    longint effect;
     model_meet = -1;
     model_meetings = 0;
     for (int s = 0; s < steps; s++)
@@ -2436,6 +2495,10 @@ module concentrator_tb;
     end
     if (meet == 0 || meet == steps - 1)
       fail($sformatf("the load met the start in step %0d, at an end of the sweep", meet));
+    effect = sweep_first_edge[meet] + START_EDGES - sweep_load_edge[meet] + 1;
+    if (effect < LOAD_EDGES_MIN || effect > LOAD_EDGES_MAX)
+      fail($sformatf("step %0d shows the load meeting the start of event A, which puts its effect at clk edge %0d after the data word, outside %0d to %0d",
+                     meet, effect, LOAD_EDGES_MIN, LOAD_EDGES_MAX));
     shift = model_meet - meet;
     for (int s = 0; s < steps; s++) begin
       step = s + shift;
@@ -2447,8 +2510,8 @@ module concentrator_tb;
                        rx_trigger[3 * s + 1], rx_trigger[3 * s + 2], exp_trigger[3 * step],
                        exp_trigger[3 * step + 1], exp_trigger[3 * step + 2]));
     end
-    note($sformatf("the load met the start of event A in step %0d, %0d cycles after the load word", meet,
-                   sweep_offset[meet]));
+    note($sformatf("the load met the start of event A in step %0d, %0d cycles after the load word, so it took effect at clk edge %0d after the data word",
+                   meet, sweep_offset[meet], effect));
   endtask
 
   task automatic test_trigger_meet();
@@ -2497,6 +2560,7 @@ module concentrator_tb;
         check_load_taken(s, word, taken_at);
       join_none
       sweep_offset[s] = SWEEP_FIRST + s;
+      sweep_load_edge[s] = load_edge;
       target = load_edge + sweep_offset[s];
       next_drive_point();
       drive_idle();
@@ -2510,6 +2574,7 @@ module concentrator_tb;
       end
       line = step_line[s];
       play_line(line);
+      sweep_first_edge[s] = line_edge[line] + 1;
       line++;
     end
     for (; line < strip_lines; line++)
