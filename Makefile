@@ -97,9 +97,9 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 
 # both revisions from a clean checkout to GDS, the sign-off command and the project's own checks on each,
 # then the hand-off views
-# The pin list goes first, because the sign-off run compares it with the committed one.
+# The pin and spare lists go first, because the sign-off run compares them with the committed ones.
 SIGNOFF_FLAGS ?=
-signoff: gds build/concentrator/handoff/concentrator_pins.csv
+signoff: gds build/concentrator/handoff/concentrator_pins.csv build/concentrator/handoff/concentrator_spares.csv
 	$(MAKE) --no-print-directory check-edge-feeds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks port-budgets

@@ -152,7 +152,7 @@ eco-port-budgets-fails: $(ECO_BUILD)/eco_finish.done
 	grep 'FAIL the constraints' $(ECO_BUILD)/logs/port_budgets.log
 
 # the revision's whole sign-off and its own checks
-eco-signoff: eco $(ECO_BUILD)/handoff/concentrator_pins.csv
+eco-signoff: eco $(ECO_BUILD)/handoff/concentrator_pins.csv $(ECO_BUILD)/handoff/concentrator_spares.csv
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-touched eco-clock-tree eco-port-budgets
 	$(MAKE) --no-print-directory equiv scan DFT_STAGE=12_final FLOW_BUILD=$(ECO_BUILD) DFT_BUILD=build/dft_eco

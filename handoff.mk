@@ -16,7 +16,7 @@ HANDOFF_TOLERANCE_PCT := 2
 HANDOFF_RECORD := runs/signoff.csv
 TIMING_RUN := sta -no_splash -exit
 
-.PHONY: handoff handoff-check handoff-check-fails $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) handoff-check-$(r))
+.PHONY: handoff handoff-check handoff-check-fails spare-lists $(foreach r,$(HANDOFF_REVISIONS),handoff-$(r) handoff-check-$(r))
 
 # The ECO revision's layout is made from the base's by its own stages, which run first.
 handoff: handoff-concentrator eco
@@ -24,6 +24,9 @@ handoff: handoff-concentrator eco
 
 handoff-check: handoff-check-concentrator eco
 	$(MAKE) --no-print-directory handoff-check-concentrator_eco
+
+spare-lists: build/concentrator/handoff/concentrator_spares.csv eco
+	$(MAKE) --no-print-directory build/concentrator_eco/handoff/concentrator_spares.csv
 
 # one revision: $(1) is its name, which is also that of its build folder and sign-off configuration
 define handoff_revision
@@ -62,7 +65,7 @@ $$(HANDOFF_PINS_$(1)) &: build/$(1)/12_final.odb build/$(1)/handoff/concentrator
 
 build/$(1)/handoff/concentrator_spares.csv: build/$(1)/12_final.def flow/spare_list.py
 	@mkdir -p $$(@D)
-	python3 flow/spare_list.py $$< $$@ --prefix spare_
+	python3 flow/spare_list.py $$< $$@ --prefix spare_ --macro-lef $$(wildcard build/$(1)/macros/*.lef)
 
 # excerpt of the last sign-off run of this revision
 build/$(1)/handoff/concentrator_signoff.txt: build/$(1)/12_final.def FORCE

@@ -10,6 +10,7 @@ steps=(
   "bench-broken"
   "bench-load-wins"
   "gds"
+  "fill-report"
   "check-floorplan"
   "check-floorplan-fails"
   "check-edge-feeds"
@@ -30,10 +31,12 @@ steps=(
   "eco-touched-fails"
   "eco-clock-tree"
   "eco-clock-tree-fails"
+  "metal-trial"
   "eco-port-budgets"
   "eco-port-budgets-fails"
   "handoff-check"
   "handoff-check-fails"
+  "spare-lists"
 )
 
 passed=0

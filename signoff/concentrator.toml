@@ -65,3 +65,7 @@ built = "build/concentrator/handoff/concentrator_pins.csv"
 [[rebuilt]]
 committed = "doc/pins_base.rst"
 built = "build/concentrator/handoff/concentrator_pins.rst"
+
+[[rebuilt]]
+committed = "doc/spares_base.csv"
+built = "build/concentrator/handoff/concentrator_spares.csv"

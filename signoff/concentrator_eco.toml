@@ -15,6 +15,10 @@ built = "build/concentrator_eco/handoff/concentrator_pins.csv"
 committed = "doc/pins_eco.rst"
 built = "build/concentrator_eco/handoff/concentrator_pins.rst"
 
+[[rebuilt]]
+committed = "doc/spares_eco.csv"
+built = "build/concentrator_eco/handoff/concentrator_spares.csv"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/concentrator_eco/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
