@@ -479,6 +479,239 @@ which reach the macros' met4 supply pins and run out to the west and east edges,
 joins them. Signals use met1 to met4. Static drop is at most 3% per rail at
 the slow corner, with 4 mW for each 512x32 and 3 mW for each 256x32.
 
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+Every gap in the standard-cell rows takes the kit's decoupling cells, the largest that fits first
+(``decap_12``, 8, 6, 4 and 3), and plain fill only where no decap fits, which is a gap of one or two
+sites. A one-site fill stands on each side of every tie cell, because a decap beside a tie cell breaks
+the nitride poly cut spacing. The decaps are placed before detailed routing, so the router sees them
+like any other cell, and later repairs that take their room refill around themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+   * - ``decap_12``
+     - 123,281
+     - 1,850,990
+   * - ``decap_8``
+     - 35,258
+     - 352,919
+   * - ``decap_6``
+     - 9,539
+     - 71,611
+   * - ``decap_4``
+     - 13,712
+     - 68,626
+   * - ``decap_3``
+     - 32,544
+     - 122,157
+   * - all decaps
+     - 214,334
+     - 2,466,303
+   * - ``fill_2`` and ``fill_1``
+     - 37,643
+     - 63,027
+
+The free row area (rows less cells, taps and spares) is 2,529,330 um2, so the decaps take 97.5% of it
+(``make fill-report`` on layout r18). Their leakage at the slow corner is 0.76 uW by the kit's Liberty,
+which is small against the block's power (run record "Decap fill and spare cells").
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix found after the base layers are frozen be made in the metal layers alone.
+They stand in groups. Each group holds one tie cell (``conb_1``) and 13 cells in the synthesised
+netlist's own function mix, at drive 2 where the kit has it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - share of the synthesised cells
+     - spares in a group
+     - master
+   * - flip-flop (the design's scan flop)
+     - 23.4%
+     - 3
+     - ``sdfxtp_1``
+   * - NAND
+     - 17.5%
+     - 2
+     - ``nand2_2``
+   * - OR-AND-invert
+     - 13.5%
+     - 1
+     - ``o21ai_2``
+   * - AND-OR-invert
+     - 9.7%
+     - 1
+     - ``a21oi_2``
+   * - inverter
+     - 8.1%
+     - 1
+     - ``inv_2``
+   * - NOR
+     - 6.8%
+     - 1
+     - ``nor2_2``
+   * - XNOR
+     - 3.2%
+     - 1
+     - ``xnor2_2``
+   * - XOR
+     - 2.8%
+     - 1
+     - ``xor2_2``
+   * - buffer
+     - 0.8% (repair adds about 10,000 more)
+     - 1
+     - ``buf_4``
+   * - two-input multiplexer
+     - under 0.1%
+     - 1
+     - ``mux2_2``
+
+The shares count the 75,884 cells of the synthesised netlist. The remaining 14% (AND-OR, adders, AND,
+OR) is built from the listed functions. Every function gets one spare, and the flops and the NANDs
+take the rest.
+
+Every spare input is tied low by its group's tie cell through routed metal, so that a metal change can
+free it, and every output is open. Spare flops have their clock, data and scan pins tied as well. They
+are outside the scan chains and off the clock tree, which every ECO here keeps as it is. A fix that
+needs a register joins a spare flop's clock pin to the nearest leaf net of the tree in metal, lists that
+flop as an exception to the frozen clock tree with its reason, and must then show with the clock check
+that insertion delay, skew and the port register offsets stay within their limits. Names carry the group
+and the function, as in ``spare_g07_nand2_1`` and the tie ``spare_g07_tie_0`` with its net
+``spare_g07_tie_lo``.
+
+A fix runs from the logic to a group and back to a register. The way back is driven by a spare, and it
+must keep the design-wide transition limit of 0.5 ns at the slow corner. With 0.168 fF/um of wire (the
+mean of met1 to met4) and 2 fF for the register pin, the spares reach that limit at these lengths
+(``make spare-drive``, input transition 0.5 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - load at 0.5 ns
+     - wire at 0.5 ns
+     - delay over 300 um
+     - transition over 300 um
+   * - ``inv_2``
+     - 67.5 fF
+     - 390 um
+     - 0.52 ns
+     - 0.41 ns
+   * - ``nand2_2``
+     - 58.5 fF
+     - 336 um
+     - 0.58 ns
+     - 0.46 ns
+   * - ``mux2_2``
+     - 60.1 fF
+     - 346 um
+     - 1.07 ns
+     - 0.44 ns
+   * - ``buf_4``
+     - 113.9 fF
+     - 666 um
+     - 0.54 ns
+     - 0.25 ns
+   * - ``nor2_2``
+     - 25.8 fF
+     - 142 um
+     - 0.94 ns
+     - 0.92 ns
+   * - ``a21oi_2``, ``o21ai_2``, ``xor2_2``
+     - 23.3 to 23.4 fF
+     - 127 um
+     - 1.01 to 1.04 ns
+     - 0.98 to 1.02 ns
+   * - ``xnor2_2``
+     - 21.1 fF
+     - 114 um
+     - 1.06 ns
+     - 1.05 ns
+
+So every register must lie within 300 um of a group's centre, counted along the axes as wires run
+(52 fF with the pin). The inverter, NAND, multiplexer and buffer then drive the way back alone, in 0.52
+to 1.07 ns, and the weaker gates drive it through the group's inverter or buffer, about 0.55 ns more.
+A fix of one gate and a buffer thus costs a path about 1.6 ns of the 8.928 ns period.
+
+Groups are placed after global placement. A first 56 follow the logic (k-medians over every placed logic
+cell, so that each region gets groups in proportion to the cells it holds), each edge strip that holds
+logic gets one at its cells' median, and more are added until every register lies within 280 um of a
+group. The 20 um left over covers legalisation. No group stands in the 80 um gap between a lane's two
+macros, where the macros' pins crowd the routing. In a trial layout with groups there, one net in such
+a gap took a 2 mm detour and broke the transition limit at sign-off. A site there moves to the channel at the nearer end of the gap, and the groups at both ends
+cover the gap's registers. The floorplan check measures the rule on the placed layout, with each group's
+full mix and ties, and refuses a layout with one group removed.
+
+On layout r18 there are 71 groups (994 spare cells, 1% of the placed cells), and the farthest register
+lies 271.6 um from its group. Groups and logic cells by region (``make handoff``, spare list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - logic cells
+     - share
+     - groups
+     - share
+   * - gap between the lane pairs (event builder, command domain, FIFO heads)
+     - 34,625
+     - 34.0%
+     - 20
+     - 28.2%
+   * - lane 0 channels
+     - 12,901
+     - 12.7%
+     - 10
+     - 14.1%
+   * - lane 1 channels
+     - 12,549
+     - 12.3%
+     - 8
+     - 11.3%
+   * - lane 2 channels
+     - 14,055
+     - 13.8%
+     - 8
+     - 11.3%
+   * - lane 3 channels
+     - 11,940
+     - 11.7%
+     - 9
+     - 12.7%
+   * - lane 4 channels
+     - 8,428
+     - 8.3%
+     - 6
+     - 8.5%
+   * - lane 5 channels
+     - 7,022
+     - 6.9%
+     - 8
+     - 11.3%
+   * - west strip
+     - 326
+     - 0.3%
+     - 1
+     - 1.4%
+   * - east strip
+     - 83
+     - 0.1%
+     - 1
+     - 1.4%
+
+A lane's region is its macro row between the lane pair's outer edges, down to the middle of the channel
+below and up to the middle of the channel above (all of C0 for lanes 0 and 1, all of C3 for lanes 4 and
+5).
+
 Revision after the uplink move
 ------------------------------
 
@@ -508,5 +741,20 @@ which leaves about 2 ns for the roughly 1,900 um (Manhattan) from the flops in t
 so those nets need buffers but no new register stage. The base is closed at nearly the move's budgets
 already, because its own constraints use 50% and 65% (the lane figure is 36 ps short of 4.5 ns), so the
 move only buffers, resizes and moves cells on the uplink's nets. No clock cell is added, moved or
-resized, and at most 2,000 cells are added or moved.
+resized, no spare cell is used or moved, and at most 2,000 cells are added or moved. Decaps and fill
+give way only where a new or moved cell stands, and keep their names elsewhere.
+
+Metal-only changes
+------------------
+
+A later logic fix is made in the metal layers of a copy of a routed revision. The change names spare
+cells by group and function, frees their inputs from the tie net, joins them to the design's nets and
+moves the driven pins. Only the changed nets, the tie nets that lose a pin among them, are routed again.
+No cell is placed, moved or sized, and the decaps and fill stay as they are, so every base layer is
+unchanged. The stage stops when a cell differs from the start, or when the router's DRC or antenna
+check finds a fault; a fault that needs a diode or a moved cell cannot be mended in metal.
+
+The sign-off command's frozen check with every base layer kept must pass on the result, as must the
+rest of the sign-off for a revision that ships. The stage was tried on a scratch copy of the base
+(run record "Metal-only change trial").
 
