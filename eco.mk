@@ -66,7 +66,7 @@ $(ECO_BUILD)/eco_finish.stamp: $(ECO_BUILD)/eco_route.odb FORCE
 # The base's finish stage, started from the revision's routed database.
 $(ECO_BUILD)/eco_finish.done: $(ECO_BUILD)/eco_finish.stamp
 	rm -f $@
-	ECO_START=eco_route FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/finish.tcl > /dev/null 2>&1 \
+	FINISH_START=eco_route FINISH_UPLINK_MOVE=1 FLOW_BUILD=$(ECO_BUILD) $(LAYOUT_RUN) -log $(ECO_BUILD)/logs/eco_finish.log flow/finish.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
 	@grep '^12_final: ' $(ECO_BUILD)/logs/eco_finish.log
 	$(eco_adopt)
@@ -169,7 +169,8 @@ METAL_REGISTER ?= u_event_builder.enable_delay\[1\]\[1\]$$_DFF_P_
 eco-metal: $(METAL_BUILD)/12_final.odb
 
 $(METAL_BUILD)/metal.stamp: FORCE
-	$(call content_stamp,$@,$(METAL_BASE)/12_final.odb flow/eco_metal.tcl $(METAL_EDIT) $(ECO_COMMON))
+	$(call content_stamp,$@,$(METAL_BASE)/12_final.odb flow/eco_metal.tcl flow/finish.tcl $(wildcard tools/hooks/finish.tcl) \
+	  $(METAL_EDIT) $(ECO_COMMON))
 
 $(METAL_BUILD)/12_final.odb: $(METAL_BUILD)/metal.stamp
 	@mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports $(METAL_BUILD)/macros
@@ -178,7 +179,11 @@ $(METAL_BUILD)/12_final.odb: $(METAL_BUILD)/metal.stamp
 	METAL_EDIT=$(METAL_EDIT) METAL_REGISTER='$(METAL_REGISTER)' FLOW_BUILD=$(METAL_BUILD) \
 	  $(LAYOUT_RUN) -log $(METAL_BUILD)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(METAL_BUILD)/logs/eco_metal.log; exit 1; }
-	@grep '^metal trial\|^eco metal\|^12_final' $(METAL_BUILD)/logs/eco_metal.log
+	@grep '^metal trial\|^eco metal' $(METAL_BUILD)/logs/eco_metal.log
+	FINISH_START=metal_route FLOW_BUILD=$(METAL_BUILD) \
+	  $(LAYOUT_RUN) -log $(METAL_BUILD)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/logs/finish.log; exit 1; }
+	@grep '^12_final' $(METAL_BUILD)/logs/finish.log
 
 # the trial on the base, with the sign-off command's check that every base layer is as it was
 metal-trial: eco-metal

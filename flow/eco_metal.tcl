@@ -35,19 +35,4 @@ if {[placement_snapshot] ne $before} {
     error "eco metal: the cells differ from the start"
 }
 
-set drc_report $build_dir/reports/final_drc.txt
-drt::check_drc -output_file $drc_report
-set channel [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-if {$markers > 0} {
-    error "eco metal: $markers router DRC violations in $drc_report"
-}
-set antenna_nets [check_antennas -report_file $build_dir/reports/final_antennas.txt]
-if {$antenna_nets > 0} {
-    error "eco metal: $antenna_nets nets break the antenna rules"
-}
-
-save_stage 12_final
-extract_corners 12_final
-report_corners 12_final
+save_stage metal_route

@@ -1,8 +1,11 @@
 source flow/corners.tcl
 set start 11_detail_route
-if {[info exists ::env(ECO_START)]} {
+if {[info exists ::env(FINISH_START)]} {
+    set start $::env(FINISH_START)
+}
+set uplink_move [info exists ::env(FINISH_UPLINK_MOVE)]
+if {$uplink_move} {
     source flow/eco.tcl
-    set start $::env(ECO_START)
 }
 open_corners $start
 
@@ -36,6 +39,6 @@ if {$antenna_nets > 0} {
 save_stage 12_final
 extract_corners 12_final
 report_corners 12_final
-if {[info exists ::env(ECO_START)]} {
+if {$uplink_move} {
     report_ports 12_final
 }

@@ -24,7 +24,7 @@ if {$::env(MOVE_CELLS) eq "clock"} {
 } else {
     set cells {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE"} {
+        if {[[$inst getMaster] getType] eq "CORE" && ![is_fill $inst] && ![is_spare $inst]} {
             lappend cells $inst
         }
         if {[llength $cells] >= $::env(MOVE_CELLS)} break
