@@ -195,7 +195,7 @@ revision). It builds the ECO revision's layout first, from the base's, with the 
    * - ``concentrator.lef``
      - pins, and obstructions over the whole block on li1 to met5
    * - ``concentrator.v``
-     - netlist without fill and tap cells, with no supply connections
+     - netlist without decap, fill and tap cells, with no supply connections
    * - ``concentrator_<corner>.spef``
      - parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``concentrator_<corner>.lib``
@@ -204,8 +204,16 @@ revision). It builds the ECO revision's layout first, from the base's, with the 
      - constraints of each mode
    * - ``concentrator_pins.csv``, ``concentrator_pins.rst``
      - edge, layer, position, width, clock and budget of every signal pin
+   * - ``concentrator_spares.csv``
+     - group, instance, master, position and orientation of every spare cell
    * - ``concentrator_signoff.txt``
      - verdict, main figures and checks of the revision's last sign-off run
+
+The netlist holds the spare cells (names ``spare_g<group>_<function>_<index>``), each with its inputs on
+its group's tie net and its outputs open, so a top-level netlist check sees them as cells without loads.
+Both revisions hold the same spares in the same places, and the committed lists (``doc/spares_base.csv``
+and ``doc/spares_eco.csv``) equal the built ones. The rows are filled with decap cells, which the
+netlist leaves out like fill.
 
 The timing models carry the block's 5% derates, and 10% on the SRAMs, inside their arcs, so the top
 level should not derate the block again. The SRAMs have typical views only, which every corner's model
@@ -214,10 +222,11 @@ uses. Each model is written in a session with only its own corner loaded.
 The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
 derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
 register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
-mean clock arrival in a session of the router at the slow corner. For the base revision on layout r14
-these are ``gen_lane[4].u_lane.u_fifo.entry_sent[3][7]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_command_fifo.words[5][5]$_DFFE_PP_/CLK`` for ``cmd_clk``, and the ECO revision, whose clock tree is
-the base's, gives the same two. ``at_mean_arrival`` picks its pin again at each corner, so at the fast
+mean clock arrival in a session of the router at the slow corner. For the base revision on layout r18
+these are ``gen_lane[0].u_lane.u_cluster.u_divider.divisor[53]$_DFF_P_/CLK`` for ``clk`` and
+``u_command_fifo.words[7][10]$_DFFE_PP_/CLK`` for ``cmd_clk``. The ECO revision, with the base's clock tree but
+its own extraction, gives ``gen_lane[3].u_lane.u_cluster.u_divider.payload[22]$_DFF_P_/CLK`` for ``clk``
+and the same ``cmd_clk`` pin. ``at_mean_arrival`` picks its pin again at each corner, so at the fast
 corner it may pick another register; on layout r10 that register's clock arrived 0.023 ns earlier than
 the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
 lane inputs and 65% on the uplink for the base, 4.5 ns and 5.8 ns for the ECO revision.
@@ -237,7 +246,7 @@ and the check compares a slack for each mode and corner as well where the record
 ``make handoff-check-fails`` shows the check refusing a copy of the functional SDC with the uplink budget
 raised to 95%, and a copy that sources another file.
 
-On layout r14 the check gave these slacks (ns):
+On layout r18 the check gave these slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +257,23 @@ On layout r14 the check gave these slacks (ns):
      - hold
    * - functional
      - ss
-     - +0.219
-     - +0.387
+     - +0.156
+     - +0.346
    * - functional
      - ff
-     - +1.960
-     - +0.118
+     - +1.935
+     - +0.081
    * - shift
      - ss
-     - +13.640
-     - +0.387
+     - +13.606
+     - +0.346
    * - shift
      - ff
-     - +17.804
-     - +0.088
+     - +17.777
+     - +0.076
 
-Against run s6, the worst setup slack is 0.124 ns lower (+0.343 in the record) and the worst hold
-slack 0.035 ns higher (+0.053), both within the tolerance. The hand-off SPEF is the router's own
-extraction, on which the flow's final report reads the same +0.219 ns, while the sign-off command
-extracts the parasitics afresh. With the uplink budget raised to 95%, the functional setup slack fell
-to -2.290 ns and the check failed.
+Against run s10, the worst setup slack is 0.149 ns lower (+0.304 in the record) and the worst hold
+slack 0.024 ns higher (+0.052), both within the tolerance. The hand-off SPEF is the router's own
+extraction, on which the flow's final report reads the same +0.155 ns, while the sign-off command
+extracts the parasitics afresh. On layout r14, with the uplink budget raised to 95%, the functional
+setup slack fell to -2.290 ns and the check failed.

@@ -269,3 +269,83 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.021 (with repair)
      - release.rst
+   * - r15
+     - uncommitted trial
+     - GDS, 91 spare groups at 200 um, decaps
+     - +0.139
+     - 0.00
+     - +0.101
+     - -
+     - 0
+     - -
+     - spares_decap.rst
+   * - r16
+     - uncommitted trial
+     - GDS, 110 groups
+     - +0.101
+     - 0.00
+     - +0.072
+     - -
+     - 0
+     - -
+     - spares_decap.rst
+   * - r17
+     - uncommitted trial
+     - GDS, 112 groups, some in the lane gaps; sign-off trial: electrical failed
+     - +0.021
+     - 0.00
+     - +0.063
+     - -
+     - 0
+     - -
+     - spares_decap.rst
+   * - r18
+     - c457b30
+     - GDS, 71 groups at 300 um, none in the lane gaps
+     - +0.155
+     - 0.00
+     - +0.081
+     - 0 (117 congestion entries)
+     - 0
+     - 1.033 (with repair)
+     - spares_decap.rst
+   * - s10
+     - 1292bd9
+     - whole sign-off of r18: SIGNOFF PASS
+     - +0.304
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - signoff_r18.rst
+   * - e3
+     - c457b30 on r18
+     - uplink move, GDS
+     - +0.004
+     - 0.00
+     - +0.081
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - m1
+     - d8848f7 on r18
+     - metal-only change trial: frozen base layers PASS
+     - +0.155
+     - 0.00
+     - +0.081
+     - -
+     - 0
+     - -
+     - metal_trial.rst
+   * - s11
+     - 5b51fd7
+     - whole sign-off of e3: SIGNOFF PASS
+     - +0.202
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - eco.rst

@@ -213,3 +213,92 @@ added and moved), rerouted 80 nets, left the worst output path at +0.078 ns and 
 +0.016 ns, and its clock network (2,088 cells) equalled r10's. Sign-off's ``--only
 lock,design,frozen,timing`` run on it passed all 11 checks, with the frozen check counting the same
 cells and 88 nets rerouted.
+
+Run e3 on r18 (release 1.1)
+---------------------------
+
+Run e3 is the move made again by ``make eco`` on the base r18, which holds decaps and spare cells, with
+the stages of commit c457b30. The stages now take the decaps and fill out while they legalise a new or
+moved cell and put each back with its name where no changed cell stands, and they finish with the
+base's finish script. The pins went to the same places as on r14.
+
+After the pins moved, the flow read the outputs at +0.184 ns and the inputs at +0.227 ns. The repair
+then buffered 17 long nets to the new pins for the slew limit, resized 2 cells for it and 11 for
+timing, and left the outputs at +0.100 ns in its own estimate, but at +0.004 ns after routing and
+extraction. That is the flow's reading with both corners in one session, which was 0.24 ns below
+sign-off's for e2 (above) and is 0.20 ns below it for e3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e2 on r14
+     - e3 on r18
+   * - cells added, moved, resized, removed
+     - 13, 2, 3, 0
+     - 17, 3, 12, 0
+   * - cells added and moved (at most 2,000)
+     - 15
+     - 20
+   * - nets rerouted, added
+     - 39, 13
+     - 52, 17
+   * - decap and fill cells displaced, added around the change
+     - (plain fill, refilled)
+     - 22, 19
+   * - spare cells used or moved
+     - (none in the base)
+     - 0 of 994
+   * - lane, uplink in, uplink out setup at 4.5 / 5.8 ns, flow (ns)
+     - +1.142, +0.290, +0.049
+     - +1.285, +0.213, +0.004
+   * - clock network equal to the base's
+     - 2,183 cells, 2,184 nets, 17,814 sinks
+     - 1,954 cells, 1,954 nets, 17,812 sinks
+
+``make eco-touched`` passed (``PASS 20 cells added or moved, at most 2000; 0 of 994 spare cells used or
+moved``), and ``make eco-touched-fails`` showed it refusing a copy with 2,001 logic cells moved and one
+with a spare cell moved by a site. ``make eco-clock-tree`` found the clock network equal to r18's and
+the clock check's figures equal line for line. ``make eco-port-budgets`` passed at 4.5 and 5.8 ns. The
+routed netlist is equivalent to the RTL (eqcheck ``EQUIVALENT``) and the scan bench shifted 18,044 bits
+through the eight chains.
+
+Run s11 was the sign-off command's whole run of ``signoff/concentrator_eco.toml``, with ``--record``,
+on e3 from the tree of commit 5b51fd7 (the ECO stages of c457b30). A first start was stopped after 20
+minutes, because the committed pin lists of the revision still held e2's pin order and the rebuilt check
+failed on them. The run took 37 minutes with 12 cores::
+
+    PASS  lock         1 of 1 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PASS concentrator_eco: 31 passed; not applicable: levels, faults, record
+
+The frozen check found logic, clock tree, outline and ports unchanged against r18's final DEF and
+counted 17 cells added, 3 moved, 12 resized, 0 removed and 69 nets rerouted; the goal on cells added
+and moved read 20 (at most 2,000). Sign-off's worst setup slack is the output path to ``up_data[23]``,
++0.202 ns, and the input path from ``up_ready`` reads +0.224 ns. Hold is +0.052 ns (shift mode, fast
+corner), as on r18. IR drop 0.24% and 0.23%, 66.1 mW, 4.31 m of wire and 102,950 placed cells.

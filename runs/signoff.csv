@@ -1,30 +1,30 @@
 name,figure,value
 concentrator,bench_event_cycles,255.86
-concentrator,cell_area_um2,1.02139e+06
+concentrator,cell_area_um2,1.03309e+06
 concentrator,core_area_um2,6.72931e+06
 concentrator,die_area_um2,6.84266e+06
 concentrator,excepted_endpoints,660
 concentrator,exceptions,18
-concentrator,hold_slack_ns,0.052818
+concentrator,hold_slack_ns,0.052011
 concentrator,max_delays_ns,68.928
 concentrator,period_ns,8.928
-concentrator,power_mw,66.7082
-concentrator,setup_slack_ns,0.342524
+concentrator,power_mw,66.0784
+concentrator,setup_slack_ns,0.304479
 concentrator,synth_cells,75884
 concentrator,timed_endpoints,72654
-concentrator,wire_length_um,4.31254e+06
+concentrator,wire_length_um,4.29946e+06
 concentrator_eco,bench_event_cycles,255.86
-concentrator_eco,cell_area_um2,1.02146e+06
-concentrator_eco,cells_touched,15
+concentrator_eco,cell_area_um2,1.03321e+06
+concentrator_eco,cells_touched,20
 concentrator_eco,core_area_um2,6.72931e+06
 concentrator_eco,die_area_um2,6.84266e+06
 concentrator_eco,excepted_endpoints,660
 concentrator_eco,exceptions,18
-concentrator_eco,hold_slack_ns,0.05282
+concentrator_eco,hold_slack_ns,0.052011
 concentrator_eco,max_delays_ns,68.928
 concentrator_eco,period_ns,8.928
-concentrator_eco,power_mw,66.7117
-concentrator_eco,setup_slack_ns,0.271158
+concentrator_eco,power_mw,66.0819
+concentrator_eco,setup_slack_ns,0.202331
 concentrator_eco,synth_cells,75884
 concentrator_eco,timed_endpoints,72654
-concentrator_eco,wire_length_um,4.32061e+06
+concentrator_eco,wire_length_um,4.30746e+06
