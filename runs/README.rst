@@ -349,3 +349,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033 (with repair)
      - eco.rst
+   * - s12
+     - ad6ea47, clean clone
+     - make signoff with the release bars, base r18: SIGNOFF PASS
+     - +0.304
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - release.rst
+   * - s13
+     - ad6ea47, clean clone
+     - make signoff with the release bars, ECO e3: SIGNOFF PASS
+     - +0.202
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - release.rst

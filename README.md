@@ -17,8 +17,9 @@ on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold deca
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
 metal-only change stage was tried on a copy of the base (runs/metal_trial.rst). Both revisions are
 signed off. The sign-off command's whole run on each ended in SIGNOFF PASS (s10 on the base layout r18,
-s11 on the ECO layout e3, both with `--record`); the release run with the release bars from a clean
-checkout is in progress. The figures below come from those runs, recorded
+s11 on the ECO layout e3, both with `--record`), and so did `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit ad6ea47 (s12 and s13, with the release bars), which rebuilt both layouts
+byte for byte and passed the project's own checks on each (runs/release.rst). The figures below come from those runs, recorded
 in [runs/](runs/README.rst).
 
 | target | limit | base (r18) | ECO (e3) | run |
@@ -59,8 +60,9 @@ revision to 4.5 and 5.8 ns and fails when a group misses them or when the constr
 
 ## Status
 
-Release 1.1 in preparation: the figures come from the record runs s10 and s11 at commits 1292bd9 and
-5b51fd7, whose layout stages are those of commit c457b30. Release 1.0 (commit e71f4f8, runs/release.rst) stays buildable from its commit.
+Release 1.1: the figures come from commit ad6ea47 and the runs above (the record runs s10 and s11 ran on
+the same layouts, whose stages are those of commit c457b30); later commits change only documents and
+records. Release 1.0 (commit e71f4f8, runs/release.rst) stays buildable from its commit.
 RTL freeze: commit 67cb4e0. The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by
 2050.88 um) is a goal of the specification's limits.
 
@@ -113,7 +115,8 @@ spare, supply feed, stage, clock and port-budget checks, the early sign-off, the
 reset checks on the routed netlist, the ECO revision through detailed routing and finishing with its
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
 command's frozen check, the hand-off check of both revisions and their spare lists, and ends with a
-count of passed and failed steps. CI runs it through `.ci/run` with an empty HOME.
+count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit ad6ea47 with an empty HOME it
+passed all 33 steps in 20 min 4 s, while the release run shared the machine.
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
 project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
 bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top
