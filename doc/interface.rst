@@ -374,7 +374,7 @@ Lane registers (address bit 8 clear, lane code selects the lane):
      - ``STATUS``
      - ro
      - 0x0002
-     - bit 0 active, bit 1 drained, bit 2 absent (marked by the event builder)
+     - bit 0 active, bit 1 drained, bit 2 absent (marked by the event builder), bit 3 ``OVERFLOW``
    * - 0x05
      - ``ACCESS_DROPS``
      - ro
@@ -385,6 +385,31 @@ Lane registers (address bit 8 clear, lane code selects the lane):
 is drained. Otherwise the write is discarded and ``ACCESS_DROPS`` counts it. A pedestal read to a lane that
 is enabled or not drained is refused with the error bit and counted. Register reads are always answered.
 A write with lane code 7 is applied to each lane as if sent to it alone.
+
+``OVERFLOW`` (``STATUS`` bit 3) tells the slow control that a lane lost clusters, without parsing the uplink
+and also while the uplink is held. It is set in the cycle in which the lane drops a cluster because its
+record FIFO is full: each drop that a status word counts in its ``clusters dropped`` field sets it, also
+once that count is held at 255. It stays set until a write to the lane's ``CONTROL`` (any data; a write
+with lane code 7 clears it in every lane) or a core reset. ``cmd_rst_n`` alone keeps it. It reads as the
+other ``STATUS`` bits do, whether the lane is enabled or not and drained or not.
+
+Edges below are rising edges of ``clk``, counted from the edge at which the command decoder takes the
+packet's last word from the command FIFO (the header of a read, the data word of a write), which is edge 3
+or 4 after the ``cmd_clk`` edge at which that word is taken at the port (section Trigger load timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - edge
+   * - a ``STATUS`` read samples bits 0, 1, 3 (active, drained, ``OVERFLOW``) as they stand after
+     - 3
+   * - a ``CONTROL`` write takes effect: ``ENABLE`` written, ``OVERFLOW`` cleared
+     - 2
+
+A drop takes effect at the edge at which the lane counts the cluster as dropped, and the flag is 1 after
+that edge.
 
 Global registers (address bit 8 set):
 
@@ -529,6 +554,15 @@ Where requests meet
      - both take effect
    * - a broadcast write with some lanes running
      - written to each disabled, drained lane; refused and counted in each other
+   * - a dropped cluster and a clearing ``CONTROL`` write at one edge
+     - ``OVERFLOW`` is set after that edge, so no drop goes unseen
+   * - a dropped cluster and a ``STATUS`` read
+     - a drop at edge 3 of the read or before is read as 1; one at edge 4 or later is seen by the next read
+   * - a ``STATUS`` read and a clearing write on one lane
+     - cannot meet: the decoder executes one packet at a time, so a read after the write reads the flag
+       cleared, unless a cluster dropped after edge 2 of the write
+   * - a core reset and a dropped cluster
+     - the reset wins: ``OVERFLOW`` is 0 after it
 
 Trigger load timing
 ~~~~~~~~~~~~~~~~~~~
@@ -658,3 +692,18 @@ with a margin of 2.8. A shorter pulse is outside this specification.
 
 After the pin rises, the port opens within ``3 Tc`` of the core side's release, and at most
 ``5 Tc + 3 Tk`` after the rising pin.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - release
+     - change
+   * - 1.2
+     - ``STATUS`` bit 3, ``OVERFLOW``, set by each cluster dropped for a full record FIFO and cleared by a
+       write to ``CONTROL``, on the change request "the lane overflow flag": the slow control must see that
+       a lane lost clusters without parsing the uplink, also while the uplink is held. Nothing else changed.
+

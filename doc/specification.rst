@@ -131,7 +131,7 @@ Every register has at most one clock gate between it and the root. Each lane has
    * - lane macro branch
      - enable bit, or lane active, or lane not drained, or configuration access pending, or core reset
      - both SRAM clocks, port 0 address and data registers, the port 0 read capture flops, lane
-       configuration registers
+       configuration registers, the ``OVERFLOW`` flag
    * - lane logic branch
      - enable bit, or lane active, or lane not drained, or core reset
      - every other lane register except the record FIFO rows
@@ -319,6 +319,10 @@ Record FIFO and status queue
 
 The record FIFO holds 16 cluster records, each of two words with the 4-bit event tag of its event. Lanes
 are never back-pressured. A cluster that finds the FIFO full is dropped and counted in the event's status.
+Each such drop also sets the lane's ``OVERFLOW`` flag (interface specification, section Registers), which
+runs on the lane macro branch: that branch is open whenever a cluster can drop, since the lane is not
+drained then, and through every configuration access, so the flag is set, cleared and read with the logic
+branch closed as well.
 
 The status queue holds the status of four events. Each event reserves an entry when it starts, at its
 strip marked first. When no entry is free, the lane drops the whole event, writes none of its records and
@@ -757,4 +761,45 @@ check finds a fault; a fault that needs a diode or a moved cell cannot be mended
 The sign-off command's frozen check with every base layer kept must pass on the result, as must the
 rest of the sign-off for a revision that ships. The stage was tried on a scratch copy of the base
 (run record "Metal-only change trial").
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - release
+     - change
+     - request and reason
+   * - 1.2
+     - lane register ``STATUS`` gains bit 3, ``OVERFLOW`` (interface specification, section Registers)
+     - change request "the lane overflow flag": the system's slow control must see that a lane lost
+       clusters without parsing the uplink, for instance while the uplink is held. Made in metal on both
+       revisions of release 1.1 (section The overflow flag in metal).
+
+Nothing else changed: record formats, the other registers, ports, budgets and latencies are those of
+release 1.1.
+
+The overflow flag in metal
+--------------------------
+
+Release 1.2 adds ``OVERFLOW`` to the routed layouts of release 1.1, the base r18 and the revision after
+the uplink move e3, by the metal-only change stage and one change script for both. Both layouts are first
+rebuilt byte for byte from committed files. Their netlist comes from the RTL of release 1.1, which the
+Makefile takes from the repository's history at commit ad6ea47 (``git archive``), so a checkout with that
+history builds them; the RTL in ``rtl/`` is that of release 1.2.
+
+In each lane the flag needs one register and a few gates, taken from the spare groups nearest the nets
+that they join:
+
+* the register, a spare flop whose clock pin joins the nearest leaf net of the lane's macro branch tree
+  (section Spare cells); the clock tree check lists it as the only exception;
+* its next state, ``not reset and (drop or (flag and not clear))``, from the existing nets of the record
+  FIFO's write request and full count, the clear condition of ``CONTROL`` and the lane's reset;
+* a multiplexer into the existing data input of read bit 3, selected where the read address is ``STATUS``.
+
+The script finds every existing net by its function over named registers (the address, stage and access
+registers of the lane's configuration port), in each layout, and stops when a lane has no such net. The
+spare flops stay off the scan chains: their data path is not tested by scan.
 

@@ -136,6 +136,29 @@ module lane #(
     end
   end
 
+  // OVERFLOW (STATUS bit 3): set by each cluster that the record FIFO drops, cleared by a write to
+  // CONTROL or a core reset; a drop in the cycle of a clearing write leaves it set. It runs on the
+  // macro branch, whose gate is open whenever a cluster can drop (the lane is not drained then) and
+  // through every configuration access.
+  logic overflow;
+  logic overflow_clear;
+  logic cluster_dropped;
+
+  assign overflow_clear = register_write & (cfg_addr_q == 9'h000);
+
+  always_ff @(posedge macro_clk) begin
+    if (rst) begin
+      overflow <= 1'b0;
+    end else if (cluster_dropped) begin
+      overflow <= 1'b1;
+    end else if (overflow_clear) begin
+      overflow <= 1'b0;
+    end
+  end
+
+  overflow_kept: assert property (@(posedge macro_clk) disable iff (rst !== 1'b0)
+                                  cluster_dropped && !rst |=> overflow);
+
   always_ff @(posedge macro_clk) begin
     if (cfg_stage[0]) begin
       cfg_error <= refuse;
@@ -148,7 +171,7 @@ module lane #(
       9'h001:  register_value = {2'd0, hit_threshold};
       9'h002:  register_value = {9'd0, min_count};
       9'h003:  register_value = {3'd0, neighbour_factor, 3'd0, seed_factor};
-      9'h004:  register_value = {14'd0, drained, active};
+      9'h004:  register_value = {12'd0, overflow, 1'b0, drained, active};
       9'h005:  register_value = access_drops;
       default: register_value = 16'd0;
     endcase
@@ -413,6 +436,7 @@ module lane #(
     .status_tag    (status_tag),
     .status_word   (status_word),
     .status_pop    (status_pop),
+    .cluster_dropped (cluster_dropped),
     .empty         (fifo_empty)
   );
 

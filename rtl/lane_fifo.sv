@@ -29,6 +29,7 @@ module lane_fifo #(
   output logic [31:0] status_word,
   input  logic        status_pop,
 
+  output logic        cluster_dropped,
   output logic        empty
 );
 
@@ -122,6 +123,9 @@ module lane_fifo #(
 
   assign sent_step    = row_store & (sent_count != 8'd255);
   assign dropped_step = record_write & full & (dropped_count != 8'd255);
+
+  // every dropped cluster, also once the count is held at 255
+  assign cluster_dropped = record_write & full;
   assign sent_next    = sent_count + {7'd0, sent_step};
   assign dropped_next = dropped_count + {7'd0, dropped_step};
 
