@@ -17,19 +17,22 @@ eco-finish: $(ECO_BUILD)/eco_finish.done
 # make the flow rebuild them in this folder stops with an error.
 ECO_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_stitch 8_place 9_cts \
   10_global_route 11_detail_route
-ECO_CHAIN := $(ECO_BUILD)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).odb) \
-  $(foreach m,$(SRAM_MASTERS),$(ECO_BUILD)/macros/$(m).lef $(ECO_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
-ECO_CHAIN_STAMPS := $(foreach s,macros synth $(ECO_STAGES) 12_final,$(ECO_BUILD)/$(s).stamp)
+adopted_chain = $(1)/synth.v $(foreach s,$(ECO_STAGES) 12_final,$(1)/$(s).odb) \
+  $(foreach m,$(SRAM_MASTERS),$(1)/macros/$(m).lef $(1)/macros/$(m)_TT_1p8V_25C.lib)
+adopted_stamps = $(foreach s,macros synth $(ECO_STAGES) 12_final,$(1)/$(s).stamp)
 
 # The flow's own stamps are written by make itself, with every database left as it is, and dated
-# back so that each database counts as made from them.
-define eco_adopt
+# back so that each database counts as made from them. $(1) is the revision's folder, $(2) the layout
+# that it was made from.
+define adopt_stages
 	for stage in $(ECO_STAGES); do \
-	  echo "$$stage of the revision after the uplink move is the base's, in $(ECO_BASE)" > $(ECO_BUILD)/$$stage.odb; \
+	  echo "$$stage of this revision is that of $(2)" > $(1)/$$stage.odb; \
 	done
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_CHAIN)) $(ECO_CHAIN_STAMPS)
-	touch -d @0 $(ECO_CHAIN_STAMPS)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(1) $(addprefix -o ,$(call adopted_chain,$(1))) $(call adopted_stamps,$(1))
+	touch -d @0 $(call adopted_stamps,$(1))
 endef
+
+eco_adopt = $(call adopt_stages,$(ECO_BUILD),$(ECO_BASE))
 
 # The base is read, never made from here: its final database is hashed in the recipe and not named
 # as a prerequisite, so that make leaves the base's own stages alone.
