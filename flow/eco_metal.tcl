@@ -1,5 +1,8 @@
 source flow/corners.tcl
 source flow/spares.tcl
+if {[info exists ::env(METAL_UPLINK_MOVE)]} {
+    source flow/eco.tcl
+}
 open_corners metal_start
 
 proc placement_snapshot {} {
@@ -28,11 +31,21 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 global_route -end_incremental
+# The router's own options for a change that may add no cell, antenna diodes included.
+set metal_route_options {}
+set hook tools/hooks/eco_metal.tcl
+if {[file exists $hook]} {
+    source $hook
+}
 detailed_route -output_drc $build_dir/reports/eco_metal_drc.txt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 {*}$metal_route_options
 
-if {[placement_snapshot] ne $before} {
-    error "eco metal: the cells differ from the start"
+set after [placement_snapshot]
+if {$after ne $before} {
+    set changed [lmap name [dict keys $after] {
+        expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] ? [continue] : $name}
+    }]
+    error "eco metal: the cells differ from the start ([llength $changed], first [lrange $changed 0 2])"
 }
 
 save_stage metal_route
