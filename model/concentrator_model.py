@@ -17,6 +17,22 @@ IDLE_DISABLE = 1024
 BUILDER_QUEUE = 4
 COUNTER_LIMIT = 0xFFFF
 
+# record FIFO depth, and the records that the builder may already hold when the uplink is held
+RECORD_FIFO = 16
+RECORD_SLACK = 4
+
+# A record or status is taken to have left its lane this many cycles after it was written, once the
+# uplink runs.
+DRAIN_CYCLES = 400
+
+# merge of strip j of a chip, and the latest start of its record on up_data, after the chip's last strip
+MERGE_LATENCY = 13
+RECORD_LATENCY = 40
+
+# A disable by silence counts from the write, which acts up to COMMAND_LATENCY cycles before the model
+# applies it, so the active bit is not judged this close to a start or stop.
+TURN_MARGIN = COMMAND_LATENCY + 50
+
 # the first event after a core reset carries tag 0, as its trigger number does
 FIRST_TAG = 0
 
@@ -26,6 +42,10 @@ MIN_COUNT = 0x002
 FACTORS = 0x003
 STATUS = 0x004
 ACCESS_DROPS = 0x005
+
+STATUS_ACTIVE = 0x1
+STATUS_DRAINED = 0x2
+STATUS_OVERFLOW = 0x8
 TRIGGER = 0x100
 COMMAND_ERRORS = 0x101
 EVENTS_DROPPED = 0x102
@@ -269,12 +289,14 @@ class LaneEvent:
     start_cycle: int
     overlong: bool = False
     samples: list = field(default_factory=list)
+    cycles: list = field(default_factory=list)
     truncated: bool = False
     end_cycle: int = -1
     low_count: bool = False
     clusters: list = field(default_factory=list)
     merged: list = field(default_factory=list)
     dropped: bool = False
+    overflowed: bool = False
 
     @property
     def records(self):
@@ -398,6 +420,12 @@ class Concentrator:
         self.current = None
         self.cycle = -1
         self.hazards = []
+        self.overflow = [False] * lanes
+        self.flag_log = [[] for _ in range(lanes)]
+        self.turns = [[] for _ in range(lanes)]
+        self.command_window = None
+        self.pending_reads = []
+        self.finished = False
 
     # configuration
 
@@ -438,14 +466,165 @@ class Concentrator:
         if lane_code >= self.lane_count:
             self._count_error()
             return 0, True
+        if address == STATUS:
+            return self._status_now(lane_code), False
         settings = self.settings[lane_code]
-        state = self.state[lane_code]
         values = {CONTROL: int(self.enabled[lane_code]), HIT_THRESHOLD: settings.hit_threshold,
                   MIN_COUNT: settings.min_count,
                   FACTORS: settings.seed_factor | settings.neighbour_factor << 8,
-                  STATUS: int(state.active) | int(not state.active) << 1,
                   ACCESS_DROPS: self.access_drops[lane_code]}
         return values.get(address, 0), False
+
+    # STATUS read at once, or logged inside a run and settled once every drop is placed
+
+    def _status_now(self, lane):
+        if self.command_window is not None and not self.finished:
+            low, high = self.command_window
+            entry = self._log_flag(lane, "read", low, high)
+            entry["active"] = self.state[lane].active
+            self.pending_reads.append(entry)
+            return entry
+        if self.overflow[lane] is None:
+            self.hazards.append(f"lane {lane}: OVERFLOW read where the model cannot decide the drops")
+        value = STATUS_ACTIVE if self.state[lane].active else STATUS_DRAINED
+        return value | (STATUS_OVERFLOW if self.overflow[lane] else 0)
+
+    def _log_flag(self, lane, kind, low, high):
+        entry = dict(kind=kind, low=low, high=high, order=len(self.flag_log[lane]), lane=lane)
+        self.flag_log[lane].append(entry)
+        return entry
+
+    def _clear_overflow(self, lane):
+        low, high = self.command_window or (self.cycle, self.cycle)
+        self._log_flag(lane, "clear", low, high)
+        self.overflow[lane] = False
+
+    def core_reset(self):
+        """Registers, counters and lane state to their reset values; pedestals are kept."""
+        for lane in range(self.lane_count):
+            self._log_flag(lane, "reset", self.cycle, self.cycle)
+            self.state[lane] = LaneState(inactive_since=self.cycle)
+            self.settings[lane] = LaneSettings()
+        self.enabled = [False] * self.lane_count
+        self.access_drops = [0] * self.lane_count
+        self.overflow = [False] * self.lane_count
+        self.command_errors = 0
+        self.events_dropped = 0
+        self.trigger = 0
+        self.tag = (FIRST_TAG - 1) & 15
+        self.current = None
+
+    # Cycles in which the record of a cluster can be written: from the merge of the strip after its last
+    # member to the latest start of the record on the uplink.
+    def _record_window(self, event, cluster):
+        chip = cluster.last // CHIP_STRIPS
+        position = cluster.last % CHIP_STRIPS
+        chip_end = event.cycles[(chip + 1) * CHIP_STRIPS - 1]
+        if position < CHIP_STRIPS - 1:
+            return chip_end + MERGE_LATENCY + position + 1, chip_end + RECORD_LATENCY + position
+        next_last = (chip + 2) * CHIP_STRIPS - 1
+        if next_last < len(event.cycles):
+            next_end = event.cycles[next_last]
+            return next_end + MERGE_LATENCY, next_end + RECORD_LATENCY
+        return chip_end + MERGE_LATENCY + CHIP_STRIPS, chip_end + RECORD_LATENCY + CHIP_STRIPS
+
+    # Nothing leaves a lane while the uplink is held, so the records written in a stall fill the FIFO and
+    # every later one is dropped. Outside a stall no FIFO is taken to fill.
+    def place_drops(self):
+        spans = [(start, float("inf") if end is None else end) for start, end in self.stall_spans]
+        for lane, lane_events in enumerate(self.lane_events):
+            records = []
+            owners = {}
+            for event in lane_events:
+                windows = [self._record_window(event, cluster) for cluster in event.clusters]
+                for window in windows:
+                    owners.setdefault(window, event)
+                if len(windows) > RECORD_FIFO and not any(start <= min(low for low, _ in windows)
+                                                          and max(high for _, high in windows) < end
+                                                          for start, end in spans):
+                    self.hazards.append(f"lane {lane}: {len(windows)} clusters at tag {event.tag} outside a stall "
+                                        "may fill the record FIFO")
+                records += windows
+            records.sort()
+            for start, end in spans:
+                uncertain = sum(1 for low, high in records
+                                if low < start and self._leaves(low, high, spans) >= start - DRAIN_CYCLES)
+                held = [(low, high) for low, high in records if low >= start and high < end]
+                for count, (low, high) in enumerate(held, 1):
+                    if count > RECORD_FIFO + RECORD_SLACK:
+                        self._log_flag(lane, "drop", low, high)
+                        owners[low, high].overflowed = True
+                    elif count > RECORD_FIFO - uncertain:
+                        self._log_flag(lane, "maybe", low, high)
+                        owners[low, high].overflowed = True
+                if len(held) + uncertain > RECORD_FIFO:
+                    for low, high in records:
+                        if low < end + DRAIN_CYCLES and high >= end:
+                            self._log_flag(lane, "maybe", low, high)
+                            owners[low, high].overflowed = True
+
+    # a record written in a stall waits for its release
+    @staticmethod
+    def _leaves(low, high, spans):
+        for start, end in spans:
+            if start <= high and low < end:
+                return max(high, end)
+        return high
+
+    # The flag in the order of its events. A drop whose cycles overlap those of a read or a clearing
+    # write could fall on either side of it, which the model does not decide.
+    def settle_flags(self):
+        for lane, log in enumerate(self.flag_log):
+            drops = [entry for entry in log if entry["kind"] in ("drop", "maybe")]
+            for entry in log:
+                if entry["kind"] not in ("read", "clear", "reset"):
+                    continue
+                for drop in drops:
+                    if drop["low"] <= entry["high"] and drop["high"] >= entry["low"]:
+                        self.hazards.append(f"lane {lane}: a dropped cluster in cycles {drop['low']} to "
+                                            f"{drop['high']} meets a {entry['kind']} in cycles {entry['low']} "
+                                            f"to {entry['high']}")
+            flag = False
+            for entry in sorted(log, key=lambda item: (item["low"], item["order"])):
+                kind = entry["kind"]
+                if kind == "drop":
+                    flag = True
+                elif kind == "maybe":
+                    flag = True if flag else None
+                elif kind in ("clear", "reset"):
+                    flag = False
+                else:
+                    if flag is None:
+                        self.hazards.append(f"lane {lane}: OVERFLOW read in cycles {entry['low']} to "
+                                            f"{entry['high']} after drops that the model cannot decide")
+                    entry["value"] = self._read_value(lane, entry) | (STATUS_OVERFLOW if flag else 0)
+            self.overflow[lane] = flag
+
+    # A stopped lane is drained once its last status has left: at once in a stall that held it back, and
+    # DRAIN_CYCLES after its end or the release otherwise.
+    def _read_value(self, lane, entry):
+        low, high = entry["low"], entry["high"]
+        for turn in self.turns[lane]:
+            if turn - TURN_MARGIN <= high and turn + TURN_MARGIN >= low:
+                self.hazards.append(f"lane {lane}: STATUS read in cycles {low} to {high} while the lane starts or "
+                                    f"stops at {turn}")
+        if entry["active"]:
+            return STATUS_ACTIVE
+        ends = [event.end_cycle for event in self.lane_events[lane] if 0 <= event.end_cycle <= high]
+        if not ends:
+            return STATUS_DRAINED
+        last_end = max(ends)
+        free_from = last_end
+        for start, end in self.stall_spans:
+            if start <= last_end + DRAIN_CYCLES and (end is None or end > last_end):
+                if start <= last_end + MERGE_LATENCY and (end is None or end > high):
+                    return 0
+                free_from = max(free_from, float("inf") if end is None else end)
+        if low > free_from + DRAIN_CYCLES:
+            return STATUS_DRAINED
+        self.hazards.append(f"lane {lane}: STATUS read in cycles {low} to {high} while its last status may be "
+                            "on its way")
+        return 0
 
     # uplink held low: events beyond the builder queue are dropped whole
 
@@ -461,12 +640,11 @@ class Concentrator:
             self.stall_spans[-1][1] = self.cycle
 
     # A read answered while the uplink is held goes out right after the record that was on the uplink
-    # when it was held, ahead of any event waiting by then.
+    # when it was held, ahead of any event waiting by then. One answered while the uplink runs is placed
+    # after the last event started before it, which the uplink need not keep.
     def answer_read(self, lane_code, address):
         value, error = self.read_register(lane_code, address)
-        if not self.stalled:
-            self.hazards.append(f"cycle {self.cycle}: read answered while the uplink runs, order not fixed")
-        stall_start = self.stall_spans[-1][0] if self.stall_spans else self.cycle
+        stall_start = self.stall_spans[-1][0] if self.stalled else self.cycle
         after = sum(1 for event in self.events if event.start_cycle < stall_start) - 1
         self.responses.append(Response(after, 3, lane_code, address, value, error))
 
@@ -488,6 +666,7 @@ class Concentrator:
                 if self.enabled[lane] and not value & 1:
                     self.state[lane].disabled_since = self.cycle
                 self.enabled[lane] = bool(value & 1)
+                self._clear_overflow(lane)
             elif address in (HIT_THRESHOLD, MIN_COUNT, FACTORS):
                 if not self._idle_write_allowed(lane):
                     continue
@@ -519,6 +698,7 @@ class Concentrator:
             self._finish(lane, cycle, truncated=True)
         state.active = False
         state.inactive_since = cycle
+        self.turns[lane].append(cycle)
 
     def _start_or_join(self, lanes, cycle):
         current = self.current
@@ -563,6 +743,7 @@ class Concentrator:
                     continue
                 state.index += 1
                 state.event.samples.append((strip.low, strip.high))
+                state.event.cycles.append(cycle)
                 if state.index == STRIPS - 1:
                     self._finish(lane, cycle, truncated=False)
 
@@ -576,11 +757,13 @@ class Concentrator:
                 if not state.active:
                     state.active = True
                     state.overlong = False
+                    self.turns[lane].append(cycle)
                 state.event = LaneEvent(lane, builder_event.tag, cycle, overlong=state.overlong,
                                         dropped=builder_event.dropped)
                 state.overlong = False
                 state.index = 0
                 state.event.samples.append((strip.low, strip.high))
+                state.event.cycles.append(cycle)
 
         # clearing the enable also stops a lane that has gone quiet
         for lane, state in enumerate(self.state):
@@ -605,14 +788,17 @@ class Concentrator:
 
             # a write takes effect after the strips of its own cycle
             while pending and pending[0][0] <= cycle:
-                _, _, lane_code, address, value = pending.popleft()
+                due, _, lane_code, address, value = pending.popleft()
+                self.command_window = (due - COMMAND_LATENCY, cycle)
                 if value is None:
                     self.answer_read(lane_code, address)
                 else:
                     self.write_register(lane_code, address, value)
             while exact and exact[0][0] <= cycle:
                 _, value = exact.popleft()
+                self.command_window = (cycle, cycle)
                 self.write_register(0, TRIGGER, value)
+            self.command_window = None
 
         for lane, state in enumerate(self.state):
             if state.event is not None:
@@ -625,6 +811,13 @@ class Concentrator:
     # event builder
 
     def assemble(self):
+        if not self.finished:
+            self.place_drops()
+            self.settle_flags()
+            for response in self.responses:
+                if isinstance(response.value, dict):
+                    response.value = response.value["value"]
+            self.finished = True
         queues = [deque(events) for events in self.lane_events]
         for event in self.events:
             event.lanes = {}
@@ -660,9 +853,15 @@ class Concentrator:
                     if lane_event.tag == event.tag and lane_event.start_cycle >= event.start_cycle]
             held = any(start <= event.start_cycle and end is not None and ends and max(ends) < end
                        for start, end in self.stall_spans)
-            if held:
-                if last_served is None:
-                    self.hazards.append(f"trigger {event.trigger:04x}: lane served last not known")
+            # the records that a full FIFO drops leave no order to give
+            overflowed = any(lane_event.overflowed for lane_events in self.lane_events for lane_event in lane_events
+                             if lane_event.tag == event.tag and lane_event.start_cycle >= event.start_cycle)
+            if held and overflowed:
+                held = False
+            elif held and last_served is None:
+                self.hazards.append(f"trigger {event.trigger:04x}: lane served last not known")
+                held = False
+            elif held:
                 event.order = round_robin(counts, last_served, self.lane_count)
             if len(counts) == 1:
                 last_served = next(iter(counts))
@@ -722,6 +921,10 @@ def load_case(directory, lanes=LANES):
 
 def expected_lines(events, responses=()):
     lines = []
+    for response in responses:
+        if response.after < 0:
+            lines.append(f"response {response.opcode:x} {response.lane_code:x} {response.address:03x} "
+                         f"{int(response.error)} {response.value:08x}")
     for index, event in enumerate(events):
         lines.append(f"event {event.trigger:04x} {event.mask:02x}")
         for lane in sorted(event.lanes):

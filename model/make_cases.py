@@ -176,6 +176,7 @@ class Case:
         self.filler = None
         self.comments = []
         self.busy_lanes = set()
+        self.quiet_clusters = FIFO_SAFE
         self.required = [(range(LANES), "low gain and no held sum", low_gain_record)]
 
     def configure(self, lane_code, address, value):
@@ -288,7 +289,7 @@ class Case:
 
         for lane, lane_events in enumerate(reference.lane_events):
             for event in lane_events:
-                if len(event.clusters) > FIFO_SAFE and lane not in self.busy_lanes:
+                if len(event.clusters) > self.quiet_clusters and lane not in self.busy_lanes:
                     problems.append(f"lane {lane}: {len(event.clusters)} clusters in one event")
 
         starts = [event.start_cycle for event in events]
@@ -378,6 +379,7 @@ def workload():
             else:
                 samples = case.event(lane, tracks=12, exact=12)
             case.place(lane, event * STRIPS + skews[lane], samples)
+    case.final_reads += [(lane, model.STATUS) for lane in range(LANES)]
     return case
 
 
@@ -525,10 +527,16 @@ def corner():
     return case
 
 
+OVERLOAD_HOLD = 50
+OVERLOAD_QUIET_CLUSTERS = 4
+
+
 def overload():
     case = Case("overload", 404)
     enable_all(case)
     case.busy_lanes = {2}
+    # so that no other lane fills its record FIFO with the four events that the builder keeps
+    case.quiet_clusters = OVERLOAD_QUIET_CLUSTERS
     case.comments.append("lane 2 has 60 clusters in the second event, more than its record FIFO holds; "
                          "the records assume that none is dropped")
 
@@ -567,6 +575,11 @@ def overload():
             else:
                 samples = case.event(lane, tracks=rng.randint(1, 3))
             case.place(lane, start + lane % 3, samples)
+
+    # The testbench holds the uplink from here for 2,000 cycles. The model sees the hold up to the end of
+    # the case, which covers every record of lane 2's crowded event.
+    case.stalls += [(STRIPS + 100 + OVERLOAD_HOLD, True), (max(case.streams[2]), False)]
+    case.final_reads += [(lane, model.STATUS) for lane in range(LANES)]
     return case
 
 
@@ -622,6 +635,110 @@ def uplink():
     case.stalls += [(hold, True), (release, False)]
     case.streams[0][release + 1] = None
     case.reads.append((hold + 150 - model.COMMAND_LATENCY, 1, model.HIT_THRESHOLD))
+    return case
+
+
+# Single-strip clusters at the given strips. Each needs a strip that is no member on either side.
+def spaced_event(case, lane, strips):
+    ladder = case.ladders[lane]
+    wanted = []
+    for strip in strips:
+        while any(strip + offset in ladder.bad for offset in (-1, 0, 1)):
+            strip += 1
+        if wanted and strip - wanted[-1] < 2:
+            raise RuntimeError(f"{case.name}: lane {lane} has no room for a cluster at strip {strip}")
+        wanted.append(strip)
+    for _ in range(200):
+        samples = ladder.readout({strip: case.rng.uniform(250, 600) for strip in wanted})
+        clusters, hazards = case.clusters(lane, samples)
+        if not hazards and [cluster.last for cluster in clusters] == wanted:
+            return samples
+    raise RuntimeError(f"{case.name}: lane {lane} never gave clusters at strips {wanted}")
+
+
+OVERFLOW_LANES = (2, 4)
+CROWDED_STRIPS = list(range(2, 242, 6))
+# closed before a clear at 150 cycles after the first, then none until one after the clear has acted
+DISABLE_STRIPS = list(range(1, 47, 3)) + list(range(175, 191, 3)) + list(range(193, 252, 3))
+# chips 0 and 1 fill the FIFO and drop before the clear, and strip 250 drops alone after it
+SWEEP_STRIPS = list(range(2, 121, 5)) + [250]
+SWEEP_CLEAR = 224
+DISABLE_CLEAR = 150
+
+
+# Lanes 2 and 4 drop clusters behind a held uplink, and STATUS is read between the drops, the clearing
+# writes and the lane's stop and drain. The last event is the one that overflow_meet sweeps over.
+def overflow():
+    case = Case("overflow", 1010)
+    first, second = OVERFLOW_LANES
+    for lane in OVERFLOW_LANES:
+        case.configure(lane, model.CONTROL, 1)
+    case.busy_lanes = set(OVERFLOW_LANES)
+    case.required = [(OVERFLOW_LANES, "low gain and no held sum", low_gain_record)]
+    rng = case.rng
+
+    def small(lane, saturated=False):
+        extra = saturating(rng, case.ladders[lane]) if saturated else None
+        return case.event(lane, tracks=3, extra=extra, accept=low_gain_cluster if saturated else None)
+
+    def run(start, lanes, strips=CROWDED_STRIPS, hold=None):
+        for lane, crowded in lanes.items():
+            samples = spaced_event(case, lane, strips) if crowded else small(lane, saturated=start == 1900)
+            case.place(lane, start, samples)
+        if hold is not None:
+            case.stalls += [(start - 50, True), (start + hold, False)]
+
+    def read(cycle, lane):
+        case.reads.append((cycle, lane, model.STATUS))
+
+    def write(cycle, lane_code, address, value):
+        case.actions.append((cycle, lane_code, address, value))
+
+    read(20, first)
+    run(400, {first: False, second: False})
+    read(800, first)
+    run(1000, {first: True, second: True}, hold=700)
+    read(1420, first)
+    run(1900, {first: False, second: False})
+    read(2250, first)
+    read(2400, second)
+    run(2600, {first: True, second: False}, hold=700)
+    read(3000, first)
+
+    write(3500, first, model.CONTROL, 1)
+    read(3650, first)
+    read(3700, second)
+    run(4100, {first: True, second: True}, hold=700)
+    read(4500, second)
+    write(5000, first, model.HIT_THRESHOLD, 0x0155)
+    read(5100, first)
+    write(5200, 7, model.CONTROL, 0)
+    read(5350, first)
+    read(5450, second)
+
+    # disabled during its event, stopped behind the hold, then drained with its clocks gated
+    write(5550, first, model.CONTROL, 1)
+    run(5750, {first: True}, strips=DISABLE_STRIPS, hold=1700)
+    write(5750 + DISABLE_CLEAR, first, model.CONTROL, 0)
+    read(7200, first)
+    read(8000, first)
+    read(9500, first)
+    write(9700, first, model.HIT_THRESHOLD, 0x00C8)
+    read(9900, first)
+    write(10100, first, model.CONTROL, 0)
+    read(10300, first)
+
+    write(10500, first, model.CONTROL, 1)
+    run(10700, {first: True}, hold=700)
+    read(11100, first)
+    run(11950, {first: True}, strips=SWEEP_STRIPS, hold=750)
+    write(11950 + SWEEP_CLEAR, first, model.CONTROL, 1)
+    read(12450, first)
+    case.streams[first][13200] = None
+
+    for lane in OVERFLOW_LANES:
+        case.final_reads += [(lane, model.STATUS), (lane, model.ACCESS_DROPS)]
+    case.final_reads.append((0, model.EVENTS_DROPPED))
     return case
 
 
@@ -781,7 +898,8 @@ def saturation():
 STEP_BUILDERS = {"saturation": saturation}
 
 BUILDERS = {"workload": workload, "basic": basic, "firsts": firsts, "corner": corner, "overload": overload,
-            "broadcast": broadcast, "uplink": uplink, "trigger_meet": trigger_meet, "status_meet": status_meet}
+            "broadcast": broadcast, "uplink": uplink, "trigger_meet": trigger_meet, "status_meet": status_meet,
+            "overflow": overflow}
 
 
 def main(names):

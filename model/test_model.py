@@ -306,6 +306,98 @@ def test_load_in_the_cycle_of_an_event_start():
                         [0x5A00, 0x5A01, 0x1234]]
 
 
+# OVERFLOW
+
+def spaced_stream(lanes, length, events):
+    cycles = [[StripInput() for _ in range(lanes)] for _ in range(length)]
+    for lane, start, members in events:
+        for index in range(model.STRIPS):
+            high = 1300 if index in members else 1000
+            cycles[start + index][lane] = StripInput(True, index == 0, 1000, high)
+    return cycles
+
+
+def overflow_run(clusters, actions=(), stalls=None, lanes=1, length=2000):
+    reference = model.Concentrator(lanes)
+    for lane in range(lanes):
+        reference.pedestal[lane] = quiet_pedestal()
+        reference.write_register(lane, model.CONTROL, 1)
+    members = set(range(2, 2 + 4 * clusters, 4))
+    cycles = spaced_stream(lanes, length, [(lane, 300, members) for lane in range(lanes)])
+    if stalls is None:
+        stalls = [(250, True), (1100, False)]
+    events = reference.run(cycles, actions=actions, stalls=stalls)
+    return reference, events
+
+
+def test_overflow_set_beyond_the_record_fifo():
+    reference, events = overflow_run(30)
+    assert not reference.hazards
+    assert len(events[0].lanes[0]) == 30
+    assert reference.read_register(0, model.STATUS) == (0x0009, False)
+
+    reference, _ = overflow_run(model.RECORD_FIFO)
+    assert not reference.hazards
+    assert reference.read_register(0, model.STATUS) == (0x0001, False)
+
+
+def test_overflow_undecided_within_the_slack():
+    reference, _ = overflow_run(model.RECORD_FIFO + 2)
+    reference.read_register(0, model.STATUS)
+    assert any("cannot decide" in hazard for hazard in reference.hazards)
+
+
+def test_overflow_needs_a_held_uplink():
+    reference, _ = overflow_run(30, stalls=[])
+    assert any("may fill the record FIFO" in hazard for hazard in reference.hazards)
+
+
+def test_overflow_cleared_by_control_writes_only():
+    reference, _ = overflow_run(30, lanes=3)
+    assert not reference.hazards
+    reference.write_register(1, model.HIT_THRESHOLD, 5)
+    reference.write_register(6, model.CONTROL, 1)
+    assert [reference.read_register(lane, model.STATUS)[0] for lane in range(3)] == [0x0009] * 3
+    reference.write_register(1, model.CONTROL, 0)
+    assert [reference.read_register(lane, model.STATUS)[0] for lane in range(3)] == [0x0009, 0x0001, 0x0009]
+    reference.write_register(7, model.CONTROL, 1)
+    assert [reference.read_register(lane, model.STATUS)[0] for lane in range(3)] == [0x0001] * 3
+    assert reference.command_errors == 1
+
+
+def test_overflow_cleared_by_core_reset():
+    reference, _ = overflow_run(30)
+    reference.core_reset()
+    assert reference.read_register(0, model.STATUS) == (0x0002, False)
+    assert reference.read_register(0, model.CONTROL) == (0, False)
+
+
+def test_status_reads_in_order_with_drops_and_clears():
+    latency = model.COMMAND_LATENCY
+    actions = [(20 - latency, 0, model.STATUS, None), (650 - latency, 0, model.STATUS, None),
+               (700 - latency, 0, model.CONTROL, 1), (850 - latency, 0, model.STATUS, None)]
+    reference, _ = overflow_run(30, actions=actions)
+    assert not reference.hazards
+    assert [response.value for response in reference.responses] == [0x0002, 0x0009, 0x0001]
+
+
+def test_read_that_meets_a_drop_is_refused():
+    reference, _ = overflow_run(30)
+    last = reference.lane_events[0][0]
+    low, _ = reference._record_window(last, last.clusters[-1])
+    reference, _ = overflow_run(30, actions=[(low - 50, 0, model.STATUS, None)])
+    assert any("meets a read" in hazard for hazard in reference.hazards)
+
+
+def test_drained_bit_behind_a_hold():
+    latency = model.COMMAND_LATENCY
+    actions = [(350 - latency, 0, model.CONTROL, 0), (1850 - latency, 0, model.STATUS, None),
+               (2500 - latency, 0, model.STATUS, None)]
+    reference, _ = overflow_run(30, actions=actions, stalls=[(250, True), (1900, False)], length=2600)
+    assert not reference.hazards
+    assert [response.value for response in reference.responses] == [0x0008, 0x000A]
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
