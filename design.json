@@ -46,8 +46,8 @@
       "+test=corner",
       "+test=lanes",
       "+test=basic",
-      "+test=uplink,broadcast",
-      "+test=trigger_meet,status_meet"
+      "+test=uplink,broadcast,overflow",
+      "+test=trigger_meet,status_meet,overflow_meet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -604,10 +604,10 @@ class Concentrator:
     # DRAIN_CYCLES after its end or the release otherwise.
     def _read_value(self, lane, entry):
         low, high = entry["low"], entry["high"]
-        for turn in self.turns[lane]:
-            if turn - TURN_MARGIN <= high and turn + TURN_MARGIN >= low:
+        for first, last in self.turns[lane]:
+            if first - TURN_MARGIN <= high and last + TURN_MARGIN >= low:
                 self.hazards.append(f"lane {lane}: STATUS read in cycles {low} to {high} while the lane starts or "
-                                    f"stops at {turn}")
+                                    f"stops in cycles {first} to {last}")
         if entry["active"]:
             return STATUS_ACTIVE
         ends = [event.end_cycle for event in self.lane_events[lane] if 0 <= event.end_cycle <= high]
@@ -698,7 +698,7 @@ class Concentrator:
             self._finish(lane, cycle, truncated=True)
         state.active = False
         state.inactive_since = cycle
-        self.turns[lane].append(cycle)
+        self.turns[lane].append((cycle, cycle))
 
     def _start_or_join(self, lanes, cycle):
         current = self.current
@@ -757,7 +757,7 @@ class Concentrator:
                 if not state.active:
                     state.active = True
                     state.overlong = False
-                    self.turns[lane].append(cycle)
+                    self.turns[lane].append((cycle, cycle))
                 state.event = LaneEvent(lane, builder_event.tag, cycle, overlong=state.overlong,
                                         dropped=builder_event.dropped)
                 state.overlong = False
@@ -765,11 +765,13 @@ class Concentrator:
                 state.event.samples.append((strip.low, strip.high))
                 state.event.cycles.append(cycle)
 
-        # clearing the enable also stops a lane that has gone quiet
+        # Clearing the enable also stops a lane that has gone quiet. Counted from the last strip alone, the
+        # stop could come earlier, so the active bit is not judged in between.
         for lane, state in enumerate(self.state):
             if state.active and not self.enabled[lane]:
                 if cycle - max(state.last_valid, state.disabled_since) >= IDLE_DISABLE:
                     self._deactivate(lane, cycle)
+                    self.turns[lane].append((state.last_valid + IDLE_DISABLE, cycle))
 
     def run(self, cycles, actions=(), loads=(), stalls=()):
         pending = deque(sorted(((cycle + COMMAND_LATENCY, order, lane_code, address, value)

@@ -710,11 +710,13 @@ def overflow():
     read(3700, second)
     run(4100, {first: True, second: True}, hold=700)
     read(4500, second)
-    write(5000, first, model.HIT_THRESHOLD, 0x0155)
-    read(5100, first)
-    write(5200, 7, model.CONTROL, 0)
-    read(5350, first)
-    read(5450, second)
+    write(4850, first, model.HIT_THRESHOLD, 0x0155)
+    read(4900, first)
+
+    # read before either lane can stop, whether the silence counts from the last strip or the write
+    write(4950, 7, model.CONTROL, 0)
+    read(5060, first)
+    read(5120, second)
 
     # disabled during its event, stopped behind the hold, then drained with its clocks gated
     write(5550, first, model.CONTROL, 1)

@@ -1368,6 +1368,7 @@ module concentrator_tb;
     $display("FIGURE event_cycles %0.2f", mean);
     if (mean > 257.0)
       fail($sformatf("mean trailer spacing %0.3f cycles is above 257", mean));
+    expect_case_reads();
   endtask
 
   task automatic test_basic();
@@ -1524,8 +1525,13 @@ module concentrator_tb;
     exp_count = passes * events_per_pass;
     pass_cycles = strip_lines + 100;
 
+    // the first hold starts where the case states it, since the model places lane 2's drops from it
     stall_count = 2;
-    stall_from[0] = (event_lines > 1) ? event_line[1] + 50 : strip_lines / 4;
+    if (stall_actions != 2 || stall_level[0] || event_lines < 2 || stall_line[0] <= event_line[1]) begin
+      fail("overload case does not state one hold inside its second event");
+      return;
+    end
+    stall_from[0] = stall_line[0];
     stall_to[0] = stall_from[0] + 2000;
     stall_from[1] = passes * pass_cycles * 4 / 5;
     stall_to[1] = stall_from[1] + 2500;
@@ -1566,6 +1572,7 @@ module concentrator_tb;
       fail("no cluster was dropped, so the record FIFO overflow was not exercised");
     if (rec_len != 0)
       fail("an event record was left unfinished");
+    expect_case_reads();
   endtask
 
   // config: memories and registers over the command port
@@ -1605,13 +1612,16 @@ module concentrator_tb;
     stim_running = 0;
   endtask
 
-  task automatic wait_drained(input int lane, input int limit);
+  task automatic wait_drained(input int lane, input int limit, input bit overflow = 0);
     logic [15:0] status;
     int waited;
     waited = 0;
     status = 16'h0;
     while (waited < limit) begin
       read_reg_now(lane[2:0], REG_STATUS, status);
+      if (status[15:4] != 12'h0 || status[3] != overflow)
+        fail($sformatf("lane %0d STATUS %h while waiting for the drain, OVERFLOW expected %0d", lane, status,
+                       overflow));
       if (status[1] && !status[0])
         break;
       repeat (100) @(posedge clk);
@@ -1805,7 +1815,7 @@ module concentrator_tb;
       join_none
       repeat (60) @(posedge clk);
 
-      expect_reg_masked(busy[2:0], REG_STATUS, 16'h0001, 16'h0003);
+      expect_reg_masked(busy[2:0], REG_STATUS, 16'h0001, 16'h000B);
       write_ped(busy[2:0], 9'd40, 32'h1111_2222 + busy);
       expect_refused(OP_PED_READ, busy[2:0], 9'd40);
       write_reg(busy[2:0], REG_HIT_THRESHOLD, 16'h0123);
@@ -1921,12 +1931,12 @@ module concentrator_tb;
     expect_reg(off_lane[2:0], REG_ACCESS_DROPS, 16'h0);
 
     wait (stim_line >= event_line[6] + 40);
-    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0004, 16'h0004);
+    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0004, 16'h000C);
 
     wait (stim_line >= event_line[9] + 40);
     write_reg(off_lane[2:0], REG_CONTROL, 16'h0001);
     wait (stim_line >= event_line[10] + 100);
-    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0000, 16'h0004);
+    expect_reg_masked(silent_lane[2:0], REG_STATUS, 16'h0000, 16'h000C);
 
     wait_events(12000);
     check_clean_counters();
@@ -2350,15 +2360,7 @@ module concentrator_tb;
   // broadcast: idle registers written to every lane while some lanes run events
 
   task automatic test_broadcast();
-    string path;
-    string line;
-    int fd;
-    int reads;
     int broadcasts;
-    logic [31:0] lane;
-    logic [31:0] addr;
-    logic [31:0] error_bit;
-    logic [31:0] value;
 
     load_case("broadcast");
     check_mode = MODE_STRICT;
@@ -2377,7 +2379,21 @@ module concentrator_tb;
     if (broadcasts == 0 || broadcast_meetings != broadcasts)
       fail("a broadcast write did not meet running and idle lanes together");
 
-    path = {case_root, "broadcast/reads.txt"};
+    expect_case_reads();
+  endtask
+
+  // register values after the case, from reads.txt
+  task automatic expect_case_reads();
+    string path;
+    string line;
+    int fd;
+    int reads;
+    logic [31:0] lane;
+    logic [31:0] addr;
+    logic [31:0] error_bit;
+    logic [31:0] value;
+
+    path = {case_root, case_name, "/reads.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail({"case file missing: ", path});
@@ -2687,6 +2703,339 @@ module concentrator_tb;
     check_clean_counters();
   endtask
 
+  // overflow: the OVERFLOW bit of STATUS against the model, then over each reset
+
+  localparam logic [2:0] FLAG_LANE = 3'd2;
+  localparam logic [2:0] FLAG_OTHER_LANE = 3'd4;
+
+  task automatic play_lines(input int from, input int to);
+    stim_running = 1;
+    for (int line = from; line < to && line < strip_lines; line++)
+      play_line(line);
+    next_drive_point();
+    drive_idle();
+    stim_running = 0;
+  endtask
+
+  task automatic test_overflow();
+    int crowded;
+    logic [31:0] data;
+    bit error;
+
+    load_case("overflow");
+    check_mode = MODE_OVERLOAD;
+    reset_scoreboard();
+    overload_skipped = 0;
+    overload_lane_missing = 0;
+    overload_clusters_dropped = 0;
+    overload_clusters_sent = 0;
+    if (stall_actions == 0 || response_count == 0 || event_lines != exp_count || exp_count < 3) begin
+      fail("overflow case has no holds, reads or events to check");
+      return;
+    end
+    configure_case();
+    fork
+      run_actions();
+      drive_stall_actions();
+    join_none
+    play(0, strip_lines);
+    wait_events(12000);
+    drain_responses(5000);
+    note($sformatf("overflow: %0d clusters sent, %0d dropped, %0d STATUS reads against the model",
+                   overload_clusters_sent, overload_clusters_dropped, response_count));
+    if (overload_skipped != 0 || overload_lane_missing != 0)
+      fail($sformatf("overflow: %0d events and %0d lane statuses missing", overload_skipped, overload_lane_missing));
+    if (overload_clusters_dropped == 0)
+      fail("no cluster was dropped, so OVERFLOW was never set");
+    expect_case_reads();
+    check_clean_counters_but(FLAG_LANE);
+
+    // the flag is set in lane 2 now, as the model's last read says
+    crowded = -1;
+    for (int e = 0; e < exp_count; e++)
+      if (exp_clusters[e][FLAG_LANE] > 30 && exp_clusters[e][FLAG_OTHER_LANE] > 30)
+        crowded = e;
+    if (crowded < 0) begin
+      fail("overflow case has no event crowded on both lanes");
+      return;
+    end
+    check_mode = MODE_LOOSE;
+
+    // cmd_rst_n alone keeps it
+    wait_quiet(50, 20000);
+    pulse_resets(0, 1, RESET_LENGTH);
+    resume_after_reset();
+    expect_reg(FLAG_LANE, REG_STATUS, 16'h0009);
+    expect_reg(FLAG_OTHER_LANE, REG_STATUS, 16'h0002);
+    drain_responses(5000);
+
+    // rst_n alone clears it
+    wait_quiet(50, 20000);
+    pulse_resets(1, 0, RESET_LENGTH);
+    rec_len = 0;
+    resume_after_reset();
+    expect_reg(FLAG_LANE, REG_STATUS, 16'h0002);
+    expect_reg(FLAG_OTHER_LANE, REG_STATUS, 16'h0002);
+    drain_responses(5000);
+
+    // rst_n while both lanes drop behind a held uplink, 40 cycles after the model's last certain drop
+    // of chip 1
+    write_reg(FLAG_LANE, REG_CONTROL, 16'h0001);
+    write_reg(FLAG_OTHER_LANE, REG_CONTROL, 16'h0001);
+    sync_commands();
+    next_drive_point();
+    up_ready = 1'b0;
+    play_lines(event_line[crowded], event_line[crowded] + 240);
+    stim_abort = 0;
+    set_resets(1'b0, cmd_rst_n);
+    #(RESET_LENGTH);
+    set_resets(1'b1, cmd_rst_n);
+    up_ready = 1'b1;
+    rec_len = 0;
+    resume_after_reset();
+    rec_len = 0;
+    expect_reg(FLAG_LANE, REG_STATUS, 16'h0002);
+    expect_reg(FLAG_OTHER_LANE, REG_STATUS, 16'h0002);
+    drain_responses(5000);
+
+    // and the flag is set again by the next drops
+    write_reg(FLAG_LANE, REG_CONTROL, 16'h0001);
+    sync_commands();
+    next_drive_point();
+    up_ready = 1'b0;
+    play_lines(event_line[crowded], event_line[crowded] + 256);
+    repeat (200) next_drive_point();
+    fork
+      begin
+        repeat (100) next_drive_point();
+        up_ready = 1'b1;
+      end
+    join_none
+    read_now(OP_REG_READ, FLAG_LANE, REG_STATUS, data, error);
+    if (error || data !== 32'h0009)
+      fail($sformatf("lane %0d STATUS %h after drops that followed a core reset, expected 0009", FLAG_LANE, data));
+    wait_quiet(50, 20000);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    drain_responses(5000);
+  endtask
+
+  task automatic check_clean_counters_but(input logic [2:0] refused_lane);
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    for (int l = 0; l < LANES; l++)
+      if (l != refused_lane)
+        expect_reg(l[2:0], REG_ACCESS_DROPS, 16'h0);
+    drain_responses(5000);
+  endtask
+
+  // overflow_meet: a clearing write and a drop at one edge
+
+  // Offsets from the clk edge at which strip 255 of the sweep event is at the pins to edge 1 of the
+  // command word. A STATUS read samples the flag two edges after a clearing write would clear it, so the
+  // write that meets the drop lies one offset after the first read that sees it.
+  localparam int FLAG_SWEEP_FIRST = 60;
+  localparam int FLAG_SWEEP_LAST = 100;
+  localparam int FLAG_CLEAR_LEAD = 225;
+  localparam int FLAG_RELEASE = 130;
+
+  // The interface's latency figures put the drop of a cluster that ends on strip 58 of chip 3 at 72 to
+  // 98 edges after strip 255 is at the pins.
+  localparam int FLAG_DROP_FIRST = 72;
+  localparam int FLAG_DROP_LAST = 98;
+
+  int flag_event_line = -1;
+  int flag_event_clusters = 0;
+  bit flag_clear_done;
+  bit flag_command_done;
+  int flag_command_id;
+
+  function automatic realtime clk_edge_time(input longint number);
+    return period_ns / 2.0 + real'(number - 1) * period_ns;
+  endfunction
+
+  // first cmd_clk edge after core edge `after` that lies between 30% and 70% of a core cycle, as in
+  // trigger_meet, and the number of the first core edge after it
+  task automatic plan_command(input longint after, output realtime taken_at, output longint edge_one);
+    real phase;
+    longint k;
+    k = longint'($ceil((clk_edge_time(after) - cmd_phase) / CMD_PERIOD));
+    forever begin
+      taken_at = cmd_phase + (real'(k) + 0.5) * CMD_PERIOD;
+      phase = (taken_at - period_ns / 2.0) / period_ns;
+      phase = phase - $floor(phase);
+      if (phase >= 0.3 && phase <= 0.7)
+        break;
+      k++;
+    end
+    edge_one = longint'($floor((taken_at - period_ns / 2.0) / period_ns)) + 2;
+  endtask
+
+  // The words are queued between two pops of the command source, so the last one is taken at taken_at.
+  task automatic offer_command(input bit write, input realtime taken_at, output int id);
+    response_t request;
+    longint word;
+    #(taken_at - (write ? 2.5 : 1.5) * CMD_PERIOD - $realtime);
+    if (cmd_busy())
+      fail("command source busy when a swept command is due");
+    id = -1;
+    if (write) begin
+      word = queue_word(command_header(OP_REG_WRITE, FLAG_LANE, REG_CONTROL));
+      word = queue_word(16'h0001);
+    end else begin
+      id = next_response_id++;
+      request.id = id;
+      request.opcode = OP_REG_READ;
+      request.lane = FLAG_LANE;
+      request.addr = REG_STATUS;
+      request.check = 0;
+      response_queue.push_back(request);
+      word = queue_word(command_header(OP_REG_READ, FLAG_LANE, REG_STATUS));
+    end
+    wait_words_sent(word);
+    if ($realtime < taken_at - 0.5 || $realtime > taken_at + 0.5)
+      fail($sformatf("swept command taken at %0t, planned for %0t", $realtime, taken_at));
+  endtask
+
+  // One step: the sweep event behind a held uplink, a clearing write before strip 250's drop, then a
+  // read or a clearing write whose edge 1 lies `offset` edges after strip 255 is at the pins. Returns
+  // OVERFLOW as that read saw it, or as a read after the write sees it.
+  task automatic flag_step(input bit write, input int offset, output bit flag);
+    realtime taken_at;
+    longint edge_one;
+    longint last_edge;
+    longint clear_edge;
+    int id;
+    int events_before;
+    logic [31:0] data;
+    logic [15:0] status;
+    bit error;
+
+    wait_quiet(50, 20000);
+    next_drive_point();
+    up_ready = 1'b0;
+    events_before = events_received;
+    plan_command(edge_count + 300 + offset, taken_at, edge_one);
+    last_edge = edge_one - offset;
+    clear_edge = last_edge - 255 + FLAG_CLEAR_LEAD;
+    flag_clear_done = 0;
+    flag_command_done = 0;
+    fork
+      begin
+        while (edge_count < clear_edge)
+          @(posedge clk);
+        write_reg(FLAG_LANE, REG_CONTROL, 16'h0001);
+        flag_clear_done = 1;
+      end
+      begin
+        offer_command(write, taken_at, flag_command_id);
+        flag_command_done = 1;
+      end
+    join_none
+    while (edge_count < last_edge - 257)
+      next_drive_point();
+    stim_running = 1;
+    for (int k = 0; k < 256; k++)
+      play_line(flag_event_line + k);
+    if (line_edge[flag_event_line + 255] + 1 != last_edge)
+      fail($sformatf("sweep event's last strip at edge %0d, planned for %0d", line_edge[flag_event_line + 255] + 1,
+                     last_edge));
+    next_drive_point();
+    drive_idle();
+    stim_running = 0;
+    while (edge_count < last_edge + FLAG_RELEASE)
+      next_drive_point();
+    up_ready = 1'b1;
+    wait (flag_clear_done && flag_command_done);
+    id = flag_command_id;
+
+    if (write) begin
+      wait_quiet(50, 20000);
+      read_reg_now(FLAG_LANE, REG_STATUS, status);
+    end else begin
+      wait_response(id, data, error);
+      status = data[15:0];
+    end
+    wait_quiet(50, 20000);
+    if (status[15:4] != 12'h0 || status[2:0] != 3'b001)
+      fail($sformatf("offset %0d: lane %0d STATUS %h, expected active and not drained", offset, FLAG_LANE, status));
+    flag = status[3];
+    if (events_received != events_before + 1)
+      fail($sformatf("offset %0d: %0d event records, expected one", offset, events_received - events_before));
+    else if (int'(rx_status[FLAG_LANE][7:0]) + int'(rx_status[FLAG_LANE][15:8]) != flag_event_clusters ||
+             rx_status[FLAG_LANE][15:8] == 8'h0)
+      fail($sformatf("offset %0d: status %h of the sweep event, expected %0d clusters with some dropped", offset,
+                     rx_status[FLAG_LANE], flag_event_clusters));
+    if (write)
+      note($sformatf("offset %0d: clearing write, OVERFLOW %0d after it, status word %h", offset, flag,
+                     rx_status[FLAG_LANE]));
+    else
+      note($sformatf("offset %0d: read, OVERFLOW %0d, status word %h", offset, flag, rx_status[FLAG_LANE]));
+  endtask
+
+  task automatic test_overflow_meet();
+    bit flag;
+    bit seen_clear;
+    int first_read;
+    int meeting;
+    string pattern;
+
+    load_case("overflow");
+    check_mode = MODE_LOOSE;
+    reset_scoreboard();
+    if (event_lines != exp_count || exp_count < 1 || exp_mask[exp_count - 1] != 7'(1 << FLAG_LANE)) begin
+      fail("overflow case does not end with lane 2's sweep event");
+      return;
+    end
+    flag_event_line = event_line[exp_count - 1];
+    flag_event_clusters = exp_clusters[exp_count - 1][FLAG_LANE];
+    configure_case();
+    write_reg(FLAG_OTHER_LANE, REG_CONTROL, 16'h0000);
+    sync_commands();
+
+    // reads first, until two in a row see the drop
+    first_read = -1;
+    seen_clear = 0;
+    pattern = "";
+    for (int offset = FLAG_SWEEP_FIRST; offset <= FLAG_SWEEP_LAST; offset++) begin
+      flag_step(0, offset, flag);
+      pattern = {pattern, flag ? "1" : "0"};
+      if (!flag && first_read >= 0)
+        fail($sformatf("offset %0d: read sees OVERFLOW cleared after a read at %0d saw it set", offset, first_read));
+      if (!flag)
+        seen_clear = 1;
+      if (flag && first_read < 0)
+        first_read = offset;
+      if (flag && first_read >= 0 && offset > first_read)
+        break;
+    end
+    note($sformatf("reads from offset %0d: %s", FLAG_SWEEP_FIRST, pattern));
+    if (first_read < 0 || !seen_clear) begin
+      fail($sformatf("reads at offsets %0d to %0d never saw the drop after a clear (%s)", FLAG_SWEEP_FIRST,
+                     FLAG_SWEEP_LAST, pattern));
+      return;
+    end
+
+    // The read at first_read samples after its edge 3 + X with X of 3 or 4, so the drop lies at
+    // first_read + 5 or + 6 from strip 255.
+    if (first_read + 6 < FLAG_DROP_FIRST || first_read + 5 > FLAG_DROP_LAST)
+      fail($sformatf("the first read to see the drop is at offset %0d, which puts the drop outside %0d to %0d",
+                     first_read, FLAG_DROP_FIRST, FLAG_DROP_LAST));
+
+    // clearing writes around the meeting at first_read + 1, which must leave the flag set
+    meeting = first_read + 1;
+    pattern = "";
+    for (int offset = meeting - 2; offset <= meeting + 2; offset++) begin
+      flag_step(1, offset, flag);
+      pattern = {pattern, flag ? "1" : "0"};
+      if (flag != (offset <= meeting))
+        fail($sformatf("clearing write at offset %0d leaves OVERFLOW %0d, expected %0d (drop meets the write at %0d)",
+                       offset, flag, offset <= meeting, meeting));
+    end
+    note($sformatf("clearing writes from offset %0d: %s, the write at %0d meets the drop", meeting - 2, pattern,
+                   meeting));
+    check_clean_counters();
+  endtask
+
   // saturation: every counter of the registers driven to its limit and one step past
 
   // Strips marked first on one lane in consecutive cycles, with the uplink held low, then the rest of
@@ -2849,6 +3198,8 @@ module concentrator_tb;
       "broadcast": test_broadcast();
       "trigger_meet": test_trigger_meet();
       "status_meet": test_status_meet();
+      "overflow": test_overflow();
+      "overflow_meet": test_overflow_meet();
       default: fail({"unknown test ", name});
     endcase
   endtask
