@@ -56,3 +56,25 @@ bench-load-wins: $(BENCH_FILES) $(wildcard tests/cases/trigger_meet/*)
 	@grep -qF '$(LOAD_WINS_MESSAGE)' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log \
 	  || { echo "load_wins: no '$(LOAD_WINS_MESSAGE)'"; grep 'ERROR' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log | head -5; exit 1; }
 	@grep 'ERROR\|met the start\|^BENCH' $(BENCH_LOAD_WINS_DIR)/trigger_meet.log
+
+# Every hand-made mutant of the OVERFLOW logic must end its runs in BENCH FAIL, except those listed with the
+# reason why no run can reach them, which must still pass.
+BENCH_FLAG_MUTANTS_DIR := $(BENCH_DIR)/flag_mutants
+
+.PHONY: bench-flag-mutants
+
+bench-flag-mutants: $(BENCH_FILES) tests/bench/flag_mutants.py $(wildcard tests/cases/overflow/*)
+	rm -rf $(BENCH_FLAG_MUTANTS_DIR)
+	python3 tests/bench/flag_mutants.py $(BENCH_FLAG_MUTANTS_DIR)
+	@caught=0; while IFS='|' read -r name runs survivor; do \
+	  log=$(BENCH_FLAG_MUTANTS_DIR)/$$name/run.log; \
+	  $(call simulate,concentrator_tb,-f $(BENCH_FLAG_MUTANTS_DIR)/$$name/bench.f,,$$log,+test=$$runs) < /dev/null; \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  if [ -n "$$survivor" ]; then \
+	    [ "$$verdict" = "BENCH PASS" ] || { echo "$$name: listed as a survivor but ended in '$$verdict'"; exit 1; }; \
+	    echo "$$name ($$runs): survives, $$survivor"; continue; \
+	  fi; \
+	  case "$$verdict" in "BENCH FAIL"*) ;; *) echo "$$name: the bench did not fail ($$verdict)"; exit 1;; esac; \
+	  echo "$$name ($$runs): $$(grep -m1 ' ERROR ' $$log)"; caught=$$((caught + 1)); \
+	done < $(BENCH_FLAG_MUTANTS_DIR)/mutants.txt; \
+	echo "bench-flag-mutants: $$caught mutants failed as they should"

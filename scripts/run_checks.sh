@@ -9,6 +9,7 @@ steps=(
   "bench-saturation"
   "bench-broken"
   "bench-load-wins"
+  "bench-flag-mutants"
   "gds"
   "fill-report"
   "check-floorplan"
