@@ -2855,16 +2855,17 @@ module concentrator_tb;
 
   // first cmd_clk edge after core edge `after` that lies between 30% and 70% of a core cycle, as in
   // trigger_meet, and the number of the first core edge after it
-  task automatic plan_command(input longint after, output realtime taken_at, output longint edge_one);
+  task automatic plan_command(input longint after, output realtime taken_at, output longint edge_one,
+                              output bit found);
     real phase;
     longint k;
     k = longint'($ceil((clk_edge_time(after) - cmd_phase) / CMD_PERIOD));
-    forever begin
+    found = 0;
+    for (int tries = 0; tries < 100 && !found; tries++) begin
       taken_at = cmd_phase + (real'(k) + 0.5) * CMD_PERIOD;
       phase = (taken_at - period_ns / 2.0) / period_ns;
       phase = phase - $floor(phase);
-      if (phase >= 0.3 && phase <= 0.7)
-        break;
+      found = phase >= 0.3 && phase <= 0.7;
       k++;
     end
     edge_one = longint'($floor((taken_at - period_ns / 2.0) / period_ns)) + 2;
@@ -2909,12 +2910,17 @@ module concentrator_tb;
     logic [31:0] data;
     logic [15:0] status;
     bit error;
+    bit found;
 
     wait_quiet(50, 20000);
     next_drive_point();
     up_ready = 1'b0;
     events_before = events_received;
-    plan_command(edge_count + 300 + offset, taken_at, edge_one);
+    plan_command(edge_count + 300 + offset, taken_at, edge_one, found);
+    if (!found) begin
+      fail("no cmd_clk edge lies between 30% and 70% of a core cycle, so the sweep cannot run");
+      finish_bench();
+    end
     last_edge = edge_one - offset;
     clear_edge = last_edge - 255 + FLAG_CLEAR_LEAD;
     flag_clear_done = 0;
