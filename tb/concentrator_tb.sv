@@ -2778,20 +2778,18 @@ module concentrator_tb;
     expect_reg(FLAG_OTHER_LANE, REG_STATUS, 16'h0002);
     drain_responses(5000);
 
-    // rst_n while both lanes drop behind a held uplink, 40 cycles after the model's last certain drop
-    // of chip 1
+    // rst_n while both lanes drop behind a held uplink, after the 21st cluster of each has dropped by
+    // the latency figures (strip 122, no later than strip 225 is at the pins)
     write_reg(FLAG_LANE, REG_CONTROL, 16'h0001);
     write_reg(FLAG_OTHER_LANE, REG_CONTROL, 16'h0001);
     sync_commands();
     next_drive_point();
     up_ready = 1'b0;
     play_lines(event_line[crowded], event_line[crowded] + 240);
-    stim_abort = 0;
     set_resets(1'b0, cmd_rst_n);
     #(RESET_LENGTH);
     set_resets(1'b1, cmd_rst_n);
     up_ready = 1'b1;
-    rec_len = 0;
     resume_after_reset();
     rec_len = 0;
     expect_reg(FLAG_LANE, REG_STATUS, 16'h0002);
@@ -2831,8 +2829,9 @@ module concentrator_tb;
   // overflow_meet: a clearing write and a drop at one edge
 
   // Offsets from the clk edge at which strip 255 of the sweep event is at the pins to edge 1 of the
-  // command word. A STATUS read samples the flag two edges after a clearing write would clear it, so the
-  // write that meets the drop lies one offset after the first read that sees it.
+  // command word. A STATUS read samples the flag one edge after a clearing write would clear it, and a
+  // drop wins over a clear at one edge, so the write that meets the drop lies one offset after the first
+  // read that sees it.
   localparam int FLAG_SWEEP_FIRST = 60;
   localparam int FLAG_SWEEP_LAST = 100;
   localparam int FLAG_CLEAR_LEAD = 225;
@@ -3021,8 +3020,8 @@ module concentrator_tb;
       return;
     end
 
-    // The read at first_read samples after its edge 3 + X with X of 3 or 4, so the drop lies at
-    // first_read + 5 or + 6 from strip 255.
+    // The first read to see the drop samples after edge first_read + X + 2, with X of 3 or 4 from the
+    // crossing, so the drop lies at first_read + 5 or + 6 from strip 255.
     if (first_read + 6 < FLAG_DROP_FIRST || first_read + 5 > FLAG_DROP_LAST)
       fail($sformatf("the first read to see the drop is at offset %0d, which puts the drop outside %0d to %0d",
                      first_read, FLAG_DROP_FIRST, FLAG_DROP_LAST));
