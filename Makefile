@@ -7,6 +7,7 @@ include dft.mk
 include handoff.mk
 include bench.mk
 include eco.mk
+include flag.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff
