@@ -15,7 +15,8 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks fill-report spare-drive FORCE
+.PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks fill-report spare-drive \
+  clock-sinks tree-trial FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -127,3 +128,20 @@ fill-report: $(FLOW_BUILD)/12_final.odb
 spare-drive:
 	python3 flow/spare_drive.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --settings flow/settings.tcl --slew 0.5 --wire-ff-per-um 0.168 --reach 300
+
+# Clock arrival of every sink with its branch and place, on a stage that is already built. These
+# targets name no prerequisite, so that they never rebuild the layout they read.
+SINK_STAGE ?= 12_final
+clock-sinks:
+	CHECK_STAGE=$(SINK_STAGE) SINK_LIST=$(FLOW_BUILD)/reports/clock_sinks_$(SINK_STAGE).tsv \
+	  $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/clock_sinks_$(SINK_STAGE).log flow/report_clock_sinks.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/clock_sinks_$(SINK_STAGE).log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_sinks_$(SINK_STAGE).txt
+
+# the clock tree built again on the placed layout, without the spare groups when REMOVE_SPARES is set
+TRIAL_STAGE ?= 9_tree_trial
+tree-trial:
+	TRIAL_STAGE=$(TRIAL_STAGE) $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/$(TRIAL_STAGE).log tests/clock/tree_without_spares.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(TRIAL_STAGE).log; exit 1; }
+	@grep 'removed\|CTS-0901' $(FLOW_BUILD)/logs/$(TRIAL_STAGE).log
+
