@@ -16,7 +16,7 @@ define content_stamp
 endef
 
 .PHONY: synth floorplan place check-floorplan cts route finish gds picture check-clocks fill-report spare-drive \
-  clock-sinks tree-trial FORCE
+  clock-sinks tree-trial congestion-map detours FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -145,3 +145,13 @@ tree-trial:
 	  > /dev/null 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(TRIAL_STAGE).log; exit 1; }
 	@grep 'removed\|CTS-0901' $(FLOW_BUILD)/logs/$(TRIAL_STAGE).log
 
+# the global route's congestion report on the floorplan, by region, with a picture
+congestion-map:
+	python3 flow/congestion_map.py $(FLOW_BUILD)/10_global_route.def $(FLOW_BUILD)/reports/congestion.rpt \
+	  --lef $(filter %.lef,$(SRAM_VIEWS)) --png $(FLOW_BUILD)/congestion.png
+
+# routed signal nets far longer than their pins' span
+detours:
+	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/detours.log flow/report_detours.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/detours.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/detours.txt
