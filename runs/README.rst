@@ -369,3 +369,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033 (with repair)
      - release.rst
+   * - r19
+     - e71f4f8, in a copy
+     - final layout: r14 rebuilt, its figures equal to r14's; clock check skew 0.275 ns
+     - +0.219
+     - 0.00
+     - +0.118
+     - 0 (39 tracks, 36 congestion entries)
+     - 0
+     - -
+     - clock_congestion.rst
+   * - r20
+     - c8d346c on the placed layout of r18
+     - clock tree only, built again with and without the spare groups: skew 0.416 and 0.500 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_congestion.rst
