@@ -260,7 +260,7 @@ sign-off's for e2 (above) and is 0.20 ns below it for e3.
 moved``), and ``make eco-touched-fails`` showed it refusing a copy with 2,001 logic cells moved and one
 with a spare cell moved by a site. ``make eco-clock-tree`` found the clock network equal to r18's and
 the clock check's figures equal line for line. ``make eco-port-budgets`` passed at 4.5 and 5.8 ns. The
-routed netlist is equivalent to the RTL (eqcheck ``EQUIVALENT``) and the scan bench shifted 18,044 bits
+routed netlist is equivalent to the RTL (the equivalence checker's verdict ``EQUIVALENT``) and the scan bench shifted 18,044 bits
 through the eight chains.
 
 Run s11 was the sign-off command's whole run of ``signoff/concentrator_eco.toml``, with ``--record``,
