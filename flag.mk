@@ -36,7 +36,7 @@ build/$(1)/flag.done: build/$(1)/flag.stamp
 	$(FLAG_ENV_$(1)) METAL_EDIT=$(FLAG_EDIT) FLOW_BUILD=build/$(1) \
 	  $$(LAYOUT_RUN) -log build/$(1)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/eco_metal.log; exit 1; }
-	@grep '^overflow flag: .*register\|^overflow flag: .*spares\|^eco metal' build/$(1)/logs/eco_metal.log
+	@grep '^overflow flag: .*register\|^overflow flag: .*spares\|^overflow flag: .*over its limit\|^eco metal' build/$(1)/logs/eco_metal.log
 	$(FLAG_ENV_$(1)) FINISH_START=metal_route FLOW_BUILD=build/$(1) \
 	  $$(LAYOUT_RUN) -log build/$(1)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/finish.log; exit 1; }

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Covers AND terms of register outputs with nets that the netlist already has.
+"""Nets that the netlist already has for AND terms of register outputs.
 
 The dump lists, for each group, the registers that the terms name (seed lines) and the logic in their
-fan-out (cell lines). Each net whose inputs are all seeds is evaluated over every input pattern; a net that
-equals an AND of seed literals, or its complement, can stand for those literals. A term is covered greedily
-by the largest such nets, and each seed stands for its own literal at worst.
+fan-out (cell lines). Each net whose inputs are all seeds is evaluated over every input pattern, and one
+that equals an AND of some of a term's literals, or its complement, is listed with every net of the same
+function.
 """
 import argparse
 import re
@@ -107,14 +107,7 @@ def main():
     parser.add_argument('dump')
     parser.add_argument('liberty')
     parser.add_argument('--term', action='append', required=True, help='NAME=reg,!reg,...')
-    parser.add_argument('--site', nargs=3, action='append', default=[], metavar=('GROUP', 'X', 'Y'),
-                        help="where the group's patch stands, so that a nearer net wins a tie")
-    parser.add_argument('--exclude', help='file of "GROUP NET" lines: nets that may not stand for literals')
     args = parser.parse_args()
-    excluded = set()
-    if args.exclude:
-        excluded = {tuple(line.split()) for line in open(args.exclude) if line.strip()}
-    sites = {group: (float(x), float(y)) for group, x, y in args.site}
 
     functions = liberty_functions(args.liberty)
     terms = {}
@@ -128,51 +121,19 @@ def main():
         if missing:
             sys.exit(f'cube_cover: group {group_name} has no register {missing[0]}')
         values, patterns, mask = evaluate(group, functions, names)
-        where = dict(group['where'])
-        for _, master, pins, place in group['cells']:
-            for pin, net in pins.items():
-                if pin in functions[master]:
-                    where[net] = place
-        site = sites.get(group_name, (0.0, 0.0))
-
-        def reach(net):
-            place = where.get(net, site)
-            return abs(place[0] - site[0]) + abs(place[1] - site[1])
-
-        # nets by the literals that they stand for, each as the AND (P) or the NAND (N) of them
-        cubes = []
+        # every net that stands for an AND of some of a term's literals, or for its NAND, by function
+        cubes = {}
         for net, value in values.items():
-            if (group_name, net) in excluded:
-                continue
             for form, function in (('P', value), ('N', ~value & mask)):
                 literals = cube_of(function, patterns, mask)
                 if literals:
-                    cubes.append((net, form, literals))
-
+                    cubes.setdefault((function, form), (literals, []))[1].append(net)
         for term_name, term in terms.items():
-            uncovered = dict(term)
-            pieces = []
-            while uncovered:
-                best = None
-                for net, form, literals in cubes:
-                    if any(term.get(name) != positive for name, positive in literals.items()):
-                        continue
-                    gain = sum(1 for name in literals if name in uncovered)
-                    key = (gain, -len(literals), -reach(net), net, form)
-                    if gain and (best is None or key > best[0]):
-                        best = (key, net, form, literals)
-                if best is None:
-                    sys.exit(f'cube_cover: group {group_name} term {term_name}: nothing covers {sorted(uncovered)}')
-                _, net, form, literals = best
-                pieces.append((net, form, literals))
-                for name in literals:
-                    uncovered.pop(name, None)
-            for net, form, literals in pieces:
+            for (_, form), (literals, copies) in sorted(cubes.items(), key=lambda item: sorted(item[1][1])):
+                if any(term.get(name) != positive for name, positive in literals.items()):
+                    continue
                 text = ','.join(('' if positive else '!') + name for name, positive in sorted(literals.items()))
-                value = values[net]
-                copies = sorted(other for other, other_value in values.items()
-                                if other_value == value and (group_name, other) not in excluded)
-                print(f'cover {group_name} {term_name} {form} {text} {" ".join(copies)}')
+                print(f'cube {group_name} {term_name} {form} {text} {" ".join(sorted(copies))}')
 
 
 if __name__ == '__main__':

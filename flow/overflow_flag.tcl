@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 set patch_input_slew 0.4
 set patch_slew_limit 0.48
 set patch_buffer_cost 150
+set patch_extra_pieces 2
 set new_nets [dict create]
 set overloads 0
+set clone_depth 0
 
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -92,7 +94,11 @@ proc wire_to {net point} {
 
 # fF by which a new pin at the point would take the net past its driver's limit (0 or less fits)
 proc excess {net point} {
-    set limit [dict get $::drive_limits [[[driver_of $net] getMaster] getName]]
+    set master [[[driver_of $net] getMaster] getName]
+    if {![dict exists $::drive_limits $master]} {
+        error "overflow flag: no load limit for $master, the driver of [$net getName]"
+    }
+    set limit [dict get $::drive_limits $master]
     return [expr {[net_load $net] + $::wire_ff_per_um * [wire_to $net $point] + $::pin_ff - $limit}]
 }
 
@@ -141,6 +147,10 @@ proc bring {lane copies point name} {
         lassign $best inst net input output_pin
         if {$best eq "" || [incr step] > 6 || [distance [centre [lindex $best 0]] $point] >= [distance [centre [driver_of $net]] $point] + 40} {
             lassign [best_copy $copies $point] net over
+            set clone [clone_gate $lane $net $point ${name}_clone]
+            if {$clone ne ""} {
+                return [list $clone]
+            }
             puts [format "overflow flag: lane %s: %s takes %.1f fF over its limit at %s" $lane [$net getName] $over $point]
             incr ::overloads
             return [list $net]
@@ -153,6 +163,42 @@ proc bring {lane copies point name} {
         set copies [list $output]
     }
     return $copies
+}
+
+# A signal whose driver cannot take the wire, and which no buffer reaches, is made again beside the point
+# by a spare of the driver's own function, from the driver's inputs. The driver keeps its other loads.
+proc clone_gate {lane net point name} {
+    set driver [driver_of $net]
+    if {![regexp {__(clk)?([a-z0-9]+)_[0-9]+$} [[$driver getMaster] getName] -> clock kind]
+        || $kind ni {nand2 nor2 inv o21ai a21oi mux2 xor2 xnor2 buf} || $::clone_depth >= 2 || [is_spare $driver]} {
+        return ""
+    }
+    set best ""
+    foreach inst [dict get $::spares_by_kind $kind] {
+        if {[spare_is_free $inst] && ($best eq "" || [distance $point [centre $inst]] < [distance $point [centre $best]])} {
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    incr ::clone_depth
+    set output_pin ""
+    foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set output_pin $pin
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input [lindex [bring $lane [list [$iterm getNet]] [centre $best] ${name}_$pin] 0]
+            join_pin $best $pin $input
+        }
+    }
+    incr ::clone_depth -1
+    set output [odb::dbNet_create [ord::get_db_block] $name]
+    dict set ::new_nets $name 1
+    spare_connect $best $output_pin $output
+    lappend ::overflow_spares [list $lane clone [$best getName] $name]
+    return $output
 }
 
 # The free spare that gives the function nearest the place, with a signal that needs a buffer to reach it
@@ -276,7 +322,8 @@ proc address_literals {address} {
 # decode terms, as in the lane's register map
 set terms [dict create \
     read [concat {cfg_stage[2] !cfg_sram_q} [address_literals 4]] \
-    clear [concat {cfg_stage[0] cfg_write_q !cfg_sram_q} [address_literals 0]]]
+    clear [concat {cfg_stage[0] cfg_write_q !cfg_sram_q} [address_literals 0]] \
+    drop {u_cluster.record_write u_fifo.row_count[4]}]
 
 set lanes {}
 for {set lane 0} {[$block findNet [escaped "gen_lane\[$lane\].u_lane.enable_bit"]] ne "NULL"} {incr lane} {
@@ -328,16 +375,66 @@ set arguments {}
 dict for {name literals} $terms {
     lappend arguments --term $name=[join $literals ,]
 }
-foreach lane $lanes {
-    lappend arguments --site $lane {*}[centre [driver_of [lane_net $lane {register_rdata[3]}]]]
-}
-set covers [dict create]
+set cubes [dict create]
 foreach line [split [string trim [exec python3 flow/cube_cover.py $dump_file $slow_lib {*}$arguments]] \n] {
     set fields [split $line " "]
     lassign $fields word lane term form literals
     set copies [lmap name [lrange $fields 5 end] {$block findNet $name}]
-    dict lappend covers $lane,$term [list $copies $form]
-    puts "overflow flag: lane $lane $term covered by [llength $copies] copies ($form) for $literals"
+    dict lappend cubes $lane,$term [list $form [split $literals ,] $copies]
+}
+
+# A term's pieces, largest first, or largest first among nets that can take the wire to the point where
+# that costs at most one more piece. Returns each piece's copies and form, and how far past their
+# limits the pieces are.
+proc cover_term {lane term point} {
+    set largest [cover_pass $lane $term $point 0]
+    set reachable [cover_pass $lane $term $point 1]
+    if {[llength [lindex $reachable 0]] <= [llength [lindex $largest 0]] + $::patch_extra_pieces} {
+        return $reachable
+    }
+    return $largest
+}
+
+proc cover_pass {lane term point reach_first} {
+    set uncovered [dict get $::terms $term]
+    set pieces {}
+    set over 0.0
+    while {[llength $uncovered]} {
+        set best ""
+        foreach cube [dict get $::cubes $lane,$term] {
+            lassign $cube form literals copies
+            set gain 0
+            foreach literal $literals {
+                incr gain [expr {$literal in $uncovered}]
+            }
+            if {$gain == 0} continue
+            set excess [lindex [best_copy $copies $point] 1]
+            set key [list [expr {$reach_first && $excess <= 0}] $gain [expr {-[llength $literals]}] [expr {-$excess}]]
+            if {$best eq "" || [key_above $key [lindex $best 0]]} {
+                set best [list $key $cube $excess]
+            }
+        }
+        if {$best eq ""} {
+            error "overflow flag: lane $lane: nothing covers $uncovered of $term"
+        }
+        lassign $best key cube excess
+        lassign $cube form literals copies
+        lappend pieces [list $copies $form]
+        set over [expr {$over + max(0, $excess)}]
+        set uncovered [lmap literal $uncovered {expr {$literal in $literals ? [continue] : $literal}}]
+    }
+    return [list $pieces $over]
+}
+
+proc key_above {key other} {
+    foreach a $key b $other {
+        if {$a > $b} {
+            return 1
+        } elseif {$a < $b} {
+            return 0
+        }
+    }
+    return 0
 }
 
 # every copy of the core reset
@@ -351,19 +448,18 @@ foreach lane $lanes {
     set site [centre $read_register]
     set record_write [lane_net $lane u_cluster.record_write]
     set fifo_full [lane_net $lane {u_fifo.row_count[4]}]
-    set record_writes [lmap entry [buffered_nets $record_write] {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
-    set fifo_fulls [lmap entry [buffered_nets $fifo_full] {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
 
     # The flag's group is the one where the decode terms arrive with the least load past their drivers'
-    # limits, the nearest to the read register among equals.
+    # limits and in the fewest pieces, the nearest to the read register among equals.
     set home ""
     set home_score Inf
     foreach inst [dict get $spares_by_kind sdfxtp] {
-        if {![spare_is_free $inst]} continue
+        if {![spare_is_free $inst] || [distance [centre $inst] $site] > 400} continue
         set point [centre $inst]
         set score [expr {0.01 * [distance $point $site]}]
-        foreach piece [concat [dict get $covers $lane,clear] [dict get $covers $lane,read]] {
-            set score [expr {$score + max(0, [lindex [best_copy [lindex $piece 0] $point] 1])}]
+        foreach term {clear read} {
+            lassign [cover_term $lane $term $point] pieces over
+            set score [expr {$score + $over + 5 * [llength $pieces]}]
         }
         if {$score < $home_score} {
             set home $inst
@@ -402,17 +498,20 @@ foreach lane $lanes {
     set writer [centre [driver_of $record_write]]
     set counter [centre [driver_of $fifo_full]]
     set drop_place [list [expr {([lindex $writer 0] + [lindex $counter 0]) / 2}] [expr {([lindex $writer 1] + [lindex $counter 1]) / 2}]]
-    set no_drop [spare_gate $lane nand2 [list $record_writes $fifo_fulls] overflow_${lane}_no_drop $drop_place]
+    lassign [and_pieces $lane drop [lindex [cover_term $lane drop $drop_place] 0] $drop_place] no_drop drop_form
+    if {$drop_form eq "P"} {
+        set no_drop [list [spare_gate $lane inv [list $no_drop] overflow_${lane}_no_drop $drop_place]]
+    }
 
     # next state: not reset and (drop or (flag and not clear))
     # not clear is the OR of the pieces' NANDs: two ANDs merge in a NAND, and the last two NANDs meet the
     # flag in an OR-AND-invert
-    set terms {}
+    set or_terms {}
     set ands {}
-    foreach piece [dict get $covers $lane,clear] {
+    foreach piece [lindex [cover_term $lane clear $site] 0] {
         lassign $piece copies form
         if {$form eq "N"} {
-            lappend terms $copies
+            lappend or_terms $copies
         } else {
             lappend ands $copies
         }
@@ -420,27 +519,27 @@ foreach lane $lanes {
     set count 0
     while {[llength $ands] >= 2} {
         set ands [lassign $ands first second]
-        lappend terms [list [spare_gate $lane nand2 [list $first $second] overflow_${lane}_keep_[incr count] $site]]
+        lappend or_terms [list [spare_gate $lane nand2 [list $first $second] overflow_${lane}_keep_[incr count] $site]]
     }
     if {[llength $ands]} {
-        lappend terms [list [spare_gate $lane inv $ands overflow_${lane}_keep_[incr count] $site]]
+        lappend or_terms [list [spare_gate $lane inv $ands overflow_${lane}_keep_[incr count] $site]]
     }
-    while {[llength $terms] > 2} {
-        set terms [lassign $terms first second]
+    while {[llength $or_terms] > 2} {
+        set or_terms [lassign $or_terms first second]
         set both [spare_gate $lane nor2 [list $first $second] overflow_${lane}_keep_[incr count] $site]
-        lappend terms [list [spare_gate $lane inv [list [list $both]] overflow_${lane}_keep_[incr count] $site]]
+        lappend or_terms [list [spare_gate $lane inv [list [list $both]] overflow_${lane}_keep_[incr count] $site]]
     }
-    if {[llength $terms] == 2} {
-        set no_hold [spare_gate $lane o21ai [concat $terms [list [list $flag]]] overflow_${lane}_no_hold $site]
+    if {[llength $or_terms] == 2} {
+        set no_hold [spare_gate $lane o21ai [concat $or_terms [list [list $flag]]] overflow_${lane}_no_hold $site]
     } else {
-        set no_hold [spare_gate $lane nand2 [concat [list [list $flag]] $terms] overflow_${lane}_no_hold $site]
+        set no_hold [spare_gate $lane nand2 [concat [list [list $flag]] $or_terms] overflow_${lane}_no_hold $site]
     }
     set resets [lmap entry $reset_nets {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
-    set next [spare_gate $lane a21oi [list [list $no_drop] [list $no_hold] $resets] overflow_${lane}_next [centre $flop]]
+    set next [spare_gate $lane a21oi [list $no_drop [list $no_hold] $resets] overflow_${lane}_next [centre $flop]]
     join_pin $flop D $next
 
     # read bit 3: the flag where the access reads STATUS, since the old data is 0 there
-    lassign [and_pieces $lane read [dict get $covers $lane,read] $site] select select_form
+    lassign [and_pieces $lane read [lindex [cover_term $lane read $site] 0] $site] select select_form
     set old_data [list [[$read_register findITerm D] getNet]]
     if {$select_form eq "P"} {
         set inputs [list $old_data [list $flag] $select]
