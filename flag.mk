@@ -11,7 +11,7 @@ FLAG_EDIT := flow/overflow_flag.tcl
 FLAG_SOURCES := $(FLAG_EDIT) flow/cube_cover.py flow/eco_metal.tcl flow/finish.tcl $(wildcard tools/hooks/finish.tcl) \
   $(ECO_COMMON)
 
-.PHONY: flag flag-checks flag-signoff $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r))
+.PHONY: flag flag-checks flag-signoff flag-frozen $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
 
 flag: $(foreach r,$(FLAG_REVISIONS),build/$(r)/flag.done)
 
@@ -52,15 +52,22 @@ flag-checks-$(1): build/$(1)/flag.done
 	$$(MAKE) --no-print-directory FLOW_BUILD=$(FLAG_BASE_$(1)) check-clocks > /dev/null
 	@echo "clock check of $(FLAG_BASE_$(1)), before the change:"; cat $(FLAG_BASE_$(1))/reports/clocks.txt
 	$$(MAKE) --no-print-directory FLOW_BUILD=build/$(1) check-clocks gds
-	$$(MAKE) --no-print-directory FLOW_BUILD=build/$(1) patch-timing
 	$$(MAKE) --no-print-directory FLOW_BUILD=build/$(1) DFT_STAGE=12_final DFT_BUILD=build/dft_$(1) equiv scan reset
 	$$(MAKE) --no-print-directory build/$(1)/handoff/concentrator_spares.csv build/$(1)/handoff/concentrator_pins.csv
+	$$(MAKE) --no-print-directory FLOW_BUILD=build/$(1) patch-timing
+
+# the sign-off command's check that only the joined flops differ from release 1.1 in the base layers,
+# the clock tree, the ports, the pin order and the outline
+flag-frozen-$(1): build/$(1)/flag.done
+	$$(SIGNOFF) run signoff/$(1).toml --only frozen --out build/signoff/$(1)_frozen
 
 flag-signoff-$(1): flag-checks-$(1)
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 endef
 
 $(foreach r,$(FLAG_REVISIONS),$(eval $(call flag_revision,$(r))))
+
+flag-frozen: $(foreach r,$(FLAG_REVISIONS),flag-frozen-$(r))
 
 flag-checks: $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r))
 	$(MAKE) --no-print-directory port-budgets FLOW_BUILD=build/concentrator_eco_flag PORT_SDC=constraints/eco/func.sdc \

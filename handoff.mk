@@ -69,7 +69,7 @@ $$(HANDOFF_PINS_$(1)) &: build/$(1)/12_final.odb build/$(1)/handoff/concentrator
 
 build/$(1)/handoff/concentrator_spares.csv: build/$(1)/12_final.def flow/spare_list.py
 	@mkdir -p $$(@D)
-	python3 flow/spare_list.py $$< $$@ --prefix spare_ --macro-lef $$(wildcard build/$(1)/macros/*.lef)
+	python3 flow/spare_list.py $$< $$@ --prefix spare_ --macro-lef $$(wildcard build/$(1)/macros/*.lef) --reach 300
 
 # excerpt of the last sign-off run of this revision
 build/$(1)/handoff/concentrator_signoff.txt: build/$(1)/12_final.def FORCE

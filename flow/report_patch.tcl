@@ -23,8 +23,8 @@ foreach name $spares {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [string match *_tie_lo [$net getName]]} continue
+        lappend pins [get_pins -of_objects [get_nets [$net getName]]]
         foreach other [$net getITerms] {
-            lappend pins [get_pins -of_objects [get_nets [$net getName]]]
             set master [[[$other getInst] getMaster] getName]
             if {[$other isInputSignal] && [[$other getMTerm] getName] eq "D" && [regexp {__s?df} $master]} {
                 lappend endpoints "[[$other getInst] getName]/D"
@@ -39,13 +39,12 @@ foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
         set worst Inf
         set worst_end ""
-        foreach endpoint $endpoints {
-            foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay $delay -corner $corner] {
-                set slack [get_property $path slack]
-                if {$slack < $worst} {
-                    set worst $slack
-                    set worst_end $endpoint
-                }
+        foreach path [find_timing_paths -to [get_pins $endpoints] -path_delay $delay -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$slack < $worst} {
+                set worst $slack
+                set worst_end [get_full_name [get_property $path endpoint]]
             }
         }
         set line [format "patch %s %s %s %.3f ns at %s (%d endpoints)" $mode $corner $check $worst $worst_end [llength $endpoints]]

@@ -38,6 +38,8 @@ steps=(
   "handoff-check"
   "handoff-check-fails"
   "spare-lists"
+  "flag"
+  "flag-frozen"
 )
 
 passed=0
