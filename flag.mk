@@ -11,7 +11,7 @@ FLAG_EDIT := flow/overflow_flag.tcl
 FLAG_SOURCES := $(FLAG_EDIT) flow/cube_cover.py flow/eco_metal.tcl flow/finish.tcl $(wildcard tools/hooks/finish.tcl) \
   $(ECO_COMMON)
 
-.PHONY: flag flag-checks flag-signoff flag-frozen $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
+.PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
 
 flag: $(foreach r,$(FLAG_REVISIONS),build/$(r)/flag.done)
 
@@ -28,6 +28,7 @@ build/$(1)/flag.stamp: $(FLAG_START_$(1)) $(FLAG_SYNTH) FORCE
 
 build/$(1)/flag.done: build/$(1)/flag.stamp
 	rm -f $$@
+	sha256sum -c --quiet runs/release_1.1_layouts.sha256
 	@mkdir -p build/$(1)/logs build/$(1)/reports build/$(1)/macros
 	cp -p $(FLAG_BASE_$(1))/macros/* build/$(1)/macros/
 	if [ $(FLAG_SYNTH) != build/$(1)/synth.v ]; then cp -p $(FLAG_SYNTH) build/$(1)/synth.v; \
@@ -88,3 +89,7 @@ patch-timing: $(FLOW_BUILD)/12_final.odb
 	    || { tail -20 $(FLOW_BUILD)/logs/patch_timing_$$mode.log; exit 1; }; \
 	  grep '^patch' $(FLOW_BUILD)/logs/patch_timing_$$mode.log; \
 	done
+
+# The layouts of release 1.1 must come back byte for byte before the change is made on them.
+check-release-1.1: build/concentrator/12_final.odb build/concentrator_eco/eco_finish.done
+	sha256sum -c runs/release_1.1_layouts.sha256

@@ -38,6 +38,7 @@ steps=(
   "handoff-check"
   "handoff-check-fails"
   "spare-lists"
+  "check-release-1.1"
   "flag"
   "flag-frozen"
 )
