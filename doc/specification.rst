@@ -656,7 +656,8 @@ cover the gap's registers. The floorplan check measures the rule on the placed l
 full mix and ties, and refuses a layout with one group removed.
 
 On layout r18 there are 71 groups (994 spare cells, 1% of the placed cells), and the farthest register
-lies 271.6 um from its group. Groups and logic cells by region (``make handoff``, spare list):
+lies 271.6 um from its group on the placed layout and 274.1 um on the final one (the spare list measures
+it there, on r18 and e3 alike). Groups and logic cells by region (``make handoff``, spare list):
 
 .. list-table::
    :header-rows: 1
@@ -785,21 +786,39 @@ The overflow flag in metal
 --------------------------
 
 Release 1.2 adds ``OVERFLOW`` to the routed layouts of release 1.1, the base r18 and the revision after
-the uplink move e3, by the metal-only change stage and one change script for both. Both layouts are first
-rebuilt byte for byte from committed files. Their netlist comes from the RTL of release 1.1, which the
-Makefile takes from the repository's history at commit ad6ea47 (``git archive``), so a checkout with that
-history builds them; the RTL in ``rtl/`` is that of release 1.2.
+the uplink move e3, by the metal-only change stage and one change script for both (``make flag``). Both
+layouts are first rebuilt from committed files. Their netlist comes from the RTL of release 1.1, which
+the Makefile takes from the repository's history at commit ad6ea47 (``git show``), so a checkout with that
+history builds them. The RTL in ``rtl/`` is that of release 1.2, and its synthesis is the netlist that
+the equivalence checks compare with.
 
-In each lane the flag needs one register and a few gates, taken from the spare groups nearest the nets
-that they join:
+In each lane the flag needs one register and a few gates:
 
 * the register, a spare flop whose clock pin joins the nearest leaf net of the lane's macro branch tree
-  (section Spare cells); the clock tree check lists it as the only exception;
-* its next state, ``not reset and (drop or (flag and not clear))``, from the existing nets of the record
-  FIFO's write request and full count, the clear condition of ``CONTROL`` and the lane's reset;
-* a multiplexer into the existing data input of read bit 3, selected where the read address is ``STATUS``.
+  (section Spare cells), which the frozen clock tree lists as the only exception;
+* its next state, ``not reset and (drop or (flag and not clear))``, where the drop is the AND of the
+  record FIFO's write request and full count, and the clear the AND of the access stage, write, register
+  access and address 0 registers of the configuration port;
+* a multiplexer into the existing data input of read bit 3, selected by the AND of read stage 2, register
+  access and address 4, where the old data is 0.
 
-The script finds every existing net by its function over named registers (the address, stage and access
-registers of the lane's configuration port), in each layout, and stops when a lane has no such net. The
-spare flops stay off the scan chains: their data path is not tested by scan.
+Every AND is taken from nets that the netlist already has: a net whose function, over the lane's
+registers, is an AND of some of the term's literals or its complement stands for them, and the pieces
+are joined by spare NANDs, NORs and inverters. An a21oi without B1 serves as a NAND, an XNOR with one input
+on the tie as an inverter, and an XOR so as a buffer. The flag's group is the one with a free flop within
+400 um of the read register where the pieces arrive with the least load past their drivers' limits.
 
+Each connection is held to the load at which its driver reaches a transition of 0.48 ns at the slow corner
+with 0.4 ns at its input (the Liberty tables), counting the extracted load of an existing net, 0.168 fF
+for each um of new wire from its nearest pin and 3 fF for the pin. A signal past that limit goes through
+spare buffers, each the free one nearest the target that the signal can still drive. Where no buffer can
+be reached, a driver of a spare's function (NAND, NOR, inverter, AOI, OAI, multiplexer, XOR, buffer) is
+made again beside the spares from its own inputs.
+
+The spare groups of release 1.1 were placed for the way back from a group to a register (section Spare
+cells). The way in, from the configuration decode to a group, was not part of that rule. That decode is
+driven by size-1 cells, which take 40 to 60 um of new wire at 0.5 ns, and its nearest groups stand 80 to
+200 um away, so four connections in lanes 1, 3 and 5 stay past their drivers' limits and the sign-off
+command finds slews up to 0.89 ns at the slow corner (run record "Overflow flag in metal"). The two
+revisions of release 1.2 are therefore not signed off. The spare flops stay off the scan chains, so the
+flag's data path is not tested by scan.
