@@ -389,3 +389,43 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - -
      - -
      - clock_congestion.rst
+   * - m2
+     - eaec7e8 on r18
+     - overflow flag in metal, 73 spares: frozen PASS, transition FAIL
+     - +0.151
+     - 0.00
+     - +0.080
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - m3
+     - eaec7e8 on e3
+     - overflow flag in metal, the same 73 spares
+     - +0.004
+     - 0.00
+     - +0.080
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - s14
+     - c9a7703, m2 of 61 spares
+     - whole sign-off: SIGNOFF FAIL (frozen exceptions, electrical, record)
+     - +0.306
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - overflow_flag.rst
+   * - s15
+     - 09b6285, m2
+     - whole sign-off: SIGNOFF FAIL (electrical, record), 30 passed
+     - +0.305
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - overflow_flag.rst

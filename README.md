@@ -11,7 +11,10 @@ and full scan.
 
 ## Targets and results
 
-Release 1.1 holds two revisions of the block. The base revision has the uplink on the east edge; the
+Release 1.1 (commit ad6ea47) holds two revisions of the block, and the figures below are its own.
+Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made: the two
+new revisions (m2 from the base, m3 from the ECO revision) pass the sign-off command's frozen, equivalence
+and RTL checks but fail its transition limit at the slow corner (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
 ECO revision follows the top level's move of the uplink serializer to the south edge, made by a script
 on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever one
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
@@ -48,6 +51,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
+| overflow flag in metal (m2, m3) | sign-off | frozen PASS with the 6 joined flops excepted, equiv and rtl PASS against the patched RTL, patch setup +1.549 ns and hold +0.270 ns; transition FAIL, 104 pins over 0.5 ns at ss, worst 0.892 ns | the same 73 spares on e3 | s14, s15, m2, m3 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
@@ -61,46 +65,47 @@ revision to 4.5 and 5.8 ns and fails when a group misses them or when the constr
 ## Status
 
 Release 1.1: the figures come from commit ad6ea47 and the runs above (the record runs s10 and s11 ran on
-the same layouts, whose stages are those of commit c457b30); later commits change only documents and
-records. Release 1.0 (commit e71f4f8, runs/release.rst) stays buildable from its commit.
-RTL freeze: commit 67cb4e0. The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by
-2050.88 um) is a goal of the specification's limits.
+the same layouts, whose stages are those of commit c457b30). Release 1.0 (commit e71f4f8, runs/release.rst)
+stays buildable from its commit. Release 1.1's layouts are now built from that release's RTL, taken from
+the history at ad6ea47, and `make check-release-1.1` compares their DEFs with the committed checksums.
+The overflow-flag figures come from the layouts of commit eaec7e8 (runs/overflow_flag.rst); later
+commits change the checks, documents and records.
+RTL freeze: commit 67cb4e0; the OVERFLOW bit is a change after freeze (specification, Changes after RTL
+freeze). The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
+specification's limits.
 
 Closed:
 
-- specification, interface, integration notes with both revisions' pins and budgets, and the review
-  table in `doc/`; reference model and bench cases in `model/` and `tests/cases/`;
-- the RTL at six lanes and the self-checking testbench: twelve runs in the sign-off list (about 16 s of
-  simulation), the counter saturation run in the four-state simulator, ten damaged cases and a copy of
-  the RTL in which a trigger load wins, each of which must fail;
-- the flow from synthesis to GDS with scan, clock trees and routing, with the white space in the gap
-  between the lane pairs (runs/floorplan_gap.rst), decap fill placed before routing, and spare-cell
-  groups with their reach rule measured by the floorplan check (runs/spares_decap.rst);
-- the ECO revision as scripted stages on the routed base, with its own constraints and sign-off
-  configuration, touched-cell and spare-cell count, clock-tree comparison and port-budget report;
-- the metal-only change stage, tried on a copy of the base, where the sign-off command's frozen check
-  found every base layer unchanged (runs/metal_trial.rst);
-- the hand-off views of both revisions (`make handoff`: database, GDS, LEF, Liberty at three corners,
-  netlist, SPEF, SDCs that read no other file, pin list, spare list, sign-off excerpt), with
-  `make handoff-check` timing the SDCs alone against the sign-off record;
-- the whole sign-off of both revisions, with and without the release bars, and the project's own checks
-  on both: floorplan and spare rules, clock targets, stage check, supply feeds, port budgets, scan shift
-  through every chain, four-state reset, equivalence of the routed netlists.
+- specification, interface (with `STATUS` bit 3 and its timing), integration notes with both revisions'
+  pins and budgets, and the review table in `doc/`; reference model and bench cases in `model/` and
+  `tests/cases/`;
+- the RTL at six lanes with the overflow flag, and the self-checking testbench: twelve runs in the sign-off
+  list, among them `overflow` and `overflow_meet`, the counter saturation run in the four-state simulator,
+  ten damaged cases, a copy of the RTL in which a trigger load wins and ten hand-made mutants of the flag,
+  nine of which must fail (tb/README.rst);
+- the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
+  whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
+- the ECO revision as scripted stages on the routed base, and the metal-only change stage;
+- the overflow flag in metal on copies of r18 and e3 (`make flag`), with the sign-off command's frozen
+  check in the landing checks, and the clock check, equivalence, scan and reset checks on both;
+- the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
+- the hand-off views and the whole sign-off of release 1.1's two revisions.
 
 Open, and not on the pending list:
 
-- the sign-off command's port entries for the ECO's budgets do not bind (above); the project's report
-  stands in for them;
-- four mutants survive (93.3% and 90% caught); tb/README.rst argues from the RTL, not by proof, that no
-  test at the ports can see them;
+- release 1.2: the overflow-flag revisions break the 0.5 ns transition limit at the slow corner on about
+  17 nets, the configuration decode of lanes 1, 3 and 5 whose size-1 drivers cannot reach the spare
+  groups (runs/overflow_flag.rst); so no release run, record run or hand-off of m2 and m3 was made;
+- spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
+  forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
+- the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
+- two drawn mutants survive in all and two in control logic (93.3% and 90% caught), and one hand-made
+  mutant of the flag (the count held at 255, which no event reaches); tb/README.rst argues them;
 - `trigger_meet` fails a design in which the load wins at the earliest crossing, but not one in which
   the load wins and the crossing takes its latest edge (tb/README.rst, limits);
-- sign-off's rtl check rests 609 of 54,100 compare points (the common-mode multipliers) on 20,000
-  random cycles;
+- sign-off's rtl check rests 609 of 54,118 compare points (the common-mode multipliers) on random cycles;
 - the hand-off SDCs count every port delay from one register per clock, the one picked at the slow
-  corner; at the fast corner the sign-off command's `at_mean_arrival` may pick another (0.023 ns
-  apart on r10);
-- the metal-only stage was tried on a scratch copy only; no revision made by it has been signed off;
+  corner;
 - no item is pending on the sign-off list.
 
 ## Use
@@ -114,15 +119,19 @@ the saturation, damaged-case and load-wins runs, the flow to GDS, the decap repo
 spare, supply feed, stage, clock and port-budget checks, the early sign-off, the equivalence, scan and
 reset checks on the routed netlist, the ECO revision through detailed routing and finishing with its
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
-command's frozen check, the hand-off check of both revisions and their spare lists, and ends with a
-count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit ad6ea47 with an empty HOME it
-passed all 33 steps in 20 min 4 s, while the release run shared the machine.
+command's frozen check, the hand-off check of both revisions and their spare lists, the checksums of
+release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
+with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit c834444 with an empty HOME it
+passed all 37 steps in 25 min 5 s, while a whole sign-off run shared the machine.
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
 project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
 bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top
 level alone, and `make handoff-check` times their SDCs against the sign-off record. `make metal-trial`
 repeats the metal-only change trial, and `make spare-drive` prints the spares' drive behind the reach
-rule.
+rule. `make flag` makes the overflow flag on copies of both layouts of release 1.1, `make flag-checks`
+runs the project's checks on the two new revisions (clock targets, equivalence, scan, reset, spare lists
+and the patch's timing, which fails on its transitions), and `make flag-signoff` their whole sign-off.
+`make signoff` still signs off release 1.1; git history back to commit ad6ea47 is needed to build it.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
 equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, OpenSTA,
