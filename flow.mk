@@ -117,7 +117,7 @@ $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/picture.stamp
 # clock tree targets on the final layout
 # The table is kept only from a run that passed, so that a failed check runs again.
 $(FLOW_BUILD)/clocks.stamp: $(FLOW_BUILD)/12_final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.odb flow/check_clocks.tcl flow/corners.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$@,$(FLOW_BUILD)/12_final.odb flow/check_clocks.tcl flow/parasitics.tcl flow/corners.tcl $(LAYOUT_COMMON))
 
 $(FLOW_BUILD)/reports/clocks.txt: $(FLOW_BUILD)/clocks.stamp
 	CLOCK_REPORT=$@.new $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_clocks.log flow/check_clocks.tcl > /dev/null 2>&1 \

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
 
 set stage 12_final
 if {[info exists ::env(CHECK_STAGE)]} {
@@ -16,24 +17,7 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 
 # parasitics
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ni {"" NULL}} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $build_dir/check_clocks_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/check_clocks_$corner.spef
-    }
-} else {
-    estimate_parasitics -placement
-}
+stage_parasitics check_clocks
 
 # clock gates from each root down to every register, through buffers and inverters; antenna diodes are only loads
 set gates_at [dict create]

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
 
 set stage 12_final
 if {[info exists ::env(CHECK_STAGE)]} {
@@ -8,24 +9,7 @@ open_corners $stage
 
 # parasitics, as the clock check takes them
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ni {"" NULL}} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $build_dir/clock_sinks_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/clock_sinks_$corner.spef
-    }
-} else {
-    estimate_parasitics -placement
-}
+stage_parasitics clock_sinks
 
 set report_file $build_dir/reports/clock_sinks_$stage.txt
 if {[info exists ::env(SINK_REPORT)]} {
