@@ -429,3 +429,13 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033 (with repair)
      - overflow_flag.rst
+   * - s16
+     - 09b6285, m3
+     - whole sign-off: SIGNOFF FAIL (electrical, record), 30 passed
+     - +0.201
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033 (with repair)
+     - overflow_flag.rst

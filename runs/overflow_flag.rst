@@ -128,6 +128,16 @@ structure, rebuilt (the pin lists equal to release 1.1's), antenna, drc, lvs, po
 electrical failed as in the table, and ``record`` because ``runs/signoff.csv`` has no row for a
 revision that is not signed off, so no record run was made.
 
+s16 was the whole run on m3 of commit 09b6285: ``SIGNOFF FAIL concentrator_eco_flag (not signed off):
+30 passed; failed: electrical, record``, with the same electrical failure as m2 (104 pins over at ss,
+worst 0.892 ns). frozen passed against e3 (6 changes excepted, nets rerouted 206), and so did equiv, rtl,
+slack (+0.201 / +0.052 ns, as on e3), goals (cells touched 0), drc and lvs. The project's port-budget
+report on m3 keeps the uplink move's budgets: lane +1.284 ns at 4.5 ns, uplink in +0.213 and out +0.004 ns
+at 5.8 ns, as on e3.
+
+The landing checks on a clean clone of commit c834444 (CI, 37 of 37) rebuilt r18 and e3 with DEFs equal
+to the committed checksums, made the flag on both and passed the frozen check of each.
+
 Trials that did not help, on a scratch copy: placing each spare at the mean of its inputs (up to 2.35 ns
 from long spare-to-spare wires), a buffer after every gate whose output left its group (more spares, worse
 spills), leaving decode nets that cannot reach the flag's group out of the cover (up to 107 spares, with

@@ -51,7 +51,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
-| overflow flag in metal (m2, m3) | sign-off | frozen PASS with the 6 joined flops excepted, equiv and rtl PASS against the patched RTL, patch setup +1.549 ns and hold +0.270 ns; transition FAIL, 104 pins over 0.5 ns at ss, worst 0.892 ns | the same 73 spares on e3 | s14, s15, m2, m3 |
+| overflow flag in metal (m2, m3) | sign-off | frozen PASS with the 6 joined flops excepted, equiv and rtl PASS against the patched RTL, patch setup +1.549 ns and hold +0.270 ns; transition FAIL, 104 pins over 0.5 ns at ss, worst 0.892 ns | the same 73 spares on e3, with the same results; uplink out +0.004 ns at 5.8 ns | s14, s15, s16, m2, m3 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
