@@ -66,10 +66,16 @@ BENCH_FLAG_MUTANTS_DIR := $(BENCH_DIR)/flag_mutants
 bench-flag-mutants: $(BENCH_FILES) tests/bench/flag_mutants.py $(wildcard tests/cases/overflow/*)
 	rm -rf $(BENCH_FLAG_MUTANTS_DIR)
 	python3 tests/bench/flag_mutants.py $(BENCH_FLAG_MUTANTS_DIR)
-	@caught=0; while IFS='|' read -r name runs survivor; do \
+	@caught=0; while IFS='|' read -r name runs survivor assertion; do \
 	  log=$(BENCH_FLAG_MUTANTS_DIR)/$$name/run.log; \
 	  $(call simulate,concentrator_tb,-f $(BENCH_FLAG_MUTANTS_DIR)/$$name/bench.f,,$$log,+test=$$runs) < /dev/null; \
 	  verdict=$$($(call bench_verdict,$$log)); \
+	  if [ -n "$$assertion" ]; then \
+	    grep -q "ProcAssertFail" $$log && grep -q "Scope: .*\.$$assertion$$" $$log \
+	      || { echo "$$name: the assertion $$assertion did not fire ($$verdict)"; exit 1; }; \
+	    echo "$$name ($$runs): $$assertion fired, $$(grep -c "Scope: .*\.$$assertion$$" $$log) times"; \
+	    caught=$$((caught + 1)); continue; \
+	  fi; \
 	  if [ -n "$$survivor" ]; then \
 	    [ "$$verdict" = "BENCH PASS" ] || { echo "$$name: listed as a survivor but ended in '$$verdict'"; exit 1; }; \
 	    echo "$$name ($$runs): survives, $$survivor"; continue; \

@@ -15,6 +15,8 @@ module command_decoder #(
   input  logic [LANES-1:0]    cfg_done,
   input  logic [LANES-1:0]    cfg_error,
   input  logic [LANES*32-1:0] cfg_rdata,
+  input  logic [LANES-1:0]    cfg_overflow,
+  output logic                cfg_control_write,
   input  logic [LANES-1:0]    absent,
   output logic                trigger_load,
   output logic [15:0]         trigger_value,
@@ -97,6 +99,20 @@ module command_decoder #(
   // first and used one cycle after cfg_done.
   logic [LANES-1:0] lane_done;
 
+  // OVERFLOW (lane STATUS bit 3). The access bus holds from the request to the end of the access, so its
+  // decode, registered each cycle, stands for the access from the cycle after the request on: a CONTROL
+  // write, which clears the flag of each lane at stage 0, and a STATUS read. The flag of the lane at
+  // stage 2 of a STATUS read joins the answer in the cycle after, with the rest of the lane's answer.
+  // Only the lane that the decoder reads is at stage 2 then; writes to every lane give no answer.
+  logic status_read;
+  logic overflow_answer;
+
+  always_ff @(posedge clk) begin
+    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h000);
+    status_read       <= !cfg_sram & (cfg_addr == 9'h004);
+    overflow_answer   <= (|cfg_overflow) & status_read;
+  end
+
   always_ff @(posedge clk) begin
     lane_rdata <= '0;
     lane_error <= 1'b0;
@@ -105,6 +121,9 @@ module command_decoder #(
         lane_rdata <= cfg_rdata[lane*32 +: 32];
         lane_error <= cfg_error[lane];
       end
+    end
+    if (overflow_answer) begin
+      lane_rdata[3] <= 1'b1;
     end
   end
 
@@ -283,6 +302,11 @@ module command_decoder #(
       endcase
     end
   end
+
+  // The access bus holds while the decoder waits for the lanes that it asked, so each lane reads the
+  // value that it latched with the request, and the registered decode above stands for the access.
+  access_bus_held: assert property (@(posedge clk) disable iff (cmd_path_rst !== 1'b0)
+                                    state == ACCESS |=> state != ACCESS || $stable({cfg_write, cfg_sram, cfg_addr}));
 
   // command error count
   always_ff @(posedge clk) begin

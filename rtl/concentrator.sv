@@ -69,6 +69,8 @@ module concentrator #(
   logic [LANES-1:0]    cfg_done;
   logic [LANES-1:0]    cfg_error;
   logic [LANES*32-1:0] cfg_rdata;
+  logic [LANES-1:0]    cfg_overflow;
+  logic                cfg_control_write;
   logic [LANES-1:0]    absent;
   logic                trigger_load;
   logic [15:0]         trigger_value;
@@ -94,6 +96,8 @@ module concentrator #(
     .cfg_done        (cfg_done),
     .cfg_error       (cfg_error),
     .cfg_rdata       (cfg_rdata),
+    .cfg_overflow    (cfg_overflow),
+    .cfg_control_write (cfg_control_write),
     .absent          (absent),
     .trigger_load    (trigger_load),
     .trigger_value   (trigger_value),
@@ -141,6 +145,8 @@ module concentrator #(
       .cfg_done      (cfg_done[n]),
       .cfg_error     (cfg_error[n]),
       .cfg_rdata     (cfg_rdata[n*32 +: 32]),
+      .cfg_overflow  (cfg_overflow[n]),
+      .cfg_control_write (cfg_control_write),
       .enable_bit    (enable_bits[n]),
       .rec_valid     (rec_valid[n]),
       .rec_tag       (rec_tag[n*4 +: 4]),

@@ -22,6 +22,8 @@ module lane #(
   output logic        cfg_done,
   output logic        cfg_error,
   output logic [31:0] cfg_rdata,
+  output logic        cfg_overflow,
+  input  logic        cfg_control_write,
   output logic        enable_bit,
 
   output logic        rec_valid,
@@ -144,7 +146,17 @@ module lane #(
   logic overflow_clear;
   logic cluster_dropped;
 
-  assign overflow_clear = register_write & (cfg_addr_q == 9'h000);
+  // The clear takes the command decoder's registered decode of a CONTROL write (cfg_control_write)
+  // rather than the lane's latched copies of the access: the change in metal reaches the decoder's
+  // buffered access bus, not the lane's small decode cells. At stage 0 the two agree (assertion below).
+  // A STATUS read answers with bit 3 at 0 on the register path; the decoder joins the flag as it stood
+  // at stage 2 (cfg_overflow), as it joins bit 2.
+  assign overflow_clear = cfg_stage[0] & cfg_control_write;
+  assign cfg_overflow   = cfg_stage[2] & overflow;
+
+  control_write_latched: assert property (@(posedge macro_clk) disable iff (rst !== 1'b0)
+                                          cfg_stage[0] |-> cfg_control_write == (register_write
+                                                                                && cfg_addr_q == 9'h000));
 
   always_ff @(posedge macro_clk) begin
     if (rst) begin
@@ -171,7 +183,7 @@ module lane #(
       9'h001:  register_value = {2'd0, hit_threshold};
       9'h002:  register_value = {9'd0, min_count};
       9'h003:  register_value = {3'd0, neighbour_factor, 3'd0, seed_factor};
-      9'h004:  register_value = {12'd0, overflow, 1'b0, drained, active};
+      9'h004:  register_value = {14'd0, drained, active};
       9'h005:  register_value = access_drops;
       default: register_value = 16'd0;
     endcase

@@ -15,8 +15,10 @@ FLAG_REGISTER = """  always_ff @(posedge macro_clk) begin
     end
   end
 """
-FLAG_CLEAR = "  assign overflow_clear = register_write & (cfg_addr_q == 9'h000);\n"
-FLAG_READ = "      9'h004:  register_value = {12'd0, overflow, 1'b0, drained, active};\n"
+FLAG_CLEAR = "  assign overflow_clear = cfg_stage[0] & cfg_control_write;\n"
+FLAG_READ = "  assign cfg_overflow   = cfg_stage[2] & overflow;\n"
+CONTROL_WRITE = "    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h000);\n"
+STATUS_READ = "    status_read       <= !cfg_sram & (cfg_addr == 9'h004);\n"
 FIFO_DROP = "  assign cluster_dropped = record_write & full;\n"
 
 
@@ -56,7 +58,7 @@ def broadcast_one_lane():
     end
   end
 
-  assign overflow_clear = register_write & (cfg_addr_q == 9'h000) & ((LANE == 0) | !broadcast_q);
+  assign overflow_clear = cfg_stage[0] & cfg_control_write & ((LANE == 0) | !broadcast_q);
 """),
         ("concentrator.sv", "      .cfg_request   (cfg_request[n]),\n",
          "      .cfg_request   (cfg_request[n]),\n      .cfg_broadcast (&cfg_request),\n"),
@@ -75,20 +77,19 @@ def no_reset():
 
 
 def read_late():
-    return [("lane.sv", FLAG_READ, "      9'h004:  register_value = {12'd0, overflow_seen, 1'b0, drained, active};\n"),
-            ("lane.sv", FLAG_REGISTER, FLAG_REGISTER + """
-  logic overflow_seen;
+    return [("lane.sv", FLAG_READ, """  logic overflow_seen;
 
   always_ff @(posedge macro_clk) begin
     overflow_seen <= overflow;
   end
+
+  assign cfg_overflow   = cfg_stage[2] & overflow_seen;
 """)]
 
 
-def read_other_lane():
-    return [("command_decoder.sv", "        lane_rdata <= cfg_rdata[lane*32 +: 32];\n",
-             "        lane_rdata <= {cfg_rdata[lane*32+4 +: 28], cfg_rdata[((lane + 1) % LANES)*32 + 3], "
-             "cfg_rdata[lane*32 +: 3]};\n")]
+# Every lane's flag joins the answer, not only the flag of the lane read.
+def read_any_lane():
+    return [("lane.sv", FLAG_READ, "  assign cfg_overflow   = overflow;\n")]
 
 
 def logic_branch():
@@ -96,24 +97,44 @@ def logic_branch():
 
 
 def clear_any_write():
-    return [("lane.sv", FLAG_CLEAR, "  assign overflow_clear = register_write;\n")]
+    return [("command_decoder.sv", CONTROL_WRITE, "    cfg_control_write <= cfg_write & !cfg_sram;\n")]
 
 
 def clear_on_enable():
-    return [("lane.sv", FLAG_CLEAR, "  assign overflow_clear = register_write & (cfg_addr_q == 9'h000) & cfg_wdata_q[0];\n")]
+    return [("lane.sv", FLAG_CLEAR, "  assign overflow_clear = cfg_stage[0] & cfg_control_write & cfg_wdata_q[0];\n")]
 
 
-# name, runs, edits, and the reason where no run can fail
+# The registered decode takes a write to HIT_THRESHOLD (address 1) for a CONTROL write; the lane's
+# control_write_latched assertion sees the two decodes differ at stage 0.
+def decode_wrong_address():
+    return [("command_decoder.sv", CONTROL_WRITE, "    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h001);\n")]
+
+
+# The decoder moves the access bus while it waits for a lane; its access_bus_held assertion sees it.
+def bus_moves():
+    return [("command_decoder.sv", "          pending <= pending & ~lane_done;\n",
+             "          pending <= pending & ~lane_done;\n          cfg_addr <= cfg_addr ^ 9'h100;\n")]
+
+
+def read_any_register():
+    return [("command_decoder.sv", STATUS_READ, "    status_read       <= !cfg_sram;\n")]
+
+
+# name, runs, edits, the reason where no run can fail, and for a fault that only an assertion of the RTL
+# sees (the bench passes), that assertion
 MUTANTS = [
     ("clear_wins", "overflow_meet", clear_wins, None),
     ("first_drop_only", "overflow", first_drop_only, None),
     ("broadcast_one_lane", "overflow", broadcast_one_lane, None),
     ("no_reset", "overflow", no_reset, None),
     ("read_late", "overflow_meet", read_late, None),
-    ("read_other_lane", "overflow", read_other_lane, None),
+    ("read_any_lane", "overflow", read_any_lane, None),
     ("logic_branch", "overflow", logic_branch, None),
     ("clear_any_write", "overflow", clear_any_write, None),
     ("clear_on_enable", "overflow", clear_on_enable, None),
+    ("read_any_register", "overflow", read_any_register, None),
+    ("decode_wrong_address", "overflow", decode_wrong_address, None),
+    ("bus_moves", "overflow", bus_moves, None, "access_bus_held"),
     ("held_count", "overflow,overflow_meet", held_count,
      "an event holds at most 128 clusters, so its dropped count never reaches 255"),
 ]
@@ -129,7 +150,7 @@ def main(arguments):
         bench_files = handle.read().splitlines()
 
     with open(os.path.join(target, "mutants.txt"), "w") as listing:
-        for name, runs, edits, survivor in MUTANTS:
+        for name, runs, edits, survivor, *assertion in MUTANTS:
             folder = os.path.join(target, name)
             os.makedirs(folder, exist_ok=True)
             texts = {}
@@ -153,7 +174,7 @@ def main(arguments):
                 raise RuntimeError(f"{name}: tb/bench.f does not list every edited file")
             with open(os.path.join(folder, "bench.f"), "w") as handle:
                 handle.writelines(line + "\n" for line in lines)
-            listing.write(f"{name}|{runs}|{survivor or ''}\n")
+            listing.write(f"{name}|{runs}|{survivor or ''}|{assertion[0] if assertion else ''}\n")
     return 0
 
 
