@@ -8,8 +8,11 @@ FLAG_START_concentrator_eco_flag := build/concentrator_eco/eco_finish.done
 FLAG_ENV_concentrator_eco_flag := METAL_UPLINK_MOVE=1 FINISH_UPLINK_MOVE=1
 FLAG_SYNTH := build/concentrator_flag/synth.v
 FLAG_EDIT := flow/overflow_flag.tcl
-FLAG_SOURCES := $(FLAG_EDIT) flow/cube_cover.py flow/eco_metal.tcl flow/finish.tcl $(wildcard tools/hooks/finish.tcl) \
-  $(ECO_COMMON)
+FLAG_REPAIR := flow/overflow_repair.tcl
+# passes of the repair, each from the routed result of the one before
+FLAG_REPAIRS :=
+FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
+  $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
 .PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
 
@@ -38,7 +41,14 @@ build/$(1)/flag.done: build/$(1)/flag.stamp
 	  $$(LAYOUT_RUN) -log build/$(1)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/eco_metal.log; exit 1; }
 	@grep '^overflow flag: .*register\|^overflow flag: .*spares\|^overflow flag: .*over its limit\|^eco metal' build/$(1)/logs/eco_metal.log
-	$(FLAG_ENV_$(1)) FINISH_START=metal_route FLOW_BUILD=build/$(1) \
+	from=metal_route; for pass in $(FLAG_REPAIRS); do \
+	  $(FLAG_ENV_$(1)) METAL_EDIT=$(FLAG_REPAIR) METAL_FROM=$$$$from METAL_TO=metal_repair$$$$pass FLOW_BUILD=build/$(1) \
+	    $$(LAYOUT_RUN) -log build/$(1)/logs/eco_repair$$$$pass.log flow/eco_metal.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$(1)/logs/eco_repair$$$$pass.log; exit 1; }; \
+	  grep '^overflow repair: .*repeated\|^overflow repair: .*no repeater' build/$(1)/logs/eco_repair$$$$pass.log; \
+	  from=metal_repair$$$$pass; \
+	done
+	$(FLAG_ENV_$(1)) FINISH_START=$(if $(FLAG_REPAIRS),metal_repair$(lastword $(FLAG_REPAIRS)),metal_route) FLOW_BUILD=build/$(1) \
 	  $$(LAYOUT_RUN) -log build/$(1)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/finish.log; exit 1; }
 	@grep '^12_final' build/$(1)/logs/finish.log

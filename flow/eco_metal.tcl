@@ -3,7 +3,10 @@ source flow/spares.tcl
 if {[info exists ::env(METAL_UPLINK_MOVE)]} {
     source flow/eco.tcl
 }
-open_corners metal_start
+# The stage starts from metal_start and ends in metal_route, or from and to the stages named.
+set metal_from [expr {[info exists ::env(METAL_FROM)] ? $::env(METAL_FROM) : "metal_start"}]
+set metal_to [expr {[info exists ::env(METAL_TO)] ? $::env(METAL_TO) : "metal_route"}]
+open_corners $metal_from
 
 proc placement_snapshot {} {
     set cells [dict create]
@@ -48,4 +51,4 @@ if {$after ne $before} {
     error "eco metal: the cells differ from the start ([llength $changed], first [lrange $changed 0 2])"
 }
 
-save_stage metal_route
+save_stage $metal_to

@@ -1,14 +1,30 @@
 # The lane overflow flag (STATUS bit 3) in spare cells, for the metal-only change stage. Every net is
-# found by a query: registers by name, terms of the address decode by their function, the reset and the
-# clock leaf by tracing, and each spare is the nearest free one that gives the function.
+# found by a query: registers by name, terms of the decode by their function, the reset and the clock
+# leaf by tracing, and each spare is the nearest free one that gives the function. The address decode is
+# made once, from the access bus that the command decoder buffers across the core, and sent to the lanes.
 set block [ord::get_db_block]
 set patch_input_slew 0.4
 set patch_slew_limit 0.48
-set patch_buffer_cost 150
+set patch_buffer_cost 300
 set patch_extra_pieces 2
+# a driver that takes this load (fF) at the limit repeats a signal over a long way
+set strong_ff 50.0
+# A repeater takes at most this share of its limit from the next one, so that later branches of the
+# same signal can join it.
+set hop_fill 0.8
 set new_nets [dict create]
+set signal_of [dict create]
 set overloads 0
 set clone_depth 0
+
+# a new net of the name, which must not exist yet
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "overflow flag: a net $name exists already"
+    }
+    return $net
+}
 
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -31,14 +47,8 @@ proc driver_of {net} {
     error "overflow flag: net [$net getName] has no driving cell"
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
+source flow/patch_geometry.tcl
 
 # Each function and the spares that give it: kind, the pin that takes each input (by its index), the
 # output pin and a penalty in um. Inputs that a stand-in leaves out stay on the tie (low), so an
@@ -46,10 +56,26 @@ proc distance {a b} {
 set spare_functions {
     nand2 {{nand2 {A 0 B 1} Y 0} {o21ai {A1 0 B1 1} Y 10} {a21oi {A1 0 A2 1} Y 150}}
     nor2 {{nor2 {A 0 B 1} Y 0} {a21oi {A1 0 A2 0 B1 1} Y 150}}
-    inv {{inv {A 0} Y 0} {xnor2 {A 0} Y 10} {nand2 {A 0 B 0} Y 20}}
+    inv {{inv {A 0} Y 0} {nand2 {A 0 B 0} Y 10} {xnor2 {A 0} Y 150}}
     mux2 {{mux2 {A0 0 A1 1 S 2} X 0}}
+    and2 {{mux2 {A1 0 S 1} X 0}}
+    andn {{mux2 {A0 0 S 1} X 0}}
     a21oi {{a21oi {A1 0 A2 1 B1 2} Y 0}}
     o21ai {{o21ai {A1 0 A2 1 B1 2} Y 0}}
+}
+
+# Groups held for one part of the patch (a lane's flag, the answer): the other parts leave their gates
+# and flops alone and take only their buffers and multiplexers as repeaters.
+set reserved [dict create]
+
+proc usable {inst owner} {
+    if {![spare_is_free $inst]} {
+        return 0
+    }
+    if {[regexp {_g(\d+)_(buf|mux2)?} [$inst getName] -> group repeater] && [dict exists $::reserved $group]} {
+        return [expr {[dict get $::reserved $group] eq $owner || $repeater ne ""}]
+    }
+    return 1
 }
 
 set spares_by_kind [dict create]
@@ -59,11 +85,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Loads, in fF: what each net carries now (extracted at the slow corner), what the change adds, and what
-# its driver takes before its output transition passes the limit, less a margin.
+# Loads, in fF: what each net carries now (its pins and its extracted wire at the slow corner), what the
+# change adds, and what its driver takes before its output transition passes the limit, less a margin.
 set wire_ff_per_um 0.168
+# A tap on the design's own net cannot be repeated after routing, so its wire counts more.
+set tap_ff_per_um 0.168
 set pin_ff 3.0
-extract_parasitics -ext_model_file $slow_rc_rules
+source flow/parasitics.tcl
+stage_parasitics metal_start
 set masters [lsort -unique [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getType] eq "CORE" ? [[$inst getMaster] getName] : [continue]}
 }]]
@@ -99,7 +128,8 @@ proc excess {net point} {
         error "overflow flag: no load limit for $master, the driver of [$net getName]"
     }
     set limit [dict get $::drive_limits $master]
-    return [expr {[net_load $net] + $::wire_ff_per_um * [wire_to $net $point] + $::pin_ff - $limit}]
+    set per_um [expr {[dict exists $::new_nets [$net getName]] ? $::wire_ff_per_um : $::tap_ff_per_um}]
+    return [expr {[net_load $net] + $per_um * [wire_to $net $point] + $::pin_ff - $limit}]
 }
 
 # Each input is a list of nets that carry the same signal; the copy with the most room at the point.
@@ -118,7 +148,8 @@ proc best_copy {copies point} {
 
 proc join_pin {inst pin net} {
     set point [centre $inst]
-    dict set ::added_load [$net getName] [expr {[net_load_added $net] + $::wire_ff_per_um * [wire_to $net $point] + $::pin_ff}]
+    set per_um [expr {[dict exists $::new_nets [$net getName]] ? $::wire_ff_per_um : $::tap_ff_per_um}]
+    dict set ::added_load [$net getName] [expr {[net_load_added $net] + $per_um * [wire_to $net $point] + $::pin_ff}]
     spare_connect $inst $pin $net
 }
 
@@ -126,43 +157,163 @@ proc net_load_added {net} {
     return [expr {[dict exists $::added_load [$net getName]] ? [dict get $::added_load [$net getName]] : 0.0}]
 }
 
-# A signal that cannot take the wire to the point goes through buffers, each the free one nearest the
-# point that the signal can still drive.
+# The way in um (wire and hop costs) from a signal's source to each repeated copy, so that repeaters
+# branch from the source rather than follow each other.
+set way [dict create]
+
+proc way_of {net} {
+    return [expr {[dict exists $::way [$net getName]] ? [dict get $::way [$net getName]] : 0}]
+}
+
+# Spares that repeat a signal, by the pins that take it, the output, whether they invert and what a hop
+# costs in um of wire: a buffer, in pairs an inverter or a NAND, and a multiplexer whose select and
+# second input stay tied low, which is the slowest. Buffers reach twice as far as the others and are
+set hop_kinds {
+    buf {{A} X 0 150}
+    inv {{A} Y 1 150}
+    nand2 {{A B} Y 1 150}
+    mux2 {{A0} X 0 400}
+}
+
+# fF that a driver of the master takes past its limit with a new net of the wire and one pin
+proc hop_excess {master wire} {
+    return [expr {$::wire_ff_per_um * $wire + $::pin_ff - [dict get $::drive_limits $master]}]
+}
+
+# A signal that cannot take the wire to the point goes through repeaters: the chain of the least wire
+# and hop cost in which each stage drives the next within its limit, the last reaches the point and the
+# inversions pair up.
 proc bring {lane copies point name} {
+    # the copy that reaches the point directly with the least way from the signal's source
+    set direct ""
+    foreach net $copies {
+        set way [expr {[way_of $net] + [wire_to $net $point]}]
+        if {[excess $net $point] <= 0 && ($direct eq "" || $way < [lindex $direct 1])} {
+            set direct [list $net $way]
+        }
+    }
+    if {$direct ne ""} {
+        return [list [lindex $direct 0]]
+    }
+    set hops {}
+    foreach {kind pins} $::hop_kinds {
+        foreach inst [dict get $::spares_by_kind $kind] {
+            if {[usable $inst $lane] && [dict get $::drive_limits [[$inst getMaster] getName]] >= $::strong_ff} {
+                lappend hops [list $inst {*}$pins]
+            }
+        }
+    }
+    # repeaters that leave room for later branches, else any that reach
+    foreach fill [list $::hop_fill 1.0] {
+        set chain [hop_chain $copies $point $hops $fill]
+        if {[llength $chain]} break
+    }
+    if {![llength $chain]} {
+        lassign [best_copy $copies $point] net over
+        set clone [clone_gate $lane $net $point ${name}_clone]
+        if {$clone ne ""} {
+            return [list $clone]
+        }
+        puts [format "overflow flag: lane %s: %s takes %.1f fF over its limit at %s" $lane [$net getName] $over $point]
+        if {[info exists ::env(FLAG_DEBUG)]} {
+            set near [lsort -real -index 1 [lmap hop $hops {list [[lindex $hop 0] getName] [distance [centre [lindex $hop 0]] $point] [distance [centre [lindex $hop 0]] [centre [driver_of $net]]]}]]
+            puts "  debug: [llength $hops] hops; nearest the point: [lrange $near 0 5]"
+            puts "  debug: driver [[driver_of $net] getName] at [centre [driver_of $net]], excess to nearest hops: [lmap h [lrange [lsort -real -index 2 $near] 0 5] {list [lindex $h 0] [format %.0f [lindex $h 2]]}]"
+        }
+        incr ::overloads
+        return [list $net]
+    }
+    set signal [lindex $chain 0]
     set step 0
-    while {[lindex [best_copy $copies $point] 1] > 0} {
-        set best ""
-        set best_cost Inf
-        foreach {kind input output penalty} {buf A X 0 xor2 A X 150} {
-            foreach inst [dict get $::spares_by_kind $kind] {
-                if {![spare_is_free $inst]} continue
-                lassign [best_copy $copies [centre $inst]] net over
-                set cost [expr {[distance [centre $inst] $point] + $penalty}]
-                if {$over <= 0 && $cost < $best_cost} {
-                    set best [list $inst $net $input $output]
-                    set best_cost $cost
-                }
-            }
+    set parity 0
+    foreach hop_name [lrange $chain 1 end] {
+        set inst [[ord::get_db_block] findInst $hop_name]
+        lassign [lsearch -inline -index 0 $hops $inst] inst inputs output_pin inverts hop_cost
+        set way [expr {[way_of $signal] + [wire_to $signal [centre $inst]] + $hop_cost}]
+        foreach input $inputs {
+            join_pin $inst $input $signal
         }
-        lassign $best inst net input output_pin
-        if {$best eq "" || [incr step] > 6 || [distance [centre [lindex $best 0]] $point] >= [distance [centre [driver_of $net]] $point] + 40} {
-            lassign [best_copy $copies $point] net over
-            set clone [clone_gate $lane $net $point ${name}_clone]
-            if {$clone ne ""} {
-                return [list $clone]
-            }
-            puts [format "overflow flag: lane %s: %s takes %.1f fF over its limit at %s" $lane [$net getName] $over $point]
-            incr ::overloads
-            return [list $net]
-        }
-        join_pin $inst $input $net
-        set output [odb::dbNet_create [ord::get_db_block] ${name}_$step]
+        set output [new_net ${name}_[incr step]]
         dict set ::new_nets [$output getName] 1
+        dict set ::way [$output getName] $way
         spare_connect $inst $output_pin $output
         lappend ::overflow_spares [list $lane buffer [$inst getName] [$output getName]]
-        set copies [list $output]
+        set signal $output
+        # every copy in the signal's own form carries it on, for later branches
+        set parity [expr {$parity ^ $inverts}]
+        if {!$parity && [dict exists $::signal_of [[lindex $chain 0] getName]]} {
+            dict set ::signal_of [$signal getName] [dict get $::signal_of [[lindex $chain 0] getName]]
+        }
     }
-    return $copies
+    return [list $signal]
+}
+
+# the source net and the hops' names of the shortest chain whose inversions pair up, or nothing
+proc hop_chain {copies point hops fill} {
+    set cost [dict create]
+    set from [dict create]
+    foreach hop $hops {
+        lassign $hop inst inputs output inverts hop_cost
+        set state [$inst getName],$inverts
+        foreach net $copies {
+            if {[excess $net [centre $inst]] > 0} continue
+            set value [expr {[way_of $net] + $hop_cost + [wire_to $net [centre $inst]]}]
+            if {![dict exists $cost $state] || $value < [dict get $cost $state]} {
+                dict set cost $state $value
+                dict set from $state [list net $net]
+            }
+        }
+    }
+    set done [dict create]
+    set goal ""
+    while {1} {
+        set best ""
+        dict for {state value} $cost {
+            if {[dict exists $done $state]} continue
+            if {$best eq "" || $value < [dict get $cost $best]} {
+                set best $state
+            }
+        }
+        if {$best eq ""} break
+        dict set done $best 1
+        lassign [split $best ,] name parity
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {$parity == 0 && [hop_excess $master [distance [centre $inst] $point]] <= 0} {
+            set goal $best
+            break
+        }
+        set length [dict get $cost $best]
+        foreach hop $hops {
+            lassign $hop next inputs output inverts hop_cost
+            set state [$next getName],[expr {$parity ^ $inverts}]
+            if {[dict exists $done $state] || $next eq $inst} continue
+            set wire [distance [centre $inst] [centre $next]]
+            set load [expr {$::wire_ff_per_um * $wire + $::pin_ff * [llength $inputs]}]
+            if {$load > $fill * [dict get $::drive_limits $master]} continue
+            set candidate [expr {$length + $wire + $hop_cost}]
+            if {![dict exists $cost $state] || $candidate < [dict get $cost $state]} {
+                dict set cost $state $candidate
+                dict set from $state [list hop $best]
+            }
+        }
+    }
+    if {$goal eq ""} {
+        return {}
+    }
+    set chain {}
+    set state $goal
+    while {1} {
+        set chain [linsert $chain 0 [lindex [split $state ,] 0]]
+        lassign [dict get $from $state] kind source
+        if {$kind eq "net"} break
+        set state $source
+    }
+    # a hop appears once in a chain
+    if {[llength [lsort -unique $chain]] != [llength $chain]} {
+        return {}
+    }
+    return [linsert $chain 0 $source]
 }
 
 # A signal whose driver cannot take the wire, and which no buffer reaches, is made again beside the point
@@ -175,7 +326,7 @@ proc clone_gate {lane net point name} {
     }
     set best ""
     foreach inst [dict get $::spares_by_kind $kind] {
-        if {[spare_is_free $inst] && ($best eq "" || [distance $point [centre $inst]] < [distance $point [centre $best]])} {
+        if {[usable $inst $lane] && ($best eq "" || [distance $point [centre $inst]] < [distance $point [centre $best]])} {
             set best $inst
         }
     }
@@ -194,7 +345,7 @@ proc clone_gate {lane net point name} {
         }
     }
     incr ::clone_depth -1
-    set output [odb::dbNet_create [ord::get_db_block] $name]
+    set output [new_net $name]
     dict set ::new_nets $name 1
     spare_connect $best $output_pin $output
     lappend ::overflow_spares [list $lane clone [$best getName] $name]
@@ -210,13 +361,12 @@ proc spare_gate {lane function inputs output_name place} {
         lassign $option kind pins output_pin penalty
         if {![dict exists $::spares_by_kind $kind]} continue
         foreach inst [dict get $::spares_by_kind $kind] {
-            if {![spare_is_free $inst]} continue
+            if {![usable $inst $lane]} continue
             set point [centre $inst]
             set cost [expr {[distance $place $point] + $penalty}]
             foreach copies $inputs {
-                if {[lindex [best_copy $copies $point] 1] > 0} {
-                    set cost [expr {$cost + $::patch_buffer_cost}]
-                }
+                lassign [best_copy $copies $point] net over
+                set cost [expr {$cost + 0.25 * [wire_to $net $point] + ($over > 0 ? $::patch_buffer_cost : 0)}]
             }
             if {$cost < $best_cost} {
                 set best [list $inst $pins $output_pin]
@@ -236,7 +386,7 @@ proc spare_gate {lane function inputs output_name place} {
     foreach {pin index} $pins {
         join_pin $inst $pin [lindex [best_copy [lindex $brought $index] $point] 0]
     }
-    set output [odb::dbNet_create [ord::get_db_block] $output_name]
+    set output [new_net $output_name]
     dict set ::new_nets $output_name 1
     spare_connect $inst $output_pin $output
     lappend ::overflow_spares [list $lane $function [$inst getName] $output_name]
@@ -311,41 +461,16 @@ proc nearest_net {entries place} {
     return $best
 }
 
-proc address_literals {address} {
-    set literals {}
-    for {set bit 0} {$bit < 9} {incr bit} {
-        lappend literals [expr {($address >> $bit) & 1 ? "" : "!"}]cfg_addr_q\[$bit\]
-    }
-    return $literals
-}
-
-# decode terms, as in the lane's register map
-set terms [dict create \
-    read [concat {cfg_stage[2] !cfg_sram_q} [address_literals 4]] \
-    clear [concat {cfg_stage[0] cfg_write_q !cfg_sram_q} [address_literals 0]] \
-    drop {u_cluster.record_write u_fifo.row_count[4]}]
-
-set lanes {}
-for {set lane 0} {[$block findNet [escaped "gen_lane\[$lane\].u_lane.enable_bit"]] ne "NULL"} {incr lane} {
-    lappend lanes $lane
-}
-if {[llength $lanes] == 0} {
-    error "overflow flag: no lane found"
-}
-
-# logic in the fan-out of the decode's registers
-set registers [lsort -unique [lmap literal [concat {*}[dict values $terms]] {string trimleft $literal !}]]
-set dump_file $build_dir/reports/overflow_cone.txt
-set dump [open $dump_file w]
-foreach lane $lanes {
+# The cone of logic below some registers, for cube_cover.py: a seed line for each register and a cell
+# line for each gate in its fan-out.
+proc dump_cone {channel group seeds} {
     set frontier {}
     set seen [dict create]
-    foreach register $registers {
-        set net [lane_net $lane $register]
-        puts $dump "seed $lane $register [$net getName] [join [centre [driver_of $net]]]"
+    foreach {name net} $seeds {
+        puts $channel "seed $group $name [$net getName] [join [centre [driver_of $net]]]"
         lappend frontier $net
     }
-    for {set depth 0} {$depth < 10 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
         set next {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {
@@ -363,45 +488,46 @@ foreach lane $lanes {
                         lappend next [$pin getNet]
                     }
                 }
-                puts $dump "cell $lane [$inst getName] $master [join [centre $inst]] [join $pins]"
+                puts $channel "cell $group [$inst getName] $master [join [centre $inst]] [join $pins]"
             }
         }
         set frontier $next
     }
 }
-close $dump
 
-set arguments {}
-dict for {name literals} $terms {
-    lappend arguments --term $name=[join $literals ,]
-}
-set cubes [dict create]
-foreach line [split [string trim [exec python3 flow/cube_cover.py $dump_file $slow_lib {*}$arguments]] \n] {
-    set fields [split $line " "]
-    lassign $fields word lane term form literals
-    set copies [lmap name [lrange $fields 5 end] {$block findNet $name}]
-    dict lappend cubes $lane,$term [list $form [split $literals ,] $copies]
+# every net that carries an AND of some of a term's literals (or its NAND), by group and term
+proc find_cubes {dump_file terms} {
+    set arguments {}
+    dict for {name literals} $terms {
+        lappend arguments --term $name=[join $literals ,]
+    }
+    foreach line [split [string trim [exec python3 flow/cube_cover.py $dump_file $::slow_lib {*}$arguments]] \n] {
+        set fields [split $line " "]
+        lassign $fields word group term form literals
+        set copies [lmap name [lrange $fields 5 end] {[ord::get_db_block] findNet $name}]
+        dict lappend ::cubes $group,$term [list $form [split $literals ,] $copies]
+    }
 }
 
 # A term's pieces, largest first, or largest first among nets that can take the wire to the point where
-# that costs at most one more piece. Returns each piece's copies and form, and how far past their
+# that costs at most two more pieces. Returns each piece's copies and form, and how far past their
 # limits the pieces are.
-proc cover_term {lane term point} {
-    set largest [cover_pass $lane $term $point 0]
-    set reachable [cover_pass $lane $term $point 1]
+proc cover_term {group term point} {
+    set largest [cover_pass $group $term $point 0]
+    set reachable [cover_pass $group $term $point 1]
     if {[llength [lindex $reachable 0]] <= [llength [lindex $largest 0]] + $::patch_extra_pieces} {
         return $reachable
     }
     return $largest
 }
 
-proc cover_pass {lane term point reach_first} {
+proc cover_pass {group term point reach_first} {
     set uncovered [dict get $::terms $term]
     set pieces {}
     set over 0.0
     while {[llength $uncovered]} {
         set best ""
-        foreach cube [dict get $::cubes $lane,$term] {
+        foreach cube [dict get $::cubes $group,$term] {
             lassign $cube form literals copies
             set gain 0
             foreach literal $literals {
@@ -415,7 +541,7 @@ proc cover_pass {lane term point reach_first} {
             }
         }
         if {$best eq ""} {
-            error "overflow flag: lane $lane: nothing covers $uncovered of $term"
+            error "overflow flag: $group: nothing covers $uncovered of $term"
         }
         lassign $best key cube excess
         lassign $cube form literals copies
@@ -437,38 +563,334 @@ proc key_above {key other} {
     return 0
 }
 
-# every copy of the core reset
-set reset_nets [buffered_nets [$block findNet u_reset_control.rst]]
-
-# The flag's logic stands beside the lane's read register, where the decode terms are; only the drop
-# comes from the record FIFO, across the lane.
-set ::overflow_spares {}
-foreach lane $lanes {
-    set read_register [driver_of [lane_net $lane {register_rdata[3]}]]
-    set site [centre $read_register]
-    set record_write [lane_net $lane u_cluster.record_write]
-    set fifo_full [lane_net $lane {u_fifo.row_count[4]}]
-
-    # The flag's group is the one where the decode terms arrive with the least load past their drivers'
-    # limits and in the fewest pieces, the nearest to the read register among equals.
-    set home ""
-    set home_score Inf
-    foreach inst [dict get $spares_by_kind sdfxtp] {
-        if {![spare_is_free $inst] || [distance [centre $inst] $site] > 400} continue
-        set point [centre $inst]
-        set score [expr {0.01 * [distance $point $site]}]
-        foreach term {clear read} {
-            lassign [cover_term $lane $term $point] pieces over
-            set score [expr {$score + $over + 5 * [llength $pieces]}]
-        }
-        if {$score < $home_score} {
-            set home $inst
-            set home_score $score
+# every net that carries a signal, its buffered copies included
+proc carriers {signal} {
+    set nets {}
+    dict for {name value} $::signal_of {
+        if {$value eq $signal} {
+            lappend nets [[ord::get_db_block] findNet $name]
         }
     }
-    set flop $home
+    return $nets
+}
+
+# a piece made of a signal of the patch, in its form
+proc signal_piece {signal} {
+    return [list [carriers $signal] [dict get $::signal_form $signal]]
+}
+
+set lanes {}
+for {set lane 0} {[$block findNet [escaped "gen_lane\[$lane\].u_lane.enable_bit"]] ne "NULL"} {incr lane} {
+    lappend lanes $lane
+}
+if {[llength $lanes] == 0} {
+    error "overflow flag: no lane found"
+}
+
+# The terms in each lane, as in the patched RTL: the access stages and a cluster dropped at a full
+# record FIFO.
+set terms [dict create \
+    stage0 {cfg_stage[0]} \
+    stage2 {cfg_stage[2]} \
+    drop {u_cluster.record_write u_fifo.row_count[4]}]
+set cubes [dict create]
+set registers [lsort -unique [lmap literal [concat {*}[dict values $terms]] {string trimleft $literal !}]]
+set dump_file $build_dir/reports/overflow_cone.txt
+set dump [open $dump_file w]
+foreach lane $lanes {
+    set seeds {}
+    foreach register $registers {
+        lappend seeds $register [lane_net $lane $register]
+    }
+    dump_cone $dump $lane $seeds
+}
+close $dump
+find_cubes $dump_file $terms
+
+# every copy of the core reset
+set reset_nets [buffered_nets [$block findNet u_reset_control.rst]]
+set ::overflow_spares {}
+
+# the copies of a decoder register that carry its value (1) or its complement (0)
+proc decoder_copies {register value} {
+    set root [[ord::get_db_block] findNet [escaped "u_command_decoder.$register"]]
+    if {$root eq "NULL"} {
+        error "overflow flag: the command decoder has no net $register"
+    }
+    set copies [lmap entry [buffered_nets $root] {expr {[lindex $entry 1] == $value ? [lindex $entry 0] : [continue]}}]
+    if {![llength $copies]} {
+        error "overflow flag: no copy of $register with the value $value"
+    }
+    return $copies
+}
+
+# The centre of the spare group nearest the point that has every kind listed free (a kind may repeat),
+# other than the groups named.
+proc group_place {kinds point owner {exclude {}}} {
+    set free [dict create]
+    set where [dict create]
+    dict for {kind insts} $::spares_by_kind {
+        foreach inst $insts {
+            if {![usable $inst $owner] || ![regexp {_g(\d+)_} [$inst getName] -> group]} continue
+            dict lappend free $group $kind
+            dict lappend where $group [centre $inst]
+        }
+    }
+    set best ""
+    dict for {group available} $free {
+        if {$group in $exclude} continue
+        set fits 1
+        foreach kind $kinds {
+            set index [lsearch $available $kind]
+            if {$index < 0} {
+                set fits 0
+                break
+            }
+            set available [lreplace $available $index $index]
+        }
+        if {!$fits} continue
+        set points [dict get $where $group]
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+        if {$best eq "" || [distance $centre $point] < [distance [lindex $best 1] $point]} {
+            set best [list $group $centre]
+        }
+    }
+    if {$best eq ""} {
+        error "overflow flag: no spare group has $kinds free"
+    }
+    return $best
+}
+
+# A piece that leaves its group starts from a strong driver: a weak last gate gets the free buffer,
+# multiplexer, inverter or NAND nearest it (the last two turn the piece's form).
+proc strong_copy {lane piece name} {
+    lassign $piece copies form
+    set driver [driver_of [lindex $copies 0]]
+    if {[dict get $::drive_limits [[$driver getMaster] getName]] >= $::strong_ff} {
+        return $piece
+    }
+    set best ""
+    foreach {kind pins} $::hop_kinds {
+        foreach inst [dict get $::spares_by_kind $kind] {
+            if {![usable $inst $lane]
+                || [dict get $::drive_limits [[$inst getMaster] getName]] < $::strong_ff} continue
+            set cost [distance [centre $inst] [centre $driver]]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $inst {*}$pins]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "overflow flag: nothing strong left for $name"
+    }
+    lassign $best cost inst inputs output_pin inverts
+    set input [lindex [bring $lane $copies [centre $inst] ${name}_input] 0]
+    foreach pin $inputs {
+        join_pin $inst $pin $input
+    }
+    set output [new_net $name]
+    dict set ::new_nets $name 1
+    spare_connect $inst $output_pin $output
+    lappend ::overflow_spares [list $lane [expr {$inverts ? "inv" : "buffer"}] [$inst getName] $name]
+    return [list [list $output] [expr {$inverts ? ($form eq "P" ? "N" : "P") : $form}]]
+}
+
+# The flag's registers join the nearest leaf of the core clock's tree, which is never gated, as the
+# decoder's own registers do.
+set clock_leaves {}
+foreach entry [buffered_nets [$block findNet clk]] {
+    lassign $entry net positive
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
+            lappend sinks [centre [$iterm getInst]]
+        }
+    }
+    lappend clock_leaves [list $net $positive $sinks]
+}
+
+# A spare flop of the group, the free one nearest the place, as the decoder's register of the name.
+proc decoder_register {owner name group place} {
+    set flop ""
+    foreach inst [dict get $::spares_by_kind sdfxtp] {
+        if {[usable $inst $owner] && [string match "${::spare_prefix}g${group}_*" [$inst getName]]
+                && ($flop eq "" || [distance [centre $inst] $place] < [distance [centre $flop] $place])} {
+            set flop $inst
+        }
+    }
+    if {$flop eq ""} {
+        error "overflow flag: no free spare flop in group $group for $name"
+    }
+    set net [new_net [escaped "u_command_decoder.$name"]]
+    dict set ::new_nets [$net getName] 1
+    spare_connect $flop Q $net
+    set leaf [nearest_net $::clock_leaves [centre $flop]]
+    join_pin $flop CLK $leaf
+    lappend ::overflow_spares [list $owner flop [$flop getName] [$net getName]]
+    puts "overflow flag: $name register [$flop getName] on [$leaf getName]"
+    return [list $flop $net]
+}
+
+# marks a piece's nets as a signal of the patch, for later taps
+proc name_signal {signal piece} {
+    lassign $piece copies form
+    foreach net $copies {
+        dict set ::signal_of [$net getName] $signal
+    }
+    dict set ::signal_form $signal $form
+}
+set signal_form [dict create]
+
+# a one-register term's piece at a point: the register's value where a copy reaches, else its complement,
+# else the copy with the least excess
+proc stage_piece {lane term point} {
+    foreach form {P N} {
+        foreach cube [dict get $::cubes $lane,$term] {
+            lassign $cube cube_form literals copies
+            if {$cube_form eq $form && [lindex [best_copy $copies $point] 1] <= 0} {
+                return [list $copies $form]
+            }
+        }
+    }
+    return [lindex [cover_term $lane $term $point] 0 0]
+}
+
+# Places in halves along their wider extent, for the tree that takes a signal to the lanes.
+proc split_places {entries} {
+    set xs [lmap entry $entries {lindex $entry 1 0}]
+    set ys [lmap entry $entries {lindex $entry 1 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -command [list compare_place $index] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc compare_place {index a b} {
+    return [expr {[lindex $a 1 $index] < [lindex $b 1 $index] ? -1 : [lindex $a 1 $index] > [lindex $b 1 $index]}]
+}
+
+proc centroid {entries} {
+    set count [llength $entries]
+    return [list [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1 1}]] / $count}]]
+}
+
+# A signal's tree out to the places: each half with more than one place gets a buffer (or a spare
+# multiplexer) near its centroid, fed from the signal, down to single places, which take the nearest
+# copy later.
+proc distribute {owner signal copies entries name} {
+    set index 0
+    foreach half [split_places $entries] {
+        incr index
+        if {[llength $half] < 2} continue
+        set point [centroid $half]
+        set best ""
+        foreach {kind pins} [list buf [lindex [dict get $::hop_kinds buf] 0] mux2 [lindex [dict get $::hop_kinds mux2] 0]] {
+            foreach inst [dict get $::spares_by_kind $kind] {
+                if {[usable $inst $owner] && ($best eq "" || [distance [centre $inst] $point] < [distance [centre $best] $point])} {
+                    set best $inst
+                    set input [lindex $pins 0]
+                    set output [expr {$kind eq "buf" ? "X" : "X"}]
+                }
+            }
+        }
+        set source [lindex [bring $owner $copies [centre $best] ${name}_${index}_in] 0]
+        join_pin $best $input $source
+        set repeated [new_net ${name}_$index]
+        dict set ::new_nets [$repeated getName] 1
+        dict set ::way [$repeated getName] [expr {[way_of $source] + [wire_to $source [centre $best]]}]
+        dict set ::signal_of [$repeated getName] $signal
+        spare_connect $best X $repeated
+        lappend ::overflow_spares [list $owner buffer [$best getName] [$repeated getName]]
+        distribute $owner $signal [list $repeated] $half ${name}_$index
+    }
+}
+
+set xs {}
+set ys {}
+foreach register {cfg_write cfg_sram cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7] cfg_addr[8]} {
+    lassign [centre [driver_of [$block findNet [escaped "u_command_decoder.$register"]]]] x y
+    lappend xs $x
+    lappend ys $y
+}
+set bus_place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+# The answer: a spare flop beside the decoder's answer register holds, for the cycle after stage 2,
+# whether the access reads STATUS of a lane whose flag is set, and sets the answer's bit 3 through a
+# spare multiplexer (the data where the flop is low, else 1). Its group is held for it.
+set answer_register [$block findInst [escaped {u_command_decoder.lane_rdata[3]$_DFF_P_}]]
+if {$answer_register eq "NULL"} {
+    error "overflow flag: the decoder has no answer register for bit 3"
+}
+set answer_site [centre $answer_register]
+lassign [group_place {sdfxtp mux2 nand2 nand2 inv} $answer_site answer] answer_group answer_place
+dict set reserved $answer_group answer
+lassign [group_place {nand2 nand2 nor2 a21oi inv} $answer_site answer $answer_group] second_group
+dict set reserved $second_group answer
+lassign [decoder_register answer overflow_answer $answer_group $answer_place] held_flop answer_held
+join_pin $held_flop CLK [[$answer_register findITerm CLK] getNet]
+set old_answer [list [[$answer_register findITerm D] getNet]]
+set answer_data [spare_gate answer mux2 [list $old_answer [list $answer_held] [list $answer_held]] overflow_answer_data $answer_place]
+join_pin $answer_register D $answer_data
+
+# Each lane's flag takes the group nearest its read register with a free flop and the flag's gates.
+set homes [dict create]
+foreach lane $lanes {
+    set read_register [driver_of [lane_net $lane {register_rdata[3]}]]
+    lassign [group_place {sdfxtp nand2 nand2 a21oi o21ai} [centre $read_register] $lane] group place
+    dict set reserved $group $lane
+    dict set homes $lane [list $group $place]
+}
+
+# The decode of a CONTROL write and of a STATUS read, from the decoder's buffered access bus: two
+# groups each take four address bits (their NOR in NOR2 pairs and a NAND of the pairs), and a third
+# adds cfg_sram, cfg_write and cfg_addr[2], and registers both:
+#   common        = !sram & address bits 8:3 and 1:0 all low
+#   control_write = common & write & !addr[2],  status_read = common & addr[2]
+set used_groups {}
+set quads {}
+foreach {name bits} {low {0 1 3 4} high {5 6 7 8}} {
+    lassign [group_place {nor2 a21oi nand2 inv} $bus_place bus $used_groups] group place
+    lappend used_groups $group
+    lassign $bits b0 b1 b2 b3
+    set first [spare_gate bus nor2 [list [decoder_copies cfg_addr\[$b0\] 1] [decoder_copies cfg_addr\[$b1\] 1]] overflow_bus_${name}_1 $place]
+    set second [spare_gate bus nor2 [list [decoder_copies cfg_addr\[$b2\] 1] [decoder_copies cfg_addr\[$b3\] 1]] overflow_bus_${name}_2 $place]
+    set both [spare_gate bus nand2 [list [list $first] [list $second]] overflow_bus_${name}_3 $place]
+    lappend quads [spare_gate bus inv [list [list $both]] overflow_bus_$name $place]
+}
+lassign [group_place {nor2 a21oi nand2 nand2 o21ai inv sdfxtp sdfxtp} $bus_place bus $used_groups] group place
+set common_n [spare_gate bus nand2 [lmap quad $quads {list $quad}] overflow_bus_common_n $place]
+set common [spare_gate bus nor2 [list [list $common_n] [decoder_copies cfg_sram 1]] overflow_bus_common $place]
+set write_low [spare_gate bus nor2 [list [decoder_copies cfg_write 0] [decoder_copies cfg_addr\[2\] 1]] overflow_bus_write_low $place]
+set control_write_n [spare_gate bus nand2 [list [list $common] [list $write_low]] overflow_bus_control_write_n $place]
+set status_read_n [spare_gate bus nand2 [list [list $common] [decoder_copies cfg_addr\[2\] 1]] overflow_bus_status_read_n $place]
+foreach {signal from} [list status_read $status_read_n control_write $control_write_n] {
+    set decode [spare_gate bus inv [list [list $from]] overflow_bus_${signal}_d $place]
+    lassign [decoder_register bus $signal $group $place] flop registered
+    join_pin $flop D [lindex [bring bus [list $decode] [centre $flop] overflow_bus_${signal}_in] 0]
+    name_signal $signal [strong_copy bus [list [list $registered] P] overflow_bus_$signal]
+}
+
+# The flag stands beside the lane's read register, on the nearest leaf of the lane's macro branch tree,
+# with its piece of the answer: the flag at stage 2. The answer's pieces go first, as their way to the
+# decoder is the longest in time, then the CONTROL write's tree, then the clear and the drop, which comes
+# from the record FIFO across the lane.
+set flops [dict create]
+set lane_sites [dict create]
+foreach lane $lanes {
+    lassign [dict get $homes $lane] group place
+    set flop ""
+    foreach inst [dict get $spares_by_kind sdfxtp] {
+        if {[usable $inst $lane] && [string match "${spare_prefix}g${group}_*" [$inst getName]]
+            && ($flop eq "" || [distance [centre $inst] $place] < [distance [centre $flop] $place])} {
+            set flop $inst
+        }
+    }
     set site [centre $flop]
-    set flag [odb::dbNet_create $block [escaped "gen_lane\[$lane\].u_lane.overflow"]]
+    set flag [new_net [escaped "gen_lane\[$lane\].u_lane.overflow"]]
     dict set new_nets [$flag getName] 1
     spare_connect $flop Q $flag
     set gate [$block findInst [escaped "gen_lane\[$lane\].u_lane.u_gate_macro.u_cell"]]
@@ -487,68 +909,76 @@ foreach lane $lanes {
         }
         lappend leaves [list $net $positive $sinks]
     }
-    set leaf [nearest_net $leaves [centre $flop]]
+    set leaf [nearest_net $leaves $site]
     if {$leaf eq ""} {
         error "overflow flag: lane $lane has no leaf net on its macro branch"
     }
     join_pin $flop CLK $leaf
     lappend ::overflow_spares [list $lane flop [$flop getName] [$flag getName]]
+    dict set flops $lane [list $flop $flag]
+    dict set lane_sites $lane $site
+    puts "overflow flag: lane $lane register [$flop getName] on [$leaf getName]"
+
+    set stage2 [stage_piece $lane stage2 $site]
+    set piece [and_pieces $lane read [list [list [list $flag] P] $stage2] $site]
+    lassign [strong_copy $lane $piece overflow_${lane}_read_out] read read_form
+    name_signal read_$lane [list $read [expr {$read_form eq "P" ? "N" : "P"}]]
+}
+
+# The pieces meet beside the flag of the lane nearest the answer register on each side of it, and the
+# two sides in the answer's group: no lane's piece, complemented, from a STATUS read.
+set sides {}
+foreach side {west east} {
+    set side_lanes {}
+    foreach lane $lanes {
+        set x [lindex [dict get $lane_sites $lane] 0]
+        if {($side eq "west") == ($x < [lindex $answer_site 0])} {
+            lappend side_lanes [list $lane [distance [dict get $lane_sites $lane] $answer_site]]
+        }
+    }
+    if {![llength $side_lanes]} continue
+    set hub [lindex [lsort -real -index 1 $side_lanes] 0 0]
+    set own [lmap entry $side_lanes {signal_piece read_[lindex $entry 0]}]
+    set piece [and_pieces answer $side $own [dict get $lane_sites $hub]]
+    lappend sides [strong_copy answer $piece overflow_answer_${side}_out]
+}
+lassign [and_pieces answer none $sides $answer_place] none none_form
+set any [list $none [expr {$none_form eq "P" ? "N" : "P"}]]
+lassign [and_pieces answer held [list $any [signal_piece status_read]] $answer_place] held held_form
+if {$held_form eq "N"} {
+    set held [list [spare_gate answer inv [list $held] overflow_answer_held_in $answer_place]]
+}
+join_pin $held_flop D [lindex [bring answer $held [centre $held_flop] overflow_answer_flop_in] 0]
+
+distribute bus control_write [carriers control_write] [lmap lane $lanes {list $lane [lindex [dict get $homes $lane] 1]}] \
+    overflow_bus_control_write_tree
+
+# next state: not reset and (drop or (flag and not clear)), the clear being stage 0 of a CONTROL write
+foreach lane $lanes {
+    lassign [dict get $flops $lane] flop flag
+    set site [dict get $lane_sites $lane]
+    set record_write [lane_net $lane u_cluster.record_write]
+    set fifo_full [lane_net $lane {u_fifo.row_count[4]}]
 
     # drop, beside the record FIFO
     set writer [centre [driver_of $record_write]]
     set counter [centre [driver_of $fifo_full]]
     set drop_place [list [expr {([lindex $writer 0] + [lindex $counter 0]) / 2}] [expr {([lindex $writer 1] + [lindex $counter 1]) / 2}]]
-    lassign [and_pieces $lane drop [lindex [cover_term $lane drop $drop_place] 0] $drop_place] no_drop drop_form
+    set piece [and_pieces $lane drop [lindex [cover_term $lane drop $drop_place] 0] $drop_place]
+    lassign [strong_copy $lane $piece overflow_${lane}_drop_out] no_drop drop_form
     if {$drop_form eq "P"} {
         set no_drop [list [spare_gate $lane inv [list $no_drop] overflow_${lane}_no_drop $drop_place]]
     }
 
-    # next state: not reset and (drop or (flag and not clear))
-    # not clear is the OR of the pieces' NANDs: two ANDs merge in a NAND, and the last two NANDs meet the
-    # flag in an OR-AND-invert
-    set or_terms {}
-    set ands {}
-    foreach piece [lindex [cover_term $lane clear $site] 0] {
-        lassign $piece copies form
-        if {$form eq "N"} {
-            lappend or_terms $copies
-        } else {
-            lappend ands $copies
-        }
+    set stage0 [stage_piece $lane stage0 $site]
+    lassign [and_pieces $lane clear [list $stage0 [signal_piece control_write]] $site] clear clear_form
+    if {$clear_form eq "P"} {
+        set clear [list [spare_gate $lane inv [list $clear] overflow_${lane}_no_clear $site]]
     }
-    set count 0
-    while {[llength $ands] >= 2} {
-        set ands [lassign $ands first second]
-        lappend or_terms [list [spare_gate $lane nand2 [list $first $second] overflow_${lane}_keep_[incr count] $site]]
-    }
-    if {[llength $ands]} {
-        lappend or_terms [list [spare_gate $lane inv $ands overflow_${lane}_keep_[incr count] $site]]
-    }
-    while {[llength $or_terms] > 2} {
-        set or_terms [lassign $or_terms first second]
-        set both [spare_gate $lane nor2 [list $first $second] overflow_${lane}_keep_[incr count] $site]
-        lappend or_terms [list [spare_gate $lane inv [list [list $both]] overflow_${lane}_keep_[incr count] $site]]
-    }
-    if {[llength $or_terms] == 2} {
-        set no_hold [spare_gate $lane o21ai [concat $or_terms [list [list $flag]]] overflow_${lane}_no_hold $site]
-    } else {
-        set no_hold [spare_gate $lane nand2 [concat [list [list $flag]] $or_terms] overflow_${lane}_no_hold $site]
-    }
+    set no_hold [spare_gate $lane nand2 [list [list $flag] $clear] overflow_${lane}_no_hold $site]
     set resets [lmap entry $reset_nets {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
-    set next [spare_gate $lane a21oi [list $no_drop [list $no_hold] $resets] overflow_${lane}_next [centre $flop]]
+    set next [spare_gate $lane a21oi [list $no_drop [list $no_hold] $resets] overflow_${lane}_next $site]
     join_pin $flop D $next
-
-    # read bit 3: the flag where the access reads STATUS, since the old data is 0 there
-    lassign [and_pieces $lane read [lindex [cover_term $lane read $site] 0] $site] select select_form
-    set old_data [list [[$read_register findITerm D] getNet]]
-    if {$select_form eq "P"} {
-        set inputs [list $old_data [list $flag] $select]
-    } else {
-        set inputs [list [list $flag] $old_data $select]
-    }
-    set read_data [spare_gate $lane mux2 $inputs overflow_${lane}_read [centre $read_register]]
-    join_pin $read_register D $read_data
-    puts "overflow flag: lane $lane register [$flop getName] on [$leaf getName]"
 }
 
 set channel [open $build_dir/reports/overflow_spares.txt w]
@@ -557,4 +987,4 @@ foreach entry $::overflow_spares {
     puts $channel [join $entry " "]
 }
 close $channel
-puts "overflow flag: [llength $::overflow_spares] spares in [llength $lanes] lanes, $overloads connections over a driver's limit"
+puts "overflow flag: [llength $::overflow_spares] spares in [llength $lanes] lanes and the decode, $overloads connections over a driver's limit"
