@@ -215,11 +215,6 @@ proc bring {lane copies point name} {
             return [list $clone]
         }
         puts [format "overflow flag: lane %s: %s takes %.1f fF over its limit at %s" $lane [$net getName] $over $point]
-        if {[info exists ::env(FLAG_DEBUG)]} {
-            set near [lsort -real -index 1 [lmap hop $hops {list [[lindex $hop 0] getName] [distance [centre [lindex $hop 0]] $point] [distance [centre [lindex $hop 0]] [centre [driver_of $net]]]}]]
-            puts "  debug: [llength $hops] hops; nearest the point: [lrange $near 0 5]"
-            puts "  debug: driver [[driver_of $net] getName] at [centre [driver_of $net]], excess to nearest hops: [lmap h [lrange [lsort -real -index 2 $near] 0 5] {list [lindex $h 0] [format %.0f [lindex $h 2]]}]"
-        }
         incr ::overloads
         return [list $net]
     }
@@ -788,12 +783,11 @@ proc distribute {owner signal copies entries name} {
         if {[llength $half] < 2} continue
         set point [centroid $half]
         set best ""
-        foreach {kind pins} [list buf [lindex [dict get $::hop_kinds buf] 0] mux2 [lindex [dict get $::hop_kinds mux2] 0]] {
+        foreach {kind pin} {buf A mux2 A0} {
             foreach inst [dict get $::spares_by_kind $kind] {
                 if {[usable $inst $owner] && ($best eq "" || [distance [centre $inst] $point] < [distance [centre $best] $point])} {
                     set best $inst
-                    set input [lindex $pins 0]
-                    set output [expr {$kind eq "buf" ? "X" : "X"}]
+                    set input $pin
                 }
             }
         }

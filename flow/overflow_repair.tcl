@@ -1,8 +1,9 @@
-# Repair of the overflow flag's nets on the routed layout, for a second metal-only pass. The first pass
+# Repair of the overflow flag's nets on the routed layout, for a further metal-only pass. The first pass
 # holds each connection to a load model; here every net of the patch is measured from its extracted
-# wires at the slow corner, and one whose transition passes the margin gets a repeater: beside the
-# middle of its way where a spare drives it, beside the driver where the design's own cell does, so that
-# the driver keeps only a short wire. The spare loads move to the repeater; the design's own stay.
+# wires at the slow corner, and the farthest spare load of a net whose transition passes the margin moves
+# behind a chain of up to three repeaters, each the free one nearest its share of the way, with every
+# piece of the way within its driver's load at the net's own wire load per um. A design's own cell drives
+# its first repeater from close by only. The design's own loads stay where they are.
 set block [ord::get_db_block]
 set repair_limit 0.47
 # the new pieces are planned to a lower transition, since their wires are estimated
@@ -127,14 +128,6 @@ dict for {name net} $patch_nets {
     set chain [repeater_chain $from $to $per_um [$driver getInst] $own]
     if {![llength $chain]} {
         puts [format "overflow repair: %s at %.3f ns, no repeater within reach" $name $worst]
-        if {[info exists ::env(FLAG_DEBUG)]} {
-            set near [lsort -real -index 1 [lmap inst [concat $repeaters(buf) $repeaters(mux2)] {
-                expr {[spare_is_free $inst] ? [list [$inst getName] [distance [centre $inst] $from] [distance [centre $inst] $to]] : [continue]}
-            }]]
-            puts [format "  debug: %s (%s) at %s to %s, way %.0f, %.3f fF/um, limit %.1f; free repeaters nearest the driver: %s" \
-                [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $from $to [distance $from $to] $per_um \
-                [dict get $drive_limits [[[$driver getInst] getMaster] getName]] [lrange $near 0 3]]
-        }
         incr unrepaired
         continue
     }
