@@ -792,33 +792,57 @@ the Makefile takes from the repository's history at commit ad6ea47 (``git show``
 history builds them. The RTL in ``rtl/`` is that of release 1.2, and its synthesis is the netlist that
 the equivalence checks compare with.
 
-In each lane the flag needs one register and a few gates:
+The flag is split between the lanes and the command decoder, as bit 2 of ``STATUS`` already is:
 
-* the register, a spare flop whose clock pin joins the nearest leaf net of the lane's macro branch tree
-  (section Spare cells), which the frozen clock tree lists as the only exception;
-* its next state, ``not reset and (drop or (flag and not clear))``, where the drop is the AND of the
-  record FIFO's write request and full count, and the clear the AND of the access stage, write, register
-  access and address 0 registers of the configuration port;
-* a multiplexer into the existing data input of read bit 3, selected by the AND of read stage 2, register
-  access and address 4, where the old data is 0.
+* Each lane keeps its flag on the macro branch: next state ``not reset and (drop or (flag and not
+  clear))``, the drop being the AND of the record FIFO's write request and full count, and the clear
+  stage 0 of an access with the decoder's ``cfg_control_write``. The lane sends its flag at stage 2
+  (``cfg_overflow``).
+* The decoder registers, each cycle, the decode of a ``CONTROL`` write (``cfg_control_write``) and of a
+  ``STATUS`` read from its access bus (``cfg_write``, ``cfg_sram``, ``cfg_addr``), and holds the OR of
+  the lanes' ``cfg_overflow`` at a ``STATUS`` read for the next cycle, where it sets bit 3 of the answer
+  register, in the cycle in which the lane's answer arrives.
 
-Every AND is taken from nets that the netlist already has: a net whose function, over the lane's
-registers, is an AND of some of the term's literals or its complement stands for them, and the pieces
-are joined by spare NANDs, NORs and inverters. An a21oi without B1 serves as a NAND, an XNOR with one input
-on the tie as an inverter, and an XOR so as a buffer. The flag's group is the one with a free flop within
-400 um of the read register where the pieces arrive with the least load past their drivers' limits.
+The access bus holds from a request to the end of the access, and the decoder sends no request while it
+waits for a lane, so the registered decodes stand for the access from stage 0 on, and only the lane read
+is at stage 2 when the decoder takes an answer. The RTL asserts both (``control_write_latched`` in the
+lane: at stage 0 the registered decode equals the lane's own; ``access_bus_held`` in the decoder). The
+edges of the interface specification are unchanged. The split follows the layout: the lanes' own
+decode of the configuration port is driven by size-1 cells deep in the lane logic, 80 to 200 um from
+the nearest spare group, which cannot take such a wire within 0.5 ns of transition, while the decoder's
+access bus is buffered across the core and reaches every group.
 
-Each connection is held to the load at which its driver reaches a transition of 0.48 ns at the slow corner
-with 0.4 ns at its input (the Liberty tables), counting the extracted load of an existing net, 0.168 fF
-for each um of new wire from its nearest pin and 3 fF for the pin. A signal past that limit goes through
-spare buffers, each the free one nearest the target that the signal can still drive. Where no buffer can
-be reached, a driver of a spare's function (NAND, NOR, inverter, AOI, OAI, multiplexer, XOR, buffer) is
-made again beside the spares from its own inputs.
+In metal (``flow/overflow_flag.tcl``), every net is found by a query: registers by name, terms by their
+function (``flow/cube_cover.py``), the reset and clock leaves by tracing:
 
-The spare groups of release 1.1 were placed for the way back from a group to a register (section Spare
-cells). The way in, from the configuration decode to a group, was not part of that rule. That decode is
-driven by size-1 cells, which take 40 to 60 um of new wire at 0.5 ns, and its nearest groups stand 80 to
-200 um away, so four connections in lanes 1, 3 and 5 stay past their drivers' limits and the sign-off
-command finds slews up to 0.89 ns at the slow corner (run record "Overflow flag in metal"). The two
-revisions of release 1.2 are therefore not signed off. The spare flops stay off the scan chains, so the
-flag's data path is not tested by scan.
+* the decode, from copies of the access bus: two groups each take four address bits (NOR2 pairs and a
+  NAND of the pairs) and a third adds ``cfg_sram``, ``cfg_write`` and ``cfg_addr[2]`` and holds the two
+  spare flops of the registered decodes, on the nearest leaf of the core clock's tree, which is never
+  gated; the ``CONTROL`` write goes to the lanes through a tree of spare buffers;
+* in each lane, a spare flop on the nearest leaf net of the lane's macro branch, in the group nearest the
+  read register, with its next state and the AND of the flag and stage 2;
+* the answer: the lanes' pieces meet in the group of the lane nearest the decoder on each side of it and
+  then in the group beside the answer register, where a spare flop on that register's leaf holds the OR
+  with the ``STATUS`` read and a spare multiplexer sets bit 3 of the answer register's data.
+
+Every connection is held to the load at which its driver reaches 0.48 ns of transition at the slow
+corner with 0.4 ns at its input (the Liberty tables): the net's extracted load (pins and routed wire),
+0.168 fF for each um of new wire from its nearest pin, measured around a macro that lies across every
+rectilinear path, and 3 fF for the pin. A signal past that load goes through the cheapest chain of
+repeaters in wire and hops (free buffers, inverters or NANDs in pairs, and spare multiplexers with the
+select on the tie), each stage within its driver's load, with 20% left on a repeater for later branches
+where a chain allows it. A weak last gate of a piece that leaves its group gets the strongest free
+repeater beside it. Groups are held for each lane's flag and for the answer, so that other parts of the
+patch take only their buffers and multiplexers.
+
+A second metal-only pass, ``flow/overflow_repair.tcl`` (``make flag FLAG_REPAIRS="1"``), measures every
+net of the patch from its extracted wires and moves the farthest spare load of a net past 0.47 ns behind
+a chain of up to three repeaters. It is not part of ``make flag``: on m2 it halved the pins over the
+limit but took the slow setup slack below zero (run record "Overflow flag in metal").
+
+The two revisions of release 1.2 are not signed off: the sign-off command still finds spare-driven
+nets over 0.5 ns at the slow corner (run record "Overflow flag in metal"). The groups of release 1.1
+were placed for the way back from a group to a register (section Spare cells); one buffer a group, 250
+to 300 um apart, with the other spares reaching about half as far at the slow corner, leaves too few
+repeaters on the long ways from the decoder to the lanes and from the record FIFOs to the flags. The
+nine spare flops stay off the scan chains, so scan does not test the flag's data path.
