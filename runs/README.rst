@@ -439,3 +439,43 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033 (with repair)
      - overflow_flag.rst
+   * - m4
+     - ed680a4 on r18
+     - overflow flag in metal, second design, 124 spares: frozen PASS, transition FAIL
+     - +0.153
+     - 0.00
+     - +0.080
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - m5
+     - ed680a4 on e3
+     - overflow flag in metal, second design, the same 124 spares
+     - +0.004
+     - 0.00
+     - +0.080
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - s17
+     - ed680a4, m4
+     - whole sign-off: SIGNOFF FAIL (electrical, rebuilt, record), 29 passed
+     - +0.303
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033
+     - overflow_flag.rst
+   * - s18
+     - ed680a4, m5
+     - whole sign-off: SIGNOFF FAIL (electrical, record), 30 passed
+     - +0.222
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033
+     - overflow_flag.rst

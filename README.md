@@ -13,8 +13,9 @@ and full scan.
 
 Release 1.1 (commit ad6ea47) holds two revisions of the block, and the figures below are its own.
 Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made: the two
-new revisions (m2 from the base, m3 from the ECO revision) pass the sign-off command's frozen, equivalence
-and RTL checks but fail its transition limit at the slow corner (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
+new revisions (m4 from the base, m5 from the ECO revision) pass the sign-off command's frozen, equivalence,
+RTL, timing and clock checks but fail its transition limit at the slow corner on spare-driven nets
+(runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
 ECO revision follows the top level's move of the uplink serializer to the south edge, made by a script
 on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever one
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
@@ -51,7 +52,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
-| overflow flag in metal (m2, m3) | sign-off | frozen PASS with the 6 joined flops excepted, equiv and rtl PASS against the patched RTL, patch setup +1.549 ns and hold +0.270 ns; transition FAIL, 104 pins over 0.5 ns at ss, worst 0.892 ns | the same 73 spares on e3, with the same results; uplink out +0.004 ns at 5.8 ns | s14, s15, s16, m2, m3 |
+| overflow flag in metal (m4, m5) | sign-off | 124 spares; frozen PASS with the 9 joined flops excepted, equiv and rtl PASS against the patched RTL, setup +0.303 ns, patch setup +0.524 ns and hold +0.302 ns, clock skew 0.472 ns; transition FAIL, 29 pins over 0.5 ns at ss, worst 0.595 ns (first design m2: 104 pins, worst 0.892 ns) | the same 124 spares on e3: 25 pins over, worst 0.592 ns; setup +0.222 ns, uplink out +0.004 ns at 5.8 ns | s17, s18, m4, m5 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
@@ -68,8 +69,8 @@ Release 1.1: the figures come from commit ad6ea47 and the runs above (the record
 the same layouts, whose stages are those of commit c457b30). Release 1.0 (commit e71f4f8, runs/release.rst)
 stays buildable from its commit. Release 1.1's layouts are now built from that release's RTL, taken from
 the history at ad6ea47, and `make check-release-1.1` compares their DEFs with the committed checksums.
-The overflow-flag figures come from the layouts of commit eaec7e8 (runs/overflow_flag.rst); later
-commits change the checks, documents and records.
+The overflow-flag figures come from the layouts of commit ed680a4 (the same as 709264e's,
+runs/overflow_flag.rst); later commits change the documents and records.
 RTL freeze: commit 67cb4e0; the OVERFLOW bit is a change after freeze (specification, Changes after RTL
 freeze). The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
 specification's limits.
@@ -81,8 +82,8 @@ Closed:
   `tests/cases/`;
 - the RTL at six lanes with the overflow flag, and the self-checking testbench: twelve runs in the sign-off
   list, among them `overflow` and `overflow_meet`, the counter saturation run in the four-state simulator,
-  ten damaged cases, a copy of the RTL in which a trigger load wins and ten hand-made mutants of the flag,
-  nine of which must fail (tb/README.rst);
+  ten damaged cases, a copy of the RTL in which a trigger load wins and thirteen hand-made mutants of the
+  flag, eleven of which must fail in the bench and one fire its assertion (tb/README.rst);
 - the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
@@ -93,9 +94,11 @@ Closed:
 
 Open, and not on the pending list:
 
-- release 1.2: the overflow-flag revisions break the 0.5 ns transition limit at the slow corner on about
-  17 nets, the configuration decode of lanes 1, 3 and 5 whose size-1 drivers cannot reach the spare
-  groups (runs/overflow_flag.rst); so no release run, record run or hand-off of m2 and m3 was made;
+- release 1.2: the overflow-flag revisions break the 0.5 ns transition limit at the slow corner on spare
+  nets (29 pins on m4, worst 0.595 ns): release 1.1's spare groups hold one buffer each, 250 to 300 um
+  apart, too few repeaters for the long ways from the decoder to the lanes and from the record FIFOs to
+  the flags, and a repair pass that halves the pins costs the setup slack (runs/overflow_flag.rst); so
+  no release run, record run or hand-off of m4 and m5 was made;
 - spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
   forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
 - the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
@@ -121,14 +124,15 @@ reset checks on the routed netlist, the ECO revision through detailed routing an
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
 command's frozen check, the hand-off check of both revisions and their spare lists, the checksums of
 release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
-with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 8084812 with an empty HOME it
-passed all 37 steps in 26 min 14 s (c834444: 25 min 5 s beside a whole sign-off run).
+with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit dc75508 with an empty HOME it
+passed all 37 steps in 30 min 27 s beside a whole sign-off run (8084812: 26 min 14 s alone).
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
 project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
 bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top
 level alone, and `make handoff-check` times their SDCs against the sign-off record. `make metal-trial`
 repeats the metal-only change trial, and `make spare-drive` prints the spares' drive behind the reach
-rule. `make flag` makes the overflow flag on copies of both layouts of release 1.1, `make flag-checks`
+rule. `make flag` makes the overflow flag on copies of both layouts of release 1.1 (`FLAG_REPAIRS=1` adds the
+measured repair pass, which is off since it costs setup slack), `make flag-checks`
 runs the project's checks on the two new revisions (clock targets, equivalence, scan, reset, spare lists
 and the patch's timing, which fails on its transitions), and `make flag-signoff` their whole sign-off.
 `make signoff` still signs off release 1.1; git history back to commit ad6ea47 is needed to build it.
