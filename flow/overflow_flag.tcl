@@ -691,20 +691,26 @@ proc strong_copy {lane piece name} {
     return [list [list $output] [expr {$inverts ? ($form eq "P" ? "N" : "P") : $form}]]
 }
 
+# the nets of a clock tree below a root, each with its polarity and the places of its flops' clock pins
+proc clock_leaves {root} {
+    set leaves {}
+    foreach entry [buffered_nets $root] {
+        lassign $entry net positive
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
+                lappend sinks [centre [$iterm getInst]]
+            }
+        }
+        lappend leaves [list $net $positive $sinks]
+    }
+    return $leaves
+}
+
 # The flag's registers join the nearest leaf of the core clock's tree, which is never gated, as the
 # decoder's own registers do.
-set clock_leaves {}
-foreach entry [buffered_nets [$block findNet clk]] {
-    lassign $entry net positive
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
-            lappend sinks [centre [$iterm getInst]]
-        }
-    }
-    lappend clock_leaves [list $net $positive $sinks]
-}
+set clock_leaves [clock_leaves [$block findNet clk]]
 
 # A spare flop of the group, the free one nearest the place, as the decoder's register of the name.
 proc decoder_register {owner name group place} {
@@ -891,19 +897,7 @@ foreach lane $lanes {
     if {$gate eq "NULL"} {
         error "overflow flag: lane $lane has no macro branch gate"
     }
-    set leaves {}
-    foreach entry [buffered_nets [[$gate findITerm GCLK] getNet]] {
-        lassign $entry net positive
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
-                lappend sinks [centre [$iterm getInst]]
-            }
-        }
-        lappend leaves [list $net $positive $sinks]
-    }
-    set leaf [nearest_net $leaves $site]
+    set leaf [nearest_net [clock_leaves [[$gate findITerm GCLK] getNet]] $site]
     if {$leaf eq ""} {
         error "overflow flag: lane $lane has no leaf net on its macro branch"
     }
