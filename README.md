@@ -88,7 +88,9 @@ Closed:
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
 - the overflow flag in metal on copies of r18 and e3 (`make flag`), with the sign-off command's frozen
-  check in the landing checks, and the clock check, equivalence, scan and reset checks on both;
+  check in the landing checks; the project's clock check on both, and its equivalence, scan and reset
+  checks on m4 (on m5 the sign-off command's equivalence and RTL checks stand; the project's were not
+  run there in this change);
 - the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
 - the hand-off views and the whole sign-off of release 1.1's two revisions.
 
