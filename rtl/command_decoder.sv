@@ -15,8 +15,7 @@ module command_decoder #(
   input  logic [LANES-1:0]    cfg_done,
   input  logic [LANES-1:0]    cfg_error,
   input  logic [LANES*32-1:0] cfg_rdata,
-  input  logic [LANES-1:0]    cfg_overflow,
-  output logic                cfg_control_write,
+  input  logic [LANES-1:0]    cluster_dropped,
   input  logic [LANES-1:0]    absent,
   output logic                trigger_load,
   output logic [15:0]         trigger_value,
@@ -99,19 +98,35 @@ module command_decoder #(
   // first and used one cycle after cfg_done.
   logic [LANES-1:0] lane_done;
 
-  // OVERFLOW (lane STATUS bit 3). The access bus holds from the request to the end of the access, so its
-  // decode, registered each cycle, stands for the access from the cycle after the request on: a CONTROL
-  // write, which clears the flag of each lane at stage 0, and a STATUS read. The flag of the lane at
-  // stage 2 of a STATUS read joins the answer in the cycle after, with the rest of the lane's answer.
-  // Only the lane that the decoder reads is at stage 2 then; writes to every lane give no answer.
-  logic status_read;
-  logic overflow_answer;
+  // OVERFLOW (lane STATUS bit 3): one flag for each lane, set by each cluster that the lane's record FIFO
+  // drops, cleared by a write to the lane's CONTROL or a core reset; a drop at the edge of a clearing write
+  // leaves it set. It runs on the core clock, which is never gated, so it holds while a lane's clocks stop.
+  // The access bus holds from the request to the end of the access (access_bus_held), so the clear is the
+  // request of a CONTROL write registered once, low at stage 0 (overflow_keep), and the decode of a STATUS
+  // read, registered each cycle, stands for the read from the cycle after the request on. The flag of the
+  // lane read joins the answer one cycle after stage 2, with the rest of the lane's answer; the answer is
+  // taken from lane_rdata once, in the cycle after the lane's cfg_done.
+  logic [LANES-1:0] overflow;
+  logic [LANES-1:0] overflow_keep;
+  logic             status_read;
+  logic             overflow_answer;
 
   always_ff @(posedge clk) begin
-    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h000);
-    status_read       <= !cfg_sram & (cfg_addr == 9'h004);
-    overflow_answer   <= (|cfg_overflow) & status_read;
+    overflow_keep   <= ~(cfg_request & {LANES{cfg_write & !cfg_sram & (cfg_addr == 9'h000)}});
+    status_read     <= !cfg_sram & (cfg_addr == 9'h004);
+    overflow_answer <= (|(overflow & lane_select)) & status_read;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow <= '0;
+    end else begin
+      overflow <= cluster_dropped | (overflow & overflow_keep);
+    end
+  end
+
+  overflow_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  !rst |=> (overflow & $past(cluster_dropped)) == $past(cluster_dropped));
 
   always_ff @(posedge clk) begin
     lane_rdata <= '0;
@@ -303,10 +318,12 @@ module command_decoder #(
     end
   end
 
-  // The access bus holds while the decoder waits for the lanes that it asked, so each lane reads the
-  // value that it latched with the request, and the registered decode above stands for the access.
+  // The access bus and the lane code hold while the decoder waits for the lanes that it asked, so each
+  // lane reads the value that it latched with the request, and the registered decode and the lane select
+  // of the OVERFLOW answer above stand for the access.
   access_bus_held: assert property (@(posedge clk) disable iff (cmd_path_rst !== 1'b0)
-                                    state == ACCESS |=> state != ACCESS || $stable({cfg_write, cfg_sram, cfg_addr}));
+                                    state == ACCESS |=> state != ACCESS
+                                                        || $stable({cfg_write, cfg_sram, cfg_addr, lane_code}));
 
   // command error count
   always_ff @(posedge clk) begin

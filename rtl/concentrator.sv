@@ -69,8 +69,7 @@ module concentrator #(
   logic [LANES-1:0]    cfg_done;
   logic [LANES-1:0]    cfg_error;
   logic [LANES*32-1:0] cfg_rdata;
-  logic [LANES-1:0]    cfg_overflow;
-  logic                cfg_control_write;
+  logic [LANES-1:0]    cluster_dropped;
   logic [LANES-1:0]    absent;
   logic                trigger_load;
   logic [15:0]         trigger_value;
@@ -96,8 +95,7 @@ module concentrator #(
     .cfg_done        (cfg_done),
     .cfg_error       (cfg_error),
     .cfg_rdata       (cfg_rdata),
-    .cfg_overflow    (cfg_overflow),
-    .cfg_control_write (cfg_control_write),
+    .cluster_dropped (cluster_dropped),
     .absent          (absent),
     .trigger_load    (trigger_load),
     .trigger_value   (trigger_value),
@@ -145,8 +143,7 @@ module concentrator #(
       .cfg_done      (cfg_done[n]),
       .cfg_error     (cfg_error[n]),
       .cfg_rdata     (cfg_rdata[n*32 +: 32]),
-      .cfg_overflow  (cfg_overflow[n]),
-      .cfg_control_write (cfg_control_write),
+      .cluster_dropped (cluster_dropped[n]),
       .enable_bit    (enable_bits[n]),
       .rec_valid     (rec_valid[n]),
       .rec_tag       (rec_tag[n*4 +: 4]),

@@ -22,8 +22,7 @@ module lane #(
   output logic        cfg_done,
   output logic        cfg_error,
   output logic [31:0] cfg_rdata,
-  output logic        cfg_overflow,
-  input  logic        cfg_control_write,
+  output logic        cluster_dropped,
   output logic        enable_bit,
 
   output logic        rec_valid,
@@ -138,38 +137,9 @@ module lane #(
     end
   end
 
-  // OVERFLOW (STATUS bit 3): set by each cluster that the record FIFO drops, cleared by a write to
-  // CONTROL or a core reset; a drop in the cycle of a clearing write leaves it set. It runs on the
-  // macro branch, whose gate is open whenever a cluster can drop (the lane is not drained then) and
-  // through every configuration access.
-  logic overflow;
-  logic overflow_clear;
-  logic cluster_dropped;
-
-  // The clear takes the command decoder's registered decode of a CONTROL write (cfg_control_write)
-  // rather than the lane's latched copies of the access: the change in metal reaches the decoder's
-  // buffered access bus, not the lane's small decode cells. At stage 0 the two agree (assertion below).
-  // A STATUS read answers with bit 3 at 0 on the register path; the decoder joins the flag as it stood
-  // at stage 2 (cfg_overflow), as it joins bit 2.
-  assign overflow_clear = cfg_stage[0] & cfg_control_write;
-  assign cfg_overflow   = cfg_stage[2] & overflow;
-
-  control_write_latched: assert property (@(posedge macro_clk) disable iff (rst !== 1'b0)
-                                          cfg_stage[0] |-> cfg_control_write == (register_write
-                                                                                && cfg_addr_q == 9'h000));
-
-  always_ff @(posedge macro_clk) begin
-    if (rst) begin
-      overflow <= 1'b0;
-    end else if (cluster_dropped) begin
-      overflow <= 1'b1;
-    end else if (overflow_clear) begin
-      overflow <= 1'b0;
-    end
-  end
-
-  overflow_kept: assert property (@(posedge macro_clk) disable iff (rst !== 1'b0)
-                                  cluster_dropped && !rst |=> overflow);
+  // OVERFLOW (STATUS bit 3) is kept in the command decoder, on the core clock, beside the access bus that
+  // sets and clears it: the lane sends each cluster that its record FIFO drops (cluster_dropped). A STATUS
+  // read answers with bit 3 at 0 on the register path, and the decoder joins the flag, as it joins bit 2.
 
   always_ff @(posedge macro_clk) begin
     if (cfg_stage[0]) begin
