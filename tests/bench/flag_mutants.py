@@ -5,36 +5,33 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 RTL = os.path.join(ROOT, "rtl")
 BENCH_LIST = os.path.join(ROOT, "tb", "bench.f")
 
-FLAG_REGISTER = """  always_ff @(posedge macro_clk) begin
+# decoder lines of the flag
+CLEAR_DECODE = "cfg_write & !cfg_sram & (cfg_addr == 9'h000)"
+FLAG_KEEP = "    overflow_keep   <= ~(cfg_request & {LANES{" + CLEAR_DECODE + "}});\n"
+STATUS_READ = "    status_read     <= !cfg_sram & (cfg_addr == 9'h004);\n"
+FLAG_ANSWER = "    overflow_answer <= (|(overflow & lane_select)) & status_read;\n"
+FLAG_NEXT = "      overflow <= cluster_dropped | (overflow & overflow_keep);\n"
+FLAG_REGISTER = """  always_ff @(posedge clk) begin
     if (rst) begin
-      overflow <= 1'b0;
-    end else if (cluster_dropped) begin
-      overflow <= 1'b1;
-    end else if (overflow_clear) begin
-      overflow <= 1'b0;
-    end
+      overflow <= '0;
+    end else begin
+""" + FLAG_NEXT + """    end
   end
 """
-FLAG_CLEAR = "  assign overflow_clear = cfg_stage[0] & cfg_control_write;\n"
-FLAG_READ = "  assign cfg_overflow   = cfg_stage[2] & overflow;\n"
-CONTROL_WRITE = "    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h000);\n"
-STATUS_READ = "    status_read       <= !cfg_sram & (cfg_addr == 9'h004);\n"
+ANSWER_DECLARED = "  logic             overflow_answer;\n"
+
+# record FIFO
 FIFO_DROP = "  assign cluster_dropped = record_write & full;\n"
+
+
+def keep_with(decode):
+    return [("command_decoder.sv", FLAG_KEEP, FLAG_KEEP.replace(CLEAR_DECODE, decode))]
 
 
 # edits of one mutant: file name under rtl/, the exact text, and what replaces it
 
 def clear_wins():
-    return [("lane.sv", FLAG_REGISTER, """  always_ff @(posedge macro_clk) begin
-    if (rst) begin
-      overflow <= 1'b0;
-    end else if (overflow_clear) begin
-      overflow <= 1'b0;
-    end else if (cluster_dropped) begin
-      overflow <= 1'b1;
-    end
-  end
-""")]
+    return [("command_decoder.sv", FLAG_NEXT, "      overflow <= (cluster_dropped | overflow) & overflow_keep;\n")]
 
 
 def held_count():
@@ -45,69 +42,52 @@ def first_drop_only():
     return [("lane_fifo.sv", FIFO_DROP, "  assign cluster_dropped = record_write & full & (dropped_count == 8'd0);\n")]
 
 
-# A write with lane code 7 requests every lane at once, and only lane 0 lets it clear the flag.
+# A write with lane code 7 requests every lane, and only lane 0 takes the clear.
 def broadcast_one_lane():
-    return [
-        ("lane.sv", "  input  logic        cfg_request,\n",
-         "  input  logic        cfg_request,\n  input  logic        cfg_broadcast,\n"),
-        ("lane.sv", FLAG_CLEAR, """  logic broadcast_q;
-
-  always_ff @(posedge macro_clk) begin
-    if (cfg_request) begin
-      broadcast_q <= cfg_broadcast;
-    end
-  end
-
-  assign overflow_clear = cfg_stage[0] & cfg_control_write & ((LANE == 0) | !broadcast_q);
-"""),
-        ("concentrator.sv", "      .cfg_request   (cfg_request[n]),\n",
-         "      .cfg_request   (cfg_request[n]),\n      .cfg_broadcast (&cfg_request),\n"),
-    ]
+    return [("command_decoder.sv", FLAG_KEEP,
+             "    overflow_keep   <= ~((lane_all ? LANES'(1) : cfg_request) & {LANES{" + CLEAR_DECODE + "}});\n")]
 
 
 def no_reset():
-    return [("lane.sv", FLAG_REGISTER, """  always_ff @(posedge macro_clk) begin
-    if (cluster_dropped) begin
-      overflow <= 1'b1;
-    end else if (overflow_clear) begin
-      overflow <= 1'b0;
-    end
+    return [("command_decoder.sv", FLAG_REGISTER, """  always_ff @(posedge clk) begin
+    overflow <= cluster_dropped | (overflow & overflow_keep);
   end
 """)]
 
 
 def read_late():
-    return [("lane.sv", FLAG_READ, """  logic overflow_seen;
-
-  always_ff @(posedge macro_clk) begin
-    overflow_seen <= overflow;
-  end
-
-  assign cfg_overflow   = cfg_stage[2] & overflow_seen;
-""")]
+    return [
+        ("command_decoder.sv", ANSWER_DECLARED, ANSWER_DECLARED + "  logic [LANES-1:0] overflow_seen;\n"),
+        ("command_decoder.sv", FLAG_ANSWER,
+         "    overflow_seen   <= overflow;\n"
+         "    overflow_answer <= (|(overflow_seen & lane_select)) & status_read;\n"),
+    ]
 
 
-# Every lane's flag joins the answer, not only the flag of the lane read.
 def read_any_lane():
-    return [("lane.sv", FLAG_READ, "  assign cfg_overflow   = overflow;\n")]
+    return [("command_decoder.sv", FLAG_ANSWER, "    overflow_answer <= (|overflow) & status_read;\n")]
 
 
-def logic_branch():
-    return [("lane.sv", FLAG_REGISTER, FLAG_REGISTER.replace("posedge macro_clk", "posedge logic_clk"))]
+# The flag used to sit on the lane's macro branch, and logic_branch moved it to the logic branch, whose
+# clock stops while the lane is drained. The decoder's core clock is never gated, so that fault no longer
+# exists. In its place the clear is taken from cfg_request directly, one edge before the registered keep.
+def clear_early():
+    return [
+        ("command_decoder.sv", FLAG_NEXT,
+         "      overflow <= cluster_dropped | (overflow & ~(cfg_request & {LANES{" + CLEAR_DECODE + "}}));\n"),
+    ]
 
 
 def clear_any_write():
-    return [("command_decoder.sv", CONTROL_WRITE, "    cfg_control_write <= cfg_write & !cfg_sram;\n")]
+    return keep_with("cfg_write & !cfg_sram")
 
 
 def clear_on_enable():
-    return [("lane.sv", FLAG_CLEAR, "  assign overflow_clear = cfg_stage[0] & cfg_control_write & cfg_wdata_q[0];\n")]
+    return keep_with(CLEAR_DECODE + " & cfg_wdata[0]")
 
 
-# The registered decode takes a write to HIT_THRESHOLD (address 1) for a CONTROL write; the lane's
-# control_write_latched assertion sees the two decodes differ at stage 0.
 def decode_wrong_address():
-    return [("command_decoder.sv", CONTROL_WRITE, "    cfg_control_write <= cfg_write & !cfg_sram & (cfg_addr == 9'h001);\n")]
+    return keep_with("cfg_write & !cfg_sram & (cfg_addr == 9'h001)")
 
 
 # The decoder moves the access bus while it waits for a lane; its access_bus_held assertion sees it.
@@ -117,11 +97,11 @@ def bus_moves():
 
 
 def read_any_register():
-    return [("command_decoder.sv", STATUS_READ, "    status_read       <= !cfg_sram;\n")]
+    return [("command_decoder.sv", STATUS_READ, "    status_read     <= !cfg_sram;\n")]
 
 
-# name, runs, edits, the reason where no run can fail, and for a fault that only an assertion of the RTL
-# sees (the bench passes), that assertion
+# name, runs, edits, the reason where no run can fail, and for a fault that an assertion of the RTL must
+# see, that assertion
 MUTANTS = [
     ("clear_wins", "overflow_meet", clear_wins, None),
     ("first_drop_only", "overflow", first_drop_only, None),
@@ -129,7 +109,7 @@ MUTANTS = [
     ("no_reset", "overflow", no_reset, None),
     ("read_late", "overflow_meet", read_late, None),
     ("read_any_lane", "overflow", read_any_lane, None),
-    ("logic_branch", "overflow", logic_branch, None),
+    ("clear_early", "overflow_meet", clear_early, None),
     ("clear_any_write", "overflow", clear_any_write, None),
     ("clear_on_enable", "overflow", clear_on_enable, None),
     ("read_any_register", "overflow", read_any_register, None),
