@@ -11,7 +11,7 @@ FLAG_EDIT := flow/overflow_flag.tcl
 FLAG_REPAIR := flow/overflow_repair.tcl
 # passes of the repair, each from the routed result of the one before
 FLAG_REPAIRS :=
-FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
+FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/patch_place.py flow/repeater_plan.py flow/spares.tcl $(wildcard flow/plans/*.txt) flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
   $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
 .PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
@@ -103,3 +103,10 @@ patch-timing: $(FLOW_BUILD)/12_final.odb
 # The layouts of release 1.1 must come back byte for byte before the change is made on them.
 check-release-1.1: build/concentrator/12_final.odb build/concentrator_eco/eco_finish.done
 	sha256sum -c runs/release_1.1_layouts.sha256
+
+# Each revision's placement of the patch takes minutes to find: keep it, with the problem's checksum, for
+# the builds after.
+.PHONY: flag-plans
+flag-plans: flag
+	@mkdir -p flow/plans
+	for r in $(FLAG_REVISIONS); do cp build/$$r/reports/overflow_place.txt flow/plans/$$r.txt; done

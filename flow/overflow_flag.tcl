@@ -1,10 +1,11 @@
 # The lane overflow flag (STATUS bit 3) in spare cells, for the metal-only change stage. Every net is
-# found by a query: registers by name, terms of the decode by their function, the reset and the clock
-# leaf by tracing, and each spare is the nearest free one that gives the function. The address decode is
-# made once, from the access bus that the command decoder buffers across the core, and sent to the lanes.
+# found by a query: registers by name, terms by their function, the reset and the clock leaves by
+# tracing. The flags and their logic are built in the nearest free spares and then placed again, with
+# repeaters where a driver cannot take its load, by flow/patch_place.py.
 set block [ord::get_db_block]
 set patch_input_slew 0.4
 set patch_slew_limit 0.48
+set patch_design_slew_limit 0.52
 set patch_buffer_cost 300
 set patch_extra_pieces 2
 # a driver that takes this load (fF) at the limit repeats a signal over a long way
@@ -15,7 +16,6 @@ set hop_fill 0.8
 set new_nets [dict create]
 set signal_of [dict create]
 set overloads 0
-set clone_depth 0
 
 # a new net of the name, which must not exist yet
 proc new_net {name} {
@@ -54,9 +54,10 @@ source flow/patch_geometry.tcl
 # output pin and a penalty in um. Inputs that a stand-in leaves out stay on the tie (low), so an
 # a21oi without B1 is a NAND, an o21ai without A2 a NAND, an XNOR an inverter and an XOR a buffer.
 set spare_functions {
-    nand2 {{nand2 {A 0 B 1} Y 0} {o21ai {A1 0 B1 1} Y 10} {a21oi {A1 0 A2 1} Y 150}}
-    nor2 {{nor2 {A 0 B 1} Y 0} {a21oi {A1 0 A2 0 B1 1} Y 150}}
-    inv {{inv {A 0} Y 0} {nand2 {A 0 B 0} Y 10} {xnor2 {A 0} Y 150}}
+    nand2 {{nand2 {A 0 B 1} Y 0} {o21ai {A1 0 B1 1} Y 10} {a21oi {A1 0 A2 1} Y 30}}
+    nor2 {{nor2 {A 0 B 1} Y 0} {a21oi {A1 0 A2 0 B1 1} Y 30}}
+    local_nand2 {{o21ai {A1 0 B1 1} Y 0} {a21oi {A1 0 A2 1} Y 10} {nand2 {A 0 B 1} Y 20}}
+    inv {{inv {A 0} Y 0} {nand2 {A 0 B 0} Y 10} {xnor2 {A 0} Y 30} {nor2 {A 0} Y 30}}
     mux2 {{mux2 {A0 0 A1 1 S 2} X 0}}
     and2 {{mux2 {A1 0 S 1} X 0}}
     andn {{mux2 {A0 0 S 1} X 0}}
@@ -64,18 +65,44 @@ set spare_functions {
     o21ai {{o21ai {A1 0 A2 1 B1 2} Y 0}}
 }
 
-# Groups held for one part of the patch (a lane's flag, the answer): the other parts leave their gates
-# and flops alone and take only their buffers and multiplexers as repeaters.
+# every function's spares and the pins of each input, for placing the patch again
+set role_functions [dict create buffer {{buf {A 0} X} {mux2 {A0 0} X}} flop {{sdfxtp {D 0} Q}}]
+dict for {function options} $spare_functions {
+    dict set role_functions $function [lmap option $options {lrange $option 0 2}]
+}
+dict set role_functions local_nand2 [dict get $role_functions nand2]
+
+proc role_option {function kind} {
+    foreach option [dict get $::role_functions $function] {
+        if {[lindex $option 0] eq $kind} {
+            return $option
+        }
+    }
+    error "overflow flag: no $kind gives $function"
+}
+
+# Spares held for one part of the patch (a lane's flag, the answer), by instance.
 set reserved [dict create]
 
 proc usable {inst owner} {
     if {![spare_is_free $inst]} {
         return 0
     }
-    if {[regexp {_g(\d+)_(buf|mux2)?} [$inst getName] -> group repeater] && [dict exists $::reserved $group]} {
-        return [expr {[dict get $::reserved $group] eq $owner || $repeater ne ""}]
+    set name [$inst getName]
+    return [expr {![dict exists $::reserved $name] || [dict get $::reserved $name] eq $owner}]
+}
+
+# holds free spares of the kinds listed in a group for an owner
+proc reserve {group kinds owner} {
+    foreach kind $kinds {
+        foreach inst [dict get $::spares_by_kind $kind] {
+            if {[string match "${::spare_prefix}g${group}_*" [$inst getName]] && [usable $inst $owner]
+                    && ![dict exists $::reserved [$inst getName]]} {
+                dict set ::reserved [$inst getName] $owner
+                break
+            }
+        }
     }
-    return 1
 }
 
 set spares_by_kind [dict create]
@@ -87,9 +114,9 @@ foreach inst [$block getInsts] {
 
 # Loads, in fF: what each net carries now (its pins and its extracted wire at the slow corner), what the
 # change adds, and what its driver takes before its output transition passes the limit, less a margin.
-set wire_ff_per_um 0.168
+set wire_ff_per_um 0.2
 # A tap on the design's own net cannot be repeated after routing, so its wire counts more.
-set tap_ff_per_um 0.168
+set tap_ff_per_um 0.2
 set pin_ff 3.0
 source flow/parasitics.tcl
 stage_parasitics metal_start
@@ -101,12 +128,20 @@ foreach line [split [string trim [exec python3 flow/drive_limits.py $slow_lib {*
         --slew $patch_input_slew --limit $patch_slew_limit]] \n] {
     dict set drive_limits {*}$line
 }
+# A tap on the design's own net is short, and its transition reads below the model's at sign-off.
+set design_limits [dict create]
+foreach line [split [string trim [exec python3 flow/drive_limits.py $slow_lib {*}$masters \
+        --slew $patch_input_slew --limit $patch_design_slew_limit]] \n] {
+    dict set design_limits {*}$line
+}
 set added_load [dict create]
 
 proc net_load {net} {
     set name [$net getName]
     set load [expr {[dict exists $::added_load $name] ? [dict get $::added_load $name] : 0.0}]
-    if {![dict exists $::new_nets $name]} {
+    if {[dict exists $::base_cap $name]} {
+        set load [expr {$load + [dict get $::base_cap $name]}]
+    } elseif {![dict exists $::new_nets $name]} {
         set load [expr {$load + 1000 * [get_property [get_nets $name] capacitance]}]
     }
     return $load
@@ -123,11 +158,12 @@ proc wire_to {net point} {
 
 # fF by which a new pin at the point would take the net past its driver's limit (0 or less fits)
 proc excess {net point} {
-    set master [[[driver_of $net] getMaster] getName]
+    set driver [driver_of $net]
+    set master [[$driver getMaster] getName]
     if {![dict exists $::drive_limits $master]} {
         error "overflow flag: no load limit for $master, the driver of [$net getName]"
     }
-    set limit [dict get $::drive_limits $master]
+    set limit [dict get [expr {[is_spare $driver] ? $::drive_limits : $::design_limits}] $master]
     set per_um [expr {[dict exists $::new_nets [$net getName]] ? $::wire_ff_per_um : $::tap_ff_per_um}]
     return [expr {[net_load $net] + $per_um * [wire_to $net $point] + $::pin_ff - $limit}]
 }
@@ -149,25 +185,27 @@ proc best_copy {copies point} {
 proc join_pin {inst pin net} {
     set point [centre $inst]
     set per_um [expr {[dict exists $::new_nets [$net getName]] ? $::wire_ff_per_um : $::tap_ff_per_um}]
-    dict set ::added_load [$net getName] [expr {[net_load_added $net] + $per_um * [wire_to $net $point] + $::pin_ff}]
+    set added [expr {$per_um * [wire_to $net $point] + $::pin_ff}]
+    if {![dict exists $::new_nets [$net getName]] && ![dict exists $::base_cap [$net getName]]} {
+        dict set ::base_cap [$net getName] [expr {1000 * [get_property [get_nets [$net getName]] capacitance]}]
+    }
+    dict set ::added_load [$net getName] [expr {[net_load_added $net] + $added}]
+    dict set ::joined_nets [$net getName] $net
+    dict lappend ::joined [$net getName] [list $inst $pin $added]
     spare_connect $inst $pin $net
 }
+set joined [dict create]
+set joined_nets [dict create]
+set pin_copies [dict create]
+set base_cap [dict create]
 
 proc net_load_added {net} {
     return [expr {[dict exists $::added_load [$net getName]] ? [dict get $::added_load [$net getName]] : 0.0}]
 }
 
-# The way in um (wire and hop costs) from a signal's source to each repeated copy, so that repeaters
-# branch from the source rather than follow each other.
-set way [dict create]
-
-proc way_of {net} {
-    return [expr {[dict exists $::way [$net getName]] ? [dict get $::way [$net getName]] : 0}]
-}
-
 # Spares that repeat a signal, by the pins that take it, the output, whether they invert and what a hop
 # costs in um of wire: a buffer, in pairs an inverter or a NAND, and a multiplexer whose select and
-# second input stay tied low, which is the slowest. Buffers reach twice as far as the others and are
+# second input stay tied low, which is the slowest.
 set hop_kinds {
     buf {{A} X 0 150}
     inv {{A} Y 1 150}
@@ -175,176 +213,16 @@ set hop_kinds {
     mux2 {{A0} X 0 400}
 }
 
-# fF that a driver of the master takes past its limit with a new net of the wire and one pin
-proc hop_excess {master wire} {
-    return [expr {$::wire_ff_per_um * $wire + $::pin_ff - [dict get $::drive_limits $master]}]
-}
-
-# A signal that cannot take the wire to the point goes through repeaters: the chain of the least wire
-# and hop cost in which each stage drives the next within its limit, the last reaches the point and the
-# inversions pair up.
+# The copies of a signal, the one with the most room at the point first. Connections past their driver's
+# load are mended later, by placement and repeaters planned for all of them together (place_patch).
 proc bring {lane copies point name} {
-    # the copy that reaches the point directly with the least way from the signal's source
-    set direct ""
-    foreach net $copies {
-        set way [expr {[way_of $net] + [wire_to $net $point]}]
-        if {[excess $net $point] <= 0 && ($direct eq "" || $way < [lindex $direct 1])} {
-            set direct [list $net $way]
-        }
-    }
-    if {$direct ne ""} {
-        return [list [lindex $direct 0]]
-    }
-    set hops {}
-    foreach {kind pins} $::hop_kinds {
-        foreach inst [dict get $::spares_by_kind $kind] {
-            if {[usable $inst $lane] && [dict get $::drive_limits [[$inst getMaster] getName]] >= $::strong_ff} {
-                lappend hops [list $inst {*}$pins]
-            }
-        }
-    }
-    # repeaters that leave room for later branches, else any that reach
-    foreach fill [list $::hop_fill 1.0] {
-        set chain [hop_chain $copies $point $hops $fill]
-        if {[llength $chain]} break
-    }
-    if {![llength $chain]} {
-        lassign [best_copy $copies $point] net over
-        set clone [clone_gate $lane $net $point ${name}_clone]
-        if {$clone ne ""} {
-            return [list $clone]
-        }
-        puts [format "overflow flag: lane %s: %s takes %.1f fF over its limit at %s" $lane [$net getName] $over $point]
-        incr ::overloads
-        return [list $net]
-    }
-    set signal [lindex $chain 0]
-    set step 0
-    set parity 0
-    foreach hop_name [lrange $chain 1 end] {
-        set inst [[ord::get_db_block] findInst $hop_name]
-        lassign [lsearch -inline -index 0 $hops $inst] inst inputs output_pin inverts hop_cost
-        set way [expr {[way_of $signal] + [wire_to $signal [centre $inst]] + $hop_cost}]
-        foreach input $inputs {
-            join_pin $inst $input $signal
-        }
-        set output [new_net ${name}_[incr step]]
-        dict set ::new_nets [$output getName] 1
-        dict set ::way [$output getName] $way
-        spare_connect $inst $output_pin $output
-        lappend ::overflow_spares [list $lane buffer [$inst getName] [$output getName]]
-        set signal $output
-        # every copy in the signal's own form carries it on, for later branches
-        set parity [expr {$parity ^ $inverts}]
-        if {!$parity && [dict exists $::signal_of [[lindex $chain 0] getName]]} {
-            dict set ::signal_of [$signal getName] [dict get $::signal_of [[lindex $chain 0] getName]]
-        }
-    }
-    return [list $signal]
+    return [lsort -command [list compare_excess $point] $copies]
 }
 
-# the source net and the hops' names of the shortest chain whose inversions pair up, or nothing
-proc hop_chain {copies point hops fill} {
-    set cost [dict create]
-    set from [dict create]
-    foreach hop $hops {
-        lassign $hop inst inputs output inverts hop_cost
-        set state [$inst getName],$inverts
-        foreach net $copies {
-            if {[excess $net [centre $inst]] > 0} continue
-            set value [expr {[way_of $net] + $hop_cost + [wire_to $net [centre $inst]]}]
-            if {![dict exists $cost $state] || $value < [dict get $cost $state]} {
-                dict set cost $state $value
-                dict set from $state [list net $net]
-            }
-        }
-    }
-    set done [dict create]
-    set goal ""
-    while {1} {
-        set best ""
-        dict for {state value} $cost {
-            if {[dict exists $done $state]} continue
-            if {$best eq "" || $value < [dict get $cost $best]} {
-                set best $state
-            }
-        }
-        if {$best eq ""} break
-        dict set done $best 1
-        lassign [split $best ,] name parity
-        set inst [[ord::get_db_block] findInst $name]
-        set master [[$inst getMaster] getName]
-        if {$parity == 0 && [hop_excess $master [distance [centre $inst] $point]] <= 0} {
-            set goal $best
-            break
-        }
-        set length [dict get $cost $best]
-        foreach hop $hops {
-            lassign $hop next inputs output inverts hop_cost
-            set state [$next getName],[expr {$parity ^ $inverts}]
-            if {[dict exists $done $state] || $next eq $inst} continue
-            set wire [distance [centre $inst] [centre $next]]
-            set load [expr {$::wire_ff_per_um * $wire + $::pin_ff * [llength $inputs]}]
-            if {$load > $fill * [dict get $::drive_limits $master]} continue
-            set candidate [expr {$length + $wire + $hop_cost}]
-            if {![dict exists $cost $state] || $candidate < [dict get $cost $state]} {
-                dict set cost $state $candidate
-                dict set from $state [list hop $best]
-            }
-        }
-    }
-    if {$goal eq ""} {
-        return {}
-    }
-    set chain {}
-    set state $goal
-    while {1} {
-        set chain [linsert $chain 0 [lindex [split $state ,] 0]]
-        lassign [dict get $from $state] kind source
-        if {$kind eq "net"} break
-        set state $source
-    }
-    # a hop appears once in a chain
-    if {[llength [lsort -unique $chain]] != [llength $chain]} {
-        return {}
-    }
-    return [linsert $chain 0 $source]
-}
-
-# A signal whose driver cannot take the wire, and which no buffer reaches, is made again beside the point
-# by a spare of the driver's own function, from the driver's inputs. The driver keeps its other loads.
-proc clone_gate {lane net point name} {
-    set driver [driver_of $net]
-    if {![regexp {__(clk)?([a-z0-9]+)_[0-9]+$} [[$driver getMaster] getName] -> clock kind]
-        || $kind ni {nand2 nor2 inv o21ai a21oi mux2 xor2 xnor2 buf} || $::clone_depth >= 2 || [is_spare $driver]} {
-        return ""
-    }
-    set best ""
-    foreach inst [dict get $::spares_by_kind $kind] {
-        if {[usable $inst $lane] && ($best eq "" || [distance $point [centre $inst]] < [distance $point [centre $best]])} {
-            set best $inst
-        }
-    }
-    if {$best eq ""} {
-        return ""
-    }
-    incr ::clone_depth
-    set output_pin ""
-    foreach iterm [$driver getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
-            set output_pin $pin
-        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input [lindex [bring $lane [list [$iterm getNet]] [centre $best] ${name}_$pin] 0]
-            join_pin $best $pin $input
-        }
-    }
-    incr ::clone_depth -1
-    set output [new_net $name]
-    dict set ::new_nets $name 1
-    spare_connect $best $output_pin $output
-    lappend ::overflow_spares [list $lane clone [$best getName] $name]
-    return $output
+proc compare_excess {point a b} {
+    set first [excess $a $point]
+    set second [excess $b $point]
+    return [expr {$first < $second ? -1 : $first > $second}]
 }
 
 # The free spare that gives the function nearest the place, with a signal that needs a buffer to reach it
@@ -379,7 +257,10 @@ proc spare_gate {lane function inputs output_name place} {
         lappend brought [bring $lane $copies $point ${output_name}_input[llength $brought]]
     }
     foreach {pin index} $pins {
-        join_pin $inst $pin [lindex [best_copy [lindex $brought $index] $point] 0]
+        set copies [lindex $brought $index]
+        set net [lindex [best_copy $copies $point] 0]
+        join_pin $inst $pin $net
+        dict set ::pin_copies "[$inst getName] $pin" [concat [list $net] [lmap copy $copies {expr {$copy eq $net ? [continue] : $copy}}]]
     }
     set output [new_net $output_name]
     dict set ::new_nets $output_name 1
@@ -582,25 +463,46 @@ if {[llength $lanes] == 0} {
     error "overflow flag: no lane found"
 }
 
-# The terms in each lane, as in the patched RTL: the access stages and a cluster dropped at a full
-# record FIFO.
-set terms [dict create \
-    stage0 {cfg_stage[0]} \
-    stage2 {cfg_stage[2]} \
-    drop {u_cluster.record_write u_fifo.row_count[4]}]
+# The terms, as in the patched RTL: a cluster dropped at a full record FIFO in each lane, and the command
+# decoder's select of each lane by its lane code.
+set terms [dict create drop {u_cluster.record_write u_fifo.row_count[4]}]
 set cubes [dict create]
-set registers [lsort -unique [lmap literal [concat {*}[dict values $terms]] {string trimleft $literal !}]]
 set dump_file $build_dir/reports/overflow_cone.txt
 set dump [open $dump_file w]
 foreach lane $lanes {
     set seeds {}
-    foreach register $registers {
+    foreach register [dict get $terms drop] {
         lappend seeds $register [lane_net $lane $register]
     }
     dump_cone $dump $lane $seeds
 }
 close $dump
 find_cubes $dump_file $terms
+
+set decoder_terms [dict create \
+    status {!cfg_sram !cfg_addr[0] !cfg_addr[1] cfg_addr[2] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]} \
+    control {cfg_write !cfg_sram !cfg_addr[0] !cfg_addr[1] !cfg_addr[2] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]}]
+foreach lane $lanes {
+    dict set decoder_terms select$lane [lmap bit {0 1 2} {
+        expr {($lane >> $bit) & 1 ? "lane_code\[$bit\]" : "!lane_code\[$bit\]"}
+    }]
+}
+set seeds {}
+foreach register {cfg_write cfg_sram cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6]
+        cfg_addr[7] cfg_addr[8] lane_code[0] lane_code[1] lane_code[2]} {
+    set net [$block findNet [escaped "u_command_decoder.$register"]]
+    if {$net eq "NULL"} {
+        error "overflow flag: the command decoder has no net $register"
+    }
+    lappend seeds $register $net
+}
+set dump_file $build_dir/reports/overflow_decoder_cone.txt
+set dump [open $dump_file w]
+dump_cone $dump decoder $seeds
+close $dump
+find_cubes $dump_file $decoder_terms
+set terms [dict merge $terms $decoder_terms]
+
 
 # every copy of the core reset
 set reset_nets [buffered_nets [$block findNet u_reset_control.rst]]
@@ -618,6 +520,13 @@ proc decoder_copies {register value} {
     }
     return $copies
 }
+
+# The copies of a signal that run out to the lanes start no chain: those within reach of the point, or all.
+proc near_copies {copies point} {
+    set near [lmap net $copies {expr {[wire_to $net $point] <= $::near_reach ? $net : [continue]}}]
+    return [expr {[llength $near] ? $near : $copies}]
+}
+set near_reach 300
 
 # The centre of the spare group nearest the point that has every kind listed free (a kind may repeat),
 # other than the groups named.
@@ -709,8 +618,25 @@ proc clock_leaves {root} {
 }
 
 # The flag's registers join the nearest leaf of the core clock's tree, which is never gated, as the
-# decoder's own registers do.
-set clock_leaves [clock_leaves [$block findNet clk]]
+# decoder's own registers do, but none that clocks a register on a port's path: its offset from the mean
+# arrival is held to a limit.
+proc port_flops {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+            dict set found [get_full_name [get_nets -of_objects $clock_pin]] 1
+        }
+    }
+    return [dict keys $found]
+}
+set port_leaves [concat \
+    [port_flops [get_fanout -from [get_ports {lane_high[*] lane_low[*] lane_valid[*] lane_first[*] up_ready}] \
+        -endpoints_only -flat -trace_arcs all]] \
+    [port_flops [get_fanin -to [get_ports {up_data[*] up_valid}] -startpoints_only -flat -trace_arcs all]]]
+set clock_leaves [lmap entry [clock_leaves [$block findNet clk]] {
+    expr {[[lindex $entry 0] getName] in $port_leaves ? [continue] : $entry}
+}]
 
 # A spare flop of the group, the free one nearest the place, as the decoder's register of the name.
 proc decoder_register {owner name group place} {
@@ -744,18 +670,18 @@ proc name_signal {signal piece} {
 }
 set signal_form [dict create]
 
-# a one-register term's piece at a point: the register's value where a copy reaches, else its complement,
-# else the copy with the least excess
-proc stage_piece {lane term point} {
+# A term's pieces at a point: one net for the whole term where a copy reaches, else the cover.
+proc term_pieces {group term point} {
     foreach form {P N} {
-        foreach cube [dict get $::cubes $lane,$term] {
+        foreach cube [dict get $::cubes $group,$term] {
             lassign $cube cube_form literals copies
-            if {$cube_form eq $form && [lindex [best_copy $copies $point] 1] <= 0} {
-                return [list $copies $form]
+            if {$cube_form eq $form && [llength $literals] == [llength [dict get $::terms $term]]
+                    && [lindex [best_copy $copies $point] 1] <= 0} {
+                return [list [list $copies $form]]
             }
         }
     }
-    return [lindex [cover_term $lane $term $point] 0 0]
+    return [lindex [cover_term $group $term $point] 0]
 }
 
 # Places in halves along their wider extent, for the tree that takes a signal to the lanes.
@@ -801,7 +727,6 @@ proc distribute {owner signal copies entries name} {
         join_pin $best $input $source
         set repeated [new_net ${name}_$index]
         dict set ::new_nets [$repeated getName] 1
-        dict set ::way [$repeated getName] [expr {[way_of $source] + [wire_to $source [centre $best]]}]
         dict set ::signal_of [$repeated getName] $signal
         spare_connect $best X $repeated
         lappend ::overflow_spares [list $owner buffer [$best getName] [$repeated getName]]
@@ -820,117 +745,103 @@ set bus_place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl
 
 # The answer: a spare flop beside the decoder's answer register holds, for the cycle after stage 2,
 # whether the access reads STATUS of a lane whose flag is set, and sets the answer's bit 3 through a
-# spare multiplexer (the data where the flop is low, else 1). Its group is held for it.
+# spare multiplexer (the data where the flop is low, else 1).
 set answer_register [$block findInst [escaped {u_command_decoder.lane_rdata[3]$_DFF_P_}]]
 if {$answer_register eq "NULL"} {
     error "overflow flag: the decoder has no answer register for bit 3"
 }
 set answer_site [centre $answer_register]
-lassign [group_place {sdfxtp mux2 nand2 nand2 inv} $answer_site answer] answer_group answer_place
-dict set reserved $answer_group answer
-lassign [group_place {nand2 nand2 nor2 a21oi inv} $answer_site answer $answer_group] second_group
-dict set reserved $second_group answer
+lassign [group_place {sdfxtp mux2} $answer_site answer] answer_group answer_place
+reserve $answer_group {sdfxtp mux2} answer
 lassign [decoder_register answer overflow_answer $answer_group $answer_place] held_flop answer_held
 join_pin $held_flop CLK [[$answer_register findITerm CLK] getNet]
 set old_answer [list [[$answer_register findITerm D] getNet]]
 set answer_data [spare_gate answer mux2 [list $old_answer [list $answer_held] [list $answer_held]] overflow_answer_data $answer_place]
 join_pin $answer_register D $answer_data
 
-# Each lane's flag takes the group nearest its read register with a free flop and the flag's gates.
-set homes [dict create]
+set fifo_places [dict create]
 foreach lane $lanes {
-    set read_register [driver_of [lane_net $lane {register_rdata[3]}]]
-    lassign [group_place {sdfxtp nand2 nand2 a21oi o21ai} [centre $read_register] $lane] group place
-    dict set reserved $group $lane
+    set writer [centre [driver_of [lane_net $lane u_cluster.record_write]]]
+    set counter [centre [driver_of [lane_net $lane {u_fifo.row_count[4]}]]]
+    dict set fifo_places $lane [list [expr {([lindex $writer 0] + [lindex $counter 0]) / 2}] \
+        [expr {([lindex $writer 1] + [lindex $counter 1]) / 2}]]
+}
+
+# The decodes of a CONTROL write and of a STATUS read, from the access bus, which the decoder buffers
+# across the core; the STATUS read is registered.
+lassign [group_place {sdfxtp nand2 nand2 nor2 inv} $bus_place bus] group place
+set piece [and_pieces bus status [lindex [cover_term decoder status $place] 0] $place]
+if {[lindex $piece 1] eq "N"} {
+    set piece [list [list [spare_gate bus inv [list [lindex $piece 0]] overflow_bus_status_read_d $place]] P]
+}
+lassign [decoder_register bus status_read $group $place] flop registered
+join_pin $flop D [lindex [bring bus [lindex $piece 0] [centre $flop] overflow_bus_status_read_in] 0]
+name_signal status_read [strong_copy bus [list [list $registered] P] overflow_bus_status_read]
+set piece [and_pieces bus control [lindex [cover_term decoder control $place] 0] $place]
+name_signal control_write [strong_copy bus $piece overflow_bus_control_write]
+
+# groups within the way of the point, left to the decode and the answer
+proc core_groups {point reach} {
+    set groups {}
+    foreach inst [dict get $::spares_by_kind sdfxtp] {
+        if {[distance [centre $inst] $point] <= $reach && [regexp {_g(\d+)_} [$inst getName] -> group]} {
+            lappend groups $group
+        }
+    }
+    return [lsort -unique $groups]
+}
+set core_um 120
+
+# Each lane's flag and clear register take a group on the core clock beside the lane's record FIFO: the
+# drop there, the clear (keep, the NAND of the lane's request and the CONTROL write's decode, low at
+# stage 0 of the write) and the next state, not reset and (drop or (flag and keep)). The flag leaves
+# through a strong driver for the answer.
+set home_kinds {sdfxtp sdfxtp nand2 a21oi o21ai}
+set homes [dict create]
+set core_groups [core_groups $answer_site $core_um]
+foreach lane $lanes {
+    lassign [group_place $home_kinds [dict get $fifo_places $lane] $lane $core_groups] group place
+    reserve $group $home_kinds $lane
     dict set homes $lane [list $group $place]
 }
+distribute bus control_write [carriers control_write] [lmap lane $lanes {list $lane [lindex [dict get $homes $lane] 1]}] \
+    overflow_bus_control_write_tree
 
-# The decode of a CONTROL write and of a STATUS read, from the decoder's buffered access bus: two
-# groups each take four address bits (their NOR in NOR2 pairs and a NAND of the pairs), and a third
-# adds cfg_sram, cfg_write and cfg_addr[2], and registers both:
-#   common        = !sram & address bits 8:3 and 1:0 all low
-#   control_write = common & write & !addr[2],  status_read = common & addr[2]
-set used_groups {}
-set quads {}
-foreach {name bits} {low {0 1 3 4} high {5 6 7 8}} {
-    lassign [group_place {nor2 a21oi nand2 inv} $bus_place bus $used_groups] group place
-    lappend used_groups $group
-    lassign $bits b0 b1 b2 b3
-    set first [spare_gate bus nor2 [list [decoder_copies cfg_addr\[$b0\] 1] [decoder_copies cfg_addr\[$b1\] 1]] overflow_bus_${name}_1 $place]
-    set second [spare_gate bus nor2 [list [decoder_copies cfg_addr\[$b2\] 1] [decoder_copies cfg_addr\[$b3\] 1]] overflow_bus_${name}_2 $place]
-    set both [spare_gate bus nand2 [list [list $first] [list $second]] overflow_bus_${name}_3 $place]
-    lappend quads [spare_gate bus inv [list [list $both]] overflow_bus_$name $place]
-}
-lassign [group_place {nor2 a21oi nand2 nand2 o21ai inv sdfxtp sdfxtp} $bus_place bus $used_groups] group place
-set common_n [spare_gate bus nand2 [lmap quad $quads {list $quad}] overflow_bus_common_n $place]
-set common [spare_gate bus nor2 [list [list $common_n] [decoder_copies cfg_sram 1]] overflow_bus_common $place]
-set write_low [spare_gate bus nor2 [list [decoder_copies cfg_write 0] [decoder_copies cfg_addr\[2\] 1]] overflow_bus_write_low $place]
-set control_write_n [spare_gate bus nand2 [list [list $common] [list $write_low]] overflow_bus_control_write_n $place]
-set status_read_n [spare_gate bus nand2 [list [list $common] [decoder_copies cfg_addr\[2\] 1]] overflow_bus_status_read_n $place]
-foreach {signal from} [list status_read $status_read_n control_write $control_write_n] {
-    set decode [spare_gate bus inv [list [list $from]] overflow_bus_${signal}_d $place]
-    lassign [decoder_register bus $signal $group $place] flop registered
-    join_pin $flop D [lindex [bring bus [list $decode] [centre $flop] overflow_bus_${signal}_in] 0]
-    name_signal $signal [strong_copy bus [list [list $registered] P] overflow_bus_$signal]
-}
-
-# The flag stands beside the lane's read register, on the nearest leaf of the lane's macro branch tree,
-# with its piece of the answer: the flag at stage 2. The answer's pieces go first, as their way to the
-# decoder is the longest in time, then the CONTROL write's tree, then the clear and the drop, which comes
-# from the record FIFO across the lane.
-set flops [dict create]
-set lane_sites [dict create]
+set resets [lmap entry $reset_nets {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
+set flags [dict create]
 foreach lane $lanes {
     lassign [dict get $homes $lane] group place
-    set flop ""
-    foreach inst [dict get $spares_by_kind sdfxtp] {
-        if {[usable $inst $lane] && [string match "${spare_prefix}g${group}_*" [$inst getName]]
-            && ($flop eq "" || [distance [centre $inst] $place] < [distance [centre $flop] $place])} {
-            set flop $inst
-        }
-    }
+    lassign [decoder_register $lane overflow\[$lane\] $group $place] flop flag
+    lassign [decoder_register $lane overflow_keep\[$lane\] $group $place] keep_flop keep
     set site [centre $flop]
-    set flag [new_net [escaped "gen_lane\[$lane\].u_lane.overflow"]]
-    dict set new_nets [$flag getName] 1
-    spare_connect $flop Q $flag
-    set gate [$block findInst [escaped "gen_lane\[$lane\].u_lane.u_gate_macro.u_cell"]]
-    if {$gate eq "NULL"} {
-        error "overflow flag: lane $lane has no macro branch gate"
-    }
-    set leaf [nearest_net [clock_leaves [[$gate findITerm GCLK] getNet]] $site]
-    if {$leaf eq ""} {
-        error "overflow flag: lane $lane has no leaf net on its macro branch"
-    }
-    join_pin $flop CLK $leaf
-    lappend ::overflow_spares [list $lane flop [$flop getName] [$flag getName]]
-    dict set flops $lane [list $flop $flag]
-    dict set lane_sites $lane $site
-    puts "overflow flag: lane $lane register [$flop getName] on [$leaf getName]"
 
-    set stage2 [stage_piece $lane stage2 $site]
-    set piece [and_pieces $lane read [list [list [list $flag] P] $stage2] $site]
-    lassign [strong_copy $lane $piece overflow_${lane}_read_out] read read_form
-    name_signal read_$lane [list $read [expr {$read_form eq "P" ? "N" : "P"}]]
+    set piece [and_pieces $lane drop [lindex [cover_term $lane drop $site] 0] $site]
+    if {[lindex $piece 1] eq "P"} {
+        set piece [list [list [spare_gate $lane inv [list [lindex $piece 0]] overflow_${lane}_no_drop $site]] N]
+    }
+    set no_hold [spare_gate $lane local_nand2 [list [list $flag] [list $keep]] overflow_${lane}_no_hold $site]
+    set next [spare_gate $lane a21oi [list [lindex $piece 0] [list $no_hold] $resets] overflow_${lane}_next $site]
+    join_pin $flop D $next
+
+    set request [list [decoder_copies cfg_request\[$lane\] 1] P]
+    lassign [and_pieces $lane keep [list $request [signal_piece control_write]] $site] keep_next keep_form
+    if {$keep_form eq "P"} {
+        set keep_next [list [spare_gate $lane inv [list $keep_next] overflow_${lane}_keep_in $site]]
+    }
+    join_pin $keep_flop D [lindex [bring $lane $keep_next [centre $keep_flop] overflow_${lane}_keep_d] 0]
+
+    dict set flags $lane [strong_copy $lane [list [list $flag] P] overflow_${lane}_flag_out]
 }
 
-# The pieces meet beside the flag of the lane nearest the answer register on each side of it, and the
-# two sides in the answer's group: no lane's piece, complemented, from a STATUS read.
-set sides {}
-foreach side {west east} {
-    set side_lanes {}
-    foreach lane $lanes {
-        set x [lindex [dict get $lane_sites $lane] 0]
-        if {($side eq "west") == ($x < [lindex $answer_site 0])} {
-            lappend side_lanes [list $lane [distance [dict get $lane_sites $lane] $answer_site]]
-        }
-    }
-    if {![llength $side_lanes]} continue
-    set hub [lindex [lsort -real -index 1 $side_lanes] 0 0]
-    set own [lmap entry $side_lanes {signal_piece read_[lindex $entry 0]}]
-    set piece [and_pieces answer $side $own [dict get $lane_sites $hub]]
-    lappend sides [strong_copy answer $piece overflow_answer_${side}_out]
+# Beside the answer register: each flag where the decoder selects its lane, no lane read with its flag
+# set, complemented, and that from a STATUS read into the answer's flop.
+set reads {}
+foreach lane $lanes {
+    set pieces [list [dict get $flags $lane] {*}[term_pieces decoder select$lane $answer_place]]
+    lassign [and_pieces answer read$lane $pieces $answer_place] read read_form
+    lappend reads [list $read [expr {$read_form eq "P" ? "N" : "P"}]]
 }
-lassign [and_pieces answer none $sides $answer_place] none none_form
+lassign [and_pieces answer none $reads $answer_place] none none_form
 set any [list $none [expr {$none_form eq "P" ? "N" : "P"}]]
 lassign [and_pieces answer held [list $any [signal_piece status_read]] $answer_place] held held_form
 if {$held_form eq "N"} {
@@ -938,36 +849,239 @@ if {$held_form eq "N"} {
 }
 join_pin $held_flop D [lindex [bring answer $held [centre $held_flop] overflow_answer_flop_in] 0]
 
-distribute bus control_write [carriers control_write] [lmap lane $lanes {list $lane [lindex [dict get $homes $lane] 1]}] \
-    overflow_bus_control_write_tree
-
-# next state: not reset and (drop or (flag and not clear)), the clear being stage 0 of a CONTROL write
-foreach lane $lanes {
-    lassign [dict get $flops $lane] flop flag
-    set site [dict get $lane_sites $lane]
-    set record_write [lane_net $lane u_cluster.record_write]
-    set fifo_full [lane_net $lane {u_fifo.row_count[4]}]
-
-    # drop, beside the record FIFO
-    set writer [centre [driver_of $record_write]]
-    set counter [centre [driver_of $fifo_full]]
-    set drop_place [list [expr {([lindex $writer 0] + [lindex $counter 0]) / 2}] [expr {([lindex $writer 1] + [lindex $counter 1]) / 2}]]
-    set piece [and_pieces $lane drop [lindex [cover_term $lane drop $drop_place] 0] $drop_place]
-    lassign [strong_copy $lane $piece overflow_${lane}_drop_out] no_drop drop_form
-    if {$drop_form eq "P"} {
-        set no_drop [list [spare_gate $lane inv [list $no_drop] overflow_${lane}_no_drop $drop_place]]
-    }
-
-    set stage0 [stage_piece $lane stage0 $site]
-    lassign [and_pieces $lane clear [list $stage0 [signal_piece control_write]] $site] clear clear_form
-    if {$clear_form eq "P"} {
-        set clear [list [spare_gate $lane inv [list $clear] overflow_${lane}_no_clear $site]]
-    }
-    set no_hold [spare_gate $lane nand2 [list [list $flag] $clear] overflow_${lane}_no_hold $site]
-    set resets [lmap entry $reset_nets {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
-    set next [spare_gate $lane a21oi [list $no_drop [list $no_hold] $resets] overflow_${lane}_next $site]
-    join_pin $flop D $next
+# The patch's spares are placed again by flow/patch_place.py, over the same load model, and the
+# connections still past their driver's load move behind repeaters.
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
+
+proc json_point {point} {
+    return [format {[%.2f, %.2f]} {*}$point]
+}
+
+proc place_patch {fixed} {
+    global build_dir
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach entry $::overflow_spares {
+        dict set cells [lindex $entry 2] 1
+    }
+    set spares {}
+    foreach kind {buf mux2 inv nand2 nor2 a21oi o21ai xor2 xnor2 sdfxtp} {
+        foreach inst [dict get $::spares_by_kind $kind] {
+            if {![spare_is_free $inst] && ![dict exists $cells [$inst getName]]} continue
+            set limit [dict get $::drive_limits [[$inst getMaster] getName]]
+            set fields [list "\"name\": [json_string [$inst getName]]" "\"kind\": \"$kind\"" \
+                "\"at\": [json_point [centre $inst]]" [format {"limit": %.2f} $limit]]
+            if {[dict exists $::hop_kinds $kind] && $limit >= $::strong_ff} {
+                lassign [dict get $::hop_kinds $kind] inputs output inverts hop
+                lappend fields "\"repeater\": 1" [format {"pin_ff": %.2f} [expr {$::pin_ff * [llength $inputs]}]] \
+                    "\"inverts\": $inverts" "\"hop\": $hop"
+            }
+            lappend spares "{[join $fields {, }]}"
+        }
+    }
+    set nets [dict create]
+    set cell_lines {}
+    set functions [dict create]
+    foreach entry $::overflow_spares {
+        dict set functions [lindex $entry 2] [expr {[lindex $entry 1] eq "local_nand2" ? "nand2" : [lindex $entry 1]}]
+    }
+    dict for {name flag} $cells {
+        set inst [$block findInst $name]
+        regexp {_g\d+_([a-z0-9]+)_\d+$} $name -> kind
+        set function [dict get $functions $name]
+        lassign [role_option $function $kind] kind pinmap output
+        set out [[$inst findITerm $output] getNet]
+        set out [expr {$out in {"" NULL} ? "" : [$out getName]}]
+        if {$out ne ""} {
+            dict set nets $out [$block findNet $out]
+        }
+        set roles [dict create]
+        foreach {pin role} $pinmap {
+            dict set roles $role $pin
+        }
+        set input_lines {}
+        dict for {role pin} $roles {
+            set net [[$inst findITerm $pin] getNet]
+            set copies [expr {[dict exists $::pin_copies "$name $pin"] ? [dict get $::pin_copies "$name $pin"] : [list $net]}]
+            foreach copy $copies {
+                dict set nets [$copy getName] $copy
+            }
+            lappend input_lines [format {{"role": %d, "copies": [%s]}} $role \
+                [join [lmap copy $copies {json_string [$copy getName]}] ", "]]
+        }
+        lappend cell_lines [format {{"name": %s, "function": "%s", "fixed": %d, "out": %s, "inputs": [%s]}} \
+            [json_string $name] $function [expr {$name in $fixed}] [json_string $out] [join $input_lines ", "]]
+    }
+    set function_lines {}
+    dict for {function options} $::role_functions {
+        set option_lines [lmap option $options {
+            lassign $option kind pinmap output
+            set roles [dict create]
+            foreach {pin role} $pinmap {
+                dict lappend roles $role [json_string $pin]
+            }
+            format {{"kind": "%s", "out": "%s", "roles": {%s}}} $kind $output \
+                [join [lmap {role pins} $roles {format {"%d": [%s]} $role [join $pins ", "]}] ", "]
+        }]
+        lappend function_lines [format {"%s": [%s]} $function [join $option_lines ", "]]
+    }
+    set net_lines {}
+    dict for {name net} $nets {
+        set new [dict exists $::new_nets $name]
+        set pins {}
+        set driver_at null
+        set limit 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $cells [$inst getName]]} continue
+            if {[$iterm isOutputSignal]} {
+                set driver_at [json_point [centre $inst]]
+                set limit [dict get $::design_limits [[$inst getMaster] getName]]
+            } else {
+                lappend pins [json_point [centre $inst]]
+            }
+        }
+        set cap [expr {$new ? 0.0 : [dict exists $::base_cap $name] ? [dict get $::base_cap $name]
+            : 1000 * [get_property [get_nets $name] capacitance]}]
+        lappend net_lines [format {%s: {"new": %d, "cap": %.2f, "limit": %.2f, "driver_at": %s, "pins": [%s]}} \
+            [json_string $name] $new $cap $limit $driver_at [join $pins ", "]]
+    }
+    set macros [lmap box $::macro_boxes {format {[%s]} [join $box ", "]}]
+    set leaf_points {}
+    foreach entry $::clock_leaves {
+        lassign $entry net positive points
+        if {$positive} {
+            lappend leaf_points {*}[lmap point $points {json_point $point}]
+        }
+    }
+    set problem $build_dir/reports/overflow_place.json
+    set channel [open $problem w]
+    puts $channel [format {{"wire_ff_per_um": %s, "tap_ff_per_um": %s, "pin_ff": %s, "tap_ff": %s, "strong_ff": %s, "reserve_ff": %s, "cluster_um": %s,
+"fill": %s, "congestion_um": %s, "macros": [%s], "leaf_points": [%s],
+"spares": [%s],
+"functions": {%s},
+"cells": [%s],
+"nets": {%s}}} $::wire_ff_per_um $::tap_ff_per_um $::pin_ff $::plan_tap_ff $::strong_ff $::plan_reserve_ff $::plan_cluster_um $::hop_fill \
+        $::plan_congestion_um [join $macros ", "] [join $leaf_points ", "] [join $spares ",\n"] [join $function_lines ",\n"] [join $cell_lines ",\n"] [join $net_lines ",\n"]]
+    close $channel
+    # The search takes minutes, so a plan found before for the same problem is taken from flow/plans.
+    set plan $build_dir/reports/overflow_place.txt
+    set digest [lindex [exec sha256sum $problem] 0]
+    set kept flow/plans/[file tail $build_dir].txt
+    set header ""
+    if {[file exists $kept]} {
+        set channel [open $kept]
+        gets $channel header
+        close $channel
+    }
+    if {[string match "*sha256 $digest:*" $header]} {
+        file copy -force $kept $plan
+        puts "overflow flag: placement from $kept"
+    } else {
+        puts [exec python3 flow/patch_place.py $problem $plan]
+    }
+
+    # moves: every old spare is set free before the new ones take its connections
+    set channel [open $plan]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set functions [dict create]
+    foreach entry $::overflow_spares {
+        dict set functions [lindex $entry 2] [expr {[lindex $entry 1] eq "local_nand2" ? "nand2" : [lindex $entry 1]}]
+    }
+    set moves {}
+    foreach line $lines {
+        set fields [split $line " "]
+        if {[lindex $fields 0] ne "move"} continue
+        lassign $fields word old new
+        set inst [$block findInst $old]
+        regexp {_g\d+_([a-z0-9]+)_\d+$} $old -> kind
+        set function [dict get $functions $old]
+        lassign [role_option $function $kind] kind pinmap output
+        set role_nets [dict create]
+        foreach {pin role} $pinmap {
+            dict set role_nets $role [[$inst findITerm $pin] getNet]
+        }
+        set clock [expr {$function eq "flop" ? [[$inst findITerm CLK] getNet] : ""}]
+        lappend moves [list $old $new $function $role_nets [[$inst findITerm $output] getNet] $clock]
+    }
+    set renamed [dict create]
+    foreach move $moves {
+        spare_release [$block findInst [lindex $move 0]]
+        dict set renamed [lindex $move 0] [lindex $move 1]
+    }
+    foreach move $moves {
+        lassign $move old new function role_nets out clock
+        set inst [$block findInst $new]
+        regexp {_g\d+_([a-z0-9]+)_\d+$} $new -> kind
+        lassign [role_option $function $kind] kind pinmap output
+        foreach {pin role} $pinmap {
+            spare_connect $inst $pin [dict get $role_nets $role]
+        }
+        spare_connect $inst $output $out
+        if {$clock ne ""} {
+            if {[lsearch -index 0 $::clock_leaves $clock] >= 0} {
+                set clock [nearest_net $::clock_leaves [centre $inst]]
+            }
+            spare_connect $inst CLK $clock
+        }
+    }
+    set ::overflow_spares [lmap entry $::overflow_spares {
+        expr {[dict exists $renamed [lindex $entry 2]] ? [lreplace $entry 2 2 [dict get $renamed [lindex $entry 2]]] : $entry}
+    }]
+
+    set renamed_back [dict create]
+    dict for {old new} $renamed {
+        dict set renamed_back $new $old
+    }
+    set count 0
+    foreach line $lines {
+        set fields [split $line " "]
+        switch [lindex $fields 0] {
+            copy {
+                lassign $fields word name role net
+                regexp {_g\d+_([a-z0-9]+)_\d+$} $name -> kind
+                set function [dict get $functions [expr {[dict exists $renamed_back $name] ? [dict get $renamed_back $name] : $name}]]
+                foreach {pin index} [lindex [role_option $function $kind] 1] {
+                    if {$index == $role} {
+                        spare_connect [$block findInst $name] $pin [$block findNet $net]
+                    }
+                }
+            }
+            chain {
+                set signal [$block findNet [lindex $fields 1]]
+                set step 0
+                incr count
+                foreach name [lrange $fields 3 end] {
+                    set inst [$block findInst $name]
+                    regexp {_g\d+_([a-z0-9]+)_\d+$} $name -> kind
+                    lassign [dict get $::hop_kinds $kind] inputs output inverts
+                    foreach pin $inputs {
+                        spare_connect $inst $pin $signal
+                    }
+                    set signal [new_net overflow_repeat_${count}_[incr step]]
+                    spare_connect $inst $output $signal
+                    lappend ::overflow_spares [list repeat [expr {$inverts ? "inv" : "buffer"}] $name [$signal getName]]
+                }
+                foreach member [split [lindex $fields 2] ,] {
+                    lassign [split $member :] name pin
+                    spare_connect [$block findInst $name] $pin $signal
+                }
+            }
+            failed {
+                puts "overflow flag: [lindex $fields 1] keeps [llength [split [lindex $fields 2] ,]] sinks past its driver's load"
+                incr ::overloads
+            }
+        }
+    }
+}
+set plan_reserve_ff 12.0
+set plan_tap_ff 10.0
+set plan_cluster_um 250
+set plan_congestion_um 300
+place_patch {}
 
 set channel [open $build_dir/reports/overflow_spares.txt w]
 puts $channel "lane function spare output"

@@ -140,6 +140,26 @@ proc spare_is_free {inst} {
 
 # Moves a pin onto a net, and marks the nets on both sides for routing. The hold that keeps spares and
 # their ties from repair is lifted for the move only.
+# a spare in use back on its group's tie, with its output open
+proc spare_release {inst} {
+    regexp "^(${::spare_prefix}g\\d+)_" [$inst getName] -> group
+    set low [[ord::get_db_block] findNet ${group}_tie_lo]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            spare_connect $inst [[$iterm getMTerm] getName] $low
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ni {"" NULL}} {
+            set net [$iterm getNet]
+            dict set ::metal_nets [$net getName] $net
+            set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            odb::dbITerm_disconnect $iterm
+            $inst setDoNotTouch [lindex $held 0]
+            $net setDoNotTouch [lindex $held 1]
+        }
+    }
+}
+
 proc spare_connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
