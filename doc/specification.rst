@@ -319,10 +319,9 @@ Record FIFO and status queue
 
 The record FIFO holds 16 cluster records, each of two words with the 4-bit event tag of its event. Lanes
 are never back-pressured. A cluster that finds the FIFO full is dropped and counted in the event's status.
-Each such drop also sets the lane's ``OVERFLOW`` flag (interface specification, section Registers), which
-runs on the lane macro branch: that branch is open whenever a cluster can drop, since the lane is not
-drained then, and through every configuration access, so the flag is set, cleared and read with the logic
-branch closed as well.
+Each such drop also sets the lane's ``OVERFLOW`` flag (interface specification, section Registers). The
+lane sends the drop to the command decoder, which keeps the six flags on the core clock, so a flag is set,
+cleared and read whatever the state of the lane's clock gates (section The overflow flag in metal).
 
 The status queue holds the status of four events. Each event reserves an entry when it starts, at its
 strip marked first. When no entry is free, the lane drops the whole event, writes none of its records and
@@ -792,57 +791,68 @@ the Makefile takes from the repository's history at commit ad6ea47 (``git show``
 history builds them. The RTL in ``rtl/`` is that of release 1.2, and its synthesis is the netlist that
 the equivalence checks compare with.
 
-The flag is split between the lanes and the command decoder, as bit 2 of ``STATUS`` already is:
+The flags are kept in the command decoder, on the core clock, which is never gated:
 
-* Each lane keeps its flag on the macro branch: next state ``not reset and (drop or (flag and not
-  clear))``, the drop being the AND of the record FIFO's write request and full count, and the clear
-  stage 0 of an access with the decoder's ``cfg_control_write``. The lane sends its flag at stage 2
-  (``cfg_overflow``).
-* The decoder registers, each cycle, the decode of a ``CONTROL`` write (``cfg_control_write``) and of a
-  ``STATUS`` read from its access bus (``cfg_write``, ``cfg_sram``, ``cfg_addr``), and holds the OR of
-  the lanes' ``cfg_overflow`` at a ``STATUS`` read for the next cycle, where it sets bit 3 of the answer
-  register, in the cycle in which the lane's answer arrives.
+* one flag for each lane, next state ``not reset and (drop or (flag and keep))``, the drop being the
+  AND of the record FIFO's write request and full count, which the lane sends as ``cluster_dropped``;
+* ``overflow_keep``, for each lane, the NAND of the lane's request (``cfg_request``) and the decode of a
+  ``CONTROL`` write on the access bus, registered once, so that it is low at stage 0 of the write, the
+  edge at which the lane writes ``CONTROL``;
+* ``status_read``, the decode of a ``STATUS`` read on the access bus, registered each cycle, and the
+  answer flag, the flag of the lane that the lane code selects, at stage 2, with ``status_read``; in the
+  cycle after, it sets bit 3 of the answer register, in the cycle in which the lane's answer arrives.
 
-The access bus holds from a request to the end of the access, and the decoder sends no request while it
-waits for a lane, so the registered decodes stand for the access from stage 0 on, and only the lane read
-is at stage 2 when the decoder takes an answer. The RTL asserts both (``control_write_latched`` in the
-lane: at stage 0 the registered decode equals the lane's own; ``access_bus_held`` in the decoder). The
-edges of the interface specification are unchanged. The split follows the layout: the lanes' own
-decode of the configuration port is driven by size-1 cells deep in the lane logic, 80 to 200 um from
-the nearest spare group, which cannot take such a wire within 0.5 ns of transition, while the decoder's
-access bus is buffered across the core and reaches every group.
+The access bus and the lane code hold from a request to the end of the access, and the decoder sends no
+request while it waits for a lane (assertion ``access_bus_held``), so the edges of the interface
+specification are unchanged. The flags sit in the decoder for the layout. A flag in the lane needs three
+long ways (the decoder's decode to the lane, the record FIFO's drop to the lane's configuration logic and
+the flag back to the decoder), and the spare groups of release 1.1 could not repeat them within 0.5 ns
+of transition (run record "Overflow flag in metal", second design). In the decoder, each flag stands
+beside its record FIFO in the middle of the core, and only the decode of a ``CONTROL`` write to the
+flags and the flags to the answer register go some way.
 
-In metal (``flow/overflow_flag.tcl``), every net is found by a query: registers by name, terms by their
-function (``flow/cube_cover.py``), the reset and clock leaves by tracing:
+In metal, ``flow/overflow_flag.tcl`` builds the patch and ``flow/patch_place.py`` places it again and
+adds repeaters. Every net is found by a query: registers by name, terms by their function
+(``flow/cube_cover.py``: the drop, the two decodes and the lane selects), the reset's copies and the
+clock leaves by tracing.
 
-* the decode, from copies of the access bus: two groups each take four address bits (NOR2 pairs and a
-  NAND of the pairs) and a third adds ``cfg_sram``, ``cfg_write`` and ``cfg_addr[2]`` and holds the two
-  spare flops of the registered decodes, on the nearest leaf of the core clock's tree, which is never
-  gated; the ``CONTROL`` write goes to the lanes through a tree of spare buffers;
-* in each lane, a spare flop on the nearest leaf net of the lane's macro branch, in the group nearest the
-  read register, with its next state and the AND of the flag and stage 2;
-* the answer: the lanes' pieces meet in the group of the lane nearest the decoder on each side of it and
-  then in the group beside the answer register, where a spare flop on that register's leaf holds the OR
-  with the ``STATUS`` read and a spare multiplexer sets bit 3 of the answer register's data.
+* The script builds, in spare cells nearest each part: the answer flop and a multiplexer that sets bit 3
+  of the answer register's data; the two decodes from copies of the access bus, which the decoder buffers
+  across the core, and the register of the ``STATUS`` read; for each lane, in the group nearest its
+  record FIFO, the flag and its clear register, the drop and the next state; a tree that takes the
+  ``CONTROL`` decode to those groups; and beside the answer register, each flag where its lane is
+  selected, their OR and the AND with the ``STATUS`` read. Each input joins the copy of its signal with
+  the most room.
+* ``patch_place.py`` moves each gate or flop to any free spare that gives its function (a NAND from a
+  nand2, an o21ai or an a21oi with an input on the tie, and so on), swaps two, moves a cell with the
+  cells on its weak nets, or joins an input to another copy of its signal, by simulated annealing over
+  the load model below. The cost is the load past each net's limit, 50 a fF where no repeater can mend it
+  (a weak spare's output or a net of the design) and 2 a fF plus 40 where one can, with the new wire and
+  a flop's way to its clock leaf.
+* Each net still past its limit moves its farthest sinks behind chains of at most five free repeaters
+  (buffers, multiplexers with the select on the tie, inverter or NAND pairs). The chains of all such
+  connections are found together by negotiated congestion, and the nets of connections left without a
+  chain weigh three times more in up to six further rounds of annealing. Sixteen seeds run, and the
+  placement with the fewest connections left, then the shortest longest chain, is taken. The search takes
+  minutes, so the placement is kept in ``flow/plans`` with the checksum of its problem, and ``make flag``
+  takes it again while the checksum matches.
+* A flop joins the nearest leaf of the core clock's tree that clocks no register on a port's path, whose
+  offset from the mean arrival is held to its limit.
 
-Every connection is held to the load at which its driver reaches 0.48 ns of transition at the slow
-corner with 0.4 ns at its input (the Liberty tables): the net's extracted load (pins and routed wire),
-0.168 fF for each um of new wire from its nearest pin, measured around a macro that lies across every
-rectilinear path, and 3 fF for the pin. A signal past that load goes through the cheapest chain of
-repeaters in wire and hops (free buffers, inverters or NANDs in pairs, and spare multiplexers with the
-select on the tie), each stage within its driver's load, with 20% left on a repeater for later branches
-where a chain allows it. A weak last gate of a piece that leaves its group gets the strongest free
-repeater beside it. Groups are held for each lane's flag and for the answer, so that other parts of the
-patch take only their buffers and multiplexers.
+The load model: a net of the design carries its extracted load at the slow corner, a new net nothing;
+each new pin adds 3 fF and each um of new wire 0.2 fF, on a tree grown from the nearest pin already
+reached, around a macro that lies across every rectilinear path. A spare's limit is the load at which it
+reaches 0.48 ns of transition at the slow corner with 0.4 ns at its input (the Liberty tables), a
+design cell's the load at 0.52 ns, or 10 fF past its present load where that is more, since a short tap
+reads lower at sign-off than in the model. The figures come from the second design's sign-off runs: new
+wire measured 0.2 fF/um on the long nets, and the sign-off command read transitions about 0.05 ns below
+the project's extraction.
 
-A second metal-only pass, ``flow/overflow_repair.tcl`` (``make flag FLAG_REPAIRS="1"``), measures every
-net of the patch from its extracted wires and moves the farthest spare load of a net past 0.47 ns behind
-a chain of up to three repeaters. It is not part of ``make flag``: on m2 it halved the pins over the
-limit but took the slow setup slack below zero (run record "Overflow flag in metal").
+An optional second pass, ``flow/overflow_repair.tcl`` (``make flag FLAG_REPAIRS="1"``), measures the
+patch's nets on the routed layout and moves the farthest spare load of each net past 0.47 ns behind up to
+three repeaters. It is not part of ``make flag``.
 
-The two revisions of release 1.2 are not signed off: the sign-off command still finds spare-driven
-nets over 0.5 ns at the slow corner (run record "Overflow flag in metal"). The groups of release 1.1
-were placed for the way back from a group to a register (section Spare cells); one buffer a group, 250
-to 300 um apart, with the other spares reaching about half as far at the slow corner, leaves too few
-repeaters on the long ways from the decoder to the lanes and from the record FIFOs to the flags. The
-nine spare flops stay off the scan chains, so scan does not test the flag's data path.
+The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path.
+
+Neither revision of release 1.2 is signed off: no placement found so far leaves every connection within
+its driver's load with the patch's setup met (run record "Overflow flag in metal").
