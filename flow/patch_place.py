@@ -158,7 +158,7 @@ def anneal(patch, rng, hot, steps):
         cell = rng.choice(movable)
         choice = rng.random()
         undo = None
-        touched = set(patch.cell_nets(cell))
+        touched = dict.fromkeys(patch.cell_nets(cell))
         if choice < 0.2 and any(len(entry['copies']) > 1 for entry in cell['inputs']):
             entry = rng.choice([entry for entry in cell['inputs'] if len(entry['copies']) > 1])
             old = entry['net']
@@ -168,7 +168,7 @@ def anneal(patch, rng, hot, steps):
             patch.sinks[old].remove((cell, entry))
             entry['net'] = new
             patch.sinks[new].append((cell, entry))
-            touched.add(new)
+            touched[new] = None
 
             def undo(entry=entry, old=old, new=new):
                 patch.sinks[new].remove((cell, entry))
@@ -198,7 +198,7 @@ def anneal(patch, rng, hot, steps):
                 claimed.add(best)
             moved = [(item, patch.where[item['name']], place) for item, place in group]
             for item, old_place, place in moved:
-                touched |= set(patch.cell_nets(item))
+                touched.update(dict.fromkeys(patch.cell_nets(item)))
                 patch.taken.discard(old_place)
             for item, old_place, place in moved:
                 patch.taken.add(place)
@@ -225,7 +225,7 @@ def anneal(patch, rng, hot, steps):
             if other is not None and patch.kind[old_place] not in patch.options[other['function']]:
                 continue
             if other is not None:
-                touched |= set(patch.cell_nets(other))
+                touched.update(dict.fromkeys(patch.cell_nets(other)))
                 patch.where[other['name']] = old_place
             else:
                 patch.taken.discard(old_place)
@@ -300,7 +300,7 @@ def polish(patch):
             for cell in cells:
                 if cell['fixed']:
                     continue
-                touched = set(patch.cell_nets(cell))
+                touched = patch.cell_nets(cell)
                 before = sum(patch.cost(net) for net in touched)
                 old_place = patch.where[cell['name']]
                 best = (before, old_place)

@@ -188,5 +188,4 @@ def plan(problem):
         first = nodes[chain[0]]
         room_left[connection['net']] -= per_um * reach(
             tuple(first['at']), [tuple(point) for point in connection['pins']], macros) + first['pin_ff']
-    print(f'repeater plan: {len(chains)} chains after {round_number + 1} rounds, {len(failed)} connections without one')
     return {name: [nodes[index]['name'] for index in chain] for name, chain in chains.items()}, failed
