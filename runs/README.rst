@@ -479,3 +479,23 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033
      - overflow_flag.rst
+   * - m6
+     - this record's commit, on r18
+     - overflow flag in metal, third design, 117 spares: frozen PASS, electrical FAIL (4 pins over at ss)
+     - -2.994
+     - -5.02
+     - +0.081
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - m7
+     - this record's commit, on e3
+     - overflow flag in metal, third design, the same 117 spares: frozen PASS, uplink out -0.021 ns
+     - -2.994
+     - -5.04
+     - +0.081
+     - -
+     - 0
+     - -
+     - overflow_flag.rst

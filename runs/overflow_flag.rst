@@ -4,11 +4,138 @@ Overflow flag in metal
 The change request "the lane overflow flag" adds ``STATUS`` bit 3, ``OVERFLOW``, after RTL freeze. It is
 made in the metal layers of copies of both routed revisions of release 1.1, by ``make flag``
 (``flow/overflow_flag.tcl`` inside the metal-only stage): on the base r18 and on the revision after the
-uplink move e3. A first design (commit eaec7e8, revisions m2 and m3, below) failed the sign-off command's
-transition check on about 17 drivers. The second design (commit ed680a4, revisions m4 and m5) splits the
-flag between the lanes and the command decoder; it meets the flow's timing and the clock targets, but the
-sign-off command still finds spare-driven nets over 0.5 ns at the slow corner, so neither revision is
-signed off and release 1.2 is not made.
+uplink move e3. A first design (commit eaec7e8, revisions m2 and m3) and a second (commit ed680a4, m4 and
+m5) kept the flag in the lanes and failed the sign-off command's transition check on spare-driven nets.
+The third design (below) keeps the flags in the command decoder and places the patch again by annealing,
+with repeaters planned for all long connections at once. One of its placements passed the sign-off
+command's electrical check on r18, but none found so far leaves every connection within its driver's
+load with the patch's setup met, so neither revision is signed off and release 1.2 is not made.
+
+Third design
+------------
+
+RTL (commits 6f0febe, then 67c235a and 3c85b8a for the mutants and the bench notes): the command decoder
+keeps one flag for each lane on the core clock. The lane sends its dropped clusters
+(``cluster_dropped``); ``overflow_keep``, the NAND of the lane's request and the decode of a ``CONTROL``
+write, registered once, clears the flag at stage 0; the flag of the lane that the lane code selects
+joins the answer with the registered ``STATUS`` decode, as before. The interface's edges are unchanged.
+All twelve bench runs were not rerun on it; ``overflow`` and ``overflow_meet`` pass in the four-state
+simulator, and ``make bench-flag-mutants`` gives 12 of 13 mutants failing as they should
+(``bus_moves`` by its assertion, ``held_count`` surviving as before; tb/README.rst).
+
+Why the flags moved. In the second design every lane's flag needed three long ways (the decoder's
+decode to the lane, the record FIFO's drop to the lane's configuration logic and the flag back to the
+decoder), 700 to 1,200 um each, and one chain of lane 2 went round the east of the die (3,000 um, eight
+buffers). In the decoder, the flags stand beside the record FIFOs in the middle of the core, and only the
+``CONTROL`` decode to the flags and the flags to the answer register go 300 to 800 um.
+
+Why the load model changed. The second design's sign-off figures set it: buffers of the patch failed
+from 114 fF (sign-off 0.500 ns) and passed at 110 fF and below, long new nets measured 0.2 fF/um against
+the 0.168 of the model, and the sign-off command read the patch about 0.05 ns below the project's
+extraction. New wire now counts 0.2 fF/um, taps on the design's nets too. The script had also read the
+extracted load of a design net after joining the patch's pins to it, which counted them twice
+(``net8064``: 77 fF read, 31 fF extracted before the patch).
+
+Placement (``flow/patch_place.py``): the annealing takes a gate or flop to any free spare of its
+function, swaps two, moves a cell with the cells on its weak nets, or takes another copy of an input;
+``flow/repeater_plan.py`` then chains the farthest sinks of each net still past its load through free
+repeaters, for all connections at once by negotiated congestion, and connections left without a chain
+weigh more in up to six further rounds. Each seed gives a different placement. The problems of r18 and
+e3 are the same (the same checksum), so one placement serves both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement (seed)
+     - connections without a chain
+     - longest chain
+     - repeaters
+     - result
+   * - seed 3, before flops were kept off port registers' leaves (layout of 11:40)
+     - 1 (marginal)
+     - -
+     - -
+     - sign-off electrical PASS on r18 (19 of 19 items); equiv PASS; uplink offset 0.173 ns at ss
+   * - seed 2 of 16
+     - 3
+     - -
+     - -
+     - sign-off electrical FAIL on r18, 6 pins over, worst 1.089 ns (``spare_g26_inv_0/A``); on e3 13 of 19
+       items passed
+   * - seed 13 of 42 (m6 on r18, m7 on e3)
+     - 1
+     - 7
+     - 23
+     - sign-off electrical FAIL, 4 pins over at ss, worst 0.939 ns (``spare_g24_nand2_1/A``, the connection
+       without a chain); patch setup -2.994 ns (the clear of lane 5 through a seven-stage chain); on e3 the
+       uplink output budget -0.021 ns at 5.8 ns
+
+On m6 the pins over the limit lie on the connection that the planner left without a chain
+(``spare_g35_nand2_0/Y`` to ``spare_g24_nand2_1/A``, 0.939 ns) and on one net that the model held within
+its load (``spare_g20_a21oi_0/A1`` and ``A2``, 0.507 ns), so the model reads close to the sign-off
+command but not with margin everywhere. What stops the change is the search: no placement run on the
+final problem (seeds 1 to 70, some twice) left every connection with a chain, and the relaxed second
+pass (up to seven stages at full load) costs setup on the chains that it makes longer.
+
+m6 (seed 13 on r18, layout of this commit): 117 spares in 27 groups (24 buf, 28 nand2, 13 a21oi,
+10 inv, 9 nor2, 8 o21ai, 6 mux2, 5 xnor2, 14 sdfxtp), 227 nets routed again. The fourteen spare flops
+(six flags, six clear registers, the registered ``STATUS`` decode and the answer flag) join leaves of
+the core clock that clock no port register; they are listed under the frozen check's ``except``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r18 (before)
+     - m6 (after)
+     - source
+   * - clock sinks, func slow
+     - 17,655
+     - 17,669
+     - clock check
+   * - insertion, skew at slow
+     - 3.428 ns, 0.470 ns
+     - 3.431 ns, 0.469 ns
+     - clock check
+   * - lane and uplink registers from the mean, slow
+     - 0.076, 0.080 ns
+     - 0.078, 0.083 ns
+     - clock check
+   * - patch setup, func slow; hold, func fast
+     - -
+     - -2.994 ns; +0.202 ns
+     - ``make patch-timing``
+   * - flow's last slack, slow setup and fast hold
+     - +0.155 / +0.081 ns
+     - -2.994 / +0.081 ns (m7: -2.994 / +0.081 ns, uplink out -0.021 ns)
+     - finish stage
+   * - frozen check against r18 (m7: against e3)
+     - -
+     - PASS, 6 of 6 items, 14 flops excepted (m7: PASS, 6 of 6)
+     - sign-off, frozen only
+   * - equivalence with the patched RTL, scan, reset
+     - -
+     - EQUIVALENT; 18,044 bits through 8 chains; 40 registers at their reset values
+     - ``make equiv scan reset`` on m6
+   * - transition at ss
+     - clean
+     - 4 pins over 0.5 ns, worst 0.939 ns
+     - sign-off, electrical only
+
+The project's equivalence check refuted a first layout of the third design at ``up_data[3]``: the
+script took the inverted strong copy of a flag for the flag itself. With the copy's polarity kept, the
+two layouts that it ran on after that (seed 3 and m6) were proven equivalent.
+
+Open, for the third design:
+
+* A placement with every connection within its driver's load and the patch's setup met: more seeds, a
+  search that also weighs the free repeaters left near weak drivers, or a timing bound on the relaxed
+  chains. Then the two whole sign-off runs, the release run from a clean checkout, the record runs and
+  the hand-off views of both revisions.
+* On e3 the placement's clock leaves also move the uplink output budget (-0.021 ns at 5.8 ns with seed
+  13, +0.005 ns with seed 7 of an earlier run); the flops' leaves may need to keep off the uplink
+  registers' parents too.
+* The fourteen spare flops are off the scan chains, and the flag is simulated on the RTL only.
 
 Second design
 -------------

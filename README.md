@@ -12,10 +12,11 @@ and full scan.
 ## Targets and results
 
 Release 1.1 (commit ad6ea47) holds two revisions of the block, and the figures below are its own.
-Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made: the two
-new revisions (m4 from the base, m5 from the ECO revision) pass the sign-off command's frozen, equivalence,
-RTL, timing and clock checks but fail its transition limit at the slow corner on spare-driven nets
-(runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
+Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made. Its
+third design keeps the flags in the command decoder and places the patch by annealing with repeaters
+planned for all long connections at once; one placement passed the sign-off command's transition check
+on the base, but the placement kept for both new revisions (m6 from the base, m7 from the ECO revision)
+leaves one connection without repeaters and misses the patch's setup (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
 ECO revision follows the top level's move of the uplink serializer to the south edge, made by a script
 on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever one
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
@@ -52,7 +53,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
-| overflow flag in metal (m4, m5) | sign-off | 124 spares; frozen PASS with the 9 joined flops excepted, equiv and rtl PASS against the patched RTL, setup +0.303 ns, patch setup +0.524 ns and hold +0.302 ns, clock skew 0.472 ns; transition FAIL, 29 pins over 0.5 ns at ss, worst 0.595 ns (first design m2: 104 pins, worst 0.892 ns) | the same 124 spares on e3: 25 pins over, worst 0.592 ns; setup +0.222 ns, uplink out +0.004 ns at 5.8 ns | s17, s18, m4, m5 |
+| overflow flag in metal (m6, m7) | sign-off | 117 spares in 27 groups; frozen PASS with the 14 joined flops excepted; equivalent to the patched RTL, scan and reset PASS (project checks on m6); clock skew 0.469 ns; transition FAIL, 4 pins over 0.5 ns at ss, worst 0.939 ns; patch setup -2.994 ns (second design m4: 29 pins over, worst 0.595 ns) | the same spares on e3: frozen PASS; uplink out -0.021 ns at 5.8 ns | m6, m7 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
@@ -69,8 +70,8 @@ Release 1.1: the figures come from commit ad6ea47 and the runs above (the record
 the same layouts, whose stages are those of commit c457b30). Release 1.0 (commit e71f4f8, runs/release.rst)
 stays buildable from its commit. Release 1.1's layouts are now built from that release's RTL, taken from
 the history at ad6ea47, and `make check-release-1.1` compares their DEFs with the committed checksums.
-The overflow-flag figures come from the layouts of commit ed680a4 (the same as 709264e's,
-runs/overflow_flag.rst); later commits change the documents and records.
+The overflow-flag figures come from the layouts m6 and m7 of the commit that brought this sentence, with
+the placement kept in `flow/plans` (runs/overflow_flag.rst); later commits change the documents and records.
 RTL freeze: commit 67cb4e0; the OVERFLOW bit is a change after freeze (specification, Changes after RTL
 freeze). The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
 specification's limits.
@@ -80,27 +81,28 @@ Closed:
 - specification, interface (with `STATUS` bit 3 and its timing), integration notes with both revisions'
   pins and budgets, and the review table in `doc/`; reference model and bench cases in `model/` and
   `tests/cases/`;
-- the RTL at six lanes with the overflow flag, and the self-checking testbench: twelve runs in the sign-off
-  list, among them `overflow` and `overflow_meet`, the counter saturation run in the four-state simulator,
-  ten damaged cases, a copy of the RTL in which a trigger load wins and thirteen hand-made mutants of the
-  flag, eleven of which must fail in the bench and one fire its assertion (tb/README.rst);
+- the RTL at six lanes with the overflow flag kept in the command decoder, and the self-checking
+  testbench: twelve runs in the sign-off list, among them `overflow` and `overflow_meet`, the counter
+  saturation run in the four-state simulator, ten damaged cases, a copy of the RTL in which a trigger load
+  wins and thirteen hand-made mutants of the flag, eleven of which must fail in the bench and one fire its
+  assertion (tb/README.rst); the twelve runs, coverage and drawn mutants were last run through the sign-off
+  command on the second design's RTL (s17), and on the decoder-side RTL only `overflow`, `overflow_meet`
+  and the flag mutants ran;
 - the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
 - the overflow flag in metal on copies of r18 and e3 (`make flag`), with the sign-off command's frozen
-  check in the landing checks; the project's clock check on both, and its equivalence, scan and reset
-  checks on m4 (on m5 the sign-off command's equivalence and RTL checks stand; the project's were not
-  run there in this change);
+  check in the landing checks; the project's clock check on m6 and m7, and its equivalence, scan and reset
+  checks on m6;
 - the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
 - the hand-off views and the whole sign-off of release 1.1's two revisions.
 
 Open, and not on the pending list:
 
-- release 1.2: the overflow-flag revisions break the 0.5 ns transition limit at the slow corner on spare
-  nets (29 pins on m4, worst 0.595 ns): release 1.1's spare groups hold one buffer each, 250 to 300 um
-  apart, too few repeaters for the long ways from the decoder to the lanes and from the record FIFOs to
-  the flags, and a repair pass that halves the pins costs the setup slack (runs/overflow_flag.rst); so
-  no release run, record run or hand-off of m4 and m5 was made;
+- release 1.2: no placement of the third design found so far leaves every connection within its
+  driver's load with the patch's setup met (m6: one connection without repeaters, 4 pins over 0.5 ns at
+  ss, patch setup -2.994 ns; m7 also misses the uplink output budget by 0.021 ns); so no whole sign-off,
+  release run, record run or hand-off of the new revisions was made (runs/overflow_flag.rst);
 - spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
   forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
 - the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
@@ -136,7 +138,9 @@ repeats the metal-only change trial, and `make spare-drive` prints the spares' d
 rule. `make flag` makes the overflow flag on copies of both layouts of release 1.1 (`FLAG_REPAIRS=1` adds the
 measured repair pass, which is off since it costs setup slack), `make flag-checks`
 runs the project's checks on the two new revisions (clock targets, equivalence, scan, reset, spare lists
-and the patch's timing, which fails on its transitions), and `make flag-signoff` their whole sign-off.
+and the patch's timing), and `make flag-signoff` their whole sign-off. The patch's placement takes
+minutes to search; `make flag-plans` keeps the one found in `flow/plans`, and `make flag` takes it again
+while the problem's checksum matches.
 `make signoff` still signs off release 1.1; git history back to commit ad6ea47 is needed to build it.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
