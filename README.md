@@ -128,8 +128,8 @@ reset checks on the routed netlist, the ECO revision through detailed routing an
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
 command's frozen check, the hand-off check of both revisions and their spare lists, the checksums of
 release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
-with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 1f2edf0 with an empty HOME it
-passed all 37 steps in 25 min 41 s (dc75508: 30 min 27 s beside a whole sign-off run).
+with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 1e28a50 with an empty HOME it
+passed all 37 steps in 28 min 20 s, the overflow flag taking its kept placement (1f2edf0: 25 min 41 s).
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
 project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
 bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top
