@@ -74,8 +74,10 @@ On m6 the pins over the limit lie on the connection that the planner left withou
 (``spare_g35_nand2_0/Y`` to ``spare_g24_nand2_1/A``, 0.939 ns) and on one net that the model held within
 its load (``spare_g20_a21oi_0/A1`` and ``A2``, 0.507 ns), so the model reads close to the sign-off
 command but not with margin everywhere. What stops the change is the search: no placement run on the
-final problem (seeds 1 to 70, some twice) left every connection with a chain, and the relaxed second
-pass (up to seven stages at full load) costs setup on the chains that it makes longer.
+final problem (seeds 1 to 154, some twice, with the weights 2 and 0.5, 3 and 0.3, and 5 and 0.3 for a
+fF past a strong driver's load and for the wire) left every connection with a chain; the best left one
+(seeds 13 and 122) or two with chains of at most two stages (seeds 72 and 136). The relaxed second pass
+(up to seven stages at full load) costs setup on the chains that it makes longer.
 
 m6 (seed 13 on r18, layout of this commit): 117 spares in 27 groups (24 buf, 28 nand2, 13 a21oi,
 10 inv, 9 nor2, 8 o21ai, 6 mux2, 5 xnor2, 14 sdfxtp), 227 nets routed again. The fourteen spare flops
