@@ -85,9 +85,9 @@ Closed:
   testbench: twelve runs in the sign-off list, among them `overflow` and `overflow_meet`, the counter
   saturation run in the four-state simulator, ten damaged cases, a copy of the RTL in which a trigger load
   wins and thirteen hand-made mutants of the flag, eleven of which must fail in the bench and one fire its
-  assertion (tb/README.rst); the twelve runs, coverage and drawn mutants were last run through the sign-off
-  command on the second design's RTL (s17), and on the decoder-side RTL only `overflow`, `overflow_meet`
-  and the flag mutants ran;
+  assertion (tb/README.rst); on the decoder-side RTL the sign-off command's bench, coverage and mutant
+  checks passed in CI's `bench-signoff` step on commit 1e28a50 (their figures were not kept; the last
+  recorded ones are s17's, on the second design's RTL);
 - the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
