@@ -11,6 +11,8 @@ FLAG_EDIT := flow/overflow_flag.tcl
 FLAG_REPAIR := flow/overflow_repair.tcl
 # passes of the repair, each from the routed result of the one before
 FLAG_REPAIRS :=
+# the seeds of the patch's placement search when no kept placement fits the problem (empty: the script's own)
+FLAG_PATCH_SEEDS ?= 46
 FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/patch_place.py flow/repeater_plan.py flow/spares.tcl $(wildcard flow/plans/*.txt) flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
   $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
@@ -37,7 +39,7 @@ build/$(1)/flag.done: build/$(1)/flag.stamp
 	if [ $(FLAG_SYNTH) != build/$(1)/synth.v ]; then cp -p $(FLAG_SYNTH) build/$(1)/synth.v; \
 	  rm -rf build/$(1)/reports/stages; cp -rp $(dir $(FLAG_SYNTH))reports/stages build/$(1)/reports/stages; fi
 	cp $(FLAG_BASE_$(1))/12_final.odb build/$(1)/metal_start.odb
-	$(FLAG_ENV_$(1)) METAL_EDIT=$(FLAG_EDIT) FLOW_BUILD=build/$(1) \
+	$(FLAG_ENV_$(1)) METAL_EDIT=$(FLAG_EDIT) FLOW_BUILD=build/$(1) PATCH_SEEDS="$(FLAG_PATCH_SEEDS)" \
 	  $$(LAYOUT_RUN) -log build/$(1)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/eco_metal.log; exit 1; }
 	@grep '^overflow flag: .*register\|^overflow flag: .*spares\|^overflow flag: .*over its limit\|^eco metal' build/$(1)/logs/eco_metal.log

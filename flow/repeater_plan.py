@@ -78,7 +78,8 @@ def route(connection, nodes, context, room_left, congestion):
                 chain.append(state[0])
                 state = best[state][1]
             chain.reverse()
-            return chain
+            # a way that passes a repeater twice (once in each polarity) is no chain
+            return chain if len(set(chain)) == len(chain) else None
         node = nodes[index]
         for other in context['edges'][index]:
             wire, load = other[1], other[2]
