@@ -14,7 +14,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails edge-feeds check-edge-feeds \
-  check-edge-feeds-fails port-budgets eco-budgets signoff
+  check-edge-feeds-fails port-budgets eco-budgets signoff signoff-1.1
 
 # the checks that CI runs on every landing
 check:
@@ -96,11 +96,21 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
 	cat $(FLOW_BUILD)/reports/eco_budgets.txt
 
-# both revisions from a clean checkout to GDS, the sign-off command and the project's own checks on each,
-# then the hand-off views
-# The pin and spare lists go first, because the sign-off run compares them with the committed ones.
+# Release 1.2: both revisions of release 1.1 rebuilt from a clean checkout and compared byte for byte with
+# theirs, the OVERFLOW change made in metal on each, the project's checks and the sign-off command on
+# each new revision, one at a time, then the hand-off views of both.
 SIGNOFF_FLAGS ?=
-signoff: gds build/concentrator/handoff/concentrator_pins.csv build/concentrator/handoff/concentrator_spares.csv
+signoff:
+	$(MAKE) --no-print-directory check-release-1.1
+	$(MAKE) --no-print-directory check-edge-feeds
+	$(MAKE) --no-print-directory flag
+	$(MAKE) --no-print-directory flag-signoff
+	$(MAKE) --no-print-directory $(foreach r,$(FLAG_REVISIONS),handoff-$(r))
+
+# Release 1.1's run, as it was made from its commit: both revisions from a clean checkout to GDS, the
+# sign-off command and the project's own checks on each, then the hand-off views.
+# The pin and spare lists go first, because the sign-off run compares them with the committed ones.
+signoff-1.1: gds build/concentrator/handoff/concentrator_pins.csv build/concentrator/handoff/concentrator_spares.csv
 	$(MAKE) --no-print-directory check-edge-feeds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks port-budgets
