@@ -825,17 +825,24 @@ clock leaves by tracing.
   the most room.
 * ``patch_place.py`` moves each gate or flop to any free spare that gives its function (a NAND from a
   nand2, an o21ai or an a21oi with an input on the tie, and so on), swaps two, moves a cell with the
-  cells on its weak nets, or joins an input to another copy of its signal, by simulated annealing over
-  the load model below. The cost is the load past each net's limit, 50 a fF where no repeater can mend it
-  (a weak spare's output or a net of the design) and 2 a fF plus 40 where one can, with the new wire and
-  a flop's way to its clock leaf.
-* Each net still past its limit moves its farthest sinks behind chains of at most five free repeaters
-  (buffers, multiplexers with the select on the tie, inverter or NAND pairs). The chains of all such
-  connections are found together by negotiated congestion, and the nets of connections left without a
-  chain weigh three times more in up to six further rounds of annealing. Sixteen seeds run, and the
-  placement with the fewest connections left, then the shortest longest chain, is taken. The search takes
-  minutes, so the placement is kept in ``flow/plans`` with the checksum of its problem, and ``make flag``
-  takes it again while the checksum matches.
+  cells on its weak nets, or joins an input to another copy of its signal; and, in three steps of ten,
+  makes, moves, lengthens, shortens or removes a chain of free repeaters (buffers, multiplexers with the
+  select on the tie, inverter or NAND pairs) that takes some of a net's sinks, or moves a sink between a
+  net's driver and its chains. This is simulated annealing over the load model below. The cost is the
+  load past each driver's limit, its own or a chain stage's, 50 a fF; each repeater 15 (a multiplexer,
+  which is slow, 40); a gate on a spare that could repeat a signal 30, so that short nets take the weak
+  spares; the new wire, four times over on the nets between the access bus and the clear registers
+  (the deepest path of the patch, nine gates or more between registers), whose chains cost 60 a stage
+  more; and a flop's way to its clock leaf. Every driver is held to 0.97 of its limit and a net of the
+  design to 0.9 of its own, since routed wire reads above the model on some nets.
+* After the annealing, a chain with a stage past its load goes back to its net, and each net still past
+  its limit moves its farthest sinks behind chains of at most five free repeaters (seven at full load
+  where five are not found), found for all such connections together by negotiated congestion; the nets of connections left without a chain weigh
+  three times more in up to six further rounds of annealing. The placement with the fewest connections
+  left, then the shortest chain on the clear's decode, the longest chain and the fewest repeaters is
+  taken of the seeds run (``FLAG_PATCH_SEEDS`` in ``flag.mk`` names the seed of the kept placement).
+  The search takes minutes, so the placement is kept in ``flow/plans`` with the checksum of its problem,
+  and ``make flag`` takes it again while the checksum matches.
 * A flop joins the nearest leaf of the core clock's tree that clocks no register on a port's path, whose
   offset from the mean arrival is held to its limit.
 
@@ -854,5 +861,7 @@ three repeaters. It is not part of ``make flag``.
 
 The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path.
 
-Neither revision of release 1.2 is signed off: no placement found so far leaves every connection within
-its driver's load with the patch's setup met (run record "Overflow flag in metal").
+Neither revision of release 1.2 is signed off: the kept placement meets the patch's setup at every
+corner, but leaves spare and design pins past the 0.5 ns transition limit at the slow corner, and no
+placement found so far leaves every connection within its driver's load (run record "Overflow flag in
+metal").

@@ -499,3 +499,25 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - -
      - overflow_flag.rst
+   * - m8
+     - 60d6d78, on r18
+     - overflow flag in metal, third design, chains in the annealing, 117 spares: frozen PASS, electrical
+       FAIL (10 pins over at ss), patch setup +0.607 ns
+     - +0.155
+     - 0
+     - +0.091
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - m9
+     - 60d6d78, on e3
+     - overflow flag in metal, third design, the same 117 spares: frozen PASS, port budgets met (uplink
+       out +0.005 ns), patch setup +0.600 ns
+     - +0.005
+     - 0
+     - +0.091
+     - -
+     - 0
+     - -
+     - overflow_flag.rst

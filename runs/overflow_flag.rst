@@ -7,9 +7,154 @@ made in the metal layers of copies of both routed revisions of release 1.1, by `
 uplink move e3. A first design (commit eaec7e8, revisions m2 and m3) and a second (commit ed680a4, m4 and
 m5) kept the flag in the lanes and failed the sign-off command's transition check on spare-driven nets.
 The third design (below) keeps the flags in the command decoder and places the patch again by annealing,
-with repeaters planned for all long connections at once. One of its placements passed the sign-off
-command's electrical check on r18, but none found so far leaves every connection within its driver's
-load with the patch's setup met, so neither revision is signed off and release 1.2 is not made.
+with repeaters planned for all long connections at once; its latest placement (m8 and m9, with the
+repeater chains inside the annealing) meets the patch's setup with 0.600 ns to spare, but leaves 10 spare
+and design pins past the 0.5 ns transition limit on r18. One earlier placement passed the sign-off
+command's electrical check on r18; it was made before the flops were kept off the port registers' clock
+leaves and was not taken further. None found so far passes every check, so neither revision is signed
+off and release 1.2 is not made.
+
+
+Third design, chains in the annealing (m8, m9)
+----------------------------------------------
+
+On m6 the patch missed setup by 2.994 ns: the ``CONTROL`` write's decode ran nine to eleven gates from
+the access bus to the clear registers, and the planner had sent one of its branches through a relaxed
+chain of seven repeaters round the east of the core. ``flow/patch_place.py`` (commit 0b4cdfb) now
+anneals the repeater chains with the gates (specification, section The overflow flag in metal): a chain
+of free repeaters may take some of a net's sinks, and every stage of it counts against its driver's
+load; the nets of that deepest path count their wire four times and each stage of their chains 60 more,
+which keeps that path short; every driver is held to 0.97 of its limit, a net of the design to 0.9. The report now also counts a net whose load comes from its chains' first repeaters
+alone and a chain stage past its load (the first runs of the new search left these uncounted and
+reported none left where the layout had 49 pins past 0.5 ns). The planner no longer returns a way that
+passes one repeater twice (once in each polarity), which it had done once.
+
+Placements tried on copies of r18 or e3 (both revisions take the same placement; the figures are the
+project's extraction after ``make flag``, the patch's worst setup at the slow corner from
+``make patch-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - connections left (model)
+     - patch setup, slow
+     - pins past 0.5 ns, worst
+     - the worst net
+   * - seed 2, first version: limits at full load, chains' first repeaters and stages not counted (r18)
+     - 0 reported
+     - -0.814 ns
+     - 49 pins, 0.670 ns
+     - a clear register's output (sdfxtp_1, 45 fF) to its first repeater, which the model had past its
+       load but did not report
+   * - seed 4, before chains past a load went back to the planner (e3)
+     - 7
+     - +0.614 ns
+     - 21 pins, 0.883 ns
+     - ``overflow_answer_none_4``, a nor2 over 200 um; uplink output budget +0.004 ns
+   * - seed 7 (r18)
+     - 3
+     - -0.045 ns
+     - 13 pins, 1.056 ns
+     - lane 2's drop, over 600 um, and ``record_write`` of lane 2 tapped 330 um away (1.028 ns)
+   * - seed 36 (r18)
+     - 2
+     - -0.935 ns
+     - 12 pins, 0.950 ns
+     - lane 0's flag register output
+   * - seed 38 (r18)
+     - 4
+     - -1.517 ns
+     - 12 pins, 2.579 ns
+     - two sinks moved onto a weak gate of the decode
+   * - seed 46, kept (m8 on r18, m9 on e3)
+     - 4
+     - +0.607 ns (m9: +0.600 ns)
+     - 14 pins, 0.897 ns
+     - ``cfg_request[2]`` tapped for lane 2's clear 700 um from its driver; uplink output +0.005 ns on e3
+
+Two trials did not help and were dropped. Twice the layers' spacing (a non-default rule) on every net
+that the change routes again raised the transitions (seed 4's placement: 56 pins past 0.5 ns, worst
+0.951 ns; seed 7's: 34 pins, worst 0.996 ns, setup -0.161 ns). The repair pass
+(``FLAG_REPAIRS=1``) on seeds 4 and 7 repeated 4 and 2 nets and left 12 and 9 past 0.47 ns, with no free
+repeater within reach of them. A third trial built the clear registers and their NANDs beside the decode
+with no tree, the decode turned once (nine cells fewer): the search then left 9 to 23 connections
+(seeds 1 to 14) and was dropped.
+
+Searches of the model (each row seeds run and the connections left by each): limits at 0.93 and 0.85,
+seeds 1 to 14: 6 to 16; at 0.97 and 0.9, seeds 1 to 7 and 21 to 64: 2 to 20, best seed 36 (2), then 7,
+51 (3), 38, 46, 47, 49 (4); at 1.0 and 0.95, seeds 1 to 7: 5 to 15; with the further rounds hotter
+(a third of the first round's temperature for half its steps) or the first round three times hotter,
+seeds 40 to 46: 3 to 14 and 6 to 18. The model's count and the layout's transitions rank placements
+differently, so the kept placement is the one with the best layout of those built, not the model's best.
+
+Why the search stops short: lane 2's record FIFO and the decoder both stand in the middle of the core,
+where six spare groups (78 spares, 66 of them of a function that the patch uses) must hold the two
+decodes (about 20 gates), the answer (17 cells), the clear registers that the deepest path pulls there
+and lane 2's drop; every placement built leaves a weak net or a design net of lane 2 or of the decode
+with a long tap.
+
+m8 (seed 46 on r18; m9 on e3 takes the same spares): 117 spares in 22 groups (27 nand2, 19 buf, 14
+a21oi, 14 sdfxtp, 13 o21ai, 9 nor2, 8 inv, 7 mux2, 6 xnor2), 218 nets routed again. The fourteen spare
+flops are in both frozen except lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r18 (before)
+     - m8 (after)
+     - source
+   * - clock sinks, func slow
+     - 17,655
+     - 17,669
+     - clock check
+   * - insertion, skew at slow
+     - 3.428 ns, 0.470 ns
+     - 3.430 ns, 0.457 ns
+     - clock check
+   * - lane and uplink registers from the mean, slow
+     - 0.076, 0.080 ns
+     - 0.078, 0.082 ns
+     - clock check
+   * - patch setup, func slow; hold, func fast
+     - -
+     - +0.607 ns; +0.286 ns (m9: +0.600 ns; +0.286 ns)
+     - ``make patch-timing``
+   * - flow's last slack, slow setup and fast hold
+     - +0.155 / +0.081 ns
+     - +0.155 / +0.091 ns (m9: +0.005 / +0.091 ns, uplink output +0.005 ns)
+     - finish stage
+   * - frozen check against r18 (m9: against e3)
+     - -
+     - PASS, 6 of 6 items, 14 flops excepted (m9: PASS, 6 of 6)
+     - sign-off, frozen only
+   * - transition
+     - clean
+     - FAIL: 10 pins past 0.5 ns at ss, worst 0.920 ns (``spare_g18_o21ai_0/A1`` on ``cfg_request[2]``,
+       and the design's ``rebuffer3571/A`` on the same net at 0.919 ns); 4 pins at tt, worst 0.538 ns
+     - sign-off, electrical only (15 of 19 items; m9: 12 pins at ss, worst 0.921 ns on the same net)
+   * - equivalence with the patched RTL, scan, reset
+     - -
+     - EQUIVALENT; 18,044 bits through 8 chains; 40 registers at their reset values (m9: the same)
+     - ``make flag-checks``
+   * - port budgets of m9 at 4.5 and 5.8 ns
+     - -
+     - every group meets its target; uplink output +0.005 ns at 5.8 ns
+     - ``make flag-checks``
+
+Open, after m8 and m9:
+
+* The transition limit at the slow corner, on the long taps that the search leaves: lane 2's clear takes
+  ``cfg_request[2]`` 700 um from its driver, and lane 2's drop and parts of the decode stay long. A
+  placement that fits needs free spares of the patch's functions in the middle of the core, where the
+  decoder, the answer register and lane 2's record FIFO stand and release 1.1's groups are used up; a
+  search that ranks placements by the layout's transitions rather than the model's count may find one,
+  and more spares there would need a change to the base, outside this change's metal-only rule.
+* Then the two whole sign-off runs, the release run from a clean checkout (``make signoff`` now runs
+  release 1.2's steps and stops at the first revision that fails), the record runs and the hand-off
+  views of both revisions.
+* The fourteen spare flops are off the scan chains, and the flag is simulated on the RTL only.
 
 Third design
 ------------
@@ -128,7 +273,7 @@ The project's equivalence check refuted a first layout of the third design at ``
 script took the inverted strong copy of a flag for the flag itself. With the copy's polarity kept, the
 two layouts that it ran on after that (seed 3 and m6) were proven equivalent.
 
-Open, for the third design:
+Open, for the third design's first placements (m6, m7):
 
 * A placement with every connection within its driver's load and the patch's setup met: more seeds, a
   search that also weighs the free repeaters left near weak drivers, or a timing bound on the relaxed

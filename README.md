@@ -13,10 +13,10 @@ and full scan.
 
 Release 1.1 (commit ad6ea47) holds two revisions of the block, and the figures below are its own.
 Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made. Its
-third design keeps the flags in the command decoder and places the patch by annealing with repeaters
-planned for all long connections at once; one placement passed the sign-off command's transition check
-on the base, but the placement kept for both new revisions (m6 from the base, m7 from the ECO revision)
-leaves one connection without repeaters and misses the patch's setup (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
+third design keeps the flags in the command decoder and places the patch by annealing, with chains of
+free spare repeaters inside the annealing; the placement kept for both new revisions (m8 from the base,
+m9 from the ECO revision) meets the patch's setup and the ECO's port budgets, but leaves 10 pins past the
+0.5 ns transition limit at ss on m8, so neither is signed off (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
 ECO revision follows the top level's move of the uplink serializer to the south edge, made by a script
 on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever one
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
@@ -53,7 +53,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
-| overflow flag in metal (m6, m7) | sign-off | 117 spares in 27 groups; frozen PASS with the 14 joined flops excepted; equivalent to the patched RTL, scan and reset PASS (project checks on m6); clock skew 0.469 ns; transition FAIL, 4 pins over 0.5 ns at ss, worst 0.939 ns; patch setup -2.994 ns (second design m4: 29 pins over, worst 0.595 ns) | the same spares on e3: frozen PASS; uplink out -0.021 ns at 5.8 ns | m6, m7 |
+| overflow flag in metal (m8, m9) | sign-off | 117 spares in 22 groups; frozen PASS with the 14 joined flops excepted; equivalent to the patched RTL, scan and reset PASS; clock skew 0.457 ns; patch setup +0.607 ns, hold +0.286 ns; transition FAIL, 10 pins over 0.5 ns at ss, worst 0.920 ns (m6 before: 4 pins, worst 0.939 ns, patch setup -2.994 ns) | the same spares on e3: frozen PASS, equivalent, scan and reset PASS; patch setup +0.600 ns; port budgets met, uplink out +0.005 ns at 5.8 ns | m8, m9 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
@@ -70,8 +70,9 @@ Release 1.1: the figures come from commit ad6ea47 and the runs above (the record
 the same layouts, whose stages are those of commit c457b30). Release 1.0 (commit e71f4f8, runs/release.rst)
 stays buildable from its commit. Release 1.1's layouts are now built from that release's RTL, taken from
 the history at ad6ea47, and `make check-release-1.1` compares their DEFs with the committed checksums.
-The overflow-flag figures come from the layouts m6 and m7 of the commit that brought this sentence, with
-the placement kept in `flow/plans` (runs/overflow_flag.rst); later commits change the documents and records.
+The overflow-flag figures come from the layouts m8 and m9 of commit 60d6d78, with the placement kept in
+`flow/plans` (runs/overflow_flag.rst); later commits change the documents, records and the Makefile's
+`signoff` target.
 RTL freeze: commit 67cb4e0; the OVERFLOW bit is a change after freeze (specification, Changes after RTL
 freeze). The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
 specification's limits.
@@ -92,17 +93,18 @@ Closed:
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
 - the overflow flag in metal on copies of r18 and e3 (`make flag`), with the sign-off command's frozen
-  check in the landing checks; the project's clock check on m6 and m7, and its equivalence, scan and reset
-  checks on m6;
+  check in the landing checks; the project's clock, equivalence, scan, reset and patch-timing checks on
+  m8 and m9, and the port budgets on m9;
 - the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
 - the hand-off views and the whole sign-off of release 1.1's two revisions.
 
 Open, and not on the pending list:
 
-- release 1.2: no placement of the third design found so far leaves every connection within its
-  driver's load with the patch's setup met (m6: one connection without repeaters, 4 pins over 0.5 ns at
-  ss, patch setup -2.994 ns; m7 also misses the uplink output budget by 0.021 ns); so no whole sign-off,
-  release run, record run or hand-off of the new revisions was made (runs/overflow_flag.rst);
+- release 1.2: no placement of the third design found so far passes the transition limit with the
+  patch's setup met (m8: setup +0.607 ns, 10 pins over 0.5 ns at ss, worst 0.920 ns on lane 2's tap of
+  `cfg_request[2]`; the middle of the core, where the decoder and lane 2's record FIFO stand, has too few
+  free spares); so no whole sign-off, release run, record run or hand-off of the new revisions was made
+  (runs/overflow_flag.rst);
 - spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
   forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
 - the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
@@ -130,9 +132,12 @@ command's frozen check, the hand-off check of both revisions and their spare lis
 release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
 with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 1e28a50 with an empty HOME it
 passed all 37 steps in 28 min 20 s, the overflow flag taking its kept placement (1f2edf0: 25 min 41 s).
-`make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off and the
-project's checks on each, and writes the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
-bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the views for the top
+`make signoff` is release 1.2's run: it builds release 1.1's two layouts from a clean checkout and
+compares them byte for byte with their checksums, makes the overflow flag on both, runs the project's
+checks and the whole sign-off on each new revision, one at a time, and writes their hand-off views
+(`SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`); until the new revisions pass it stops at the first sign-off. `make signoff-1.1` runs
+release 1.1's steps (both revisions to GDS, their sign-off, checks and hand-off views). `make handoff` writes the views for the top
 level alone, and `make handoff-check` times their SDCs against the sign-off record. `make metal-trial`
 repeats the metal-only change trial, and `make spare-drive` prints the spares' drive behind the reach
 rule. `make flag` makes the overflow flag on copies of both layouts of release 1.1 (`FLAG_REPAIRS=1` adds the
@@ -140,8 +145,8 @@ measured repair pass, which is off since it costs setup slack), `make flag-check
 runs the project's checks on the two new revisions (clock targets, equivalence, scan, reset, spare lists
 and the patch's timing), and `make flag-signoff` their whole sign-off. The patch's placement takes
 minutes to search; `make flag-plans` keeps the one found in `flow/plans`, and `make flag` takes it again
-while the problem's checksum matches.
-`make signoff` still signs off release 1.1; git history back to commit ad6ea47 is needed to build it.
+while the problem's checksum matches (`FLAG_PATCH_SEEDS` names the seeds searched when none is kept).
+Git history back to commit ad6ea47 is needed to build release 1.1's layouts.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
 equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, OpenSTA,
