@@ -130,8 +130,8 @@ reset checks on the routed netlist, the ECO revision through detailed routing an
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
 command's frozen check, the hand-off check of both revisions and their spare lists, the checksums of
 release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
-with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 1e28a50 with an empty HOME it
-passed all 37 steps in 28 min 20 s, the overflow flag taking its kept placement (1f2edf0: 25 min 41 s).
+with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 9faaa03 with an empty HOME it
+passed all 37 steps in 25 min 40 s, the overflow flag taking its kept placement (1e28a50: 28 min 20 s).
 `make signoff` is release 1.2's run: it builds release 1.1's two layouts from a clean checkout and
 compares them byte for byte with their checksums, makes the overflow flag on both, runs the project's
 checks and the whole sign-off on each new revision, one at a time, and writes their hand-off views
