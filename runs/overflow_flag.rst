@@ -79,7 +79,10 @@ that the change routes again raised the transitions (seed 4's placement: 56 pins
 (``FLAG_REPAIRS=1``) on seeds 4 and 7 repeated 4 and 2 nets and left 12 and 9 past 0.47 ns, with no free
 repeater within reach of them. A third trial built the clear registers and their NANDs beside the decode
 with no tree, the decode turned once (nine cells fewer): the search then left 9 to 23 connections
-(seeds 1 to 14) and was dropped.
+(seeds 1 to 14) and was dropped. A fourth put lane 2's clear register in the group that a copy of its
+request reaches (g26), since its tap of ``cfg_request[2]`` is m8's worst pin: the search left 5 to 13
+connections (seeds 1 to 8), and its best, built on r18, had a patch setup of +0.265 ns and 29 pins past
+0.5 ns (worst 0.987 ns); it was dropped.
 
 Searches of the model (each row seeds run and the connections left by each): limits at 0.93 and 0.85,
 seeds 1 to 14: 6 to 16; at 0.97 and 0.9, seeds 1 to 7 and 21 to 64: 2 to 20, best seed 36 (2), then 7,
