@@ -227,7 +227,7 @@ fF past a strong driver's load and for the wire) left every connection with a ch
 (seeds 13 and 122) or two with chains of at most two stages (seeds 72 and 136). The relaxed second pass
 (up to seven stages at full load) costs setup on the chains that it makes longer.
 
-m6 (seed 13 on r18, layout of this commit): 117 spares in 27 groups (24 buf, 28 nand2, 13 a21oi,
+m6 (seed 13 on r18, layout of commit db0fdbf): 117 spares in 27 groups (24 buf, 28 nand2, 13 a21oi,
 10 inv, 9 nor2, 8 o21ai, 6 mux2, 5 xnor2, 14 sdfxtp), 227 nets routed again. The fourteen spare flops
 (six flags, six clear registers, the registered ``STATUS`` decode and the answer flag) join leaves of
 the core clock that clock no port register; they are listed under the frozen check's ``except``.
