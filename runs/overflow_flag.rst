@@ -92,10 +92,12 @@ seeds 40 to 46: 3 to 14 and 6 to 18. The model's count and the layout's transiti
 differently, so the kept placement is the one with the best layout of those built, not the model's best.
 
 Why the search stops short: lane 2's record FIFO and the decoder both stand in the middle of the core,
-where six spare groups (78 spares, 66 of them of a function that the patch uses) must hold the two
-decodes (about 20 gates), the answer (17 cells), the clear registers that the deepest path pulls there
-and lane 2's drop; every placement built leaves a weak net or a design net of lane 2 or of the decode
-with a long tap.
+where a few spare groups must hold the two decodes (about 20 gates), the answer (17 cells), the clear
+registers that the deepest path pulls there and lane 2's drop; every placement built leaves a weak net or
+a design net of lane 2 or of the decode with a long tap. Within 350 um of the decoder (1650, 900 um)
+stand five groups (g26, g28, g34, g35, g38): of their 45 gates and repeaters of a function that the
+patch uses, the kept placement takes 40, among them every buffer, nand2, nor2, a21oi and o21ai; their
+five xor2 serve no function of the patch, and 13 of their 15 flops stay free.
 
 m8 (seed 46 on r18; m9 on e3 takes the same spares): 117 spares in 22 groups (27 nand2, 19 buf, 14
 a21oi, 14 sdfxtp, 13 o21ai, 9 nor2, 8 inv, 7 mux2, 6 xnor2), 218 nets routed again. The fourteen spare
