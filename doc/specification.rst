@@ -817,12 +817,24 @@ adds repeaters. Every net is found by a query: registers by name, terms by their
 clock leaves by tracing.
 
 * The script builds, in spare cells nearest each part: the answer flop and a multiplexer that sets bit 3
-  of the answer register's data; the two decodes from copies of the access bus, which the decoder buffers
-  across the core, and the register of the ``STATUS`` read; for each lane, in the group nearest its
-  record FIFO, the flag and its clear register, the drop and the next state; a tree that takes the
-  ``CONTROL`` decode to those groups; and beside the answer register, each flag where its lane is
-  selected, their OR and the AND with the ``STATUS`` read. Each input joins the copy of its signal with
-  the most room.
+  of the answer register's data; from copies of the access bus, which the decoder buffers across the
+  core, the part that the two decodes share (a lane register, not an SRAM, at address 0x000 or 0x004),
+  the register of the ``STATUS`` read and the decode of a ``CONTROL`` write; for each lane, in the group
+  nearest its record FIFO, the flag and its clear register, the drop and the next state; a tree that
+  takes the ``CONTROL`` decode to those groups; and beside the answer register, each flag where its lane
+  is selected, their OR and the AND with the ``STATUS`` read. Each input joins the copy of its signal
+  with the most room.
+* The logic is built for the fewest cells beside the decoder, where spares are fewest, and the fewest
+  gates on the clear's path. An AND of pieces made of NAND and NOR gates needs an inverter only where
+  the sum of the pieces' weights (1 for a piece that is the AND, 2 for its complement) is a multiple of
+  three, and gives the AND where the sum is 1 modulo three, the NAND where 2; a piece that the netlist
+  has in both polarities (a register's output and its complement) takes the one that leaves no inverter
+  and gives the result wanted, and the two shallowest pieces of one polarity join first. The ``CONTROL``
+  decode reaches the lanes as an AND, so that each clear is one NAND with the lane's request. The
+  register of the ``STATUS`` read and the answer flop each take the AND of two signals through their scan
+  multiplexer (select on one, scan data on the other, D on the tie). Where a lane's record write and
+  full count cannot both reach the flag's group, the drop's complement is the XNOR of the record write and
+  the FIFO's own write (the record write while the FIFO is not full), whose nets drive more.
 * ``patch_place.py`` moves each gate or flop to any free spare that gives its function (a NAND from a
   nand2, an o21ai or an a21oi with an input on the tie, and so on), swaps two, moves a cell with the
   cells on its weak nets, or joins an input to another copy of its signal; and, in three steps of ten,
@@ -859,7 +871,8 @@ An optional second pass, ``flow/overflow_repair.tcl`` (``make flag FLAG_REPAIRS=
 patch's nets on the routed layout and moves the farthest spare load of each net past 0.47 ns behind up to
 three repeaters. It is not part of ``make flag``.
 
-The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path.
+The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path; two of
+them take logic on their scan multiplexer's select and data pins, which no test mode drives.
 
 Neither revision of release 1.2 is signed off: the kept placement meets the patch's setup at every
 corner, but leaves spare and design pins past the 0.5 ns transition limit at the slow corner, and no

@@ -63,10 +63,14 @@ set spare_functions {
     andn {{mux2 {A0 0 S 1} X 0}}
     a21oi {{a21oi {A1 0 A2 1 B1 2} Y 0}}
     o21ai {{o21ai {A1 0 A2 1 B1 2} Y 0}}
+    xnor2 {{xnor2 {A 0 B 1} Y 0}}
 }
 
 # every function's spares and the pins of each input, for placing the patch again
-set role_functions [dict create buffer {{buf {A 0} X} {mux2 {A0 0} X}} flop {{sdfxtp {D 0} Q}}]
+# A flop that takes the AND of two signals through its scan multiplexer: the select (SCE) takes one, the
+# scan data (SCD) the other, and D stays tied low. The patch's flops are on no scan chain.
+set role_functions [dict create buffer {{buf {A 0} X} {mux2 {A0 0} X}} flop {{sdfxtp {D 0} Q}} \
+    flop_and {{sdfxtp {SCD 0 SCE 1} Q}}]
 dict for {function options} $spare_functions {
     dict set role_functions $function [lmap option $options {lrange $option 0 2}]
 }
@@ -194,6 +198,14 @@ proc join_pin {inst pin net} {
     dict lappend ::joined [$net getName] [list $inst $pin $added]
     spare_connect $inst $pin $net
 }
+# joins a pin to the copy of a signal with the most room there, the others kept for the placement
+proc join_copies {owner inst pin copies name} {
+    set point [centre $inst]
+    set brought [bring $owner $copies $point $name]
+    set net [lindex [best_copy $brought $point] 0]
+    join_pin $inst $pin $net
+    dict set ::pin_copies "[$inst getName] $pin" [concat [list $net] [lmap copy $brought {expr {$copy eq $net ? [continue] : $copy}}]]
+}
 set joined [dict create]
 set joined_nets [dict create]
 set pin_copies [dict create]
@@ -273,29 +285,97 @@ proc spare_gate {lane function inputs output_name place} {
 # an inverter. Returns the net and its form.
 proc and_pieces {lane name pieces place} {
     set count 0
+    # each piece's gates from the inputs; the two shallowest pieces of one form join first, so that the
+    # tree stays balanced
+    set depths [lmap piece $pieces {expr 0}]
     while {[llength $pieces] > 1} {
-        set forms [lmap piece $pieces {lindex $piece 1}]
-        set first [lsearch $forms P]
-        set second [lsearch -start [expr {$first + 1}] $forms P]
-        if {$first < 0 || $second < 0} {
-            set first [lsearch $forms N]
-            set second [lsearch -start [expr {$first + 1}] $forms N]
+        set best ""
+        for {set i 0} {$i < [llength $pieces]} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < [llength $pieces]} {incr j} {
+                if {[lindex $pieces $i 1] ne [lindex $pieces $j 1]} continue
+                set a [lindex $depths $i]
+                set b [lindex $depths $j]
+                set key [list [expr {max($a, $b)}] [expr {$a + $b}]]
+                if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
+                        || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+                    set best [list $key $i $j]
+                }
+            }
         }
-        if {$first < 0 || $second < 0} {
-            set first [lsearch $forms N]
+        if {$best eq ""} {
+            set first [lsearch [lmap piece $pieces {lindex $piece 1}] N]
             lassign [lindex $pieces $first] net
             set inverted [spare_gate $lane inv [list $net] "overflow_${lane}_${name}_[incr count]" $place]
             set pieces [lreplace $pieces $first $first [list [list $inverted] P]]
+            lset depths $first [expr {[lindex $depths $first] + 1}]
             continue
         }
+        lassign $best key first second
         lassign [lindex $pieces $first] first_net first_form
         lassign [lindex $pieces $second] second_net
         set function [expr {$first_form eq "P" ? "nand2" : "nor2"}]
         set output [spare_gate $lane $function [list $first_net $second_net] "overflow_${lane}_${name}_[incr count]" $place]
+        set depth [expr {[lindex $key 0] + 1}]
         set pieces [lreplace [lreplace $pieces $second $second] $first $first \
             [list [list $output] [expr {$first_form eq "P" ? "N" : "P"}]]]
+        set depths [lreplace [lreplace $depths $second $second] $first $first $depth]
     }
     return [lindex $pieces 0]
+}
+
+# The AND of pieces needs an inverter only where the sum of their forms' weights (1 for an AND, 2 for a
+# NAND) is a multiple of three: two ANDs make a NAND (1 + 1 = 2) and two NANDs an AND (2 + 2 = 4, 1 modulo
+# three), so the sum modulo three never changes, and the result is an AND where it is 1, a NAND where 2.
+# Pieces that the netlist has in both forms (a register and its complement) take the other form where that
+# gives the wanted result (P, N or any) with no inverter. Returns the pieces, or nothing where no choice
+# of at most two pieces does.
+proc form_sum {pieces} {
+    return [expr {[tcl::mathop::+ 0 {*}[lmap piece $pieces {expr {[lindex $piece 1] eq "P" ? 1 : 2}}]] % 3}]
+}
+
+proc settle_forms {group term pieces want} {
+    set targets [dict get {P {1} N {2} any {1 2}} $want]
+    if {[form_sum $pieces] in $targets} {
+        return $pieces
+    }
+    set options {}
+    set index 0
+    foreach piece $pieces {
+        lassign $piece copies form literals
+        if {[llength $literals] && [dict exists $::cubes $group,$term]} {
+            foreach cube [dict get $::cubes $group,$term] {
+                lassign $cube cube_form cube_literals cube_copies
+                if {$cube_form ne $form && [lsort $cube_literals] eq [lsort $literals]} {
+                    lappend options [list $index [list $cube_copies $cube_form $cube_literals]]
+                    break
+                }
+            }
+        }
+        incr index
+    }
+    foreach first $options {
+        set tried [lreplace $pieces [lindex $first 0] [lindex $first 0] [lindex $first 1]]
+        if {[form_sum $tried] in $targets} {
+            return $tried
+        }
+    }
+    foreach first $options {
+        foreach second $options {
+            if {[lindex $second 0] <= [lindex $first 0]} continue
+            set tried [lreplace $pieces [lindex $first 0] [lindex $first 0] [lindex $first 1]]
+            set tried [lreplace $tried [lindex $second 0] [lindex $second 0] [lindex $second 1]]
+            if {[form_sum $tried] in $targets} {
+                return $tried
+            }
+        }
+    }
+    return {}
+}
+
+# the settled pieces, or the pieces as they are (with an inverter) where none settle
+proc settled {group term pieces want} {
+    set result [settle_forms $group $term $pieces $want]
+    return [expr {[llength $result] ? $result : $pieces}]
 }
 
 # nets of a tree below a driver, through buffers and inverters, with their polarity to the root
@@ -421,7 +501,7 @@ proc cover_pass {group term point reach_first} {
         }
         lassign $best key cube excess
         lassign $cube form literals copies
-        lappend pieces [list $copies $form]
+        lappend pieces [list $copies $form $literals]
         set over [expr {$over + max(0, $excess)}]
         set uncovered [lmap literal $uncovered {expr {$literal in $literals ? [continue] : $literal}}]
     }
@@ -464,8 +544,10 @@ if {[llength $lanes] == 0} {
 }
 
 # The terms, as in the patched RTL: a cluster dropped at a full record FIFO in each lane, and the command
-# decoder's select of each lane by its lane code.
-set terms [dict create drop {u_cluster.record_write u_fifo.row_count[4]}]
+# decoder's select of each lane by its lane code. The FIFO's write (a record written while the FIFO is not
+# full) is looked for too: the drop is the record write XOR that write.
+set terms [dict create drop {u_cluster.record_write u_fifo.row_count[4]} \
+    write {u_cluster.record_write !u_fifo.row_count[4]}]
 set cubes [dict create]
 set dump_file $build_dir/reports/overflow_cone.txt
 set dump [open $dump_file w]
@@ -481,7 +563,10 @@ find_cubes $dump_file $terms
 
 set decoder_terms [dict create \
     status {!cfg_sram !cfg_addr[0] !cfg_addr[1] cfg_addr[2] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]} \
-    control {cfg_write !cfg_sram !cfg_addr[0] !cfg_addr[1] !cfg_addr[2] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]}]
+    control {cfg_write !cfg_sram !cfg_addr[0] !cfg_addr[1] !cfg_addr[2] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]} \
+    access {!cfg_sram !cfg_addr[0] !cfg_addr[1] !cfg_addr[3] !cfg_addr[4] !cfg_addr[5] !cfg_addr[6] !cfg_addr[7] !cfg_addr[8]} \
+    status_rest {cfg_addr[2]} \
+    control_rest {cfg_write !cfg_addr[2]}]
 foreach lane $lanes {
     dict set decoder_terms select$lane [lmap bit {0 1 2} {
         expr {($lane >> $bit) & 1 ? "lane_code\[$bit\]" : "!lane_code\[$bit\]"}
@@ -568,14 +653,16 @@ proc group_place {kinds point owner {exclude {}}} {
 
 # A piece that leaves its group starts from a strong driver: a weak last gate gets the free buffer,
 # multiplexer, inverter or NAND nearest it (the last two turn the piece's form).
-proc strong_copy {lane piece name} {
+proc strong_copy {lane piece name {want any}} {
     lassign $piece copies form
     set driver [driver_of [lindex $copies 0]]
-    if {[dict get $::drive_limits [[$driver getMaster] getName]] >= $::strong_ff} {
+    if {[dict get $::drive_limits [[$driver getMaster] getName]] >= $::strong_ff && $want in [list any $form]} {
         return $piece
     }
     set best ""
     foreach {kind pins} $::hop_kinds {
+        # a wanted form takes only the driver that gives it
+        if {$want ne "any" && ([lindex $pins 2] ? ($form eq "P" ? "N" : "P") : $form) ne $want} continue
         foreach inst [dict get $::spares_by_kind $kind] {
             if {![usable $inst $lane]
                 || [dict get $::drive_limits [[$inst getMaster] getName]] < $::strong_ff} continue
@@ -639,7 +726,7 @@ set clock_leaves [lmap entry [clock_leaves [$block findNet clk]] {
 }]
 
 # A spare flop of the group, the free one nearest the place, as the decoder's register of the name.
-proc decoder_register {owner name group place} {
+proc decoder_register {owner name group place {function flop}} {
     set flop ""
     foreach inst [dict get $::spares_by_kind sdfxtp] {
         if {[usable $inst $owner] && [string match "${::spare_prefix}g${group}_*" [$inst getName]]
@@ -655,7 +742,7 @@ proc decoder_register {owner name group place} {
     spare_connect $flop Q $net
     set leaf [nearest_net $::clock_leaves [centre $flop]]
     join_pin $flop CLK $leaf
-    lappend ::overflow_spares [list $owner flop [$flop getName] [$net getName]]
+    lappend ::overflow_spares [list $owner $function [$flop getName] [$net getName]]
     puts "overflow flag: $name register [$flop getName] on [$leaf getName]"
     return [list $flop $net]
 }
@@ -677,7 +764,7 @@ proc term_pieces {group term point} {
             lassign $cube cube_form literals copies
             if {$cube_form eq $form && [llength $literals] == [llength [dict get $::terms $term]]
                     && [lindex [best_copy $copies $point] 1] <= 0} {
-                return [list [list $copies $form]]
+                return [list [list $copies $form $literals]]
             }
         }
     }
@@ -768,17 +855,32 @@ foreach lane $lanes {
 }
 
 # The decodes of a CONTROL write and of a STATUS read, from the access bus, which the decoder buffers
-# across the core; the STATUS read is registered.
+# across the core; the STATUS read is registered. The two share every literal but the address's bit 2 and
+# the write (a lane register, not an SRAM, at address 0x000 or 0x004): that part is made once, as an AND,
+# since spares are fewest beside the decoder. The STATUS read's flop takes the AND of it and bit 2 in its
+# scan multiplexer; the CONTROL write is the NAND of it and the NAND of the write and the complement of
+# bit 2, an AND, with no inverter.
 lassign [group_place {sdfxtp nand2 nand2 nor2 inv} $bus_place bus] group place
-set piece [and_pieces bus status [lindex [cover_term decoder status $place] 0] $place]
-if {[lindex $piece 1] eq "N"} {
-    set piece [list [list [spare_gate bus inv [list [lindex $piece 0]] overflow_bus_status_read_d $place]] P]
+set access [and_pieces bus access [settled decoder access [lindex [cover_term decoder access $place] 0] P] $place]
+set bit [settle_forms decoder status_rest [lindex [cover_term decoder status_rest $place] 0] P]
+if {[lindex $access 1] eq "P" && [llength $bit] == 1} {
+    lassign [decoder_register bus status_read $group $place flop_and] flop registered
+    join_copies bus $flop SCD [lindex $access 0] overflow_bus_status_read_in
+    join_copies bus $flop SCE [lindex $bit 0 0] overflow_bus_status_read_bit
+} else {
+    set piece [and_pieces bus status [settled decoder status_rest \
+        [concat [list $access] [lindex [cover_term decoder status_rest $place] 0]] P] $place]
+    if {[lindex $piece 1] eq "N"} {
+        set piece [list [list [spare_gate bus inv [list [lindex $piece 0]] overflow_bus_status_read_d $place]] P]
+    }
+    lassign [decoder_register bus status_read $group $place] flop registered
+    join_pin $flop D [lindex [bring bus [lindex $piece 0] [centre $flop] overflow_bus_status_read_in] 0]
 }
-lassign [decoder_register bus status_read $group $place] flop registered
-join_pin $flop D [lindex [bring bus [lindex $piece 0] [centre $flop] overflow_bus_status_read_in] 0]
 name_signal status_read [strong_copy bus [list [list $registered] P] overflow_bus_status_read]
-set piece [and_pieces bus control [lindex [cover_term decoder control $place] 0] $place]
-name_signal control_write [strong_copy bus $piece overflow_bus_control_write]
+set piece [and_pieces bus control [settled decoder control_rest \
+    [concat [list $access] [lindex [cover_term decoder control_rest $place] 0]] P] $place]
+# The write's tree carries it as an AND, so that each lane's clear is one NAND with its request.
+name_signal control_write [strong_copy bus $piece overflow_bus_control_write P]
 
 # groups within the way of the point, left to the decode and the answer
 proc core_groups {point reach} {
@@ -815,7 +917,26 @@ foreach lane $lanes {
     lassign [decoder_register $lane overflow_keep\[$lane\] $group $place] keep_flop keep
     set site [centre $flop]
 
-    set piece [and_pieces $lane drop [lindex [cover_term $lane drop $site] 0] $site]
+    # Where a piece of the drop cannot reach the flag's group, the complement of the drop is the XNOR of
+    # the record write and the FIFO's write, whose nets drive more.
+    lassign [cover_term $lane drop $site] pieces over
+    set piece ""
+    if {$over > 0 && [dict exists $::cubes $lane,write]} {
+        set writes [lmap cube [dict get $::cubes $lane,write] {
+            expr {[lindex $cube 0] eq "P" && [llength [lindex $cube 1]] == 2 ? [lindex $cube 2] : [continue]}
+        }]
+        set records [lmap cube [dict get $::cubes $lane,drop] {
+            expr {[lindex $cube 0] eq "P" && [lindex $cube 1] eq "u_cluster.record_write" ? [lindex $cube 2] : [continue]}
+        }]
+        if {[llength $writes] && [llength $records]} {
+            set piece [list [list [spare_gate $lane xnor2 [list [lindex $records 0] [lindex $writes 0]] \
+                overflow_${lane}_no_drop $site]] N]
+            puts "overflow flag: lane $lane drop from the FIFO's write ([[lindex $writes 0 0] getName])"
+        }
+    }
+    if {$piece eq ""} {
+        set piece [and_pieces $lane drop [settled $lane drop $pieces N] $site]
+    }
     if {[lindex $piece 1] eq "P"} {
         set piece [list [list [spare_gate $lane inv [list [lindex $piece 0]] overflow_${lane}_no_drop $site]] N]
     }
@@ -834,20 +955,67 @@ foreach lane $lanes {
 }
 
 # Beside the answer register: each flag where the decoder selects its lane, no lane read with its flag
-# set, complemented, and that from a STATUS read into the answer's flop.
-set reads {}
+# set, complemented, and that from a STATUS read into the answer's flop. The reads take the forms that
+# need no inverter and leave "no lane read" a NAND, so that "some lane read" is an AND, and the STATUS
+# read joins it in a spare multiplexer as an AND gate.
+set choices {}
 foreach lane $lanes {
     set pieces [list [dict get $flags $lane] {*}[term_pieces decoder select$lane $answer_place]]
-    lassign [and_pieces answer read$lane $pieces $answer_place] read read_form
+    set options [dict create]
+    foreach want {P N} {
+        set settled_pieces [settle_forms decoder select$lane $pieces $want]
+        if {[llength $settled_pieces]} {
+            dict set options $want $settled_pieces
+        }
+    }
+    if {![dict size $options]} {
+        dict set options [expr {[form_sum $pieces] == 1 ? "P" : "N"}] $pieces
+    }
+    lappend choices $options
+}
+# each read's form as a piece of "no lane read" is the other one (weight 2 for a read made as an AND)
+set best_forms ""
+foreach options $choices {
+    set next {}
+    foreach forms [expr {[llength $best_forms] ? $best_forms : [list {}]}] {
+        foreach want [dict keys $options] {
+            lappend next [concat $forms $want]
+        }
+    }
+    set best_forms $next
+}
+set chosen [lindex $best_forms 0]
+foreach forms $best_forms {
+    if {[tcl::mathop::+ 0 {*}[lmap form $forms {expr {$form eq "P" ? 2 : 1}}]] % 3 == 2} {
+        set chosen $forms
+        break
+    }
+}
+set reads {}
+foreach lane $lanes options $choices want $chosen {
+    lassign [and_pieces answer read$lane [dict get $options $want] $answer_place] read read_form
     lappend reads [list $read [expr {$read_form eq "P" ? "N" : "P"}]]
 }
 lassign [and_pieces answer none $reads $answer_place] none none_form
 set any [list $none [expr {$none_form eq "P" ? "N" : "P"}]]
-lassign [and_pieces answer held [list $any [signal_piece status_read]] $answer_place] held held_form
-if {$held_form eq "N"} {
-    set held [list [spare_gate answer inv [list $held] overflow_answer_held_in $answer_place]]
+if {[lindex $any 1] eq "P"} {
+    # the answer's flop takes the AND of some lane read and the STATUS read in its scan multiplexer
+    set held ""
+} else {
+    lassign [and_pieces answer held [list $any [signal_piece status_read]] $answer_place] held held_form
+    if {$held_form eq "N"} {
+        set held [list [spare_gate answer inv [list $held] overflow_answer_held_in $answer_place]]
+    }
 }
-join_pin $held_flop D [lindex [bring answer $held [centre $held_flop] overflow_answer_flop_in] 0]
+if {$held eq ""} {
+    set ::overflow_spares [lmap entry $::overflow_spares {
+        expr {[lindex $entry 2] eq [$held_flop getName] ? [lreplace $entry 1 1 flop_and] : $entry}
+    }]
+    join_copies answer $held_flop SCD [lindex $any 0] overflow_answer_flop_in
+    join_copies answer $held_flop SCE [lindex [signal_piece status_read] 0] overflow_answer_flop_read
+} else {
+    join_pin $held_flop D [lindex [bring answer $held [centre $held_flop] overflow_answer_flop_in] 0]
+}
 
 # The patch's spares are placed again by flow/patch_place.py, over the same load model, and the
 # connections still past their driver's load move behind repeaters.
@@ -1004,7 +1172,7 @@ proc place_patch {fixed} {
         foreach {pin role} $pinmap {
             dict set role_nets $role [[$inst findITerm $pin] getNet]
         }
-        set clock [expr {$function eq "flop" ? [[$inst findITerm CLK] getNet] : ""}]
+        set clock [expr {[string match flop* $function] ? [[$inst findITerm CLK] getNet] : ""}]
         lappend moves [list $old $new $function $role_nets [[$inst findITerm $output] getNet] $clock]
     }
     set renamed [dict create]

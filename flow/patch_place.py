@@ -102,7 +102,7 @@ class Patch:
         if name not in memo:
             driver = self.driver.get(name)
             memo[name] = 0
-            if driver is not None and driver['function'] != 'flop':
+            if driver is not None and not driver['function'].startswith('flop'):
                 memo[name] = 1 + max(self.level(copy, memo) for entry in driver['inputs'] for copy in entry['copies'])
         return memo[name]
 
@@ -110,7 +110,7 @@ class Patch:
         if name not in memo:
             memo[name] = 0
             for cell in self.cells:
-                if cell['function'] != 'flop' and any(name in entry['copies'] for entry in cell['inputs']):
+                if not cell['function'].startswith('flop') and any(name in entry['copies'] for entry in cell['inputs']):
                     memo[name] = max(memo[name], 1 + self.to_go(cell['out'], memo))
         return memo[name]
 
@@ -196,7 +196,7 @@ class Patch:
         limit = self.limit(name)
         over = max(0.0, load - limit)
         extra = 0.0
-        if name in self.driver and self.driver[name]['function'] == 'flop':
+        if name in self.driver and self.driver[name]['function'].startswith('flop'):
             extra = CLOCK * max(0.0, self.clock_um[self.where[self.driver[name]['name']]] - CLOCK_UM)
         if name in self.driver and self.spares[self.where[self.driver[name]['name']]].get('repeater'):
             extra += OCCUPY

@@ -26,8 +26,11 @@ foreach name $spares {
         lappend pins [get_pins -of_objects [get_nets [$net getName]]]
         foreach other [$net getITerms] {
             set master [[[$other getInst] getMaster] getName]
-            if {[$other isInputSignal] && [[$other getMTerm] getName] eq "D" && [regexp {__s?df} $master]} {
-                lappend endpoints "[[$other getInst] getName]/D"
+            # a flop's D, and the scan multiplexer's pins of a spare flop that takes an AND there
+            set pin [[$other getMTerm] getName]
+            if {[$other isInputSignal] && [regexp {__s?df} $master] && ($pin eq "D"
+                    || ($pin in {SCD SCE} && [string match spare_* [[$other getInst] getName]]))} {
+                lappend endpoints "[[$other getInst] getName]/$pin"
             }
         }
     }
