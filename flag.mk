@@ -12,7 +12,7 @@ FLAG_REPAIR := flow/overflow_repair.tcl
 # passes of the repair, each from the routed result of the one before
 FLAG_REPAIRS :=
 # the seeds of the patch's placement search when no kept placement fits the problem (empty: the script's own)
-FLAG_PATCH_SEEDS ?= 46
+FLAG_PATCH_SEEDS ?= 143
 FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/patch_place.py flow/repeater_plan.py flow/spares.tcl $(wildcard flow/plans/*.txt) flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
   $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
