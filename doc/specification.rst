@@ -856,7 +856,10 @@ clock leaves by tracing.
   The search takes minutes, so the placement is kept in ``flow/plans`` with the checksum of its problem,
   and ``make flag`` takes it again while the checksum matches.
 * A flop joins the nearest leaf of the core clock's tree that clocks no register on a port's path, whose
-  offset from the mean arrival is held to its limit.
+  offset from the mean arrival is held to its limit, and whose driver keeps its transition within
+  0.24 ns at the slow corner with the flop's way to it added (0.2 fF a um and 3 fF for the pin): the
+  sign-off command holds clock pins to 150 ps at the typical corner, about 0.25 ns at the slow one, and
+  a leaf of a clkbuf_4 took two flops from 170 um away to 163 ps.
 
 The load model: a net of the design carries its extracted load at the slow corner, a new net nothing;
 each new pin adds 3 fF and each um of new wire 0.2 fF, on a tree grown from the nearest pin already

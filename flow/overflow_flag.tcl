@@ -1251,6 +1251,48 @@ set plan_cluster_um 250
 set plan_congestion_um 300
 place_patch {}
 
+# Each flag register then joins the nearest leaf whose driver keeps its transition within 0.24 ns at
+# the slow corner with the register's way to it added (0.2 fF a um of new wire and 3 fF for the pin):
+# sign-off holds a clock pin to 150 ps at the typical corner, which the leaves reach at about 0.25 ns at
+# the slow one, and a leaf of a small buffer cannot take a register from far away. Registers of one group
+# share their way, so each is counted alone. Where no leaf keeps that, the one least past it.
+set leaf_masters [lsort -unique [lmap entry $clock_leaves {
+    expr {[llength [lindex $entry 2]] ? [[[driver_of [lindex $entry 0]] getMaster] getName] : [continue]}
+}]]
+set leaf_limits [dict create]
+foreach line [split [string trim [exec python3 flow/drive_limits.py $slow_lib {*}$leaf_masters \
+        --slew 0.2 --limit 0.24]] \n] {
+    dict set leaf_limits {*}$line
+}
+foreach entry $::overflow_spares {
+    if {![string match flop* [lindex $entry 1]]} continue
+    set inst [$block findInst [lindex $entry 2]]
+    set clock [[$inst findITerm CLK] getNet]
+    if {[lsearch -index 0 $clock_leaves $clock] < 0} continue
+    set point [centre $inst]
+    set best ""
+    foreach leaf $clock_leaves {
+        lassign $leaf net positive points
+        if {!$positive || ![llength $points]} continue
+        set way [tcl::mathfunc::min {*}[lmap other $points {distance $point $other}]]
+        set name [$net getName]
+        set added [expr {$wire_ff_per_um * $way + $pin_ff}]
+        set load [expr {1000 * [get_property [get_nets $name] capacitance] + $added}]
+        set past [expr {max(0.0, $load / [dict get $leaf_limits [[[driver_of $net] getMaster] getName]] - 1.0)}]
+        if {$best eq "" || $past < [lindex $best 3] || ($past == [lindex $best 3] && $way < [lindex $best 1])} {
+            set best [list $net $way $added $past]
+        }
+    }
+    lassign $best net way added past
+    if {$past > 0} {
+        puts [format "overflow flag: %s joins %s, %.0f%% past its leaf's load" [$inst getName] [$net getName] [expr {100 * $past}]]
+    }
+    if {$net ne $clock} {
+        spare_connect $inst CLK $net
+        puts "overflow flag: [$inst getName] joins [$net getName] in place of [$clock getName]"
+    }
+}
+
 set channel [open $build_dir/reports/overflow_spares.txt w]
 puts $channel "lane function spare output"
 foreach entry $::overflow_spares {
