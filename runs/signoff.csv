@@ -28,3 +28,32 @@ concentrator_eco,setup_slack_ns,0.202331
 concentrator_eco,synth_cells,75884
 concentrator_eco,timed_endpoints,72654
 concentrator_eco,wire_length_um,4.30746e+06
+concentrator_eco_flag,bench_event_cycles,255.86
+concentrator_eco_flag,cell_area_um2,1.03321e+06
+concentrator_eco_flag,cells_touched,0
+concentrator_eco_flag,core_area_um2,6.72931e+06
+concentrator_eco_flag,die_area_um2,6.84266e+06
+concentrator_eco_flag,excepted_endpoints,660
+concentrator_eco_flag,exceptions,18
+concentrator_eco_flag,hold_slack_ns,0.052068
+concentrator_eco_flag,max_delays_ns,68.928
+concentrator_eco_flag,period_ns,8.928
+concentrator_eco_flag,power_mw,66.4217
+concentrator_eco_flag,setup_slack_ns,0.202282
+concentrator_eco_flag,synth_cells,75818
+concentrator_eco_flag,timed_endpoints,72686
+concentrator_eco_flag,wire_length_um,4.32812e+06
+concentrator_flag,bench_event_cycles,255.86
+concentrator_flag,cell_area_um2,1.03309e+06
+concentrator_flag,core_area_um2,6.72931e+06
+concentrator_flag,die_area_um2,6.84266e+06
+concentrator_flag,excepted_endpoints,660
+concentrator_flag,exceptions,18
+concentrator_flag,hold_slack_ns,0.051987
+concentrator_flag,max_delays_ns,68.928
+concentrator_flag,period_ns,8.928
+concentrator_flag,power_mw,66.4187
+concentrator_flag,setup_slack_ns,0.304479
+concentrator_flag,synth_cells,75818
+concentrator_flag,timed_endpoints,72686
+concentrator_flag,wire_length_um,4.32019e+06

@@ -84,7 +84,7 @@ reason = "a FIFO word is read only after the synchronised write pointer has pass
 start = "build/concentrator_eco/12_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pin_order", "outline"]
 except = ["spare_g34_sdfxtp_2", "spare_g35_sdfxtp_0", "spare_g15_sdfxtp_0", "spare_g15_sdfxtp_2", "spare_g24_sdfxtp_2", "spare_g34_sdfxtp_0", "spare_g20_sdfxtp_0", "spare_g16_sdfxtp_2", "spare_g39_sdfxtp_2", "spare_g38_sdfxtp_1", "spare_g36_sdfxtp_0", "spare_g36_sdfxtp_2", "spare_g33_sdfxtp_2", "spare_g33_sdfxtp_1"]
-reason = "the spare flops of the OVERFLOW change, as the specification's rule for a fix that needs a register says: each lane's flag and clear register, the registered STATUS-read decode and the answer flag join the nearest leaf net of the core clock's tree, which is never gated and clocks no port register there; the project's clock check holds insertion, skew and port register offsets to their limits"
+reason = "the spare flops of the OVERFLOW change, as the specification's rule for a fix that needs a register says: each lane's flag and clear register, the registered STATUS-read decode and the answer flag join the nearest leaf net of the core clock's tree, which is never gated, clocks no port register there and whose driver keeps its transition with the flop added; the project's clock check holds insertion, skew and port register offsets to their limits"
 
 [[goal]]
 figure = "cells_touched"
