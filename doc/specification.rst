@@ -877,7 +877,6 @@ three repeaters. It is not part of ``make flag``.
 The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path; two of
 them take logic on their scan multiplexer's select and data pins, which no test mode drives.
 
-Neither revision of release 1.2 is signed off: the kept placement meets the patch's setup at every
-corner, but leaves spare and design pins past the 0.5 ns transition limit at the slow corner, and no
-placement found so far leaves every connection within its driver's load (run record "Overflow flag in
-metal").
+Release 1.2's revisions m10 (from r18) and m11 (from e3) take the placement of seed 143, which leaves no
+connection past a driver's load in the model, 105 spares in 22 groups. ``make signoff`` with the release
+bars from a clean checkout ended in SIGNOFF PASS on both (run record "Overflow flag in metal").

@@ -521,3 +521,57 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - -
      - overflow_flag.rst
+   * - m10
+     - 7e506c0, on r18
+     - overflow flag in metal, third design with 72 patch cells, seed 143, 105 spares: frozen PASS,
+       electrical and clocks PASS, patch setup +0.417 ns, hold +0.230 ns
+     - +0.155
+     - 0
+     - +0.091
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - m11
+     - 7e506c0, on e3
+     - overflow flag in metal, the same 105 spares: frozen PASS, port budgets met (uplink out +0.004 ns),
+       patch setup +0.412 ns
+     - +0.004
+     - 0
+     - +0.091
+     - -
+     - 0
+     - -
+     - overflow_flag.rst
+   * - s19
+     - 2cd77c3, clean clone
+     - make signoff with the release bars: release 1.1's layouts rebuilt byte for byte; the flag on r18:
+       SIGNOFF FAIL, clocks (163.38 ps at tt on 7 pins of a clkbuf_4 leaf) and record (no row yet); the
+       run stopped there
+     - +0.304
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033
+     - overflow_flag.rst
+   * - s20
+     - 3183100, clean clone
+     - make signoff with the release bars, m10 (the flag on r18): SIGNOFF PASS
+     - +0.304
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033
+     - overflow_flag.rst
+   * - s21
+     - 3183100, clean clone
+     - make signoff with the release bars, m11 (the flag on e3): SIGNOFF PASS
+     - +0.202
+     - 0.00
+     - +0.052
+     - -
+     - 0
+     - 1.033
+     - overflow_flag.rst

@@ -7,13 +7,287 @@ made in the metal layers of copies of both routed revisions of release 1.1, by `
 uplink move e3. A first design (commit eaec7e8, revisions m2 and m3) and a second (commit ed680a4, m4 and
 m5) kept the flag in the lanes and failed the sign-off command's transition check on spare-driven nets.
 The third design (below) keeps the flags in the command decoder and places the patch again by annealing,
-with repeaters planned for all long connections at once; its latest placement (m8 and m9, with the
-repeater chains inside the annealing) meets the patch's setup with 0.600 ns to spare, but leaves 10 spare
-and design pins past the 0.5 ns transition limit on r18. One earlier placement passed the sign-off
-command's electrical check on r18; it was made before the flops were kept off the port registers' clock
-leaves and was not taken further. None found so far passes every check, so neither revision is signed
-off and release 1.2 is not made.
+with repeaters planned for all long connections at once. Its placement m8 and m9 left 10 pins past the
+0.5 ns transition limit; a smaller patch (72 cells in place of 93) and a wider search then gave m10 and
+m11, which pass the transition limit, and with flops on stronger clock leaves the whole sign-off with the
+release bars (s20 and s21).
 
+
+Third design, fewer cells (m10, m11)
+------------------------------------
+
+After m8 and m9 the long taps that the search left were in the middle of the core, where few spares
+stand. Commit 61aa7a2 makes the patch smaller there (specification, section The overflow flag in metal):
+
+* The ``CONTROL`` and ``STATUS`` decodes share their common part, a lane register (not an SRAM) at address
+  0x000 or 0x004, built once.
+* Pieces that the netlist has in both polarities take the one that leaves no inverter: an AND of NAND and
+  NOR pieces needs one only where the sum of the pieces' weights (1 for the AND, 2 for its complement) is
+  a multiple of three. The ``CONTROL`` decode reaches the lanes as an AND, so each clear is one NAND. The
+  two shallowest pieces of one polarity join first, so the shared decode is four gates deep, not six.
+* The registered ``STATUS`` decode and the answer flop take an AND of two signals through their scan
+  multiplexer (select and scan data, D on the tie).
+* Where a lane's record write and full count cannot both reach the flag's group, the drop's complement is
+  the XNOR of the record write and the FIFO's own write (``_001476_`` in lane 0, ``_001509_`` in lane 2, an
+  and2_4), whose nets drive more.
+
+The patch falls from 93 cells to 72 before repeaters. ``make equiv`` found the patched netlist equivalent
+to the patched RTL on a build (seed 1) after the first step and after the second, and on m10 and m11. The
+search then left fewer connections past a load (the model's count, each seed once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - seeds run
+     - connections left
+   * - m8's (93 cells)
+     - about 120
+     - 2 to 20
+   * - shared decode only (86 cells)
+     - 1 to 40
+     - 4 to 18
+   * - and the forms, the flops' AND (72 cells)
+     - 1 to 56
+     - 2 to 24
+   * - and the XNOR drop and the shallow decode (72 cells, 61aa7a2)
+     - 195 of 1 to 196
+     - 0 (seeds 143 and 185), 1 (10 seeds), 2 (17), 3 to 15 (the rest)
+
+Placements built on r18 (figures from the project's extraction and ``make patch-timing``; the report
+also times the scan multiplexer's pins since 61aa7a2). With the third patch, seeds 5, 26, 12 and 16 gave
+a patch setup of +0.419 ns (D pins only), -0.518, -0.423 and -2.012 ns, with 9 to 28 pins past 0.5 ns,
+lane 2's drop the worst in three; seed 16's clear ran through twenty cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed (61aa7a2)
+     - connections left
+     - patch setup, slow
+     - pins past 0.5 ns, worst
+     - sign-off, electrical only
+   * - 39
+     - 1
+     - +0.443 ns
+     - 15, 0.615 ns (``net7665``, lane 2's record write, tapped 300 um from its buf_2)
+     - FAIL, 4 pins at ss, worst 0.612 ns on that net
+   * - 15
+     - 2
+     - -1.486 ns
+     - 19, 0.917 ns
+     - not run
+   * - 21
+     - 2
+     - -0.692 ns
+     - 18, 2.268 ns
+     - not run
+   * - 59
+     - 1
+     - -1.914 ns
+     - 4, 1.982 ns (a clear register's output)
+     - not run
+   * - 78
+     - 1
+     - -1.778 ns
+     - 8, 1.517 ns
+     - not run
+   * - 84
+     - 1
+     - +0.494 ns
+     - 14, 0.601 ns (the ``CONTROL`` decode's tree)
+     - FAIL, 5 pins at ss, worst 0.628 ns
+   * - 95
+     - 1
+     - +0.441 ns
+     - 17, 1.515 ns
+     - not run
+   * - 143 (kept: m10, m11)
+     - 0
+     - +0.429 ns
+     - 7, 0.529 ns (``_002841_``, a lane select of the design)
+     - PASS, 0 pins past 0.5 ns at every corner (19 of 19 items)
+
+Seed 143 is kept (commit 2cd77c3). Its first release run (s19, below) failed the sign-off command's clock
+check: two flops of group g36 had joined a leaf driven by a clkbuf_4 170 um away, and its seven pins read
+163.38 ps at the typical corner (limit 150). Since commit 7e506c0 each flop joins the nearest leaf whose
+driver keeps 0.24 ns at the slow corner with the flop's way added (specification, section The overflow
+flag in metal); five flops change leaf, and the spare flops' clock pins read 0.182 ns at most at ss
+(0.271 before). m10 (r18) and m11 (e3) are the layouts of 7e506c0: the same 105 spares in 22 groups (22
+buf, 20 nand2, 14 sdfxtp, 12 a21oi, 10 mux2, 9 inv, 8 o21ai, 6 nor2, 4 xnor2); 202 nets are routed
+again. The fourteen joined flops are the frozen check's except lists. By group: g10 (buf, inv); g12
+(buf); g13 (buf); g14 (buf, nand2); g15 (a21oi, buf, inv, nand2, o21ai, 2 sdfxtp, xnor2); g16 (buf,
+sdfxtp); g18 (buf); g20 (a21oi, buf, mux2, nand2, o21ai, sdfxtp, xnor2); g23 (buf); g24 (a21oi, buf,
+mux2, 2 nand2, sdfxtp); g26 (a21oi, buf, inv, mux2, 2 nand2, nor2, xnor2); g28 (a21oi, buf, mux2, 2 nand2,
+nor2); g33 (a21oi, buf, inv, mux2, 2 nand2, o21ai, 2 sdfxtp); g34 (a21oi, buf, inv, mux2, 2 nand2, nor2,
+o21ai, 2 sdfxtp); g35 (a21oi, buf, inv, mux2, 2 nand2, nor2, o21ai, sdfxtp); g36 (a21oi, buf, nand2,
+o21ai, 2 sdfxtp); g38 (a21oi, buf, inv, mux2, 2 nand2, nor2, o21ai, sdfxtp); g39 (a21oi, buf, inv, mux2,
+2 nand2, nor2, o21ai, sdfxtp, xnor2); g40 (buf); g41 (buf); g67 (buf, inv); g68 (a21oi, buf, mux2). The
+spare lists (``doc/spares_flag.csv``, ``doc/spares_eco_flag.csv``) mark them used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r18 (before)
+     - m10 (after)
+     - source
+   * - clock sinks, func slow
+     - 17,655
+     - 17,669
+     - clock check
+   * - insertion, skew at slow
+     - 3.428 ns, 0.470 ns
+     - 3.429 ns, 0.457 ns (m11: the same)
+     - clock check
+   * - lane and uplink registers from the mean, slow
+     - 0.076, 0.080 ns
+     - 0.078, 0.084 ns (m11: the same)
+     - clock check
+   * - patch setup, func slow; hold, func fast
+     - -
+     - +0.417 ns; +0.230 ns (m11: +0.412 ns; +0.231 ns)
+     - ``make patch-timing``
+   * - flow's last slack, slow setup and fast hold
+     - +0.155 / +0.081 ns
+     - +0.155 / +0.091 ns (m11: +0.004 / +0.091 ns, uplink output +0.004 ns)
+     - finish stage
+   * - frozen check against r18 (m11: against e3)
+     - -
+     - PASS, 6 of 6 items, 14 flops excepted (m11: PASS, 6 of 6)
+     - sign-off, frozen only
+   * - transition; clock pins at tt
+     - clean; 93.7 ps
+     - 0 pins past 0.5 ns at every corner; within 150 ps (a build of the same placement and commit)
+     - sign-off, electrical and clocks only
+   * - equivalence with the patched RTL, scan, reset
+     - -
+     - EQUIVALENT; 18,044 bits through 8 chains; 40 registers at their reset values (m11: the same)
+     - ``make flag-checks``
+   * - port budgets of m11 at 4.5 and 5.8 ns
+     - -
+     - every group meets its target: lane +1.274 ns, uplink in +0.213 ns, uplink out +0.004 ns
+     - ``make flag-checks``
+
+A trial that let the lanes take their groups before the decodes (so that lane 2 takes g28 beside its
+record FIFO) was built once and not searched, since seed 143 passed.
+
+Release runs of m10 and m11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+s19 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 2cd77c3 beside the
+project's checkout, with an empty HOME (43 min). It rebuilt release 1.1's layouts (both DEFs equal to
+their checksums), checked the edge feeds, made the flag on both, passed ``make flag-checks`` on both and
+then ran the sign-off command on the flag on r18: ``SIGNOFF FAIL concentrator_flag: 30 passed; failed:
+clocks, record; not applicable: levels, faults``. The clock check read ``slew/func/tt_025C_1v80: 163.38 ps
+(at most 150), spare_g36_sdfxtp_0/CLK; 7 of 17802 pins over``, and the record check ``runs/signoff.csv
+has no row for concentrator_flag``. Every other check passed, among them electrical (19 of 19), slack
+(42 of 42: setup +0.304 ns, hold +0.052 ns), frozen (6 of 6), equiv, rtl, lvs, drc, bench, coverage
+(99.1% of lines, 98.9% of branches) and mutants (93.3% and 90%). The run stopped there.
+
+Commit 7e506c0 then moved the five flops to stronger leaves (above). The sign-off command wrote the rows
+of both new revisions to ``runs/signoff.csv`` in runs limited to the checks that give the recorded figures
+(``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals --record``, with
+``frozen`` added on m11 for its goal of touched cells), on m10 and m11 of 7e506c0: setup +0.304 and
++0.202 ns, hold +0.052 ns on both, power 66.42 mW, 14 and 15 figures.
+
+s20 and s21 are ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 3183100 beside the
+project's checkout, with an empty HOME: release 1.1's layouts rebuilt (both DEFs equal to their
+checksums), the edge feeds checked, the flag made on both, ``make flag-checks`` passed on both (clock
+targets, equivalence, scan, reset, spare and pin lists, the patch's timing, and the port budgets of m11),
+then the sign-off command on each new revision, one at a time, and the hand-off views of both.
+
+m10, the flag on r18 (s20), with the release bars::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  structure    6 of 6 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 123 s
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  macros       11 of 11 items passed, 224 s
+    PASS  crossings    8 of 8 items passed, 246 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  mutants      2 of 2 items passed, 304 s
+    PASS  parasitics   3 of 3 items passed, 324 s
+    PASS  electrical   19 of 19 items passed, 325 s
+    PASS  slack        42 of 42 items passed, 334 s
+    PASS  corners      12 of 12 items passed, 361 s
+    PASS  placement    4 of 4 items passed, 405 s
+    PASS  gatesim      24 of 24 items passed, 405 s
+    PASS  frozen       6 of 6 items passed, 476 s
+    PASS  constrained  19 of 19 items passed, 509 s
+    PASS  exceptions   3 of 3 items passed, 509 s
+    PASS  clocks       16 of 16 items passed, 509 s
+    PASS  sdc          21 of 21 items passed, 510 s
+    PASS  power        4 of 4 items passed, 543 s
+    PASS  ir           2 of 2 items passed, 696 s
+    PASS  routing      6 of 6 items passed, 752 s
+    PASS  rtl          7 of 7 items passed, 1175 s
+    PASS  lvs          11 of 11 items passed, 1382 s
+    PASS  drc          3 of 3 items passed, 2592 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS concentrator_flag: 32 passed; not applicable: levels, faults
+
+The sign-off command read setup +0.304 ns and hold +0.052 ns, clock skew 0.276 ns and clock pins at
+116.8 ps at the typical corner, power 66.42 mW, IR drop 0.24%, 0 DRC markers, 213 nets rerouted against
+r18 with only the fourteen joined flops excepted, 99.1% of lines and 98.9% of branches covered, 93.3% and
+90% of mutants caught, and all 16 recorded figures within their tolerance.
+
+m11, the flag on e3 (s21), with the release bars::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 87 s
+    PASS  antenna      1 of 1 items passed, 190 s
+    PASS  grid         7 of 7 items passed, 201 s
+    PASS  macros       11 of 11 items passed, 243 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  crossings    8 of 8 items passed, 259 s
+    PASS  parasitics   3 of 3 items passed, 303 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  electrical   19 of 19 items passed, 305 s
+    PASS  slack        42 of 42 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 326 s
+    PASS  corners      12 of 12 items passed, 371 s
+    PASS  gatesim      24 of 24 items passed, 447 s
+    PASS  placement    4 of 4 items passed, 456 s
+    PASS  exceptions   3 of 3 items passed, 501 s
+    PASS  constrained  19 of 19 items passed, 502 s
+    PASS  clocks       16 of 16 items passed, 502 s
+    PASS  sdc          21 of 21 items passed, 504 s
+    PASS  frozen       6 of 6 items passed, 532 s
+    PASS  power        4 of 4 items passed, 615 s
+    PASS  ir           2 of 2 items passed, 794 s
+    PASS  routing      6 of 6 items passed, 839 s
+    PASS  rtl          7 of 7 items passed, 1312 s
+    PASS  lvs          11 of 11 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 2957 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS concentrator_eco_flag: 32 passed; not applicable: levels, faults
+
+The sign-off command read setup +0.202 ns and hold +0.052 ns, clock skew 0.274 ns and clock pins at
+116.8 ps at the typical corner, power 66.42 mW, 0 DRC markers, 212 nets rerouted against e3
+with only the fourteen joined flops excepted, and every recorded figure within its tolerance. The port
+budgets of m11 then read lane +1.274 ns at 4.5 ns, uplink in +0.213 ns and uplink out +0.004 ns at
+5.8 ns: every group meets its target.
+``make handoff`` then wrote the views of both revisions (database, GDS, LEF, Liberty at each corner,
+netlist, SPEF, SDC, pin list and spare list); the sign-off command's rebuilt check had found each
+revision's pin list equal to release 1.1's and its spare list equal to the committed one.
+The whole command took 111 minutes; CI ran ``.ci/run`` on another clean clone of the same commit beside
+it for its last 35 minutes and passed all 37 steps.
 
 Third design, chains in the annealing (m8, m9)
 ----------------------------------------------

@@ -11,12 +11,14 @@ and full scan.
 
 ## Targets and results
 
-Release 1.1 (commit ad6ea47) holds two revisions of the block, and the figures below are its own.
-Release 1.2, which adds the lane flag `STATUS.OVERFLOW` in the metal layers of both, is not made. Its
-third design keeps the flags in the command decoder and places the patch by annealing, with chains of
-free spare repeaters inside the annealing; the placement kept for both new revisions (m8 from the base,
-m9 from the ECO revision) meets the patch's setup and the ECO's port budgets, but leaves 10 pins past the
-0.5 ns transition limit at ss on m8, so neither is signed off (runs/overflow_flag.rst). The base revision has the uplink on the east edge; the
+Release 1.2 (commit 3183100) adds the lane flag `STATUS.OVERFLOW` to release 1.1's two revisions in the
+metal layers alone, as two new revisions: m10 from the base r18 and m11 from the ECO revision e3. The
+flags sit in the command decoder; the patch is 72 cells of logic in spare cells with 33 spare repeaters
+(105 spares in 22 groups), placed by annealing. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 3183100 rebuilt release 1.1's layouts byte for byte, made the flag on both and ended in
+SIGNOFF PASS on each new revision (s20 on m10, s21 on m11; runs/overflow_flag.rst). The rows of the
+table below are release 1.1's (commit ad6ea47) except the overflow row, whose figures are m10's and
+m11's. The base revision has the uplink on the east edge; the
 ECO revision follows the top level's move of the uplink serializer to the south edge, made by a script
 on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever one
 fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst); a scripted
@@ -53,7 +55,7 @@ in [runs/](runs/README.rst).
 | ECO: cells added and moved | <= 2,000 | - | 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts 69 rerouted) | e3, s11 |
 | ECO: clock tree | frozen | - | 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's | e3, s11 |
 | ECO: equivalence | to the frozen netlist and the RTL | - | equivalent (project check and sign-off) | e3, s11 |
-| overflow flag in metal (m8, m9) | sign-off | 117 spares in 22 groups; frozen PASS with the 14 joined flops excepted; equivalent to the patched RTL, scan and reset PASS; clock skew 0.457 ns; patch setup +0.607 ns, hold +0.286 ns; transition FAIL, 10 pins over 0.5 ns at ss, worst 0.920 ns (m6 before: 4 pins, worst 0.939 ns, patch setup -2.994 ns) | the same spares on e3: frozen PASS, equivalent, scan and reset PASS; patch setup +0.600 ns; port budgets met, uplink out +0.005 ns at 5.8 ns | m8, m9 |
+| overflow flag in metal (m10, m11) | SIGNOFF PASS with the release bars | SIGNOFF PASS (setup +0.304 ns, hold +0.052 ns, 0 pins past 0.5 ns, clock pins within 150 ps at tt); 105 spares in 22 groups, 14 joined flops excepted from the frozen check; equivalent to the patched RTL, scan and reset PASS; project clock check skew 0.457 ns, port registers 0.078 / 0.084 ns; patch setup +0.417 ns, hold +0.230 ns | the same spares on e3: SIGNOFF PASS (setup +0.202 ns); port budgets met, uplink out +0.004 ns at 5.8 ns; patch setup +0.412 ns | m10, m11, s20, s21 |
 | metal-only trial | base layers unchanged | spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted | - | m1 |
 
 The SRAM macros have typical-corner timing models only, so every figure on a path through them is an
@@ -70,9 +72,9 @@ Release 1.1: the figures come from commit ad6ea47 and the runs above (the record
 the same layouts, whose stages are those of commit c457b30). Release 1.0 (commit e71f4f8, runs/release.rst)
 stays buildable from its commit. Release 1.1's layouts are now built from that release's RTL, taken from
 the history at ad6ea47, and `make check-release-1.1` compares their DEFs with the committed checksums.
-The overflow-flag figures come from the layouts m8 and m9 of commit 60d6d78, with the placement kept in
-`flow/plans` (runs/overflow_flag.rst); later commits change the documents, records and the Makefile's
-`signoff` target.
+Release 1.2: commit 3183100 and its release runs s20 and s21 (the layouts m10 and m11, equal to those
+of commit 7e506c0, with the placement kept in `flow/plans`; runs/overflow_flag.rst). Later commits change
+only documents and records.
 RTL freeze: commit 67cb4e0; the OVERFLOW bit is a change after freeze (specification, Changes after RTL
 freeze). The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
 specification's limits.
@@ -92,19 +94,20 @@ Closed:
 - the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
-- the overflow flag in metal on copies of r18 and e3 (`make flag`), with the sign-off command's frozen
-  check in the landing checks; the project's clock, equivalence, scan, reset and patch-timing checks on
-  m8 and m9, and the port budgets on m9;
+- release 1.2: the overflow flag in metal on copies of r18 and e3 (`make flag`, revisions m10 and m11),
+  SIGNOFF PASS on both with the release bars from `make signoff` on a clean checkout (s20, s21), which
+  also passed the project's clock, equivalence, scan, reset and patch-timing checks on both, the port
+  budgets on m11, and wrote the hand-off views of both; their rows in `runs/signoff.csv`;
 - the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
 - the hand-off views and the whole sign-off of release 1.1's two revisions.
 
 Open, and not on the pending list:
 
-- release 1.2: no placement of the third design found so far passes the transition limit with the
-  patch's setup met (m8: setup +0.607 ns, 10 pins over 0.5 ns at ss, worst 0.920 ns on lane 2's tap of
-  `cfg_request[2]`; the middle of the core, where the decoder and lane 2's record FIFO stand, has too few
-  free spares); so no whole sign-off, release run, record run or hand-off of the new revisions was made
-  (runs/overflow_flag.rst);
+- release 1.2's rows in `runs/signoff.csv` were written by runs limited to the checks that give the
+  recorded figures (`--only ... --record`), not by whole runs; the release runs then compared all of
+  them (runs/overflow_flag.rst);
+- the flag's netlist is checked by equivalence, not simulated, and two of its spare flops take logic on
+  their scan multiplexer's pins (tb/README.rst);
 - spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
   forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
 - the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
@@ -130,13 +133,14 @@ reset checks on the routed netlist, the ECO revision through detailed routing an
 equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with the sign-off
 command's frozen check, the hand-off check of both revisions and their spare lists, the checksums of
 release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of each, and ends
-with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 9faaa03 with an empty HOME it
-passed all 37 steps in 25 min 40 s, the overflow flag taking its kept placement (1e28a50: 28 min 20 s).
+with a count of passed and failed steps. CI runs it through `.ci/run`; on a clean clone of commit 3183100 with an empty HOME it
+passed all 37 steps in 35 min 11 s while the release run's sign-off ran beside it (9faaa03 alone: 25 min
+40 s), the overflow flag taking its kept placement.
 `make signoff` is release 1.2's run: it builds release 1.1's two layouts from a clean checkout and
 compares them byte for byte with their checksums, makes the overflow flag on both, runs the project's
 checks and the whole sign-off on each new revision, one at a time, and writes their hand-off views
 (`SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`); until the new revisions pass it stops at the first sign-off. `make signoff-1.1` runs
+`runs/signoff.csv`); it stops at the first revision that fails. `make signoff-1.1` runs
 release 1.1's steps (both revisions to GDS, their sign-off, checks and hand-off views). `make handoff` writes the views for the top
 level alone, and `make handoff-check` times their SDCs against the sign-off record. `make metal-trial`
 repeats the metal-only change trial, and `make spare-drive` prints the spares' drive behind the reach
