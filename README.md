@@ -89,8 +89,9 @@ Closed:
   saturation run in the four-state simulator, ten damaged cases, a copy of the RTL in which a trigger load
   wins and thirteen hand-made mutants of the flag, eleven of which must fail in the bench and one fire its
   assertion (tb/README.rst); on the decoder-side RTL the sign-off command's bench, coverage and mutant
-  checks passed in CI's `bench-signoff` step on commit 1e28a50 (their figures were not kept; the last
-  recorded ones are s17's, on the second design's RTL);
+  checks passed in CI's `bench-signoff` step on commit 1e28a50, and release 1.2's run s20 recorded them
+  on the same RTL: 99.1% of lines, 98.9% of branches, 93.3% of the drawn mutants and 90% of those in
+  control logic (runs/overflow_flag.rst);
 - the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
   whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
 - the ECO revision as scripted stages on the routed base, and the metal-only change stage;
@@ -106,8 +107,11 @@ Open, and not on the pending list:
 - release 1.2's rows in `runs/signoff.csv` were written by runs limited to the checks that give the
   recorded figures (`--only ... --record`), not by whole runs; the release runs then compared all of
   them (runs/overflow_flag.rst);
-- the flag's netlist is checked by equivalence, not simulated, and two of its spare flops take logic on
-  their scan multiplexer's pins (tb/README.rst);
+- the flag's netlist is simulated only by the sign-off command's gatesim check: in s20 and s21 the twelve
+  bench runs, `overflow` and `overflow_meet` among them, passed on the synthesised and the final routed
+  netlist of m10 and of m11, each from three random starts and from all ones (24 of 24 items on each);
+  its spare flops are not on a scan chain, and two of them take logic on their scan multiplexer's pins
+  (tb/README.rst);
 - spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
   forbids; the floorplan check does not look for it (runs/clock_congestion.rst);
 - the sign-off command's port entries for the ECO's budgets do not bind; the project's report stands in;
