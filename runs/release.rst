@@ -1,8 +1,17 @@
-Release runs
-============
+Releases
+========
 
-Release 1.0 (s8, s9)
---------------------
+The concentrator has three releases, each a set of routed layouts that the sign-off command passed with
+the release bars. A release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the
+release commit, which builds the layouts from that checkout and ends in the sign-off command's verdict
+on each revision. Release 1.0 (commit e71f4f8) is the base layout r14 with its ECO revision e2, release
+1.1 (commit ad6ea47) the base r18 with decap fill and spare cells and its ECO revision e3, and release
+1.2 (commit 3183100) adds the overflow flag to both in metal, as m10 and m11.
+
+Release 1.0 (commit e71f4f8)
+----------------------------
+
+Release 1.0 stays buildable from its commit, e71f4f8.
 
 Runs s8 and s9 are ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=11`` from a clean clone of
 commit e71f4f8, with an empty HOME. The clone built everything from its own checkout: synthesis and
@@ -108,8 +117,184 @@ at most 2000``), the clock tree (``equal to the base's, with the base's clock fi
 The whole command took 70 minutes.
 
 
-Release 1.1 (s12, s13)
-----------------------
+Release 1.1 (commit ad6ea47)
+----------------------------
+
+Release 1.1 has two revisions of the same RTL. The base revision r18 has the uplink on the east edge.
+The ECO revision e3 follows the top level's move of the uplink serializer to the south edge, made by a
+script on the base's routed layout (runs/eco.rst). Since release 1.0 the rows hold decap cells wherever
+one fits, and 71 groups of spare cells stand ready for metal-only fixes (runs/spares_decap.rst). A
+scripted metal-only change stage was tried on a copy of the base (runs/metal_trial.rst).
+
+Figures
+~~~~~~~
+
+Both revisions are signed off. The sign-off command's whole run on each ended in SIGNOFF PASS (s10 on
+r18, s11 on e3, both with ``--record``), and so did the release runs s12 and s13 below, which rebuilt
+both layouts byte for byte and passed the project's own checks on each. The figures come from commit
+ad6ea47 and those runs. The record runs s10 and s11 ran on the same layouts, whose stages are those of
+commit c457b30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - base (r18)
+     - ECO (e3)
+     - run
+   * - setup, every mode and corner, extracted
+     - >= 0
+     - +0.304 ns (functional, ss)
+     - +0.202 ns (functional, ss)
+     - s10, s11
+   * - hold, every mode and corner
+     - >= 0
+     - +0.052 ns (shift, ff)
+     - +0.052 ns (shift, ff)
+     - s10, s11
+   * - core clock
+     - 8.928 ns (112 MHz)
+     - met
+     - met
+     - s10, s11
+   * - clock insertion at ss
+     - <= 4.5 ns
+     - 3.428 ns (project check), 3.035 ns mean at the registers (sign-off)
+     - the base's tree, cell for cell
+     - r18, s10, e3
+   * - clock skew at ss
+     - <= 0.6 ns
+     - 0.470 ns (project check), 0.286 ns (sign-off)
+     - as the base
+     - r18, s10, e3
+   * - port registers from the mean arrival, ss and ff
+     - <= 0.25 ns
+     - 0.080 ns at most
+     - as the base
+     - r18, e3
+   * - clock slew at typical
+     - <= 150 ps
+     - 93.7 ps
+     - 93.7 ps
+     - s10, s11
+   * - lane input budget
+     - 45% (base), 4.5 ns (ECO)
+     - closed at 50%, +1.321 ns
+     - +1.285 ns at 4.5 ns
+     - r18, e3
+   * - uplink budgets, in / out
+     - 55% (base), 5.8 ns (ECO)
+     - closed at 65%, +0.299 / +0.318 ns
+     - +0.213 / +0.004 ns at 5.8 ns (sign-off +0.224 / +0.202 ns)
+     - r18, e3, s11
+   * - static IR drop per rail, fed where the top level joins
+     - <= 3%
+     - 0.24%
+     - 0.24%
+     - s10, s11
+   * - first merged strip after a chip's last strip
+     - <= 14 cycles
+     - 13 cycles
+     - 13 cycles
+     - specification
+   * - throughput, mean cycles between event trailers
+     - <= 257
+     - 255.86
+     - 255.86
+     - s10, s11 (bench)
+   * - outline
+     - <= 7 mm2, 1.6 : 1
+     - 3301.42 x 2072.64 um, 6.843 mm2
+     - the same
+     - s10, s11
+   * - utilisation
+     - 55% at the floorplan
+     - 58.6% routed
+     - 58.6% routed
+     - s10, s11
+   * - cells
+     - about 85,000
+     - 75,884 synthesised, 17,788 registers, 102,933 placed
+     - 102,950 placed
+     - s10, s11
+   * - decap fill
+     - every gap that a decap fits
+     - 214,334 decaps, 97.5% of the free row area
+     - the base's, but 22 decap and fill cells displaced and 19 added around the change
+     - r18, e3
+   * - spare cells
+     - specification, Spare cells
+     - 71 groups, 994 cells; every register within 271.6 of 300 um
+     - the base's, none used or moved
+     - r18, e3
+   * - power at the workload
+     - -
+     - 66.1 mW (66.7 mW in release 1.0)
+     - 66.1 mW
+     - s10, s11
+   * - DRC, LVS, antennas, router
+     - clean
+     - 0 markers, 11 of 11, 0, 0
+     - 0 markers, 11 of 11, 0, 0
+     - s10, s11
+   * - coverage, mutants
+     - 90% / 85% and 70%
+     - 99.1% lines, 98.8% branches; 93.3% and 90%
+     - as the base
+     - s10, s11
+   * - scan
+     - 8 chains, chain 7 on cmd_clk
+     - 7 x 2,519 and 157 flops, 18,044 bits shifted, spare flops outside
+     - the same
+     - r18, e3
+   * - ECO: cells added and moved
+     - <= 2,000
+     - -
+     - 20 (17 added, 3 moved; 12 resized, 0 removed; 52 nets rerouted, 17 new; sign-off's frozen check counts
+       69 rerouted)
+     - e3, s11
+   * - ECO: clock tree
+     - frozen
+     - -
+     - 1,954 cells, 1,954 nets and 17,812 sinks equal to the base's
+     - e3, s11
+   * - ECO: equivalence
+     - to the frozen netlist and the RTL
+     - -
+     - equivalent (project check and sign-off)
+     - e3, s11
+   * - metal-only trial
+     - base layers unchanged
+     - spare inverter pair into one net: frozen base layers PASS, 5 nets rerouted
+     - -
+     - m1
+
+The outline of 3301.42 by 2072.64 um (6.843 mm2, core 3281.18 by 2050.88 um) is a goal of the
+specification's limits. The SRAM macros have typical-corner timing models only, so every figure on a
+path through them is an estimate, and their power is the configured 4 and 3 mW for each macro.
+
+The lane and uplink rows are the flow's extraction read by ``make port-budgets`` and
+``make eco-port-budgets``. The flow reads the ECO's outputs 0.2 ns lower than sign-off does (+0.004
+against +0.202 ns, runs/eco.rst), and that reading is the thinnest margin of the release. The sign-off
+command's port entries for the ECO's budgets do not bind, because the locked entries for the same ports
+come first. The project's port-budget report therefore holds the ECO revision to 4.5 and 5.8 ns and
+fails when a group misses them or when the constraints give it more time.
+
+Release 1.1's layouts are built from that release's RTL, taken from the history at ad6ea47, so the
+checkout needs the history back to that commit. ``make check-release-1.1`` compares their DEFs with the
+checksums in ``runs/release_1.1_layouts.sha256``.
+
+Targets
+~~~~~~~
+
+``make signoff-1.1`` runs release 1.1's steps: both revisions to GDS, their sign-off, checks and hand-off
+views. ``make handoff`` writes the views for the top level alone, and ``make handoff-check`` times their
+SDCs against the sign-off record. ``make metal-trial`` repeats the metal-only change trial, and
+``make spare-drive`` prints the spares' drive behind the reach rule.
+
+Release runs
+~~~~~~~~~~~~
 
 Runs s12 and s13 are ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=11`` from a clean clone of
 commit ad6ea47 with an empty HOME, made this time beside the project's checkout, so the lock check
@@ -209,3 +394,185 @@ the views of both revisions, with their spare lists (994 cells in 71 groups each
 75 minutes, while CI ran beside it.
 
 CI on the same commit: ``.ci/run`` on a clean clone with an empty HOME passed all 33 steps in 20 min 4 s.
+
+
+Release 1.2 (commit 3183100)
+----------------------------
+
+Release 1.2 adds the lane flag ``STATUS.OVERFLOW`` to release 1.1's two revisions in the metal layers
+alone, as two new revisions: m10 from the base r18 and m11 from the ECO revision e3. The flags sit in the
+command decoder. The patch is 72 cells of logic in spare cells with 33 spare repeaters (105 spares in 22
+groups), placed by annealing. The RTL was frozen at commit 67cb4e0, and the ``OVERFLOW`` bit is a change
+after freeze (specification, section Changes after RTL freeze). The layouts m10 and m11 equal those of
+commit 7e506c0, with the placement kept in ``flow/plans`` (runs/overflow_flag.rst). Commit f900da7,
+which follows 3183100, changed only documents and records.
+
+Figures
+~~~~~~~
+
+The rows of m10 and m11 in ``runs/signoff.csv`` were written by runs limited to the checks that give the
+recorded figures (``--only ... --record``), not by whole runs. The release runs s20 and s21 then compared
+all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - m10 (the flag on r18)
+     - m11 (the flag on e3)
+     - source
+   * - setup, every mode and corner; hold
+     - +0.304 ns; +0.052 ns
+     - +0.202 ns; +0.052 ns
+     - s20, s21
+   * - transition, every corner
+     - 0 pins past 0.5 ns
+     - electrical PASS, 19 of 19 items
+     - s20, s21
+   * - clock pins at tt; clock skew
+     - 116.8 ps (limit 150 ps); 0.276 ns
+     - 116.8 ps; 0.274 ns
+     - s20, s21
+   * - clock insertion and skew at ss, project check
+     - 3.429 ns, 0.457 ns
+     - the same
+     - ``make flag-checks``
+   * - lane and uplink registers from the mean, ss
+     - 0.078, 0.084 ns
+     - the same
+     - ``make flag-checks``
+   * - patch setup at ss; hold at ff
+     - +0.417 ns; +0.230 ns
+     - +0.412 ns; +0.231 ns
+     - ``make patch-timing``
+   * - port budgets (lane at 4.5 ns, uplink in and out at 5.8 ns)
+     - not run
+     - every group meets its target: lane +1.274 ns, uplink in +0.213 ns, uplink out +0.004 ns
+     - ``make flag-checks``
+   * - power at the workload; static IR drop
+     - 66.42 mW; 0.24%
+     - 66.42 mW; ir PASS, figure not recorded
+     - s20, s21
+   * - DRC, LVS, antennas
+     - 0 markers, 11 of 11, PASS
+     - 0 markers, 11 of 11, PASS
+     - s20, s21
+   * - frozen check against the start layout
+     - PASS against r18, 6 of 6 items, 213 nets rerouted, the 14 joined flops excepted
+     - PASS against e3, 6 of 6 items, 212 nets rerouted, the same 14 flops excepted
+     - s20, s21
+   * - spare cells used
+     - 105 in 22 groups
+     - the same 105 on e3
+     - ``doc/spares_flag.csv``, ``doc/spares_eco_flag.csv``
+   * - equivalence with the patched RTL; scan; reset
+     - EQUIVALENT; 18,044 bits through 8 chains; 40 registers at their reset values
+     - the same
+     - ``make flag-checks``
+   * - coverage of lines and branches; mutants caught, all and control
+     - 99.1%, 98.9%; 93.3%, 90%
+     - coverage and mutants PASS on the same RTL, figures not recorded
+     - s20, s21
+   * - bench runs on the synthesised and the final netlist (gatesim)
+     - 24 of 24 items
+     - 24 of 24 items
+     - s20, s21
+   * - recorded figures within tolerance
+     - 16 of 16
+     - 17 of 17
+     - s20, s21
+
+The bench, coverage and mutant checks on this RTL also passed in CI's ``bench-signoff`` step on commit
+1e28a50, and the RTL has not changed since. The gatesim check runs the twelve entries of
+``design.json`` (``overflow`` and ``overflow_meet`` among them) on the patched RTL's synthesised netlist
+and on the revision's final routed netlist, each from three random starts and from all ones, with no
+cell delays. Its 24 items are the twelve entries on each of the two netlists.
+
+Release runs
+~~~~~~~~~~~~
+
+s20 and s21 are ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 3183100 beside the
+project's checkout, with an empty HOME. The run rebuilt release 1.1's layouts byte for byte, made the
+flag on both and passed the project's clock, equivalence, scan, reset and patch-timing checks on both
+and the port budgets on m11. It then ended in SIGNOFF PASS on each new revision and wrote the hand-off
+views of both. Lines of the two verdicts (runs/overflow_flag.rst has them in full)::
+
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  mutants      2 of 2 items passed, 304 s
+    PASS  gatesim      24 of 24 items passed, 405 s
+    PASS  frozen       6 of 6 items passed, 476 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS concentrator_flag: 32 passed; not applicable: levels, faults
+
+    PASS  gatesim      24 of 24 items passed, 447 s
+    PASS  frozen       6 of 6 items passed, 532 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS concentrator_eco_flag: 32 passed; not applicable: levels, faults
+
+The whole command took 111 minutes. CI ran ``.ci/run`` on a clean clone of the same commit with an empty
+HOME beside it and passed all 37 steps in 35 min 11 s, the overflow flag taking its kept placement. On
+commit 9faaa03 alone it took 25 min 40 s.
+
+State at the release
+~~~~~~~~~~~~~~~~~~~~
+
+At commit 3183100 the following is closed:
+
+* the specification, the interface (with ``STATUS`` bit 3 and its timing), integration notes with both
+  revisions' pins and budgets, and the review table in ``doc/``, with the reference model and bench cases
+  in ``model/`` and ``tests/cases/``;
+* the RTL at six lanes with the overflow flag kept in the command decoder, and the self-checking
+  testbench: twelve runs in the sign-off list, among them ``overflow`` and ``overflow_meet``, the counter
+  saturation run in the four-state simulator, ten damaged cases, a copy of the RTL in which a trigger load
+  wins and thirteen hand-made mutants of the flag, eleven of which must fail in the bench and one fire its
+  assertion (tb/README.rst);
+* the flow from synthesis to GDS with scan, clock trees and routing, decap fill and spare-cell groups,
+  whose reach is measured on the placed layout and on every final one (274.1 um on r18 and e3);
+* the ECO revision as scripted stages on the routed base, and the metal-only change stage;
+* the clock skew and congestion of r18 read against r14 (runs/clock_congestion.rst);
+* the hand-off views and the whole sign-off of release 1.1's two revisions, and those of m10 and m11.
+
+Open at the release, and not on the pending list:
+
+* release 1.2's rows in ``runs/signoff.csv`` come from the limited runs above, not from whole runs;
+* the flag's netlist is simulated only by the sign-off command's gatesim check, its spare flops are not on
+  a scan chain, and two of them take logic on their scan multiplexer's pins (tb/README.rst);
+* spare groups g61 and g66 stand in the gaps between a lane's two macros, which the specification
+  forbids, and the floorplan check does not look for it (runs/clock_congestion.rst);
+* the sign-off command's port entries for the ECO's budgets do not bind, and the project's report stands
+  in;
+* two drawn mutants survive in all and two in control logic (93.3% and 90% caught), and one hand-made
+  mutant of the flag survives (the count held at 255, which no event reaches), as tb/README.rst argues;
+* ``trigger_meet`` fails a design in which the load wins at the earliest crossing, but not one in which
+  the load wins and the crossing takes its latest edge (tb/README.rst, section Limits);
+* sign-off's rtl check rests 609 of 54,118 compare points (the common-mode multipliers) on random cycles;
+* the hand-off SDCs count every port delay from one register per clock, the one picked at the slow
+  corner.
+
+No item is pending on the sign-off list.
+
+Targets
+~~~~~~~
+
+``make signoff`` is release 1.2's run. It builds release 1.1's two layouts from a clean checkout and
+compares them byte for byte with their checksums, makes the overflow flag on both, runs the project's
+checks and the whole sign-off on each new revision, one at a time, and writes their hand-off views. It
+stops at the first revision that fails. ``SIGNOFF_FLAGS=--release`` applies the release bars, and
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
+
+``make flag`` makes the overflow flag on copies of both layouts of release 1.1. ``FLAG_REPAIRS=1`` adds
+the measured repair pass, which is off since it costs setup slack. ``make flag-checks`` runs the
+project's checks on the two new revisions (clock targets, equivalence, scan, reset, spare lists and the
+patch's timing), and ``make flag-signoff`` their whole sign-off. The patch's placement takes minutes to
+search. ``make flag-plans`` keeps the one found in ``flow/plans``, and ``make flag`` takes it again while
+the problem's checksum matches (``FLAG_PATCH_SEEDS`` names the seeds searched when none is kept).
+
+At commit 3183100 ``make check`` runs the model's unit tests, the bench with coverage and mutants through
+the sign-off command, the saturation, damaged-case and load-wins runs, the flow to GDS, the decap report,
+the floorplan and spare, supply feed, stage, clock and port-budget checks, the early sign-off, the
+equivalence, scan and reset checks on the routed netlist, the ECO revision through detailed routing and
+finishing with its equivalence, touched-cell, clock-tree and port-budget checks, the metal-only trial with
+the sign-off command's frozen check, the hand-off check of both revisions and their spare lists, the
+checksums of release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of
+each. It ends with a count of passed and failed steps.
