@@ -87,6 +87,10 @@ set spare_reach 300.0
 set spare_legalization_margin 20.0
 set spare_keepout_gap 150.0
 set spare_keepout_margin 20.0
+# With 0 a site inside a macro is left to the legalizer, as on the layouts of release 1.1, where it put
+# two groups into lane gaps. With 1 the site moves to the nearest place outside macros, halos and lane
+# gaps that still reaches the register the group was added for.
+set spare_move_macro_sites 0
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_mix {
     sky130_fd_sc_hd__inv_2 1

@@ -10,8 +10,14 @@ parser.add_argument("--strips", type=float, nargs=2, required=True,
                     help="west and east ends of the macro rows, in um: the strips beyond get a group each")
 parser.add_argument("--keepout", type=float, nargs=4, action="append", default=[],
                     help="x0 y0 x1 y1 of an area that holds no group, in um: a site there moves to its nearer end in y")
+parser.add_argument("--blocked", type=float, nargs=4, action="append", default=[],
+                    help="x0 y0 x1 y1 of a macro with its halo, in um: a site there moves to the nearest place "
+                         "outside every macro, halo and keepout")
+parser.add_argument("--core", type=float, nargs=4, help="x0 y0 x1 y1 of the core, in um, which holds a moved site")
 parser.add_argument("--sample", type=int, default=3, help="every how many logic cells the medians read")
 args = parser.parse_args()
+if args.blocked and not args.core:
+    parser.error("--blocked needs --core")
 
 logic = []
 registers = []
@@ -34,11 +40,45 @@ def median(values):
     return values[len(values) // 2]
 
 
-def allowed(site):
+def inside(site, areas):
+    x, y = site
+    return any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in areas)
+
+
+# The nearest free place lies on the lines through the site, the register to reach and the area edges,
+# or where such a line meets the edge of the reach around the register.
+def free_place(site, register):
+    areas = args.blocked + args.keepout
+    xs = {site[0]} | {x for area in areas for x in area[0::2]} | set(args.core[0::2])
+    ys = {site[1]} | {y for area in areas for y in area[1::2]} | set(args.core[1::2])
+    if register:
+        xs.add(register[0])
+        ys.add(register[1])
+    candidates = [(x, y) for x in xs for y in ys]
+    if register:
+        for x in xs:
+            span = args.reach - abs(x - register[0])
+            candidates += [(x, register[1] - span), (x, register[1] + span)] if span >= 0 else []
+        for y in ys:
+            span = args.reach - abs(y - register[1])
+            candidates += [(register[0] - span, y), (register[0] + span, y)] if span >= 0 else []
+    x0, y0, x1, y1 = args.core
+    candidates = [point for point in candidates if x0 <= point[0] <= x1 and y0 <= point[1] <= y1
+                  and not inside(point, areas)
+                  and (not register or distance(point, register) <= args.reach + 1e-6)]
+    if not candidates:
+        sys.exit(f"spare sites: no free place near {site[0]:.1f} {site[1]:.1f} within the reach")
+    return min(candidates, key=lambda point: (distance(point, site), point))
+
+
+def allowed(site, register=None):
     x, y = site
     for x0, y0, x1, y1 in args.keepout:
         if x0 < x < x1 and y0 < y < y1:
-            return (x, y0 if y - y0 < y1 - y else y1)
+            site = (x, y0 if y - y0 < y1 - y else y1)
+            break
+    if inside(site, args.blocked):
+        return free_place(site, register)
     return site
 
 
@@ -73,7 +113,7 @@ while True:
     if distance(far, sites[nearest(far, sites)]) <= args.reach:
         break
     around = [point for point in registers if distance(point, far) <= args.reach / 2]
-    sites.append(allowed((median([x for x, _ in around]), median([y for _, y in around]))))
+    sites.append(allowed((median([x for x, _ in around]), median([y for _, y in around])), far))
     added += 1
     if added > 4 * args.groups:
         sys.exit("spare sites: the reach is not met after four times the groups")

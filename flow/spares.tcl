@@ -6,6 +6,7 @@ proc is_spare {inst} {
 
 proc spare_group_sites {} {
     global build_dir spare_logic_groups spare_reach spare_legalization_margin spare_keepout_gap spare_keepout_margin
+    global spare_move_macro_sites macro_halo
     set block [ord::get_db_block]
     set cells_file $build_dir/reports/spare_cells.txt
     set sites_file $build_dir/reports/spare_sites.txt
@@ -41,8 +42,21 @@ proc spare_group_sites {} {
                 [expr {max($left_y1, $right_y1) + $spare_keepout_margin}]
         }
     }
+
+    # A site inside a macro or its halo is otherwise left to the legalizer, which can take the group into a
+    # lane gap.
+    set blocked {}
+    if {$spare_move_macro_sites} {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            lappend blocked --blocked [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
+        }
+        set core [$block getCoreArea]
+        lappend blocked --core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]
+    }
     exec python3 flow/spare_sites.py $cells_file $sites_file --groups $spare_logic_groups \
-        --reach [expr {$spare_reach - $spare_legalization_margin}] --strips $west $east {*}$keepouts \
+        --reach [expr {$spare_reach - $spare_legalization_margin}] --strips $west $east {*}$keepouts {*}$blocked \
         >@ stdout 2>@ stderr
     set sites {}
     set channel [open $sites_file]
