@@ -40,8 +40,9 @@ stage-check: $(FLOW_BUILD)/$(STAGE_CHECK).odb
 	CHECK_STAGE=$(STAGE_CHECK) $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log flow/check_stage.tcl > /dev/null 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL' $(FLOW_BUILD)/logs/check_$(STAGE_CHECK).log; exit $$status
 
-# The floorplan check must refuse a copy of the placed layout with one macro turned, and one without
-# the spare group that alone covers some register.
+# The floorplan check must refuse a copy of the placed layout with one macro turned, one without the
+# spare group that alone covers some register, and one with a spare group moved into a lane gap while no
+# group is listed as an exception.
 check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	GOOD_DEF=$(FLOW_BUILD)/8_place.def BAD_DEF=$(FLOW_BUILD)/tests/rotated_macro.def \
@@ -55,6 +56,14 @@ check-floorplan-fails: $(FLOW_BUILD)/8_place.odb
 	if CHECK_DEF=$(FLOW_BUILD)/tests/spare_group_removed.def $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/check_spare_group.log \
 	  flow/check_floorplan.tcl > /dev/null 2>&1; then echo "floorplan check passed a layout without a spare group"; exit 1; fi
 	grep 'from the nearest spare group' $(FLOW_BUILD)/logs/check_spare_group.log
+	GOOD_DEF=$(FLOW_BUILD)/8_place.def BAD_DEF=$(FLOW_BUILD)/tests/spare_group_in_gap.def \
+	  $(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/move_spare_group.log tests/floorplan/move_spare_group.tcl > /dev/null 2>&1
+	@grep '^moved spare group' $(FLOW_BUILD)/logs/move_spare_group.log
+	if SPARE_GAP_EXCEPTIONS= CHECK_DEF=$(FLOW_BUILD)/tests/spare_group_in_gap.def $(LAYOUT_RUN) \
+	  -log $(FLOW_BUILD)/logs/check_gap_group.log flow/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "floorplan check passed a spare group in a lane gap"; exit 1; fi
+	group=$$(sed -n 's/^moved spare group \(g[0-9]*\) .*/\1/p' $(FLOW_BUILD)/logs/move_spare_group.log); \
+	  grep "spare group $$group stands in" $(FLOW_BUILD)/logs/check_gap_group.log
 
 # supply feeds at both ends of every met5 strap, where the top level joins the grid
 FEEDS := signoff/concentrator.feeds.toml

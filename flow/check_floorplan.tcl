@@ -285,6 +285,54 @@ if {$worst_reach > $spare_reach} {
 }
 puts [format "spare cells: %d groups, farthest register %.1f um from a group (%s)" [llength $centres] $worst_reach $worst_register]
 
+# No group stands in the gap between a lane's two macros, unless listed with its reason. A test clears
+# the list through SPARE_GAP_EXCEPTIONS.
+if {[info exists ::env(SPARE_GAP_EXCEPTIONS)]} {
+    set spare_gap_exceptions $::env(SPARE_GAP_EXCEPTIONS)
+}
+set lane_gaps {}
+foreach left $macros {
+    foreach right $macros {
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        set width [expr {[$right_box xMin] - [$left_box xMax]}]
+        if {[$left_box yMin] != [$right_box yMin] || $width <= 0 || [um $width] > $spare_keepout_gap} continue
+        set gap "the gap east of [$left getName]"
+        if {[regexp {lane\\?\[([0-9]+)\\?\]} [$left getName] -> lane]} {
+            set gap "the lane $lane gap"
+        }
+        lappend lane_gaps [list $gap [$left_box xMax] [expr {min([$left_box yMin], [$right_box yMin])}] \
+            [$right_box xMin] [expr {max([$left_box yMax], [$right_box yMax])}]]
+    }
+}
+set gap_groups {}
+dict for {group insts} $groups {
+    foreach lane_gap $lane_gaps {
+        lassign $lane_gap gap x0 y0 x1 y1
+        set inside 0
+        foreach inst $insts {
+            set box [$inst getBBox]
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                incr inside
+            }
+        }
+        if {!$inside} continue
+        lappend gap_groups $group
+        set text "spare group $group stands in $gap ($inside of [llength $insts] cells)"
+        if {[dict exists $spare_gap_exceptions $group]} {
+            puts "listed exception: $text, [dict get $spare_gap_exceptions $group]"
+        } else {
+            fail $text
+        }
+    }
+}
+dict for {group reason} $spare_gap_exceptions {
+    if {$group ni $gap_groups} {
+        puts "listed exception: spare group $group stands in no lane gap"
+    }
+}
+puts "spare cells: lane gaps [llength $lane_gaps], groups in them [llength $gap_groups], listed exceptions [dict size $spare_gap_exceptions]"
+
 # scan chains
 
 # Repair puts buffers, inverter pairs and delay cells on scan paths; the shift simulation checks the

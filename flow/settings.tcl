@@ -142,6 +142,11 @@ set fill_masters {
 
 # floorplan check
 set utilization_window {0.53 0.60}
+# spare groups passed in a lane gap, with the reason
+set spare_gap_exceptions {
+    g61 "frozen placement of releases 1.1 and 1.2, legalized there from a site inside the lane's 512x32"
+    g66 "frozen placement of releases 1.1 and 1.2, legalized there from a site inside the lane's 256x32"
+}
 
 # clock check
 set max_insertion_delay 4.5
