@@ -651,8 +651,12 @@ logic gets one at its cells' median, and more are added until every register lie
 group. The 20 um left over covers legalisation. No group stands in the 80 um gap between a lane's two
 macros, where the macros' pins crowd the routing. In a trial layout with groups there, one net in such
 a gap took a 2 mm detour and broke the transition limit at sign-off. A site there moves to the channel at the nearer end of the gap, and the groups at both ends
-cover the gap's registers. The floorplan check measures the rule on the placed layout, with each group's
-full mix and ties, and refuses a layout with one group removed.
+cover the gap's registers. A site inside a macro or its halo is left to the legalizer, which put groups
+g61 and g66 of releases 1.1 and 1.2 into the gaps of lanes 0 and 3. With ``spare_move_macro_sites`` set,
+such a site moves instead to the nearest place outside macros, halos and lane gaps that still reaches the
+register the group was added for. The floorplan check measures the rule on the placed layout, with each
+group's full mix and ties, refuses a layout with one group removed, and refuses a group with a cell in a
+lane gap unless ``spare_gap_exceptions`` lists it with its reason, as it lists g61 and g66.
 
 On layout r18 there are 71 groups (994 spare cells, 1% of the placed cells), and the farthest register
 lies 271.6 um from its group on the placed layout and 274.1 um on the final one (the spare list measures
