@@ -16,12 +16,12 @@ FLAG_PATCH_SEEDS ?= 143
 FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/patch_place.py flow/repeater_plan.py flow/spares.tcl $(wildcard flow/plans/*.txt) flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
   $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
-.PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
+.PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 release-1.2-rtl $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
 
 flag: $(foreach r,$(FLAG_REVISIONS),build/$(r)/flag.done)
 
-# The patched RTL's synthesis is what the equivalence checks compare with; the layouts keep the netlist
-# of release 1.1 and take the change in spare cells.
+# The synthesis of release 1.2's RTL, which flow.mk takes from the history, is what the equivalence checks
+# compare with; the layouts keep the netlist of release 1.1 and take the change in spare cells.
 ifneq ($(FLOW_BUILD)/synth.v,$(FLAG_SYNTH))
 $(FLAG_SYNTH): FORCE
 	$(MAKE) --no-print-directory FLOW_BUILD=$(patsubst %/,%,$(dir $(FLAG_SYNTH))) synth
@@ -71,10 +71,10 @@ flag-checks-$(1): build/$(1)/flag.done
 
 # the sign-off command's check that only the joined flops differ from release 1.1 in the base layers,
 # the clock tree, the ports, the pin order and the outline
-flag-frozen-$(1): build/$(1)/flag.done
+flag-frozen-$(1): build/$(1)/flag.done $(RELEASE_1_2_RTL)
 	$$(SIGNOFF) run signoff/$(1).toml --only frozen --out build/signoff/$(1)_frozen
 
-flag-signoff-$(1): flag-checks-$(1)
+flag-signoff-$(1): flag-checks-$(1) $(RELEASE_1_2_RTL)
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 endef
 
@@ -105,6 +105,9 @@ patch-timing: $(FLOW_BUILD)/12_final.odb
 # The layouts of release 1.1 must come back byte for byte before the change is made on them.
 check-release-1.1: build/concentrator/12_final.odb build/concentrator_eco/eco_finish.done
 	sha256sum -c runs/release_1.1_layouts.sha256
+
+# the RTL that design_1.2.json lists, for a sign-off run made without make
+release-1.2-rtl: $(RELEASE_1_2_RTL)
 
 # Each revision's placement of the patch takes minutes to find: keep it, with the problem's checksum, for
 # the builds after.

@@ -1,5 +1,6 @@
 include = ["signoff/concentrator.limits.toml", "signoff/concentrator.feeds.toml"]
-design = "design.json"
+# release 1.2's RTL, taken from the history at its commit (make release-1.2-rtl)
+design = "design_1.2.json"
 patience = 4
 
 [files]
