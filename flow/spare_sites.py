@@ -77,7 +77,8 @@ def allowed(site, register=None):
         if x0 < x < x1 and y0 < y < y1:
             site = (x, y0 if y - y0 < y1 - y else y1)
             break
-    if inside(site, args.blocked):
+    # a keepout's edge can lie beyond the reach of the register that asked for the group
+    if args.blocked and (inside(site, args.blocked) or (register and distance(site, register) > args.reach)):
         return free_place(site, register)
     return site
 
