@@ -169,12 +169,17 @@ module command_decoder #(
   // packet parser
   always_ff @(posedge clk) begin
     if (cmd_path_rst) begin
-      state          <= HEADER;
-      pending        <= '0;
-      cfg_request    <= '0;
-      trigger_load   <= 1'b0;
-      response_valid <= 1'b0;
-      count_error    <= 1'b0;
+      pending      <= '0;
+      cfg_request  <= '0;
+      trigger_load <= 1'b0;
+      count_error  <= 1'b0;
+
+      // A response that waits for the event builder stays offered through a command reset alone,
+      // because its read has already been executed and the event builder is not reset.
+      if (rst || state != RESPOND || response_taken) begin
+        state          <= HEADER;
+        response_valid <= 1'b0;
+      end
     end else begin
       cfg_request  <= '0;
       trigger_load <= 1'b0;
