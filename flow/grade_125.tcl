@@ -4,3 +4,10 @@ if {$build_dir ne "build/concentrator_125"} {
     error "the 125 MHz grade builds in build/concentrator_125, not $build_dir"
 }
 set func_sdc constraints/grade_125/func.sdc
+
+# clock tree
+set sram_clock_buffers 1
+
+# spare cells
+set spare_move_macro_sites 1
+set spare_gap_exceptions {}

@@ -118,6 +118,8 @@ set command_chain 7
 set tree_max_skew 0
 set tree_max_sink_slew 0.18
 set padded_masters sky130_fd_sc_hd__conb_1
+# 1: each SRAM clock pin gets a buffer of its own before the tree is built (flow/sram_clocks.tcl)
+set sram_clock_buffers 0
 
 # timing repair
 set setup_margin 0.0
