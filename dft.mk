@@ -46,14 +46,17 @@ scan-broken: $(SCAN_CHAINS) tests/scan/break_chain.tcl tests/scan/scan_tb.sv $(S
 # four-state reset, on the RTL and on the synthesized netlist
 RESET_DIR := $(DFT_BUILD)/reset
 reset_files = $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/reset/reset_tb.sv
+# a speed grade runs the bench at its own core period
+RESET_PERIOD ?=
+RESET_DEFINES = $(if $(RESET_PERIOD),-DCORE_PERIOD=$(RESET_PERIOD))
 
 reset: $(RTL_FILES) $(FLOW_BUILD)/synth.v tests/reset/reset_tb.sv $(SRAM_MODELS)
 	@mkdir -p $(RESET_DIR)
-	$(call simulate,reset_tb,$(call reset_files,$(RTL_FILES)),,$(RESET_DIR)/rtl.log) \
+	$(call simulate,reset_tb,$(call reset_files,$(RTL_FILES)),,$(RESET_DIR)/rtl.log,$(RESET_DEFINES)) \
 	  && grep -q '^RESET PASS' $(RESET_DIR)/rtl.log \
 	  || { grep -i 'reset\|error' $(RESET_DIR)/rtl.log | tail -30; exit 1; }
 	@grep '^RESET PASS' $(RESET_DIR)/rtl.log
-	$(call simulate,reset_tb,$(call reset_files,$(FLOW_BUILD)/synth.v),,$(RESET_DIR)/netlist.log) \
+	$(call simulate,reset_tb,$(call reset_files,$(FLOW_BUILD)/synth.v),,$(RESET_DIR)/netlist.log,$(RESET_DEFINES)) \
 	  && grep -q '^RESET PASS' $(RESET_DIR)/netlist.log \
 	  || { grep -i 'reset\|error' $(RESET_DIR)/netlist.log | tail -30; exit 1; }
 	@grep '^RESET PASS' $(RESET_DIR)/netlist.log
@@ -68,7 +71,7 @@ reset-broken: $(RTL_FILES) tests/reset/reset_tb.sv $(SRAM_MODELS)
 	cp $(RTL_FILES) $(BROKEN_RTL_DIR)/
 	sed -i '/access_drops *<= *16.d0;/d' $(BROKEN_RTL_DIR)/lane.sv
 	if cmp -s $(filter %/lane.sv,$(RTL_FILES)) $(BROKEN_RTL_DIR)/lane.sv; then echo "reset: no reset of access_drops in lane.sv"; exit 1; fi
-	if $(call simulate,reset_tb,$(call reset_files,$(BROKEN_RTL)),,$(RESET_DIR)/broken.log); then \
+	if $(call simulate,reset_tb,$(call reset_files,$(BROKEN_RTL)),,$(RESET_DIR)/broken.log,$(RESET_DEFINES)); then \
 	  echo "reset: the check passed an RTL without the reset of access_drops"; exit 1; fi
 	grep -q 'RESET FAIL' $(RESET_DIR)/broken.log || { tail -20 $(RESET_DIR)/broken.log; exit 1; }
 	@grep '^RESET' $(RESET_DIR)/broken.log | head -5

@@ -2,7 +2,11 @@
 
 module reset_tb;
 
+`ifdef CORE_PERIOD
+  localparam realtime CLK_PERIOD = `CORE_PERIOD;
+`else
   localparam realtime CLK_PERIOD = 8.928;
+`endif
   localparam realtime CMD_CLK_PERIOD = 50.0;
   localparam realtime CMD_CLK_PHASE = 17.3;
   localparam int RESET_CYCLES = 16;
@@ -33,6 +37,7 @@ module reset_tb;
   always #(CLK_PERIOD / 2) clk = ~clk;
 
   initial begin
+    $display("RESET core period %0.3f ns, command period %0.3f ns", CLK_PERIOD, CMD_CLK_PERIOD);
     #(CMD_CLK_PHASE);
     forever #(CMD_CLK_PERIOD / 2) cmd_clk = ~cmd_clk;
   end
