@@ -8,13 +8,14 @@ include handoff.mk
 include bench.mk
 include eco.mk
 include flag.mk
+include grade.mk
 
 CONFIG := signoff/concentrator.toml
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails edge-feeds check-edge-feeds \
-  check-edge-feeds-fails port-budgets eco-budgets signoff signoff-1.1
+  check-edge-feeds-fails port-budgets eco-budgets signoff signoff-1.2 signoff-1.1
 
 # the checks that CI runs on every landing
 check:
@@ -105,14 +106,24 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
 	cat $(FLOW_BUILD)/reports/eco_budgets.txt
 
-# Release 1.2: both revisions of release 1.1 rebuilt from a clean checkout and compared byte for byte with
-# theirs, the OVERFLOW change made in metal on each, the project's checks and the sign-off command on
-# each new revision, one at a time, then the hand-off views of both.
+# Release 1.3: the 125 MHz grade from a clean checkout, its checks, the sign-off command and its hand-off
+# views; then release 1.2's two layouts rebuilt and compared byte for byte with theirs.
 SIGNOFF_FLAGS ?=
 signoff:
+	$(MAKE) --no-print-directory grade-lists
+	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory handoff-$(GRADE)
+	$(MAKE) --no-print-directory check-release-1.2
+
+# Release 1.2's run: both revisions of release 1.1 rebuilt from a clean checkout and compared byte for
+# byte with theirs, the OVERFLOW change made in metal on each, the project's checks and the sign-off
+# command on each new revision, one at a time, then the hand-off views of both.
+signoff-1.2:
 	$(MAKE) --no-print-directory check-release-1.1
 	$(MAKE) --no-print-directory check-edge-feeds
 	$(MAKE) --no-print-directory flag
+	$(MAKE) --no-print-directory check-release-1.2
 	$(MAKE) --no-print-directory flag-signoff
 	$(MAKE) --no-print-directory $(foreach r,$(FLAG_REVISIONS),handoff-$(r))
 

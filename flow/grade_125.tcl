@@ -1,8 +1,5 @@
 # The 125 MHz speed grade: the base revision's outline, pins and settings at a core period of 8.0 ns.
 # Only what differs from flow/settings.tcl stands here.
-if {$build_dir ne "build/concentrator_125"} {
-    error "the 125 MHz grade builds in build/concentrator_125, not $build_dir"
-}
 set func_sdc constraints/grade_125/func.sdc
 
 # clock tree

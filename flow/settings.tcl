@@ -156,8 +156,8 @@ set max_clock_skew 0.6
 set max_port_register_offset 0.25
 set max_clock_gates 1
 
-# A speed grade keeps these settings and changes some in a file of its own, read last, with its own
-# build folder (FLOW_GRADE=125 reads flow/grade_125.tcl).
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    source flow/grade_$::env(FLOW_GRADE).tcl
+# A speed grade builds in a folder of its own, named by its clock (build/concentrator_125), and changes
+# some of these settings in a file of its own, read last (flow/grade_125.tcl).
+if {[regexp {^build/concentrator_([0-9]+)$} $build_dir -> grade]} {
+    source flow/grade_$grade.tcl
 }

@@ -1,0 +1,35 @@
+# Release 1.3: the 125 MHz speed grade, the base revision's outline and pins at a core period of 8.0 ns,
+# built from rtl/ in its own folder, with its own constraints and sign-off configuration.
+GRADE := concentrator_125
+GRADE_BUILD := build/$(GRADE)
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SDC := constraints/grade_125/func.sdc
+GRADE_PERIOD := 8.0
+# lane inputs 45% and uplink 55% of the period
+GRADE_PORT_TARGETS := 3.6 4.4
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD)
+
+.PHONY: grade grade-lists grade-checks grade-signoff grade-paths
+
+grade:
+	$(GRADE_MAKE) gds picture
+
+# the pin and spare lists first, because the sign-off run compares them with the committed ones
+grade-lists: grade
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/handoff/concentrator_pins.csv $(GRADE_BUILD)/handoff/concentrator_spares.csv
+
+# the project's checks, where the sign-off command does not measure
+grade-checks: grade
+	$(GRADE_MAKE) check-floorplan stage-check STAGE_CHECK=12_final check-clocks check-edge-feeds fill-report
+	$(GRADE_MAKE) port-budgets PORT_SDC=$(GRADE_SDC) PORT_TARGETS="$(GRADE_PORT_TARGETS)"
+	$(GRADE_MAKE) DFT_STAGE=12_final DFT_BUILD=build/dft_$(GRADE) RESET_PERIOD=$(GRADE_PERIOD) equiv scan reset
+
+grade-signoff: grade-lists
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# setup endpoints by path class at a stage that is already built
+GRADE_STAGE ?= 12_final
+grade-paths:
+	REPORT_STAGE=$(GRADE_STAGE) FLOW_BUILD=$(GRADE_BUILD) $(LAYOUT_RUN) -log $(GRADE_BUILD)/logs/paths_$(GRADE_STAGE).log \
+	  flow/report_classes.tcl > /dev/null 2>&1 || { tail -20 $(GRADE_BUILD)/logs/paths_$(GRADE_STAGE).log; exit 1; }
+	python3 flow/path_classes.py $(GRADE_BUILD)/reports/$(GRADE_STAGE)_endpoints.txt
