@@ -654,6 +654,10 @@ such a word completes may be executed before the core side enters reset, or be d
 which of the two happens depends on the phase of the clocks and is not defined. A packet whose last word
 was not accepted by then is never executed.
 
+Under ``cmd_rst_n`` alone, a read whose response is ready before the core side enters reset is answered
+on the uplink, even if the response is still waiting behind an event record when the reset arrives. A core
+reset clears every response that has not been sent.
+
 After the port opens, ``cmd_ready`` is high but the port discards words until ``cmd_valid`` has been low
 for 16 consecutive ``cmd_clk`` cycles. A source that was in the middle of a packet when the reset came,
 and did not see the reset, therefore has the rest of that packet discarded instead of taken as new

@@ -781,9 +781,22 @@ Changes after RTL freeze
      - change request "the lane overflow flag": the system's slow control must see that a lane lost
        clusters without parsing the uplink, for instance while the uplink is held. Made in metal on both
        revisions of release 1.1 (section The overflow flag in metal).
+   * - 1.3
+     - a read response that waits for the event builder is kept through a command reset alone and sent
+       (interface specification, section Resets). Before, the command-path reset cleared it.
+     - the testbench run ``+test=reset_cmd`` failed at the 125 MHz grade (8.0 ns) in
+       ``signoff run signoff/concentrator_125.toml --only lock,design,bench``. The ``cmd_rst_n`` pulse at
+       offset 2, falling 17 ns after the edge meant for the last word of the cut ``CONTROL`` write, reached
+       the decoder while the response to the ``CONTROL`` read sent before that write waited behind an event
+       record. That read was never answered, and every later response was matched to the request before
+       it (11 errors). On the release 1.2 RTL the simulator lost a ``CONTROL`` read response in the same
+       way at ``+period_ns=10`` (offset 3), so the fault depends on where the event records fall and not
+       on the grade. With the change, the twelve runs pass at 8.0 ns and at 8.928 ns.
 
-Nothing else changed: record formats, the other registers, ports, budgets and latencies are those of
-release 1.1.
+Neither release changed anything else. Record formats, the other registers, ports, budgets and latencies
+are those of release 1.1. Release 1.3 is a change of ``rtl/`` and reaches only layouts built from
+it, such as the 125 MHz grade. The layouts of releases 1.1 and 1.2 are built from their own RTL in the
+history and are not changed.
 
 The overflow flag in metal
 --------------------------
