@@ -50,10 +50,61 @@ proc read_extracted {stage} {
 }
 
 proc extract_corners {stage} {
-    global build_dir slow_rc_rules fast_rc_rules
-    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $build_dir/${stage}_$corner.spef
+    global build_dir slow_rc_rules fast_rc_rules open_extraction
+    if {$open_extraction} {
+        extract_open $stage
+    } else {
+        foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
+            extract_parasitics -ext_model_file $rules
+            write_spef $build_dir/${stage}_$corner.spef
+        }
     }
     read_extracted $stage
+}
+
+# Sign-off extracts each corner in an open tool from the stage's DEF, with the via resistances of the
+# kit's technology LEF, which the platform's LEF leaves at zero. It reads short nets about a quarter
+# lighter and the long nets of the clock tree about a tenth heavier than the router's extraction.
+proc extract_open {stage} {
+    global build_dir tech_lef cell_lef sram_lefs cell_lib_dir slow_rc_rules fast_rc_rules
+    set cuts {}
+    set layer ""
+    set channel [open [file dirname $cell_lib_dir]/techlef/sky130_fd_sc_hd__nom.tlef]
+    foreach line [split [read $channel] \n] {
+        regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+        if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        }
+    }
+    close $channel
+
+    file mkdir $build_dir/logs
+    set jobs {}
+    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
+        set spef $build_dir/${stage}_$corner.spef
+        file delete $spef
+        set script $build_dir/logs/${stage}_extract_$corner.tcl
+        set channel [open $script w]
+        foreach lef [list $tech_lef $cell_lef {*}$sram_lefs] {
+            puts $channel [list read_lef $lef]
+        }
+        puts $channel [list read_def $build_dir/$stage.def]
+        dict for {layer ohms} $cuts {
+            puts $channel "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+        }
+        puts $channel "define_process_corner -ext_model_index 0 $corner"
+        puts $channel [list extract_parasitics -ext_model_file $rules]
+        puts $channel [list write_spef $spef]
+        close $channel
+        lappend jobs $corner [open "|openroad -no_splash -no_init -threads 1 -exit $script 2>@1"]
+    }
+    foreach {corner job} $jobs {
+        set log $build_dir/logs/${stage}_extract_$corner.log
+        set channel [open $log w]
+        puts -nonewline $channel [read $job]
+        close $channel
+        if {[catch {close $job}] || ![file exists $build_dir/${stage}_$corner.spef]} {
+            error "extract_open: the $corner corner failed, see $log"
+        }
+    }
 }

@@ -124,6 +124,9 @@ set sram_clock_buffers 0
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.05
+# 1: the stages' last timing, after the layout is saved, reads wires that an open tool extracts from the
+# DEF as sign-off does (flow/corners.tcl), while repair keeps the router's own extraction
+set open_extraction 0
 
 # global route
 set routed_slew_margin 20
