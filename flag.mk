@@ -16,7 +16,7 @@ FLAG_PATCH_SEEDS ?= 143
 FLAG_SOURCES := $(FLAG_EDIT) $(FLAG_REPAIR) flow/patch_geometry.tcl flow/cube_cover.py flow/patch_place.py flow/repeater_plan.py flow/spares.tcl $(wildcard flow/plans/*.txt) flow/eco_metal.tcl flow/parasitics.tcl flow/finish.tcl \
   $(wildcard tools/hooks/finish.tcl) $(ECO_COMMON)
 
-.PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 release-1.2-rtl $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
+.PHONY: flag flag-checks flag-signoff flag-frozen check-release-1.1 check-release-1.2 release-1.2-rtl $(foreach r,$(FLAG_REVISIONS),flag-checks-$(r) flag-signoff-$(r) flag-frozen-$(r))
 
 flag: $(foreach r,$(FLAG_REVISIONS),build/$(r)/flag.done)
 
@@ -105,6 +105,9 @@ patch-timing: $(FLOW_BUILD)/12_final.odb
 # The layouts of release 1.1 must come back byte for byte before the change is made on them.
 check-release-1.1: build/concentrator/12_final.odb build/concentrator_eco/eco_finish.done
 	sha256sum -c runs/release_1.1_layouts.sha256
+
+check-release-1.2: $(foreach r,$(FLAG_REVISIONS),build/$(r)/flag.done)
+	sha256sum -c runs/release_1.2_layouts.sha256
 
 # the RTL that design_1.2.json lists, for a sign-off run made without make
 release-1.2-rtl: $(RELEASE_1_2_RTL)
