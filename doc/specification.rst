@@ -805,8 +805,9 @@ Release 1.2 adds ``OVERFLOW`` to the routed layouts of release 1.1, the base r18
 the uplink move e3, by the metal-only change stage and one change script for both (``make flag``). Both
 layouts are first rebuilt from committed files. Their netlist comes from the RTL of release 1.1, which
 the Makefile takes from the repository's history at commit ad6ea47 (``git show``), so a checkout with that
-history builds them. The RTL in ``rtl/`` is that of release 1.2, and its synthesis is the netlist that
-the equivalence checks compare with.
+history builds them. Release 1.2's own RTL is taken from the history in the same way, at commit 3183100.
+Its synthesis gives the patch its logic and is the netlist that the equivalence checks compare with, and
+the project's checks and the sign-off command (``design_1.2.json``) read it for both new revisions.
 
 The flags are kept in the command decoder, on the core clock, which is never gated:
 

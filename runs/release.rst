@@ -568,6 +568,12 @@ patch's timing), and ``make flag-signoff`` their whole sign-off. The patch's pla
 search. ``make flag-plans`` keeps the one found in ``flow/plans``, and ``make flag`` takes it again while
 the problem's checksum matches (``FLAG_PATCH_SEEDS`` names the seeds searched when none is kept).
 
+The flag's synthesis and every check of m10 and m11, the sign-off command's included, read the RTL of
+commit 3183100 from the history. ``make release-1.2-rtl`` writes those copies for a sign-off run made
+without make. After ``make flag``, ``make check-release-1.2`` compares the final DEFs of m10 and m11 with
+the checksums in ``runs/release_1.2_layouts.sha256``. These are the DEFs that ``make flag`` rebuilt with
+commit 6547014, equal byte for byte to those that the flow had built before it.
+
 At commit 3183100 ``make check`` runs the model's unit tests, the bench with coverage and mutants through
 the sign-off command, the saturation, damaged-case and load-wins runs, the flow to GDS, the decap report,
 the floorplan and spare, supply feed, stage, clock and port-budget checks, the early sign-off, the
