@@ -122,7 +122,8 @@ text = "\n".join(text) + "\n"
 if args.check:
     try:
         with open(args.toml_file) as committed:
-            if committed.read() != text:
+            # the first line names the layout it was written from, which may be another revision's
+            if committed.read().split("\n", 1)[1] != text.split("\n", 1)[1]:
                 fail(f"{args.toml_file} differs from the feeds of {args.def_file}")
     except FileNotFoundError:
         fail(f"{args.toml_file} is missing")
