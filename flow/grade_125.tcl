@@ -5,6 +5,13 @@ set func_sdc constraints/grade_125/func.sdc
 # clock tree
 set sram_clock_buffers 1
 
+# timing repair
+# Hold from the lane inputs at the fast corner came out at +0.02 ns after routing with the base's
+# margin of 0.05 ns, so repair keeps more in hand.
+set hold_margin 0.1
+# the last timing of each stage from sign-off's extraction (runs/correlation_125.rst)
+set open_extraction 1
+
 # spare cells
 set spare_move_macro_sites 1
 set spare_gap_exceptions {}
