@@ -92,7 +92,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,synth.v,floorplan,))
 $(eval $(call layout_stage,2_macros,1_floorplan.odb,macros,))
-$(eval $(call layout_stage,3_pins,2_macros.odb,pins,))
+$(eval $(call layout_stage,3_pins,2_macros.odb,pins,$(wildcard flow/plans/pins_*.txt)))
 $(eval $(call layout_stage,4_grid,3_pins.odb,grid,))
 $(eval $(call layout_stage,5_scan,4_grid.odb,scan_replace,))
 $(eval $(call layout_stage,6_global_place,5_scan.odb,global_place,))

@@ -2,6 +2,10 @@
 # Only what differs from flow/settings.tcl stands here.
 set func_sdc constraints/grade_125/func.sdc
 
+# pins
+# The grade takes the base revision's slot, so its pins are the base's, as placed in release 1.1.
+set pin_places flow/plans/pins_base.txt
+
 # clock tree
 set sram_clock_buffers 1
 

@@ -61,6 +61,8 @@ set pin_layer_vertical met2
 set uplink_span 300.0
 set north_split 0.4
 set clock_pin_spacing 20.0
+# a file of pin places (flow/pin_places.py) to take in place of the pin placer's, or ""
+set pin_places ""
 
 # power grid
 set rail_width 0.48
