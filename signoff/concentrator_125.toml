@@ -59,11 +59,11 @@ reason = "a FIFO word is read only after the synchronised write pointer has pass
 workload = "test=workload"
 
 [[rebuilt]]
-committed = "doc/pins_base.csv"
+committed = "doc/pins_125.csv"
 built = "build/concentrator_125/handoff/concentrator_pins.csv"
 
 [[rebuilt]]
-committed = "doc/pins_base.rst"
+committed = "doc/pins_125.rst"
 built = "build/concentrator_125/handoff/concentrator_pins.rst"
 
 [[rebuilt]]
