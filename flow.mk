@@ -28,7 +28,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/macros/$(m).lef $(FLOW_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
 # A speed grade, built in build/concentrator_NNN, adds its settings and functional constraints.
-FLOW_GRADE := $(filter 125,$(patsubst build/concentrator_%,%,$(FLOW_BUILD)))
+FLOW_GRADE := $(filter 125,$(firstword $(subst _, ,$(patsubst build/concentrator_%,%,$(FLOW_BUILD)))))
 GRADE_FILES := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl constraints/grade_$(FLOW_GRADE)/func.sdc)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(GRADE_FILES)
 

@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 if {$sram_clock_buffers} {
+    trim_sram_clocks
     report_sram_clocks
 }
 report_corners 9_cts_unrepaired

@@ -161,8 +161,9 @@ set max_clock_skew 0.6
 set max_port_register_offset 0.25
 set max_clock_gates 1
 
-# A speed grade builds in a folder of its own, named by its clock (build/concentrator_125), and changes
-# some of these settings in a file of its own, read last (flow/grade_125.tcl).
-if {[regexp {^build/concentrator_([0-9]+)$} $build_dir -> grade]} {
+# A speed grade builds in a folder of its own, named by its clock (build/concentrator_125, or with a
+# suffix for a trial), and changes some of these settings in a file of its own, read last
+# (flow/grade_125.tcl).
+if {[regexp {^build/concentrator_([0-9]+)(_[a-z0-9]+)?$} $build_dir -> grade]} {
     source flow/grade_$grade.tcl
 }

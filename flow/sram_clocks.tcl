@@ -109,18 +109,98 @@ proc report_sram_clocks {} {
     set block [ord::get_db_block]
     foreach entry $::sram_clock_pins {
         lassign $entry inst_name pin root_name
-        set sum 0.0
-        set count 0
+        set target [register_mean [$block findNet $root_name]]
+        set actual [clock_arrival [get_pins "$inst_name/$pin"]]
+        puts [format "sram clocks: %-46s %-4s registers %.3f pin %.3f" $inst_name $pin $target $actual]
+    }
+}
+
+# A pin that comes in more than 0.1 ns off its gate's registers is hung again, through its own buffer, on
+# the trunk net of its branch that brings it nearest. The buffer moves beside that net's driver and takes
+# the strongest size, and each try is one pass over all such pins. A pin keeps its place when no trunk net
+# does better.
+proc trim_sram_clocks {{off_limit 0.1} {master_name sky130_fd_sc_hd__clkbuf_16}} {
+    set block [ord::get_db_block]
+    set master [find_master $master_name]
+    set pins {}
+    foreach entry $::sram_clock_pins {
+        lassign $entry inst_name pin root_name
+        regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin" _ tag
+        set buffer [$block findInst sram_clock_buffer_$tag]
+        set target [register_mean [$block findNet $root_name]]
+        set actual [clock_arrival [get_pins "$inst_name/$pin"]]
+        if {abs($actual - $target) <= $off_limit} continue
+        set input [$buffer findITerm A]
+        set box [$buffer getBBox]
+        set options [list [list [$input getNet] [$box xMin] [$box yMin] [$buffer getMaster]]]
         foreach found [branch_nets [$block findNet $root_name]] {
             lassign $found branch_net driver registers
-            foreach register $registers {
-                if {[[[$register getInst] getMaster] getName] in $::sram_masters} continue
-                set sum [expr {$sum + [clock_arrival [sta_pin $register]]}]
-                incr count
-                break
-            }
+            if {[llength $registers] > 0 || $branch_net eq [$input getNet]} continue
+            lappend options [list $branch_net {*}[iterm_center $driver] $master]
         }
-        set actual [clock_arrival [get_pins "$inst_name/$pin"]]
-        puts [format "sram clocks: %-46s %-4s registers %.3f pin %.3f" $inst_name $pin [expr {$sum / max($count, 1)}] $actual]
+        lappend pins [list $inst_name $pin $buffer $target $options]
     }
+
+    set tries [tcl::mathfunc::max 0 {*}[lmap entry $pins { llength [lindex $entry 4] }]]
+    set results [lrepeat [llength $pins] {}]
+    for {set try 0} {$try < $tries} {incr try} {
+        set moves {}
+        foreach entry $pins {
+            lassign $entry inst_name pin buffer target options
+            lappend moves $buffer [lindex $options [expr {min($try, [llength $options] - 1)}]]
+        }
+        hang_buffers $moves
+        set index 0
+        foreach entry $pins {
+            lassign $entry inst_name pin buffer target options
+            set option [lindex $options [expr {min($try, [llength $options] - 1)}]]
+            set off [expr {abs([clock_arrival [get_pins "$inst_name/$pin"]] - $target)}]
+            lset results $index [concat [lindex $results $index] [list [list $option $off]]]
+            incr index
+        }
+    }
+
+    set index 0
+    set moves {}
+    foreach entry $pins {
+        lassign $entry inst_name pin buffer
+        lappend moves $buffer [lindex [lsort -real -index 1 [lindex $results $index]] 0 0]
+        incr index
+    }
+    hang_buffers $moves
+    puts "sram clocks: [llength $pins] pins hung again"
+}
+
+proc hang_buffer {buffer option} {
+    lassign $option net x y master
+    set input [$buffer findITerm A]
+    $input disconnect
+    $buffer swapMaster $master
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $input connect $net
+}
+
+proc hang_buffers {moves} {
+    foreach {buffer option} $moves {
+        hang_buffer $buffer $option
+    }
+    estimate_parasitics -placement
+}
+
+proc register_mean {root} {
+    set sum 0.0
+    set count 0
+    foreach found [branch_nets $root] {
+        lassign $found branch_net driver registers
+        foreach register $registers {
+            if {[[[$register getInst] getMaster] getName] in $::sram_masters} continue
+            set sum [expr {$sum + [clock_arrival [sta_pin $register]]}]
+            incr count
+            break
+        }
+    }
+    if {$count == 0} {
+        error "sram clocks: no register behind [$root getName]"
+    }
+    return [expr {$sum / $count}]
 }
