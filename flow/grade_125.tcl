@@ -16,6 +16,11 @@ set hold_margin 0.1
 # the last timing of each stage from sign-off's extraction (runs/correlation_125.rst)
 set open_extraction 1
 
+# global route
+# Two SRAM address pins of lane 5 read 0.54 ns of slew at sign-off (limit 0.5) after repair on global
+# routes with a margin of 20%.
+set routed_slew_margin 30
+
 # spare cells
 set spare_move_macro_sites 1
 set spare_gap_exceptions {}
