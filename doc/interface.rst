@@ -711,3 +711,8 @@ Change history
        write to ``CONTROL``, on the change request "the lane overflow flag": the slow control must see that
        a lane lost clusters without parsing the uplink, also while the uplink is held. Nothing else changed.
 
+   * - 1.3
+     - A read response that is ready but not yet taken by the event builder is answered through a command
+       reset alone (section Resets). Before, the command-path reset dropped it, and every later response came
+       one behind. Found by the ``reset_cmd`` testbench run at a core period of 8.0 ns. The 125 MHz grade
+       runs the core clock at 8.0 ns, and every latency counted in cycles is unchanged.

@@ -898,3 +898,58 @@ them take logic on their scan multiplexer's select and data pins, which no test 
 Release 1.2's revisions m10 (from r18) and m11 (from e3) take the placement of seed 143, which leaves no
 connection past a driver's load in the model, 105 spares in 22 groups. ``make signoff`` with the release
 bars from a clean checkout ended in SIGNOFF PASS on both (run record "Overflow flag in metal").
+
+The 125 MHz grade
+-----------------
+
+Release 1.3 adds a speed grade of the base revision at a core clock of 125 MHz (8.0 ns), for front-end
+ADC pairs at 15.625 MS/s. The core clock stays eight times the sample rate, so every figure counted in
+cycles is unchanged, and the grade is a drop-in for the base's slot: the same outline (3301.42 by
+2072.64 um), the base's pins at the base's places, and the base's port budgets as shares of the new
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base revision
+     - 125 MHz grade
+   * - core clock ``clk``
+     - 8.928 ns
+     - 8.0 ns
+   * - lane input budget (45%)
+     - 4.018 ns
+     - 3.6 ns
+   * - uplink budget in and out (55%)
+     - 4.910 ns
+     - 4.4 ns
+   * - RTL
+     - release 1.1 (commit ad6ea47)
+     - ``rtl/``, release 1.3
+   * - hold margin of timing repair
+     - 0.05 ns
+     - 0.1 ns
+   * - slew and capacitance margin of repair on global routes
+     - 20%
+     - 30%
+
+``cmd_clk``, scan shift, the uncertainties, corners and every other limit are the base's. The grade is
+built in its own folder from its own constraints (``constraints/grade_125/func.sdc``) and settings
+(``flow/grade_125.tcl``, read after ``flow/settings.tcl``). It differs from the base's flow in four
+ways:
+
+* Pins are taken from ``flow/plans/pins_base.txt``, the signal pins of release 1.1's base layout, because
+  the pin placer places them by the netlist, which differs.
+* Each SRAM clock pin gets a clock buffer of its own before the tree is built, which the tree builder
+  balances as a register sink with the buffer's delay as insertion delay. After the tree, a pin more
+  than 0.1 ns off the mean arrival of its clock gate's registers is hung again, through its buffer, on
+  the trunk net of its branch that brings it nearest (``flow/sram_clocks.tcl``). The tree builder alone
+  spread these pins over 0.65 ns on the grade's placement (run record "The 125 MHz grade").
+* A spare site inside a macro or its halo moves to the nearest place outside macros, halos and lane
+  gaps within reach of its register, so that no group is legalized into a lane gap.
+* The last timing of each stage reads the extraction that the sign-off command uses (run record "Timing
+  correlation of the 125 MHz grade"); repair still reads the router's own.
+
+Every path met 8.0 ns at placement on the RTL of release 1.2 with the command fix, so no unit was
+retimed for the grade.
