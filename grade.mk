@@ -9,7 +9,7 @@ GRADE_PERIOD := 8.0
 GRADE_PORT_TARGETS := 3.6 4.4
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD)
 
-.PHONY: grade grade-lists grade-checks grade-signoff grade-paths grade-pins grade-pins-fails
+.PHONY: grade grade-lists grade-checks grade-signoff grade-paths grade-pins grade-pins-fails grade-bench grade-reset
 
 grade:
 	$(GRADE_MAKE) gds picture
@@ -40,6 +40,14 @@ grade-checks: grade grade-pins
 	$(GRADE_MAKE) check-floorplan stage-check STAGE_CHECK=12_final check-clocks check-edge-feeds fill-report
 	$(GRADE_MAKE) port-budgets PORT_SDC=$(GRADE_SDC) PORT_TARGETS="$(GRADE_PORT_TARGETS)"
 	$(GRADE_MAKE) DFT_STAGE=12_final DFT_BUILD=build/dft_$(GRADE) RESET_PERIOD=$(GRADE_PERIOD) equiv scan reset
+
+# the locked testbench at 8.0 ns, and the reset check at 8.0 ns on the RTL and the grade's synthesis,
+# which need no layout
+grade-bench:
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/grade_bench
+
+grade-reset:
+	$(GRADE_MAKE) DFT_BUILD=build/dft_$(GRADE) RESET_PERIOD=$(GRADE_PERIOD) reset
 
 grade-signoff: grade-lists
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -40,7 +40,10 @@ steps=(
   "spare-lists"
   "check-release-1.1"
   "flag"
+  "check-release-1.2"
   "flag-frozen"
+  "grade-bench"
+  "grade-reset"
 )
 
 passed=0
