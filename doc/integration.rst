@@ -76,6 +76,13 @@ with the moved serializer is approved, and the ECO revision from then on.
 The position, layer, width, clock and budget of each pin are given in the pin lists *Pins of the base
 revision* and *Pins of the ECO revision*, which are generated from each final layout.
 
+The 125 MHz grade (release 1.3) takes the base revision's slot for a core clock of 8.0 ns. Its outline
+and pins are the base's, pin for pin (``make grade-pins`` compares the two lists), and its budgets are
+the base's shares of the shorter period: lane inputs 45% (3.6 ns), uplink 55% in and out (4.4 ns),
+command ports 40% of ``cmd_clk``. Its pin list, *Pins of the 125 MHz grade*, differs from the base's only
+in those budgets. ``cmd_clk``, resets, scan and supplies are as in the base, and every latency counted in
+core cycles is the same.
+
 Clocks
 ------
 
@@ -181,7 +188,9 @@ Views
 
 ``make handoff`` writes the views of each revision into the ``handoff`` folder of its build folder
 (``build/concentrator/handoff/`` for the base, ``build/concentrator_eco/handoff/`` for the ECO
-revision). It builds the ECO revision's layout first, from the base's, with the ECO's own stages.
+revision). It builds the ECO revision's layout first, from the base's, with the ECO's own stages. The
+release run ``make signoff`` writes the 125 MHz grade's views into ``build/concentrator_125/handoff/``,
+with its hand-off SDCs at 8.0 ns and its budgets of 45% and 55%.
 
 .. list-table::
    :header-rows: 1
