@@ -6,6 +6,8 @@ FLAG_BASE_concentrator_eco_flag := build/concentrator_eco
 FLAG_START_concentrator_flag := build/concentrator/12_final.odb
 FLAG_START_concentrator_eco_flag := build/concentrator_eco/eco_finish.done
 FLAG_ENV_concentrator_eco_flag := METAL_UPLINK_MOVE=1 FINISH_UPLINK_MOVE=1
+# Each revision's build compares both layouts of release 1.1 with their checksums, so it needs both.
+FLAG_STARTS := $(FLAG_START_concentrator_flag) $(FLAG_START_concentrator_eco_flag)
 FLAG_SYNTH := build/concentrator_flag/synth.v
 FLAG_EDIT := flow/overflow_flag.tcl
 FLAG_REPAIR := flow/overflow_repair.tcl
@@ -28,7 +30,7 @@ $(FLAG_SYNTH): FORCE
 endif
 
 define flag_revision
-build/$(1)/flag.stamp: $(FLAG_START_$(1)) $(FLAG_SYNTH) FORCE
+build/$(1)/flag.stamp: $(FLAG_STARTS) $(FLAG_SYNTH) FORCE
 	$$(call content_stamp,$$@,$(FLAG_BASE_$(1))/12_final.odb $(FLAG_SYNTH) $(FLAG_SOURCES))
 
 build/$(1)/flag.done: build/$(1)/flag.stamp

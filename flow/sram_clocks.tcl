@@ -1,9 +1,9 @@
 # SRAM clock pins
 # The tree builder gives the SRAM clock pins a macro tree of their own, balanced against the registers
-# only coarsely, so their arrivals spread by 0.2 to 0.5 ns from one build to the next. Before the tree is
-# built, each pin gets a clock buffer of its own beside it. The builder then balances the buffer's input
-# as a register sink, with the buffer's delay as its insertion delay, and the pins come out with the
-# registers of their gate.
+# only coarsely, so their arrivals spread by 0.2 to 0.65 ns from one build to the next. Before the tree
+# is built, each pin gets a clock buffer of its own beside it, which the builder balances as a register
+# sink with the buffer's delay as its insertion delay. The pins that still come out off their gate's
+# registers are trimmed after the tree.
 
 proc buffer_sram_clocks {{master_name sky130_fd_sc_hd__clkbuf_4}} {
     set block [ord::get_db_block]
