@@ -575,3 +575,113 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.033
      - overflow_flag.rst
+   * - t1
+     - 163a50a, release 1.2 RTL
+     - GDS, trial at 8.0 ns with the base's flow
+     - +0.026 (sign-off +0.157)
+     - 0.00
+     - +0.096 (sign-off +0.019)
+     - not read
+     - 0 (router)
+     - not recorded
+     - grade_125.rst
+   * - t2
+     - aefa4ae
+     - GDS, SRAM clock buffers before the tree
+     - +0.159 (sign-off +0.251)
+     - 0.00
+     - +0.022 (sign-off +0.019)
+     - not read
+     - not read
+     - not recorded
+     - grade_125.rst
+   * - t3
+     - 1fabdfb
+     - GDS, hold margin 0.1 ns, last timing on sign-off's extraction
+     - +0.241
+     - 0.00
+     - +0.082
+     - not read
+     - not read
+     - not recorded
+     - grade_125.rst
+   * - t4
+     - 9b966b9
+     - GDS, the base's pins; whole sign-off s22
+     - +0.392
+     - 0.00
+     - +0.087
+     - not read
+     - 0 (sign-off, s22)
+     - 1.061
+     - grade_125.rst
+   * - s22
+     - 9b966b9
+     - whole sign-off of t4 with --record: two SRAM address pins over the slew limit, all else passed
+     - +0.394
+     - 0.00
+     - +0.032
+     - -
+     - 0
+     - 1.061
+     - grade_125.rst
+   * - t5
+     - 40aae33, SRAM clock buffers off
+     - GDS, the tree builder alone: project skew 0.648 ns, over the limit
+     - +0.396
+     - 0.00
+     - +0.086
+     - not read
+     - not read
+     - not recorded
+     - grade_125.rst
+   * - t6
+     - 40aae33
+     - GDS, SRAM clock buffers and trim: project skew 0.465 ns
+     - +0.243
+     - 0.00
+     - +0.081
+     - not read
+     - not read
+     - not recorded
+     - grade_125.rst
+   * - t7
+     - a3986cc
+     - GDS, slew margin 30% on global routes: project skew 0.456 ns
+     - +0.328 (sign-off +0.329)
+     - 0.00
+     - +0.074 (sign-off +0.032)
+     - 0 (163 tracks over the adjusted capacity)
+     - 0 (router)
+     - 1.057
+     - grade_125.rst
+   * - s23
+     - 51d1085
+     - sign-off of t7 limited to the figure-bearing checks, with --record
+     - +0.329
+     - 0.00
+     - +0.032
+     - -
+     - -
+     - 1.057
+     - grade_125.rst
+   * - s24
+     - 51d1085, clean clone
+     - make signoff with the release bars: SIGNOFF PASS on the grade, then stopped at release 1.2's checksums
+     - +0.329
+     - 0.00
+     - +0.032
+     - 0 (163 tracks over the adjusted capacity)
+     - 0
+     - 1.057
+     - release.rst
+   * - s25
+     - 4adcbb9, clean clone
+     - make signoff with the release bars: SIGNOFF PASS on the grade, hand-off views, release 1.1 and 1.2 checksums OK
+     - +0.329
+     - 0.00
+     - +0.032
+     - 0 (163 tracks over the adjusted capacity)
+     - 0
+     - 1.057
+     - release.rst
