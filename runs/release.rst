@@ -1,12 +1,13 @@
 Releases
 ========
 
-The concentrator has three releases, each a set of routed layouts that the sign-off command passed with
+The concentrator has four releases, each a set of routed layouts that the sign-off command passed with
 the release bars. A release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the
 release commit, which builds the layouts from that checkout and ends in the sign-off command's verdict
 on each revision. Release 1.0 (commit e71f4f8) is the base layout r14 with its ECO revision e2, release
 1.1 (commit ad6ea47) the base r18 with decap fill and spare cells and its ECO revision e3, and release
-1.2 (commit 3183100) adds the overflow flag to both in metal, as m10 and m11.
+1.2 (commit 3183100) adds the overflow flag to both in metal, as m10 and m11. Release 1.3 (commit
+4adcbb9) adds the 125 MHz grade of the base revision.
 
 Release 1.0 (commit e71f4f8)
 ----------------------------
@@ -555,7 +556,8 @@ No item is pending on the sign-off list.
 Targets
 ~~~~~~~
 
-``make signoff`` is release 1.2's run. It builds release 1.1's two layouts from a clean checkout and
+``make signoff-1.2`` is release 1.2's run (``make signoff`` at commit 3183100). It builds release 1.1's
+two layouts from a clean checkout and
 compares them byte for byte with their checksums, makes the overflow flag on both, runs the project's
 checks and the whole sign-off on each new revision, one at a time, and writes their hand-off views. It
 stops at the first revision that fails. ``SIGNOFF_FLAGS=--release`` applies the release bars, and
@@ -582,3 +584,158 @@ finishing with its equivalence, touched-cell, clock-tree and port-budget checks,
 the sign-off command's frozen check, the hand-off check of both revisions and their spare lists, the
 checksums of release 1.1's layouts, the overflow flag on both and the sign-off command's frozen check of
 each. It ends with a count of passed and failed steps.
+
+Release 1.3 (commit 4adcbb9)
+----------------------------
+
+Release 1.3 adds the 125 MHz speed grade of the base revision: the base's outline, pins and port shares
+at a core clock of 8.0 ns, built from ``rtl/`` in ``build/concentrator_125`` with its own constraints,
+settings, sign-off configuration and hand-off views. Its RTL is release 1.2's with one fix of the
+command path (commit e55c770), found by the testbench at the new clock ratio. How the grade was closed
+is in ``runs/grade_125.rst``, and the flow's correlation with sign-off in ``runs/correlation_125.rst``.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 20 20
+
+   * - figure
+     - limit
+     - 125 MHz grade
+     - from
+   * - worst setup, every mode and corner
+     - >= 0
+     - +0.329 ns
+     - sign-off, ss, ``u_event_builder.assembly_word[28]`` to ``crc[12]``
+   * - worst hold, every mode and corner
+     - >= 0
+     - +0.032 ns
+     - sign-off, shift mode at ff, ``scan_in[0]`` to lane 4's ``wordb_addr1[0]``
+   * - worst hold, functional mode
+     - >= 0
+     - +0.073 ns
+     - sign-off, ff, ``lane_low[31]`` to lane 2's ``s1_low[3]``
+   * - clock insertion at ss / ff
+     - <= 4.5 ns
+     - 3.783 / 1.341 ns
+     - project, SRAM pins included
+   * - clock skew at ss / ff
+     - <= 0.6 ns
+     - 0.456 / 0.151 ns
+     - project, SRAM pins included
+   * - port registers from the mean, lane / uplink at ss
+     - <= 0.25 ns
+     - 0.073 / 0.104 ns
+     - project
+   * - clock latency, skew and port skew
+     - -
+     - 3.464, 0.328, 0.139 ns
+     - sign-off
+   * - clock slew at typical
+     - <= 150 ps
+     - 104.7 ps
+     - sign-off
+   * - port budget slack, lane / uplink in / uplink out
+     - at 3.6 / 4.4 / 4.4 ns
+     - +1.338 / +0.406 / +0.700 ns
+     - project
+   * - static IR drop
+     - <= 3%
+     - 0.25% (4.0 mV)
+     - sign-off
+   * - power at the workload
+     - -
+     - 68.68 mW
+     - sign-off, ss
+   * - cells, synthesis / placed
+     - -
+     - 76,820 / 107,389
+     - sign-off
+   * - utilisation
+     - 53% to 60% (project)
+     - 58.1% (project), 59.0% (sign-off)
+     - both
+   * - throughput, cycles between event trailers
+     - <= 257
+     - 255.86
+     - sign-off bench
+   * - coverage of lines and branches; mutants, all and control
+     - 90%; 85% and 70%
+     - 98.7%, 98.6%; 93.3%, 90%
+     - sign-off
+   * - bench runs on the synthesised and final netlists
+     - every run
+     - 24 of 24
+     - sign-off gatesim
+   * - DRC markers, LVS, antennas
+     - clean
+     - 0, 11 of 11, 1 of 1
+     - sign-off
+   * - scan shift
+     - 8 chains
+     - 18,058 bits
+     - project
+   * - equivalence of the routed netlist with ``rtl/``
+     - equivalent
+     - equivalent
+     - project
+   * - spare cells
+     - 300 um reach, none in a lane gap
+     - 980 in 70 groups, farthest register 271.6 um, no group in a lane gap
+     - project
+   * - pins against the base's
+     - equal
+     - 255 rows equal in name, direction, edge, layer, place and width
+     - project
+
+Release runs
+~~~~~~~~~~~~
+
+s24 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 51d1085. It built the grade,
+passed the project's checks (pins, floorplan and spare reach, stage, clocks, supply feeds, fill, port
+budgets, equivalence, scan and reset at 8.0 ns), ended in SIGNOFF PASS and wrote the hand-off views::
+
+    PASS  bench        16 of 16 items passed, 66 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed, 323 s
+    PASS  gatesim      24 of 24 items passed, 498 s
+    PASS  clocks       16 of 16 items passed, 550 s
+    PASS  lvs          11 of 11 items passed, 1500 s
+    PASS  drc          3 of 3 items passed, 2961 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS concentrator_125: 31 passed; not applicable: frozen, levels, faults
+
+Its last step, the checksums of release 1.2's layouts, then stopped: the first of the two flag builds
+compared both layouts of release 1.1 before the second was built. Commit 4adcbb9 makes each flag build
+wait for both. s25 is the same command from a clean clone of 4adcbb9. It built the same final DEF
+as s24, byte for byte, passed the same checks, ended in the same verdict with the same figures, wrote the
+hand-off views and compared the final DEFs of releases 1.1 and 1.2 with their checksums::
+
+    SIGNOFF PASS concentrator_125: 31 passed; not applicable: frozen, levels, faults
+    build/concentrator_flag/12_final.def: OK
+    build/concentrator_eco_flag/12_final.def: OK
+
+The whole command took 70 min 36 s.
+
+CI ran ``.ci/run`` on a clean clone of commit 5d4d9a5 with an empty HOME beside s24 and passed all 40 steps
+in 37 min 15 s, among them ``check-release-1.2`` after the flag builds and the bench and reset check at
+8.0 ns. The grade's layout, its checks and its sign-off run only in the release run.
+
+Release 1.2's whole run, ``make signoff-1.2``, was not run again for this release. Its two layouts were
+rebuilt byte for byte from clean checkouts in CI and in s25, and the sign-off command's lock, design,
+bench, rtl and equiv checks and its frozen check passed on both with the RTL of commit 3183100 taken from
+the history.
+
+Targets
+~~~~~~~
+
+``make signoff`` is release 1.3's run: the grade from a clean checkout (``make grade``), its pin and
+spare lists, the project's checks (``make grade-checks``), the whole sign-off (``make grade-signoff``),
+the hand-off views (``make handoff-concentrator_125``), then release 1.1's and 1.2's layouts rebuilt and
+compared byte for byte with their checksums. ``make grade-paths GRADE_STAGE=8_place`` lists the setup
+endpoints of a built stage by path class, ``make grade-pins-fails`` shows the pin comparison refusing a
+moved pin, and ``make grade-bench`` and ``make grade-reset`` run the bench and the reset check at 8.0 ns
+without a layout. A trial folder ``build/concentrator_125_NAME`` reads the grade's settings too.
