@@ -95,9 +95,11 @@ The test command is
 which runs the model's unit tests, the bench with coverage and mutants through the sign-off command, the
 bench's own runs, the flow to GDS of both revisions of release 1.1 with the project's checks, the
 checksums of release 1.1's layouts, the overflow flag on both with the checksums of release 1.2's
-layouts, and the bench and the reset check at the grade's 8.0 ns, and ends with a count of passed and
-failed steps. CI runs it through `.ci/run`. The grade's layout, its checks and its sign-off do not fit in
-CI's 30 minutes and run only in the release run, `make signoff`, which is release 1.3's. `make
+layouts, and the bench and the reset check at the grade's 8.0 ns, with the bench steps beside the
+layout steps, and ends with a count of passed and failed steps. CI runs it through `.ci/run`. The
+grade's layout, its checks and its sign-off do not fit in CI's 30 minutes and run only in the release
+run, `make signoff`, which is release 1.3's, and the sign-off command's frozen check of release 1.2's
+revisions runs only in `make signoff-1.2`. `make
 signoff-1.2` is release 1.2's, and runs/release.rst lists the other targets of each release. Git history
 back to commit ad6ea47 is needed to build the layouts of releases 1.1 and 1.2.
 
