@@ -722,7 +722,7 @@ The whole command took 70 min 36 s.
 
 CI ran ``.ci/run`` on a clean clone of commit 5d4d9a5 with an empty HOME beside s24 and passed all 40 steps
 in 37 min 15 s, among them ``check-release-1.2`` after the flag builds and the bench and reset check at
-8.0 ns. Alone, on commit 19b1ad6, it had passed 37 steps after 32 minutes. Commit 78c5e34 runs the bench steps
+8.0 ns. Alone, on commit 19b1ad6, it had passed 37 steps after 32 minutes when it was stopped. Commit 78c5e34 runs the bench steps
 beside the layout steps and leaves the frozen check of m10 and m11 to ``make signoff-1.2``; on a clean
 clone of 78c5e34 with an empty HOME, alone, ``.ci/run`` passed all 39 steps in 27 min 2 s. The grade's layout,
 its checks and its sign-off run only in the release run.
