@@ -93,15 +93,16 @@ latency. The block's port budgets count from the mean clock arrival at its port 
 held within 0.25 ns of that mean at the slow and fast corners.
 
 Both clocks must run whenever either reset pin is low, because the reset sequence passes between the
-domains. In the shift mode both clocks run at 25 MHz.
+domains. Either clock may stop while both reset pins are high. In the shift mode both clocks run at
+25 MHz.
 
 Resets and the command port
 ---------------------------
 
 Each reset pin must stay low for at least 16 ``cmd_clk`` cycles (800 ns). After a reset, the command
-source must hold ``cmd_valid`` low for 16 ``cmd_clk`` cycles before its first packet, and must never
-leave a gap that long inside a packet. Lane data is discarded while the core is in reset, and every lane
-is disabled afterwards; the pedestal SRAMs keep their contents.
+source must hold ``cmd_valid`` low for 16 ``cmd_clk`` cycles from the edge at which ``cmd_ready`` rises
+before its first packet, and must never leave a gap that long inside a packet. Lane data is discarded
+while the core is in reset, and every lane is disabled afterwards; the pedestal SRAMs keep their contents.
 
 Budgets and loads
 -----------------

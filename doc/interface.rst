@@ -132,7 +132,8 @@ Event header
    * - 31:28
      - 0xA
    * - 27:21
-     - lane mask: bit ``21 + n`` is set when lane ``n`` was enabled when the event started
+     - lane mask: the enable bits with which the event's strips marked first were taken, bit ``21 + n`` for
+       lane ``n``
    * - 20:16
      - 0
    * - 15:0
@@ -194,14 +195,15 @@ Status word
    * - 28
      - dropped: at least one cluster was dropped because the record FIFO was full
    * - 27
-     - low count: some chip took a common mode of zero
+     - low count: a chip had ``n = 0`` or ``n < MIN_COUNT`` good, non-hit strips (specification, section
+       Common mode)
    * - 26
      - overlong: the lane dropped strips beyond 256 before this event started
    * - 25
      - truncated: the event ended before strip 255, and the cut chip was not merged
    * - 24
-     - missing: the lane's status for this event did not come; the counts are 0, and records of the lane
-       sent before this word stay in the record
+     - missing: the lane's status for this event did not come. The word then holds only the lane, this flag
+       and the event tag, and every other field is 0. Records of the lane sent before it stay in the record.
    * - 23:20
      - event tag
    * - 19:16
@@ -329,9 +331,9 @@ A packet is a header word followed by its data words.
      - 0
      - the header is discarded and counted in ``COMMAND_ERRORS``
 
-A lane register or pedestal request with a lane code of ``LANES`` to 6 is refused. A read with lane code 7
-is refused. A refused write is discarded and counted in ``COMMAND_ERRORS``, and a refused read is answered
-with the error bit set.
+A lane register or pedestal request with a lane code of ``LANES`` to 6 is refused. A lane register or
+pedestal read with lane code 7 is refused. A refused request is counted in ``COMMAND_ERRORS``. A refused
+write is discarded, and a refused read is answered with the error bit set.
 
 Registers
 ---------
@@ -386,12 +388,14 @@ is drained. Otherwise the write is discarded and ``ACCESS_DROPS`` counts it. A p
 is enabled or not drained is refused with the error bit and counted. Register reads are always answered.
 A write with lane code 7 is applied to each lane as if sent to it alone.
 
-``OVERFLOW`` (``STATUS`` bit 3) tells the slow control that a lane lost clusters, without parsing the uplink
-and also while the uplink is held. It is set in the cycle in which the lane drops a cluster because its
-record FIFO is full: each drop that a status word counts in its ``clusters dropped`` field sets it, also
-once that count is held at 255. It stays set until a write to the lane's ``CONTROL`` (any data; a write
-with lane code 7 clears it in every lane) or a core reset. ``cmd_rst_n`` alone keeps it. It reads as the
-other ``STATUS`` bits do, whether the lane is enabled or not and drained or not.
+``OVERFLOW`` (``STATUS`` bit 3) tells the slow control that a lane lost clusters without parsing the uplink.
+It keeps every drop made while the uplink is held, and a ``STATUS`` read made then is answered once the
+uplink takes words again, ahead of any event record not yet begun (section Read response). It is set in the
+cycle in which the lane drops a cluster because its record FIFO is full: each drop that a status word counts
+in its ``clusters dropped`` field sets it, also once that count is held at 255. It stays set until a write
+to the lane's ``CONTROL`` (any data; a write with lane code 7 clears it in every lane) or a core reset.
+``cmd_rst_n`` alone keeps it. It reads as the other ``STATUS`` bits do, whether the lane is enabled or not
+and drained or not.
 
 Edges below are rising edges of ``clk``, counted from the edge at which the command decoder takes the
 packet's last word from the command FIFO (the header of a read, the data word of a write), which is edge 3
@@ -431,7 +435,8 @@ Global registers (address bit 8 set):
      - ``COMMAND_ERRORS``
      - ro
      - 0
-     - discarded headers and refused requests, held at 0xFFFF
+     - discarded headers and requests refused for their lane code, held at 0xFFFF. A request refused by a
+       lane that is enabled or not drained counts only in that lane's ``ACCESS_DROPS``.
    * - 0x102
      - ``EVENTS_DROPPED``
      - ro
@@ -495,8 +500,9 @@ Each lane's 256-word delay SRAM holds one corrected strip a word: ``hc`` in bits
 Events and lanes
 ----------------
 
-Every enabled lane is expected to see a strip marked first at the start of each event, within 128 cycles
-of the other lanes. The outcomes of other cases are these.
+Every enabled lane is expected to see a strip marked first at the start of each event, at most 128 cycles
+after the one that started the event (specification, section Event numbering). The outcomes of other
+cases are these.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +519,9 @@ of the other lanes. The outcomes of other cases are these.
    * - lane enabled during an event
      - the lane joins at its next strip marked first, with the event number that the other lanes use
    * - lane silent
-     - the lane is missing from the event 1,024 cycles after the other lanes closed it, and from later
-       events as soon as the other lanes closed them, until it takes a strip marked first
+     - the lane is missing from the event after the 1,024-cycle timeout (specification, section Record
+       assembly), and from later events as soon as the other lanes closed them, until it takes a strip
+       marked first
    * - record FIFO full
      - the cluster is dropped and counted; the event's status is kept
    * - four events already waiting in a lane
@@ -661,8 +668,9 @@ reset clears every response that has not been sent.
 After the port opens, ``cmd_ready`` is high but the port discards words until ``cmd_valid`` has been low
 for 16 consecutive ``cmd_clk`` cycles. A source that was in the middle of a packet when the reset came,
 and did not see the reset, therefore has the rest of that packet discarded instead of taken as new
-commands. A source must leave ``cmd_valid`` low for 16 cycles after a reset before its first packet, and
-must never leave it low for 16 cycles or more inside a packet.
+commands. A source must leave ``cmd_valid`` low for 16 ``cmd_clk`` cycles from the edge at which
+``cmd_ready`` rises before its first packet, and must never leave it low for 16 cycles or more inside a
+packet.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -709,7 +717,8 @@ Change history
    * - 1.2
      - ``STATUS`` bit 3, ``OVERFLOW``, set by each cluster dropped for a full record FIFO and cleared by a
        write to ``CONTROL``, on the change request "the lane overflow flag": the slow control must see that
-       a lane lost clusters without parsing the uplink, also while the uplink is held. Nothing else changed.
+       a lane lost clusters without parsing the uplink, including clusters lost while the uplink is held.
+       Nothing else changed.
 
    * - 1.3
      - A read response that is ready but not yet taken by the event builder is answered through a command

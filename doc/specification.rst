@@ -221,7 +221,8 @@ interface specification, section Pedestal memory. With ``H`` and ``L`` the raw h
 
 * ``hc = H - PH`` and ``lc = L - PL``, as 15-bit two's complement values.
 * The strip is bad when word A's bad flag is set.
-* The strip is hit when ``hc > HIT_THRESHOLD`` (signed compare against the 14-bit register).
+* The strip is hit when ``hc > HIT_THRESHOLD``, with the register read as unsigned (0 to 16383) against
+  the signed ``hc``.
 
 The hit test uses a threshold in ADC counts, not the strip noise, because the noise is in word B, which is
 read only at the merge.
@@ -338,13 +339,15 @@ Enable and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset every lane is disabled and inactive. Writing the enable bit takes effect at the lane's
-next strip marked first. Clearing it takes effect at the next strip marked first, or after 1,024 cycles
-without a valid strip, whichever comes first, and an event still open then ends as truncated. The lane's
-clocks keep running until it is drained, so its last event always reaches the event builder.
+next strip marked first. Clearing it takes effect at the next strip marked first, which is not taken, or
+once 1,024 cycles have passed without a valid strip, whichever comes first, and an event still open then
+ends as truncated. The 1,024 cycles count from the lane's last valid strip, so a lane that has been idle
+that long goes inactive at once. The lane's clocks keep running until it is drained, so its last event
+always reaches the event builder.
 
 Enabling a lane clears its control state (strip index, chip state, cluster state, event flags). The
-write pointer of the delay SRAM, the record FIFO and the status queue are not cleared, because the lane
-can only be enabled again once drained.
+write pointer of the delay SRAM, the record FIFO and the status queue are not cleared. An event still
+draining when the lane is enabled again is sent whole.
 
 Configuration reaches port 0 of the 512x32 only while the lane's enable bit is clear and the lane is
 drained, so it never meets a strip read and never meets a port 1 read on one address. SRAM accesses and
@@ -358,19 +361,22 @@ Event numbering
 ~~~~~~~~~~~~~~~
 
 Events are numbered by the builder, not by the lanes. A strip marked first that a lane takes in stage 2
-starts a new event when no event started in the last 128 cycles, or when that lane has already joined the
-current event. Otherwise the lane joins the current event. Lanes whose strips marked first arrive in the
-same cycle join the same event. At each new event the builder's 16-bit trigger number advances, and its
-4-bit event tag advances when the event is queued. Each lane copies the tag at its strip marked first,
-together with a flag that tells whether the event was dropped. A lane enabled in the middle of an event
-therefore labels its first event with the number that the other lanes use. The first event after a core
+joins the current event when it is at the lane pins at most 128 cycles after the strip marked first that
+started that event. It starts a new event when it comes 129 or more cycles after, or when its lane has
+already joined the current event. Lanes whose strips marked first arrive in the same cycle join the same
+event. At each new event the builder's 16-bit trigger number advances, and its 4-bit event tag advances
+when the event is queued. Each lane copies the tag at its strip marked first, together with a flag that
+tells whether the event was dropped. A lane enabled in the middle of an event therefore labels its first
+event with the number that the other lanes use. The first event after a core
 reset takes tag 0 and the trigger number held in ``TRIGGER`` (0 after reset).
 
 The builder queues up to four started events, each with its trigger number, tag and lane mask (the enable
-bits when the event started). An event that starts while the queue is full is dropped whole. The trigger
-number still advances, so the gap shows in the next record's header. The tag does not, so the queued
-events always carry consecutive tags. Every lane that takes a strip marked first of a dropped event drops
-the event as well (section Record FIFO and status queue).
+bits with which the event's strips marked first were taken). An event leaves the queue when its CRC word
+is formed, while up to three words of its record still wait for the uplink. An event that starts while
+the queue is full is dropped whole. The trigger number still advances, so the gap shows in the next
+record's header. The tag does not, so the queued events always carry consecutive tags. Every lane that
+takes a strip marked first of a dropped event drops the event as well (section Record FIFO and status
+queue).
 
 Record assembly
 ~~~~~~~~~~~~~~~
@@ -398,8 +404,15 @@ difference of 1 to 7 is ahead, 8 to 15 behind).
      - the stale entry is discarded; the lane is tested again
    * - lane marked absent, with no entry waiting once every other lane closed the event
      - empty status with the missing flag, without waiting for the timeout
-   * - every other lane closed the event, and no lane still open has shown an entry for 1,024 cycles
+   * - no lane still open has shown an entry for 1,024 cycles, whether or not any lane has closed the event
      - empty status with the missing flag for each lane still open, and each is marked absent
+
+At the ports the timeout counts at the lane pins from the latest strip 255 of the event among the lanes
+that closed it, since every lane sends its status a fixed number of cycles after its strip 255. With the
+uplink taking words, a lane still open whose strip 255 comes up to 1,024 cycles later is reported, and one
+whose strip 255 comes 1,032 or more cycles later, with no cluster record in that time, is missing. Between
+these the outcome is not defined, because the other lanes close only once their last records have been
+sent.
 
 A lane marked absent stays so until it takes a strip marked first. A dead lane therefore costs one
 timeout, and the other lanes keep their full rate. An absent lane is not closed at the start of an event,
@@ -779,8 +792,8 @@ Changes after RTL freeze
    * - 1.2
      - lane register ``STATUS`` gains bit 3, ``OVERFLOW`` (interface specification, section Registers)
      - change request "the lane overflow flag": the system's slow control must see that a lane lost
-       clusters without parsing the uplink, for instance while the uplink is held. Made in metal on both
-       revisions of release 1.1 (section The overflow flag in metal).
+       clusters without parsing the uplink, including clusters lost while the uplink is held. Made in metal
+       on both revisions of release 1.1 (section The overflow flag in metal).
    * - 1.3
      - a read response that waits for the event builder is kept through a command reset alone and sent
        (interface specification, section Resets). Before, the command-path reset cleared it.
