@@ -132,8 +132,8 @@ Event header
    * - 31:28
      - 0xA
    * - 27:21
-     - lane mask: the enable bits with which the event's strips marked first were taken, bit ``21 + n`` for
-       lane ``n``
+     - lane mask: the enable bits with which the strips marked first that started the event were taken
+       (section Where requests meet), bit ``21 + n`` for lane ``n``
    * - 20:16
      - 0
    * - 15:0
@@ -549,8 +549,9 @@ Where requests meet
      - cannot occur: the merge reads 64 to 127 words behind the write pointer
    * - a configuration access and strip traffic on port 0
      - cannot occur: the access is refused unless the lane is disabled and drained
-   * - an enable write and a strip marked first in the same cycle
-     - the strip sees the value from before the write
+   * - an ``ENABLE`` write and a strip marked first
+     - a strip marked first at the lane pins at edge 2 of the write (section Registers) sees the value from
+       before the write, and one at edge 3 the new value, for setting and for clearing alike
    * - a trigger load and an event start in the same cycle
      - the started event takes the old number; the loaded number goes to the event after it
    * - records of several lanes ready in one cycle
@@ -620,9 +621,12 @@ lanes, the event builder and every register. SRAM contents survive every reset.
    * - ``cmd_ready``
      - low, then resynchronisation
      - low, then resynchronisation
-   * - command FIFO, decoder packet state, SRAM access in progress
+   * - command FIFO, decoder packet state
      - cleared
      - cleared
+   * - request already sent to the lanes
+     - cleared
+     - completes (section Sequence)
    * - registers and counters
      - reset values
      - kept
@@ -661,9 +665,12 @@ such a word completes may be executed before the core side enters reset, or be d
 which of the two happens depends on the phase of the clocks and is not defined. A packet whose last word
 was not accepted by then is never executed.
 
-Under ``cmd_rst_n`` alone, a read whose response is ready before the core side enters reset is answered
-on the uplink, even if the response is still waiting behind an event record when the reset arrives. A core
-reset clears every response that has not been sent.
+Under ``cmd_rst_n`` alone, a request that the decoder has sent to the lanes before the core side enters
+reset completes as it would without the reset, so a write is written (or refused and counted) and a read
+is answered. A read whose response is ready by then is answered as well. Such a response waits for the
+uplink like any other, also behind an event record. Every other packet not yet executed is discarded with
+the FIFO, so each read is either executed and answered, or discarded with no effect. A core reset clears
+an access in progress and every response that has not been sent.
 
 After the port opens, ``cmd_ready`` is high but the port discards words until ``cmd_valid`` has been low
 for 16 consecutive ``cmd_clk`` cycles. A source that was in the middle of a packet when the reset came,
@@ -725,3 +732,11 @@ Change history
        reset alone (section Resets). Before, the command-path reset dropped it, and every later response came
        one behind. Found by the ``reset_cmd`` testbench run at a core period of 8.0 ns. The 125 MHz grade
        runs the core clock at 8.0 ns, and every latency counted in cycles is unchanged.
+
+   * - 1.4
+     - A strip marked first sees a clearing ``ENABLE`` write from the same edge as a setting one, and the
+       lane mask holds the enable bits with which the strips marked first that started the event were taken
+       (section Where requests meet). Records and statuses of an event already sent are discarded in every
+       state, so a lane that stopped drains with no other event built. The timeout marks no lane absent
+       that has taken a strip marked first of a later event. A request sent to the lanes completes through
+       a command reset alone (section Sequence). In each case the design broke a rule of this document.

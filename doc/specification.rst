@@ -211,9 +211,10 @@ Strip input and pedestal subtraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A strip is taken in stage 2 when it is valid and the lane is active, or when it is valid, marked first and
-the lane's enable bit is set (which activates the lane). Other strips are discarded. A strip marked first
-sets the strip index to 0. Every other taken strip increments it. A strip whose index would be 256 or more
-is dropped, and the event of the lane's next strip marked first carries the overlong flag.
+the enable bit sampled with it in stage 1 is set, which activates the lane (interface specification,
+section Where requests meet). Other strips are discarded. A strip marked first sets the strip index to 0.
+Every other taken strip increments it. A strip whose index would be 256 or more is dropped, and the event
+of the lane's next strip marked first carries the overlong flag.
 
 Word A of the strip is read from port 0 of the 512x32 at address ``2s``. Its fields are given in the
 interface specification, section Pedestal memory. With ``H`` and ``L`` the raw high- and low-gain samples
@@ -371,9 +372,9 @@ event with the number that the other lanes use. The first event after a core
 reset takes tag 0 and the trigger number held in ``TRIGGER`` (0 after reset).
 
 The builder queues up to four started events, each with its trigger number, tag and lane mask (the enable
-bits with which the event's strips marked first were taken). An event leaves the queue when its CRC word
-is formed, while up to three words of its record still wait for the uplink. An event that starts while
-the queue is full is dropped whole. The trigger number still advances, so the gap shows in the next
+bits with which the strips marked first that started it were taken). An event leaves the queue when its
+CRC word is formed, while up to three words of its record still wait for the uplink. An event that starts
+while the queue is full is dropped whole. The trigger number still advances, so the gap shows in the next
 record's header. The tag does not, so the queued events always carry consecutive tags. Every lane that
 takes a strip marked first of a dropped event drops the event as well (section Record FIFO and status
 queue).
@@ -400,12 +401,11 @@ difference of 1 to 7 is ahead, 8 to 15 behind).
      - the lane's status is sent and popped
    * - record or status at the head with a later tag (lane ahead)
      - empty status with the missing flag; the lane's entries stay for their own event
-   * - record or status at the head with an earlier tag (lane behind)
-     - the stale entry is discarded; the lane is tested again
    * - lane marked absent, with no entry waiting once every other lane closed the event
      - empty status with the missing flag, without waiting for the timeout
    * - no lane still open has shown an entry for 1,024 cycles, whether or not any lane has closed the event
-     - empty status with the missing flag for each lane still open, and each is marked absent
+     - empty status with the missing flag for each lane still open, and each is marked absent unless it
+       has already taken a strip marked first of a later event
 
 At the ports the timeout counts at the lane pins from the latest strip 255 of the event among the lanes
 that closed it, since every lane sends its status a fixed number of cycles after its strip 255. With the
@@ -419,10 +419,15 @@ timeout, and the other lanes keep their full rate. An absent lane is not closed 
 because lanes' strips marked first may differ by a few cycles. Records of a lane that were sent before it
 was closed as missing stay in the event record.
 
+Records and statuses of an event that has been sent, or of an event behind the one being assembled, are
+discarded at once for every lane, whether or not an event is being assembled and whether the lane is open,
+closed or outside the mask. A lane that stopped therefore drains once its last event has ended, with no
+other event built.
+
 A lane outside the mask is closed from the start of the event. Until every lane in the mask is closed,
-its records and statuses with this event's tag or an earlier one are discarded. Such entries come from a
-lane whose enable bit changed between the lanes' strips marked first, so that it joined an event without
-being in its mask. Discarding them keeps its queues from blocking.
+its records and statuses with this event's tag are discarded as well. Such entries come from a lane whose
+enable bit changed between the lanes' strips marked first, so that it joined an event without being in
+its mask. Discarding them keeps its queues from blocking.
 
 CRC
 ~~~
@@ -805,8 +810,19 @@ Changes after RTL freeze
        it (11 errors). On the release 1.2 RTL the simulator lost a ``CONTROL`` read response in the same
        way at ``+period_ns=10`` (offset 3), so the fault depends on where the event records fall and not
        on the grade. With the change, the twelve runs pass at 8.0 ns and at 8.928 ns.
+   * - 1.4
+     - a strip marked first sees a clearing ``ENABLE`` write from the same edge as a setting one, and the
+       lane mask holds the enable bits that the starting strips were taken with (interface specification,
+       section Where requests meet). Stale records and statuses are discarded in every state (section
+       Record assembly). The timeout marks no lane absent that has taken a strip marked first of a later
+       event. A request sent to the lanes completes through a command reset alone (interface
+       specification, section Sequence).
+     - each was a case in which the design broke a rule of the interface specification or of this
+       document: a lane in the mask that had not taken its strip, a stopped lane that never drained while
+       no event was built, a live lane marked absent that lost its data of the next event, and a read
+       executed but never answered.
 
-Neither release changed anything else. Record formats, the other registers, ports, budgets and latencies
+No release changed anything else. Record formats, the other registers, ports, budgets and latencies
 are those of release 1.1. Release 1.3 is a change of ``rtl/`` and reaches only layouts built from
 it, such as the 125 MHz grade. The layouts of releases 1.1 and 1.2 are built from their own RTL in the
 history and are not changed.
