@@ -42,16 +42,18 @@ module event_builder #(
 
   // event numbering
   logic [LANES-1:0] first_seen;
-  logic [LANES-1:0] enable_delay [3];
+  logic [LANES-1:0] enable_delay [4];
   logic [LANES-1:0] joined;
   logic [7:0]       window;
   logic             new_event;
 
-  // The mask takes the enable bits of the cycle in which the lanes decided to take their firsts.
+  // The mask takes the enable bits that the lanes sampled with their strips marked first, four edges
+  // before the event starts.
   always_ff @(posedge clk) begin
     enable_delay[0] <= enable_bits;
     enable_delay[1] <= enable_delay[0];
     enable_delay[2] <= enable_delay[1];
+    enable_delay[3] <= enable_delay[2];
   end
 
   // A lane that joined already starts the next event, and so does any first once the window has closed.
@@ -118,7 +120,7 @@ module event_builder #(
     if (queue_push) begin
       queue_trigger[queue_write] <= trigger_next;
       queue_tag[queue_write]     <= event_tag + 4'd1;
-      queue_mask[queue_write]    <= enable_delay[2];
+      queue_mask[queue_write]    <= enable_delay[3];
     end
   end
 

@@ -41,16 +41,20 @@ module lane_pedestal (
   // stage 1: input flops
   logic        s1_valid;
   logic        s1_first;
+  logic        s1_enable;
   logic [13:0] s1_high;
   logic [13:0] s1_low;
 
   // The valid flop is masked while the lane is off, so that the last value it holds before the
-  // logic branch stops is never a strip that a later enable would take.
+  // logic branch stops is never a strip that a later enable would take. The enable bit is sampled
+  // with the strip, so that the mask, the start and the stop of a strip all read the same value.
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      s1_valid  <= 1'b0;
+      s1_enable <= 1'b0;
     end else begin
-      s1_valid <= pin_valid & (enable_bit | active);
+      s1_valid  <= pin_valid & (enable_bit | active);
+      s1_enable <= enable_bit;
     end
   end
 
@@ -75,8 +79,8 @@ module lane_pedestal (
   logic [7:0] next_index;
 
   assign idle_timeout = !s1_valid & (idle_count == 10'd1023);
-  assign start        = s1_valid & s1_first & enable_bit;
-  assign stop         = active & !enable_bit & ((s1_valid & s1_first) | idle_timeout);
+  assign start        = s1_valid & s1_first & s1_enable;
+  assign stop         = active & !s1_enable & ((s1_valid & s1_first) | idle_timeout);
   assign extend       = s1_valid & !s1_first & active & open;
   assign overrun      = s1_valid & !s1_first & active & !open;
   assign take         = start | extend;
