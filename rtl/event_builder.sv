@@ -274,6 +274,7 @@ module event_builder #(
   logic [LANES-1:0] timed_out;
 
   // Tag differences of 1 to 7 are ahead and 8 to 15 behind, so a stale entry is never kept for a later event.
+  // Outside an event the tag is that of the next event, so entries behind it are discarded in every state.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0] rec_diff;
@@ -316,8 +317,8 @@ module event_builder #(
   assign outside = in_body ? ~current_mask : '0;
 
   assign eligible       = lane_open & rec_this;
-  assign discard_rec    = (lane_open & rec_behind) | (outside & (rec_this | rec_behind));
-  assign discard_status = (lane_open & status_behind) | (outside & (status_this | status_behind));
+  assign discard_rec    = rec_behind | (outside & rec_this);
+  assign discard_status = status_behind | (outside & status_this);
   assign close_status   = lane_open & ~rec_this & ~rec_behind & status_this & status_settled;
   assign close_missing  = close_absent
                         | (lane_open & ~rec_this & ~rec_behind & (status_ahead | (rec_ahead & ~status_valid)));
@@ -550,7 +551,7 @@ module event_builder #(
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      current_tag  <= queue_tag[queue_read];
+      current_tag  <= queue_count != '0 ? queue_tag[queue_read] : event_tag + 4'd1;
       current_mask <= queue_mask[queue_read];
       closed       <= ~queue_mask[queue_read];
       missing      <= '0;
