@@ -337,11 +337,48 @@ module event_builder #(
     end
   end
 
+  // A lane whose last strip marked first joined a later event than the one that timed out is not
+  // absent. A first of a dropped event counts with the tag that the next event will take.
+  logic [3:0]       joined_tag [LANES];
+  logic [LANES-1:0] joined_live;
+  logic [LANES-1:0] joined_later;
+  logic [3:0]       first_tag;
+
+  assign first_tag = (new_event || event_dropped) ? event_tag + 4'd1 : event_tag;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_seen[lane]) begin
+        joined_tag[lane] <= first_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined_live <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_seen[lane]) begin
+          joined_live[lane] <= 1'b1;
+        end else if (queue_pop && joined_tag[lane] == current_tag) begin
+          joined_live[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      joined_later[lane] = joined_live[lane] && joined_tag[lane] != current_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       absent <= '0;
     end else begin
-      absent <= (absent | timed_out) & ~first_seen;
+      absent <= (absent | (timed_out & ~joined_later)) & ~first_seen;
     end
   end
 
