@@ -143,7 +143,7 @@ module command_decoder #(
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_path_rst) begin
+    if (rst) begin
       lane_done <= '0;
     end else begin
       lane_done <= cfg_done;
@@ -166,20 +166,22 @@ module command_decoder #(
   assign settling = trigger_load | count_error;
   assign fifo_pop = fifo_valid && ((state == HEADER && !settling) || state == DATA_LOW || state == DATA_HIGH);
 
+  // An access that the lanes have taken, and a response that waits for the event builder, run on
+  // through a command reset alone, because the lanes and the event builder are not reset and the
+  // access is executed there in any case.
+  logic finishing;
+
+  assign finishing = !rst && (state == ACCESS || state == RESPOND);
+
   // packet parser
   always_ff @(posedge clk) begin
-    if (cmd_path_rst) begin
-      pending      <= '0;
-      cfg_request  <= '0;
-      trigger_load <= 1'b0;
-      count_error  <= 1'b0;
-
-      // A response that waits for the event builder stays offered through a command reset alone,
-      // because its read has already been executed and the event builder is not reset.
-      if (rst || state != RESPOND || response_taken) begin
-        state          <= HEADER;
-        response_valid <= 1'b0;
-      end
+    if (cmd_path_rst && !finishing) begin
+      pending        <= '0;
+      cfg_request    <= '0;
+      trigger_load   <= 1'b0;
+      count_error    <= 1'b0;
+      state          <= HEADER;
+      response_valid <= 1'b0;
     end else begin
       cfg_request  <= '0;
       trigger_load <= 1'b0;
@@ -326,7 +328,7 @@ module command_decoder #(
   // The access bus and the lane code hold while the decoder waits for the lanes that it asked, so each
   // lane reads the value that it latched with the request, and the registered decode and the lane select
   // of the OVERFLOW answer above stand for the access.
-  access_bus_held: assert property (@(posedge clk) disable iff (cmd_path_rst !== 1'b0)
+  access_bus_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                     state == ACCESS |=> state != ACCESS
                                                         || $stable({cfg_write, cfg_sram, cfg_addr, lane_code}));
 
