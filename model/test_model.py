@@ -208,6 +208,18 @@ def test_enable_at_next_first():
     assert events[1].statuses[1] == (1, model.status_word(1, model.FIRST_TAG + 1))
 
 
+def test_enable_writes_meet_firsts():
+    reference = model.Concentrator(2)
+    for lane in range(2):
+        reference.pedestal[lane] = quiet_pedestal()
+    reference.write_register(0, model.CONTROL, 1)
+    cycles = stream(2, 1000, {0: [(0, 256), (400, 256), (700, 256)], 1: [(400, 256), (700, 256)]})
+    due = 400 - model.COMMAND_LATENCY
+    events = reference.run(cycles, actions=[(due, 0, model.CONTROL, 0), (due, 1, model.CONTROL, 1)])
+    assert [event.mask for event in events] == [0x1, 0x1, 0x2]
+    assert [sorted(event.lanes) for event in events] == [[0], [0], [1]]
+
+
 def test_idle_write_refused_while_enabled():
     reference = model.Concentrator(1)
     reference.write_register(0, model.CONTROL, 1)
