@@ -61,8 +61,9 @@ set pin_layer_vertical met2
 set uplink_span 300.0
 set north_split 0.4
 set clock_pin_spacing 20.0
-# a file of pin places (flow/pin_places.py) to take in place of the pin placer's, or ""
-set pin_places ""
+# The pins are those of release 1.1's base layout, which the top level holds, as listed by
+# flow/pin_places.py, in place of the pin placer's.
+set pin_places flow/plans/pins_base.txt
 
 # power grid
 set rail_width 0.48
@@ -89,10 +90,9 @@ set spare_reach 300.0
 set spare_legalization_margin 20.0
 set spare_keepout_gap 150.0
 set spare_keepout_margin 20.0
-# With 0 a site inside a macro is left to the legalizer, as on the layouts of release 1.1, where it put
-# two groups into lane gaps. With 1 the site moves to the nearest place outside macros, halos and lane
-# gaps that still reaches the register the group was added for.
-set spare_move_macro_sites 0
+# A site inside a macro moves to the nearest place outside macros, halos and lane gaps that still reaches
+# the register the group was added for, since the legalizer put two groups into lane gaps (0 leaves it there).
+set spare_move_macro_sites 1
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_mix {
     sky130_fd_sc_hd__inv_2 1
@@ -120,18 +120,23 @@ set command_chain 7
 set tree_max_skew 0
 set tree_max_sink_slew 0.18
 set padded_masters sky130_fd_sc_hd__conb_1
-# 1: each SRAM clock pin gets a buffer of its own before the tree is built (flow/sram_clocks.tcl)
-set sram_clock_buffers 0
+# Each SRAM clock pin gets a buffer of its own before the tree is built, and a trim after it
+# (flow/sram_clocks.tcl), since the builder alone left 0.648 ns of skew on the 125 MHz grade.
+set sram_clock_buffers 1
 
 # timing repair
 set setup_margin 0.0
-set hold_margin 0.05
-# 1: the stages' last timing, after the layout is saved, reads wires that an open tool extracts from the
-# DEF as sign-off does (flow/corners.tcl), while repair keeps the router's own extraction
-set open_extraction 0
+# Hold from the lane inputs at the fast corner came out at +0.02 ns after routing with a margin of
+# 0.05 ns, so repair keeps more in hand.
+set hold_margin 0.1
+# The stages' last timing, after the layout is saved, reads wires that an open tool extracts from the
+# DEF as sign-off does (flow/corners.tcl), while repair keeps the router's own extraction.
+set open_extraction 1
 
 # global route
-set routed_slew_margin 20
+# Two SRAM address pins read 0.54 ns of slew at sign-off (limit 0.5) after repair on global routes with
+# a margin of 20%.
+set routed_slew_margin 30
 # The gap between the lane pairs binds. With larger reserves the router led nets around it by
 # millimetres, and repair then buffered wires that detailed routing never laid.
 set layer_adjustments {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
@@ -150,10 +155,7 @@ set fill_masters {
 # floorplan check
 set utilization_window {0.53 0.60}
 # spare groups passed in a lane gap, with the reason
-set spare_gap_exceptions {
-    g61 "frozen placement of releases 1.1 and 1.2, legalized there from a site inside the lane's 512x32"
-    g66 "frozen placement of releases 1.1 and 1.2, legalized there from a site inside the lane's 256x32"
-}
+set spare_gap_exceptions {}
 
 # clock check
 set max_insertion_delay 4.5
