@@ -7,7 +7,6 @@ include dft.mk
 include handoff.mk
 include bench.mk
 include eco.mk
-include flag.mk
 include grade.mk
 
 CONFIG := signoff/concentrator.toml
@@ -15,7 +14,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: check model-test cases bench-signoff early stage-check check-floorplan-fails edge-feeds check-edge-feeds \
-  check-edge-feeds-fails port-budgets eco-budgets signoff signoff-1.2 signoff-1.1
+  check-edge-feeds-fails port-budgets eco-budgets signoff
 
 # the checks that CI runs on every landing
 check:
@@ -106,34 +105,20 @@ eco-budgets: $(FLOW_BUILD)/12_final.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/logs/eco_budgets.log flow/report_eco_budgets.tcl > /dev/null 2>&1
 	cat $(FLOW_BUILD)/reports/eco_budgets.txt
 
-# Release 1.3: the 125 MHz grade from a clean checkout, its checks, the sign-off command and its hand-off
-# views; then release 1.2's two layouts rebuilt and compared byte for byte with theirs.
+# Release 1.4: every revision built from rtl/ in a clean checkout, the base, the ECO revision made from
+# it and the 125 MHz grade, each with the project's checks and then the sign-off command, one at a time,
+# and the hand-off views of all three. The pin and spare lists go first, because the sign-off runs
+# compare them with the committed ones.
 SIGNOFF_FLAGS ?=
+BASE_LISTS := build/concentrator/handoff/concentrator_pins.csv build/concentrator/handoff/concentrator_spares.csv
+
 signoff:
+	$(MAKE) --no-print-directory gds picture $(BASE_LISTS)
+	$(MAKE) --no-print-directory check-edge-feeds check-floorplan stage-check STAGE_CHECK=12_final check-clocks port-budgets
+	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-lists
 	$(MAKE) --no-print-directory grade-checks
 	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory handoff-$(GRADE)
-	$(MAKE) --no-print-directory check-release-1.2
-
-# Release 1.2's run: both revisions of release 1.1 rebuilt from a clean checkout and compared byte for
-# byte with theirs, the OVERFLOW change made in metal on each, the project's checks and the sign-off
-# command on each new revision, one at a time, then the hand-off views of both.
-signoff-1.2:
-	$(MAKE) --no-print-directory check-release-1.1
-	$(MAKE) --no-print-directory check-edge-feeds
-	$(MAKE) --no-print-directory flag
-	$(MAKE) --no-print-directory check-release-1.2
-	$(MAKE) --no-print-directory flag-signoff
-	$(MAKE) --no-print-directory $(foreach r,$(FLAG_REVISIONS),handoff-$(r))
-
-# Release 1.1's run, as it was made from its commit: both revisions from a clean checkout to GDS, the
-# sign-off command and the project's own checks on each, then the hand-off views.
-# The pin and spare lists go first, because the sign-off run compares them with the committed ones.
-signoff-1.1: gds build/concentrator/handoff/concentrator_pins.csv build/concentrator/handoff/concentrator_spares.csv
-	$(MAKE) --no-print-directory check-edge-feeds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan stage-check STAGE_CHECK=12_final check-clocks port-budgets
-	$(MAKE) --no-print-directory equiv scan reset DFT_STAGE=12_final
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff handoff-$(GRADE)

@@ -3,27 +3,8 @@ include tools/tools.mk
 FLOW_BUILD ?= build/concentrator
 export FLOW_BUILD
 
-# The layouts of release 1.1 are built from that release's RTL, and the overflow revisions of release 1.2
-# and their checks from release 1.2's, each taken from the history at the release's commit. Every other
-# build reads rtl/.
-RELEASE_1_1 := ad6ea47
-RELEASE_1_1_BUILDS := build/concentrator build/concentrator_eco build/metal_trial
-RELEASE_1_1_RTL := $(addprefix build/release_1.1/,$(shell git ls-tree --name-only $(RELEASE_1_1) rtl/ 2>/dev/null))
-RELEASE_1_2 := 3183100
-RELEASE_1_2_BUILDS := build/concentrator_flag build/concentrator_eco_flag
-RELEASE_1_2_RTL := $(addprefix build/release_1.2/,$(shell git ls-tree --name-only $(RELEASE_1_2) rtl/ 2>/dev/null))
-RTL_FILES ?= $(if $(filter $(RELEASE_1_1_BUILDS),$(FLOW_BUILD)),$(RELEASE_1_1_RTL),$(if \
-  $(filter $(RELEASE_1_2_BUILDS),$(FLOW_BUILD)),$(RELEASE_1_2_RTL),$(sort $(wildcard rtl/*.sv))))
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-$(RELEASE_1_1_RTL): build/release_1.1/%:
-	@mkdir -p $(@D)
-	git show $(RELEASE_1_1):$* > $@.new
-	mv $@.new $@
-
-$(RELEASE_1_2_RTL): build/release_1.2/%:
-	@mkdir -p $(@D)
-	git show $(RELEASE_1_2):$* > $@.new
-	mv $@.new $@
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/macros/$(m).lef $(FLOW_BUILD)/macros/$(m)_TT_1p8V_25C.lib)
@@ -69,7 +50,7 @@ $(SRAM_VIEWS) &: $(FLOW_BUILD)/macros.stamp
 
 # synthesis
 $(FLOW_BUILD)/synth.stamp: $(SRAM_VIEWS) $(RTL_FILES) FORCE
-	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL (the history must hold commits $(RELEASE_1_1) and $(RELEASE_1_2))"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL"; exit 1; }
 	$(call content_stamp,$@,$(RTL_FILES) $(SDC_FILES) $(SRAM_VIEWS) flow/settings.tcl tools/synth.tcl)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp

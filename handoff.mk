@@ -1,17 +1,13 @@
 # views of the routed block for the chip's top level
 # Each revision has its own build folder, constraints and sign-off configuration, all under its name.
-HANDOFF_REVISIONS := concentrator concentrator_eco concentrator_flag concentrator_eco_flag concentrator_125
+HANDOFF_REVISIONS := concentrator concentrator_eco concentrator_125
 HANDOFF_CONSTRAINTS_concentrator := constraints
 HANDOFF_CONSTRAINTS_concentrator_eco := constraints/eco
-HANDOFF_CONSTRAINTS_concentrator_flag := constraints
-HANDOFF_CONSTRAINTS_concentrator_eco_flag := constraints/eco
 HANDOFF_CONSTRAINTS_concentrator_125 := constraints/grade_125
 # a mode that a revision does not constrain anew takes the base's SDC
 handoff_mode_sdc = $(firstword $(wildcard $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc) constraints/$(2).sdc)
 HANDOFF_TITLE_concentrator := Pins of the base revision
 HANDOFF_TITLE_concentrator_eco := Pins of the ECO revision
-HANDOFF_TITLE_concentrator_flag := Pins of the base revision
-HANDOFF_TITLE_concentrator_eco_flag := Pins of the ECO revision
 HANDOFF_TITLE_concentrator_125 := Pins of the 125 MHz grade
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
