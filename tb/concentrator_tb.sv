@@ -3136,6 +3136,581 @@ module concentrator_tb;
       fail("saturation steps incomplete");
   endtask
 
+  // flat strips
+
+  // Every pedestal word is alike and every strip sits at its pedestal. A hit strip then gives a cluster
+  // of one strip whose record is known exactly.
+
+  localparam logic [13:0] FLAT_PEDESTAL = 14'd1000;
+  localparam int FLAT_HIT = 2000;
+  localparam logic [31:0] FLAT_WORD_A = {4'h0, FLAT_PEDESTAL, FLAT_PEDESTAL};
+  // noise 8, saturation point 16000, gain ratio 1.0
+  localparam logic [31:0] FLAT_WORD_B = {7'd8, 14'd16000, 11'd64};
+
+  logic [255:0] flat_hits [LANES];
+  int flat_length [LANES];
+  int flat_gap_at [LANES];
+  int flat_gap [LANES];
+  longint flat_first_edge [LANES];
+  longint flat_last_edge [LANES];
+
+  task automatic load_flat_pedestals();
+    for (int a = 0; a < 512; a++)
+      write_ped(3'd7, a[8:0], a[0] ? FLAT_WORD_B : FLAT_WORD_A);
+    sync_commands();
+  endtask
+
+  function automatic void choose_hits(input int lane, input int count);
+    int slot;
+    flat_hits[lane] = '0;
+    slot = 256 / count;
+    for (int i = 0; i < count; i++)
+      flat_hits[lane][i * slot + 4 + int'(random_below(slot - 8))] = 1'b1;
+  endfunction
+
+  function automatic void flat_plan(input logic [LANES-1:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      flat_length[l] = lanes[l] ? 256 : 0;
+      flat_gap_at[l] = 256;
+      flat_gap[l] = 0;
+      flat_first_edge[l] = -1;
+      flat_last_edge[l] = -1;
+    end
+  endfunction
+
+  // Plays the planned event with its strips marked first at the lane pins at clk edge first_edge. It
+  // returns at the drive point of the last strip, which lets the next event follow at once.
+  task automatic play_flat(input longint first_edge);
+    int index [LANES];
+    int idle_left [LANES];
+    bit more;
+    logic [LANES-1:0] valid;
+    logic [LANES-1:0] first;
+    if (edge_count > first_edge - 2) begin
+      fail($sformatf("strips marked first planned for edge %0d, too late at edge %0d", first_edge, edge_count));
+      first_edge = edge_count + 2;
+    end
+    stim_running = 1;
+    while (edge_count < first_edge - 2) begin
+      next_drive_point();
+      drive_idle();
+    end
+    for (int l = 0; l < LANES; l++) begin
+      index[l] = 0;
+      idle_left[l] = flat_gap[l];
+    end
+    more = 1;
+    while (more) begin
+      next_drive_point();
+      valid = '0;
+      first = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (index[l] >= flat_length[l])
+          continue;
+        if (index[l] == flat_gap_at[l] && idle_left[l] > 0) begin
+          idle_left[l]--;
+          continue;
+        end
+        valid[l] = 1'b1;
+        first[l] = index[l] == 0;
+        lane_high[l * 14 +: 14] = FLAT_PEDESTAL + (flat_hits[l][index[l]] ? 14'(FLAT_HIT) : 14'd0);
+        lane_low[l * 14 +: 14] = FLAT_PEDESTAL;
+        if (index[l] == 0)
+          flat_first_edge[l] = edge_count + 1;
+        flat_last_edge[l] = edge_count + 1;
+        index[l]++;
+      end
+      lane_valid = valid;
+      lane_first = first;
+      more = 0;
+      for (int l = 0; l < LANES; l++)
+        if (index[l] < flat_length[l])
+          more = 1;
+    end
+    for (int l = 0; l < LANES; l++)
+      if (flat_length[l] > 0 && flat_first_edge[l] != first_edge)
+        fail($sformatf("lane %0d strip marked first at edge %0d, planned for %0d", l, flat_first_edge[l], first_edge));
+  endtask
+
+  task automatic end_flat();
+    next_drive_point();
+    drive_idle();
+    stim_running = 0;
+  endtask
+
+  // The status words of the next record show which lanes are in its mask. No status word has bits 19:16
+  // set, and the bench may run in two states, so the mark is all ones rather than X.
+  localparam logic [31:0] NO_STATUS = 32'hFFFF_FFFF;
+
+  function automatic void clear_record();
+    for (int l = 0; l < LANES; l++)
+      rx_status[l] = NO_STATUS;
+  endfunction
+
+  function automatic bit in_record(input int lane);
+    return rx_status[lane] !== NO_STATUS;
+  endfunction
+
+  task automatic wait_record(input int count, input int limit, input string label, output bit seen);
+    int waited;
+    waited = 0;
+    while (events_received < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = events_received >= count;
+    if (!seen)
+      fail($sformatf("%s: no event record within %0d cycles", label, limit));
+  endtask
+
+  // The last event record against the flat strips: the mask, a missing status for the lanes of missing,
+  // and every other lane of the mask with the clusters of its hits and its own status.
+  task automatic check_flat_record(input string label, input logic [LANES-1:0] mask,
+                                   input logic [LANES-1:0] missing);
+    logic [3:0] tag;
+    bit tag_known;
+    int hits;
+    int strip;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    tag_known = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (in_record(l) != mask[l]) begin
+        fail($sformatf("%s: lane %0d %s the mask, expected %s", label, l, in_record(l) ? "in" : "outside",
+                       mask[l] ? "in" : "outside"));
+        continue;
+      end
+      if (!mask[l])
+        continue;
+      if (tag_known && rx_status[l][23:20] != tag)
+        fail($sformatf("%s: lane %0d status %h carries another tag than %h", label, l, rx_status[l], tag));
+      tag = rx_status[l][23:20];
+      tag_known = 1;
+      if (rx_status[l][24] != missing[l]) begin
+        fail($sformatf("%s: lane %0d status %h, expected %s", label, l, rx_status[l],
+                       missing[l] ? "missing" : "its own"));
+        continue;
+      end
+      if (missing[l])
+        continue;
+      hits = $countones(flat_hits[l]);
+      if (rx_status[l][28:25] != 4'h0 || rx_status[l][15:0] != 16'(hits))
+        fail($sformatf("%s: lane %0d status %h, expected no flags and %0d clusters sent", label, l, rx_status[l],
+                       hits));
+      if (rx_clusters[l] != hits) begin
+        fail($sformatf("%s: lane %0d sent %0d clusters, expected %0d", label, l, rx_clusters[l], hits));
+        continue;
+      end
+      strip = 0;
+      for (int i = 0; i < hits; i++) begin
+        while (!flat_hits[l][strip])
+          strip++;
+        word0 = {l[2:0], strip[7:0], 6'd1, 12'(16 * strip), 3'b000};
+        word1 = {l[2:0], 5'd0, 24'(FLAT_HIT)};
+        if (rx_word0[l][i] != word0 || rx_word1[l][i] != word1)
+          fail($sformatf("%s: lane %0d cluster %0d is %h %h, expected %h %h", label, l, i, rx_word0[l][i],
+                         rx_word1[l][i], word0, word1));
+        strip++;
+      end
+    end
+  endtask
+
+  task automatic flat_setup();
+    check_mode = MODE_LOOSE;
+    reset_scoreboard();
+    load_flat_pedestals();
+    write_reg(3'd7, REG_CONTROL, 16'h0001);
+    sync_commands();
+  endtask
+
+  // one event of flat strips on the lanes of `lanes`, with its record checked
+  task automatic flat_event(input string label, input logic [LANES-1:0] lanes, input logic [LANES-1:0] mask);
+    int events_before;
+    bit seen;
+    clear_record();
+    events_before = events_received;
+    flat_plan(lanes);
+    play_flat(edge_count + 20);
+    end_flat();
+    wait_record(events_before + 1, 3000, label, seen);
+    if (seen)
+      check_flat_record(label, mask, '0);
+  endtask
+
+  // enable_meet: a CONTROL write and a strip marked first swept over the edges around the write's effect
+
+  // Edges counted as in Trigger load timing of the interface. The decoder takes the data word at edge 3
+  // or 4 and the write takes effect at its edge 2, so a strip marked first sees the new value from edge 6
+  // or 7.
+  localparam int ENABLE_EDGE_FIRST = 3;
+  localparam int ENABLE_EDGE_LAST = 8;
+  localparam int ENABLE_SEEN_MIN = 6;
+  localparam int ENABLE_SEEN_MAX = 7;
+
+  bit planned_write_done;
+
+  // The words are queued between two pops of the command source, so the data word is taken at taken_at.
+  task automatic offer_write(input logic [2:0] lane, input logic [8:0] addr, input logic [15:0] value,
+                             input realtime taken_at);
+    longint word;
+    #(taken_at - 2.5 * CMD_PERIOD - $realtime);
+    if (cmd_busy())
+      fail("command source busy when a planned write is due");
+    word = queue_word(command_header(OP_REG_WRITE, lane, addr));
+    word = queue_word(value);
+    wait_words_sent(word);
+    if ($realtime < taken_at - 0.5 || $realtime > taken_at + 0.5)
+      fail($sformatf("planned write taken at %0t, planned for %0t", $realtime, taken_at));
+    planned_write_done = 1;
+  endtask
+
+  // Every lane has a strip marked first at edge `offset` after the data word of a CONTROL write of `value`
+  // to `lane`, and took tells whether that lane took it.
+  task automatic enable_step(input int lane, input bit value, input int offset, output bit took);
+    realtime taken_at;
+    longint edge_one;
+    bit found;
+    bit seen;
+    int events_before;
+    string label;
+    logic [LANES-1:0] mask;
+    logic [LANES-1:0] missing;
+
+    label = $sformatf("ENABLE %0d to lane %0d, strip marked first at edge %0d", value, lane, offset);
+    plan_command(edge_count + 150, taken_at, edge_one, found);
+    if (!found) begin
+      fail("no cmd_clk edge lies between 30% and 70% of a core cycle, so the sweep cannot run");
+      finish_bench();
+    end
+    planned_write_done = 0;
+    fork
+      offer_write(lane[2:0], REG_CONTROL, {15'h0, value}, taken_at);
+    join_none
+    clear_record();
+    events_before = events_received;
+    flat_plan('1);
+    play_flat(edge_one + offset - 1);
+    end_flat();
+    wait (planned_write_done);
+    took = 0;
+    wait_record(events_before + 1, 3000, label, seen);
+    if (!seen)
+      return;
+    mask = '1;
+    mask[lane] = in_record(lane);
+    missing = '0;
+    if (in_record(lane) && rx_status[lane][24]) begin
+      fail($sformatf("%s: lane %0d is in the mask with a missing status %h", label, lane, rx_status[lane]));
+      missing[lane] = 1'b1;
+    end
+    took = in_record(lane) && !missing[lane];
+    check_flat_record(label, mask, missing);
+  endtask
+
+  task automatic test_enable_meet();
+    int lane;
+    bit took;
+    int seen_set;
+    int seen_clear;
+    string pattern_set;
+    string pattern_clear;
+    logic [LANES-1:0] others;
+
+    flat_setup();
+    lane = random_below(LANES);
+    others = '1;
+    others[lane] = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      choose_hits(l, 3 + random_below(4));
+    seen_set = -1;
+    seen_clear = -1;
+    pattern_set = "";
+    pattern_clear = "";
+    for (int offset = ENABLE_EDGE_FIRST; offset <= ENABLE_EDGE_LAST; offset++) begin
+      // lane active in an event, then cleared
+      flat_event($sformatf("event before the clearing write at edge %0d", offset), '1, '1);
+      enable_step(lane, 1'b0, offset, took);
+      pattern_clear = {pattern_clear, took ? "1" : "0"};
+      if (took && seen_clear >= 0)
+        fail($sformatf("lane %0d took the strip marked first at edge %0d after a clearing write, but not at edge %0d",
+                       lane, offset, seen_clear));
+      if (!took && seen_clear < 0)
+        seen_clear = offset;
+
+      // the lane stops at a strip marked first that it does not take
+      flat_event($sformatf("event after the clearing write at edge %0d", offset), '1, others);
+      wait_drained(lane, 2000);
+
+      enable_step(lane, 1'b1, offset, took);
+      pattern_set = {pattern_set, took ? "1" : "0"};
+      if (!took && seen_set >= 0)
+        fail($sformatf("lane %0d left the strip marked first at edge %0d after a setting write, but took it at edge %0d",
+                       lane, offset, seen_set));
+      if (took && seen_set < 0)
+        seen_set = offset;
+    end
+    note($sformatf("lane %0d took its strip marked first at edges %0d to %0d: %s after clearing writes, %s after setting writes",
+                   lane, ENABLE_EDGE_FIRST, ENABLE_EDGE_LAST, pattern_clear, pattern_set));
+    if (seen_set < 0 || seen_clear < 0)
+      fail("the sweep did not reach the edge at which the writes are seen");
+    else if (seen_set != seen_clear)
+      fail($sformatf("a setting ENABLE write is seen from edge %0d and a clearing one from edge %0d", seen_set,
+                     seen_clear));
+    else if (seen_set < ENABLE_SEEN_MIN || seen_set > ENABLE_SEEN_MAX)
+      fail($sformatf("ENABLE writes are seen from edge %0d, outside %0d to %0d", seen_set, ENABLE_SEEN_MIN,
+                     ENABLE_SEEN_MAX));
+    else
+      note($sformatf("ENABLE writes are seen from edge %0d in both directions", seen_set));
+    check_clean_counters();
+  endtask
+
+  // stale_drain: a lane stops inside an event, is closed as missing and is disabled with no event after it
+
+  localparam int DRAIN_WAIT = 5000;
+
+  task automatic test_stale_drain();
+    int stop;
+    int events_before;
+    bit seen;
+    logic [15:0] status;
+    logic [31:0] original;
+
+    flat_setup();
+    stop = 70 + random_below(131);
+    for (int l = 0; l < LANES; l++)
+      choose_hits(l, 3 + random_below(4));
+    note($sformatf("lane 0 stops after %0d strips of the second event", stop));
+
+    clear_record();
+    events_before = events_received;
+    fork
+      begin
+        longint next_first;
+        flat_plan('1);
+        play_flat(edge_count + 20);
+        next_first = flat_last_edge[1] + 1;
+        flat_plan('1);
+        flat_length[0] = stop;
+        play_flat(next_first);
+        end_flat();
+      end
+    join_none
+    wait_record(events_before + 1, 3000, "first event", seen);
+    if (seen)
+      check_flat_record("first event", '1, '0);
+    clear_record();
+    wait_record(events_before + 2, 4000, "event in which lane 0 stops", seen);
+    if (seen)
+      check_flat_record("event in which lane 0 stops", '1, 6'b000001);
+
+    write_reg(3'd7, REG_CONTROL, 16'h0000);
+    sync_commands();
+    repeat (DRAIN_WAIT) @(posedge clk);
+    for (int l = 0; l < LANES; l++) begin
+      read_reg_now(l[2:0], REG_STATUS, status);
+      if (status[15:4] != 12'h0 || status[3] || status[1:0] != 2'b10)
+        fail($sformatf("lane %0d STATUS %h after %0d cycles with every lane disabled and no event built, expected inactive and drained",
+                       l, status, DRAIN_WAIT));
+    end
+
+    // configuration of the stopped lane
+    original = FLAT_WORD_A;
+    write_reg(3'd0, REG_HIT_THRESHOLD, 16'd300);
+    write_ped(3'd0, 9'd200, ~original);
+    expect_reg(3'd0, REG_HIT_THRESHOLD, 16'd300);
+    expect_ped(3'd0, 9'd200, ~original);
+    expect_reg(3'd0, REG_ACCESS_DROPS, 16'h0);
+    write_ped(3'd0, 9'd200, original);
+    expect_ped(3'd0, 9'd200, original);
+    drain_responses(5000);
+
+    write_reg(3'd7, REG_CONTROL, 16'h0001);
+    sync_commands();
+    flat_event("event after the lanes were enabled again", '1, '1);
+    check_clean_counters();
+  endtask
+
+  // absent_rejoin: an older event's timeout falls after a silent lane has joined the next event
+
+  localparam int REJOIN_START = 1200;
+  localparam int REJOIN_ROUNDS = 3;
+
+  task automatic test_absent_rejoin();
+    int late;
+    int events_before;
+    bit seen;
+    string label;
+
+    flat_setup();
+    for (int round = 0; round < REJOIN_ROUNDS; round++) begin
+      late = 70 + random_below(131);
+      for (int l = 1; l < LANES; l++)
+        choose_hits(l, 3 + random_below(4));
+      flat_hits[0] = '0;
+      flat_hits[0][200 + random_below(48)] = 1'b1;
+
+      // Event W on every lane clears any absent mark. Lane 0 is silent in event X and takes the strip
+      // marked first of event Y, whose last chip it sends late.
+      clear_record();
+      events_before = events_received;
+      fork
+        begin
+          longint x_first;
+          flat_plan('1);
+          play_flat(edge_count + 20);
+          x_first = flat_last_edge[1] + 1;
+          flat_plan(6'b111110);
+          play_flat(x_first);
+          flat_plan('1);
+          flat_gap_at[0] = 64 + random_below(128);
+          flat_gap[0] = late;
+          play_flat(x_first + REJOIN_START);
+          end_flat();
+        end
+      join_none
+      label = $sformatf("round %0d event W", round);
+      wait_record(events_before + 1, 3000, label, seen);
+      if (seen)
+        check_flat_record(label, '1, '0);
+      clear_record();
+      label = $sformatf("round %0d event X", round);
+      wait_record(events_before + 2, 4000, label, seen);
+      if (seen)
+        check_flat_record(label, '1, 6'b000001);
+      clear_record();
+      label = $sformatf("round %0d event Y", round);
+      wait_record(events_before + 3, 4000, label, seen);
+      wait (!stim_running);
+      if (!seen)
+        continue;
+      note($sformatf("round %0d: lane 0 took the strip marked first of event Y %0d cycles before event X was sent, and its strip 255 came %0d cycles after the other lanes' strip 255",
+                     round, trailer_edge[events_before + 1] - flat_first_edge[0], flat_last_edge[0] - flat_last_edge[1]));
+      if (in_record(0) && rx_status[0][24])
+        fail($sformatf("round %0d: lane 0 missing from event Y, whose strip marked first it took %0d cycles before event X was sent",
+                       round, trailer_edge[events_before + 1] - flat_first_edge[0]));
+      check_flat_record(label, '1, '0);
+    end
+    check_clean_counters();
+  endtask
+
+  // reset_access: cmd_rst_n alone while pedestal reads of enabled lanes are being executed
+
+  localparam int ACCESS_ROUNDS = 24;
+  // the reads are sent once the rest of the record needs no more than this many cycles
+  localparam int ACCESS_READ_LEAD = 480;
+
+  task automatic drive_sparse_ready(input int period, input int events_before);
+    int count;
+    count = 0;
+    while (events_received == events_before) begin
+      next_drive_point();
+      up_ready = count % period == 0;
+      count++;
+    end
+    up_ready = 1'b1;
+  endtask
+
+  task automatic test_reset_access();
+    int period;
+    int clusters;
+    int length;
+    int events_before;
+    int reads;
+    int answered;
+    int cut_rounds;
+    int ids [9];
+    int read_lane [9];
+    int refused [LANES];
+    logic [15:0] drops [LANES];
+    logic [15:0] value;
+    realtime last_taken;
+    realtime fall;
+    bit seen;
+
+    flat_setup();
+    for (int l = 0; l < LANES; l++)
+      read_reg_now(l[2:0], REG_ACCESS_DROPS, drops[l]);
+    cut_rounds = 0;
+    for (int round = 0; round < ACCESS_ROUNDS; round++) begin
+      period = 3 + random_below(10);
+      clusters = 0;
+      for (int l = 0; l < LANES; l++) begin
+        choose_hits(l, 4 + random_below(9));
+        clusters += $countones(flat_hits[l]);
+      end
+      length = 1 + 2 * clusters + LANES + 2;
+
+      clear_record();
+      events_before = events_received;
+      fork
+        drive_sparse_ready(period, events_before);
+        begin
+          flat_plan('1);
+          play_flat(edge_count + 20);
+          end_flat();
+        end
+      join_none
+      while (events_received == events_before && !(rec_len > 0 && (length - rec_len) * period <= ACCESS_READ_LEAD))
+        @(posedge clk);
+      if (events_received != events_before)
+        fail($sformatf("round %0d: the record ended before the reads were sent", round));
+
+      // a lane register read that waits behind the record, then pedestal reads that every lane refuses
+      reads = 1 + random_below(8);
+      read_lane[0] = random_below(LANES);
+      request_read(OP_REG_READ, read_lane[0][2:0], REG_MIN_COUNT, 1, 0, 32'd16, 32'hFFFF_FFFF, ids[0]);
+      for (int i = 1; i <= reads; i++) begin
+        read_lane[i] = random_below(LANES);
+        request_read(OP_PED_READ, read_lane[i][2:0], 9'(random_below(512)), 1, 1, 32'h0, 32'hFFFF_FFFF, ids[i]);
+      end
+      last_taken = $realtime;
+
+      wait_record(events_before + 1, 5000, $sformatf("round %0d", round), seen);
+      if (seen)
+        check_flat_record($sformatf("round %0d", round), '1, '0);
+      // The decoder executes one read about every 8 cycles once the record has gone, so the fall is
+      // spread over the reads still to come.
+      fall = $realtime + real'(random_below(8000 * (reads - 1) + 1)) * period_ns / 1000.0;
+      #(fall - $realtime);
+      if (cmd_busy())
+        fail($sformatf("round %0d: command words still queued at the command reset", round));
+      set_resets(rst_n, 1'b0);
+      #(RESET_LENGTH);
+      set_resets(rst_n, 1'b1);
+      resume_after_reset();
+      wait_quiet(100, 5000);
+
+      // the reads without a response were discarded, and only they
+      answered = 0;
+      for (int l = 0; l < LANES; l++)
+        refused[l] = 0;
+      for (int i = 0; i <= reads; i++)
+        if (response_data.exists(ids[i])) begin
+          answered++;
+          if (i > 0 && response_error[ids[i]])
+            refused[read_lane[i]]++;
+        end
+      response_queue.delete();
+      for (int l = 0; l < LANES; l++) begin
+        read_reg_now(l[2:0], REG_ACCESS_DROPS, value);
+        if (value != drops[l] + 16'(refused[l]))
+          fail($sformatf("round %0d: lane %0d ACCESS_DROPS rose by %0d over a command reset, with %0d error responses",
+                         round, l, value - drops[l], refused[l]));
+        drops[l] = value;
+      end
+      if (answered > 0 && answered <= reads)
+        cut_rounds++;
+      note($sformatf("round %0d: up_ready one cycle in %0d, %0d record words, %0d reads, %0d answered, cmd_rst_n %0.1f ns after the last was taken",
+                     round, period, length, reads + 1, answered, fall - last_taken));
+    end
+    note($sformatf("%0d of %0d command resets fell between the reads", cut_rounds, ACCESS_ROUNDS));
+    if (cut_rounds == 0)
+      fail("no command reset fell between the reads, so no read was cut");
+    expect_reg(3'd0, REG_EVENTS_DROPPED, 16'h0);
+    expect_reg(3'd0, REG_COMMAND_ERRORS, 16'h0);
+    drain_responses(5000);
+  endtask
+
   // watchdog
 
   longint watchdog_limit = WATCHDOG_CYCLES;
@@ -3205,6 +3780,10 @@ module concentrator_tb;
       "status_meet": test_status_meet();
       "overflow": test_overflow();
       "overflow_meet": test_overflow_meet();
+      "enable_meet": test_enable_meet();
+      "stale_drain": test_stale_drain();
+      "absent_rejoin": test_absent_rejoin();
+      "reset_access": test_reset_access();
       default: fail({"unknown test ", name});
     endcase
   endtask
