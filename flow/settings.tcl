@@ -80,6 +80,11 @@ set place_density 0.62
 set place_seed 1
 set place_setup_margin 0.0
 set port_buffer_cell sky130_fd_sc_hd__buf_2
+# The uplink's registers are placed within this box (um), the south-east corner, where the uplink pins of
+# both revisions stand. Beside the event builder, 1.2 mm away, they left the ECO revision's uplink paths
+# 0.04 to 0.07 ns short of its budgets of 65% of the period.
+set uplink_region {3000.0 10.0 3290.0 400.0}
+set uplink_registers {^u_event_builder\.(up_data|up_valid|skid_data|skid_valid)\M}
 
 # spare cells
 # Groups follow the placed logic, and more are added until every register lies within the reach. Each
