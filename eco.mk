@@ -59,7 +59,7 @@ $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp
 	@grep '^$(1): ' $(ECO_BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call eco_stage,eco_pins,eco_base))
+$(eval $(call eco_stage,eco_pins,eco_base,doc/pins_eco.csv))
 $(eval $(call eco_stage,eco_repair,eco_pins,$(wildcard tools/hooks/eco_repair.tcl)))
 $(eval $(call eco_stage,eco_route,eco_repair))
 

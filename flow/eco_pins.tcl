@@ -24,41 +24,21 @@ foreach bterm [$block getBTerms] {
 if {![llength $pin_size]} {
     error "eco pins: no pin of the base on $pin_layer_vertical"
 }
-set tracks [$block findTrackGrid $pin_layer]
-lassign [$tracks getGridPatternX 0] track_origin track_count track_step
-set track_origin [microns $track_origin]
-set track_step [microns $track_step]
-set pin_spacing [expr {2 * $track_step}]
-
-# Each pin goes below the cell that drives or takes it, within the eastern third of the south edge.
-set wanted {}
-foreach bterm [uplink_bterms] {
-    set iterms [[$bterm getNet] getITerms]
-    if {[llength $iterms] == 0} {
-        error "eco pins: [$bterm getName] reaches no cell"
-    }
-    set sum 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-    }
-    set x [expr {min(max($sum / [llength $iterms], $west_end), $east_end)}]
-    lappend wanted [list $x [$bterm getName]]
-}
-set wanted [lsort -real -index 0 $wanted]
-
-# Pins are packed from the east end westward, two tracks apart and on a track.
+# The pins stand where the top level has them, as the revision's pin list gives them (x of the centre).
 set places {}
-set limit $east_end
-foreach entry [lreverse $wanted] {
-    lassign $entry x name
-    set x [expr {min($x, $limit)}]
-    set x [expr {$track_origin + floor(($x - $track_origin) / $track_step) * $track_step}]
-    if {$x < $west_end} {
-        error "eco pins: no room for $name in the eastern third of the south edge"
+set channel [open $eco_pin_list]
+foreach line [split [read $channel] "\n"] {
+    lassign [split $line ,] name direction edge layer x
+    if {[lsearch -exact [lmap uplink [uplink_bterms] { $uplink getName }] $name] >= 0} {
+        if {$edge ne "south"} {
+            error "eco pins: $name on the $edge edge in $eco_pin_list"
+        }
+        dict set places $name $x
     }
-    dict set places $name $x
-    set limit [expr {$x - $pin_spacing}]
+}
+close $channel
+if {[dict size $places] != [llength [uplink_bterms]]} {
+    error "eco pins: $eco_pin_list places [dict size $places] of [llength [uplink_bterms]] uplink pins"
 }
 
 set snapshot [cell_snapshot]

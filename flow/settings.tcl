@@ -61,6 +61,8 @@ set pin_layer_vertical met2
 set uplink_span 300.0
 set north_split 0.4
 set clock_pin_spacing 20.0
+# the ECO revision's uplink pins, where the top level has them
+set eco_pin_list doc/pins_eco.csv
 # The pins are those of release 1.1's base layout, which the top level holds, as listed by
 # flow/pin_places.py, in place of the pin placer's.
 set pin_places flow/plans/pins_base.txt
