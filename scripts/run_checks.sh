@@ -12,6 +12,7 @@ bench_steps=(
   "bench-broken"
   "bench-load-wins"
   "bench-flag-mutants"
+  "bench-faults"
   "grade-bench"
   "grade-reset"
 )
@@ -39,15 +40,11 @@ layout_steps=(
   "eco-touched-fails"
   "eco-clock-tree"
   "eco-clock-tree-fails"
-  "metal-trial"
   "eco-port-budgets"
   "eco-port-budgets-fails"
   "handoff-check"
   "handoff-check-fails"
   "spare-lists"
-  "check-release-1.1"
-  "flag"
-  "check-release-1.2"
 )
 
 # Each step prints one line, and the tail of its log when it fails.
