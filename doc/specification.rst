@@ -474,10 +474,10 @@ channel above. Each macro keeps a 10 um halo.
    * - channel C3, above R3
      - merge and cluster logic of lanes 4 and 5, north pin logic
    * - gap between the lane pairs, 440 um
-     - record FIFO heads, event builder with the uplink flops, command decoder
-   * - east strip, 156 um
-     - uplink pin buffers at the south end, command pins at the north end, port 1 side registers of the
-       east 256x32s
+     - record FIFO heads, event builder, command decoder
+   * - east strip, 156 um, and the south-east corner
+     - uplink flops and pin buffers at the south end, command pins at the north end, port 1 side registers
+       of the east 256x32s
 
 The six record interfaces meet the event builder in the gap between the lane pairs, so the white space
 that the fixed outline leaves is placed there. A gap of 100 um left most of the core's congestion at its
@@ -488,9 +488,12 @@ builder, the command decoder and five of the six record FIFOs in it, and the wor
 strip and for the builder in the gap, and both made congestion worse, so the FIFOs and the builder are
 left to the placer.
 
-The uplink flops sit with the builder at the east side of the gap, in channel C1, about 1,350 um from the
-uplink pins on the southern end of the east edge. The later move of those pins to the south edge keeps
-that distance, so it only re-buffers those nets. Lane input flops sit at the west edge.
+The 66 uplink flops (``up_data``, ``up_valid``, ``skid_data``, ``skid_valid``) are held by a region to
+the south-east corner (x 3000 to 3290 um, y 10 to 400 um) through global placement, beside the uplink
+pins of both revisions, and the region is removed before legalization so that their enable logic joins
+them. Beside the builder, about 1,350 um from the pins, they left the revision after the uplink move
+0.04 to 0.07 ns short of its budgets, with the clock tree of a base at 4.1 ns of insertion delay. Lane
+input flops sit at the west edge.
 
 The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
 most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
@@ -669,16 +672,17 @@ logic gets one at its cells' median, and more are added until every register lie
 group. The 20 um left over covers legalisation. No group stands in the 80 um gap between a lane's two
 macros, where the macros' pins crowd the routing. In a trial layout with groups there, one net in such
 a gap took a 2 mm detour and broke the transition limit at sign-off. A site there moves to the channel at the nearer end of the gap, and the groups at both ends
-cover the gap's registers. A site inside a macro or its halo is left to the legalizer, which put groups
-g61 and g66 of releases 1.1 and 1.2 into the gaps of lanes 0 and 3. With ``spare_move_macro_sites`` set,
-such a site moves instead to the nearest place outside macros, halos and lane gaps that still reaches the
-register the group was added for. The floorplan check measures the rule on the placed layout, with each
-group's full mix and ties, refuses a layout with one group removed, and refuses a group with a cell in a
-lane gap unless ``spare_gap_exceptions`` lists it with its reason, as it lists g61 and g66.
+cover the gap's registers. A site inside a macro or its halo moves to the nearest place outside macros,
+halos and lane gaps that still reaches the register the group was added for (``spare_move_macro_sites``),
+since the legalizer, left to itself, put groups g61 and g66 of releases 1.1 and 1.2 into the gaps of
+lanes 0 and 3. The floorplan check measures the rule on the placed layout, with each group's full mix and
+ties, refuses a layout with one group removed, and refuses a group with a cell in a lane gap unless
+``spare_gap_exceptions`` lists it with its reason. The list is empty.
 
-On layout r18 there are 71 groups (994 spare cells, 1% of the placed cells), and the farthest register
-lies 271.6 um from its group on the placed layout and 274.1 um on the final one (the spare list measures
-it there, on r18 and e3 alike). Groups and logic cells by region (``make handoff``, spare list):
+On the base of release 1.4 there are 73 groups (1,022 spare cells), and the farthest register lies 277.9 um from its group on
+the placed layout (``make check-floorplan``). On layout r18 of release 1.1 there were 71 groups (994 spare
+cells, 1% of the placed cells), the farthest register 271.6 um from its group on the placed layout and
+274.1 um on the final one. Groups and logic cells by region on r18 (``make handoff``, spare list):
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +767,9 @@ base's routed layout, so the netlist function, the clock tree and the outline st
 
 With 5.8 ns outside, an uplink path keeps 8.928 - 5.8 - 0.27 = 2.86 ns inside the block, from the
 mean clock arrival to the pin. Clock to output of the uplink flop takes about 0.85 ns at the slow corner,
-which leaves about 2 ns for the roughly 1,900 um (Manhattan) from the flops in the gap to the new pins,
-so those nets need buffers but no new register stage. The base is closed at nearly the move's budgets
+which leaves about 2 ns for the few hundred um from the flops in the south-east corner to the new pins,
+so those nets need buffers but no new register stage. The new pins stand where the top level has them,
+as the revision's pin list (``doc/pins_eco.csv``) gives them. The base is closed at nearly the move's budgets
 already, because its own constraints use 50% and 65% (the lane figure is 36 ps short of 4.5 ns), so the
 move only buffers, resizes and moves cells on the uplink's nets. No clock cell is added, moved or
 resized, no spare cell is used or moved, and at most 2,000 cells are added or moved. Decaps and fill
@@ -823,20 +828,18 @@ Changes after RTL freeze
        executed but never answered.
 
 No release changed anything else. Record formats, the other registers, ports, budgets and latencies
-are those of release 1.1. Release 1.3 is a change of ``rtl/`` and reaches only layouts built from
-it, such as the 125 MHz grade. The layouts of releases 1.1 and 1.2 are built from their own RTL in the
-history and are not changed.
+are those of release 1.1. Release 1.4 lays out every revision anew from ``rtl/``: the base, the revision
+after the uplink move made from it by its ECO stages, and the 125 MHz grade, with the pins of release
+1.1 and of the move. The layouts of releases 1.1 to 1.3 are built at commit 69e388e (``make signoff-1.1``,
+``make signoff-1.2`` and ``make signoff`` there).
 
 The overflow flag in metal
 --------------------------
 
-Release 1.2 adds ``OVERFLOW`` to the routed layouts of release 1.1, the base r18 and the revision after
-the uplink move e3, by the metal-only change stage and one change script for both (``make flag``). Both
-layouts are first rebuilt from committed files. Their netlist comes from the RTL of release 1.1, which
-the Makefile takes from the repository's history at commit ad6ea47 (``git show``), so a checkout with that
-history builds them. Release 1.2's own RTL is taken from the history in the same way, at commit 3183100.
-Its synthesis gives the patch its logic and is the netlist that the equivalence checks compare with, and
-the project's checks and the sign-off command (``design_1.2.json``) read it for both new revisions.
+Release 1.2 added ``OVERFLOW`` in the metal layers of release 1.1's routed layouts r18 and e3 (run record
+"Overflow flag in metal"). From release 1.4 the flag is in the RTL of every layout. The change script
+(``flag.mk``, ``flow/overflow_flag.tcl``, ``flow/patch_place.py`` and the kept placements in
+``flow/plans``) stays in the tree outside the build, and runs at commit 69e388e (``make flag``).
 
 The flags are kept in the command decoder, on the core clock, which is never gated:
 
@@ -851,82 +854,8 @@ The flags are kept in the command decoder, on the core clock, which is never gat
 
 The access bus and the lane code hold from a request to the end of the access, and the decoder sends no
 request while it waits for a lane (assertion ``access_bus_held``), so the edges of the interface
-specification are unchanged. The flags sit in the decoder for the layout. A flag in the lane needs three
-long ways (the decoder's decode to the lane, the record FIFO's drop to the lane's configuration logic and
-the flag back to the decoder), and the spare groups of release 1.1 could not repeat them within 0.5 ns
-of transition (run record "Overflow flag in metal", second design). In the decoder, each flag stands
-beside its record FIFO in the middle of the core, and only the decode of a ``CONTROL`` write to the
-flags and the flags to the answer register go some way.
-
-In metal, ``flow/overflow_flag.tcl`` builds the patch and ``flow/patch_place.py`` places it again and
-adds repeaters. Every net is found by a query: registers by name, terms by their function
-(``flow/cube_cover.py``: the drop, the two decodes and the lane selects), the reset's copies and the
-clock leaves by tracing.
-
-* The script builds, in spare cells nearest each part: the answer flop and a multiplexer that sets bit 3
-  of the answer register's data; from copies of the access bus, which the decoder buffers across the
-  core, the part that the two decodes share (a lane register, not an SRAM, at address 0x000 or 0x004),
-  the register of the ``STATUS`` read and the decode of a ``CONTROL`` write; for each lane, in the group
-  nearest its record FIFO, the flag and its clear register, the drop and the next state; a tree that
-  takes the ``CONTROL`` decode to those groups; and beside the answer register, each flag where its lane
-  is selected, their OR and the AND with the ``STATUS`` read. Each input joins the copy of its signal
-  with the most room.
-* The logic is built for the fewest cells beside the decoder, where spares are fewest, and the fewest
-  gates on the clear's path. An AND of pieces made of NAND and NOR gates needs an inverter only where
-  the sum of the pieces' weights (1 for a piece that is the AND, 2 for its complement) is a multiple of
-  three, and gives the AND where the sum is 1 modulo three, the NAND where 2; a piece that the netlist
-  has in both polarities (a register's output and its complement) takes the one that leaves no inverter
-  and gives the result wanted, and the two shallowest pieces of one polarity join first. The ``CONTROL``
-  decode reaches the lanes as an AND, so that each clear is one NAND with the lane's request. The
-  register of the ``STATUS`` read and the answer flop each take the AND of two signals through their scan
-  multiplexer (select on one, scan data on the other, D on the tie). Where a lane's record write and
-  full count cannot both reach the flag's group, the drop's complement is the XNOR of the record write and
-  the FIFO's own write (the record write while the FIFO is not full), whose nets drive more.
-* ``patch_place.py`` moves each gate or flop to any free spare that gives its function (a NAND from a
-  nand2, an o21ai or an a21oi with an input on the tie, and so on), swaps two, moves a cell with the
-  cells on its weak nets, or joins an input to another copy of its signal; and, in three steps of ten,
-  makes, moves, lengthens, shortens or removes a chain of free repeaters (buffers, multiplexers with the
-  select on the tie, inverter or NAND pairs) that takes some of a net's sinks, or moves a sink between a
-  net's driver and its chains. This is simulated annealing over the load model below. The cost is the
-  load past each driver's limit, its own or a chain stage's, 50 a fF; each repeater 15 (a multiplexer,
-  which is slow, 40); a gate on a spare that could repeat a signal 30, so that short nets take the weak
-  spares; the new wire, four times over on the nets between the access bus and the clear registers
-  (the deepest path of the patch, nine gates or more between registers), whose chains cost 60 a stage
-  more; and a flop's way to its clock leaf. Every driver is held to 0.97 of its limit and a net of the
-  design to 0.9 of its own, since routed wire reads above the model on some nets.
-* After the annealing, a chain with a stage past its load goes back to its net, and each net still past
-  its limit moves its farthest sinks behind chains of at most five free repeaters (seven at full load
-  where five are not found), found for all such connections together by negotiated congestion; the nets of connections left without a chain weigh
-  three times more in up to six further rounds of annealing. The placement with the fewest connections
-  left, then the shortest chain on the clear's decode, the longest chain and the fewest repeaters is
-  taken of the seeds run (``FLAG_PATCH_SEEDS`` in ``flag.mk`` names the seed of the kept placement).
-  The search takes minutes, so the placement is kept in ``flow/plans`` with the checksum of its problem,
-  and ``make flag`` takes it again while the checksum matches.
-* A flop joins the nearest leaf of the core clock's tree that clocks no register on a port's path, whose
-  offset from the mean arrival is held to its limit, and whose driver keeps its transition within
-  0.24 ns at the slow corner with the flop's way to it added (0.2 fF a um and 3 fF for the pin): the
-  sign-off command holds clock pins to 150 ps at the typical corner, about 0.25 ns at the slow one, and
-  a leaf of a clkbuf_4 took two flops from 170 um away to 163 ps.
-
-The load model: a net of the design carries its extracted load at the slow corner, a new net nothing;
-each new pin adds 3 fF and each um of new wire 0.2 fF, on a tree grown from the nearest pin already
-reached, around a macro that lies across every rectilinear path. A spare's limit is the load at which it
-reaches 0.48 ns of transition at the slow corner with 0.4 ns at its input (the Liberty tables), a
-design cell's the load at 0.52 ns, or 10 fF past its present load where that is more, since a short tap
-reads lower at sign-off than in the model. The figures come from the second design's sign-off runs: new
-wire measured 0.2 fF/um on the long nets, and the sign-off command read transitions about 0.05 ns below
-the project's extraction.
-
-An optional second pass, ``flow/overflow_repair.tcl`` (``make flag FLAG_REPAIRS="1"``), measures the
-patch's nets on the routed layout and moves the farthest spare load of each net past 0.47 ns behind up to
-three repeaters. It is not part of ``make flag``.
-
-The fourteen spare flops stay off the scan chains, so scan does not test the flag's data path; two of
-them take logic on their scan multiplexer's select and data pins, which no test mode drives.
-
-Release 1.2's revisions m10 (from r18) and m11 (from e3) take the placement of seed 143, which leaves no
-connection past a driver's load in the model, 105 spares in 22 groups. ``make signoff`` with the release
-bars from a clean checkout ended in SIGNOFF PASS on both (run record "Overflow flag in metal").
+specification are unchanged. The flags sit in the decoder, beside the record FIFOs in the middle of the
+core, because a flag in the lane needs three long ways (run record "Overflow flag in metal").
 
 The 125 MHz grade
 -----------------
@@ -953,20 +882,11 @@ period.
    * - uplink budget in and out (55%)
      - 4.910 ns
      - 4.4 ns
-   * - RTL
-     - release 1.1 (commit ad6ea47)
-     - ``rtl/``, release 1.3
-   * - hold margin of timing repair
-     - 0.05 ns
-     - 0.1 ns
-   * - slew and capacitance margin of repair on global routes
-     - 20%
-     - 30%
 
 ``cmd_clk``, scan shift, the uncertainties, corners and every other limit are the base's. The grade is
-built in its own folder from its own constraints (``constraints/grade_125/func.sdc``) and settings
-(``flow/grade_125.tcl``, read after ``flow/settings.tcl``). It differs from the base's flow in four
-ways:
+built in its own folder from its own constraints (``constraints/grade_125/func.sdc``, named by
+``flow/grade_125.tcl``, read after ``flow/settings.tcl``). From release 1.4 the base is built by the same
+flow and settings, which came from closing the grade:
 
 * Pins are taken from ``flow/plans/pins_base.txt``, the signal pins of release 1.1's base layout, because
   the pin placer places them by the netlist, which differs.
@@ -979,6 +899,8 @@ ways:
   gaps within reach of its register, so that no group is legalized into a lane gap.
 * The last timing of each stage reads the extraction that the sign-off command uses (run record "Timing
   correlation of the 125 MHz grade"); repair still reads the router's own.
+* Timing repair keeps 0.1 ns of hold margin, and repair on global routes a 30% margin on slew and
+  capacitance.
 
 Every path met 8.0 ns at placement on the RTL of release 1.2 with the command fix, so no unit was
 retimed for the grade.
