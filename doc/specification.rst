@@ -492,8 +492,9 @@ The 66 uplink flops (``up_data``, ``up_valid``, ``skid_data``, ``skid_valid``) a
 the south-east corner (x 3000 to 3290 um, y 10 to 400 um) through global placement, beside the uplink
 pins of both revisions, and the region is removed before legalization so that their enable logic joins
 them. Beside the builder, about 1,350 um from the pins, they left the revision after the uplink move
-0.04 to 0.07 ns short of its budgets, with the clock tree of a base at 4.1 ns of insertion delay. Lane
-input flops sit at the west edge.
+0.04 to 0.07 ns short of its budgets, with the clock tree of a base at 4.1 ns of insertion delay. The
+125 MHz grade, which has no such revision, keeps them beside the builder (section The 125 MHz grade).
+Lane input flops sit at the west edge.
 
 The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
 most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
@@ -886,7 +887,10 @@ period.
 ``cmd_clk``, scan shift, the uncertainties, corners and every other limit are the base's. The grade is
 built in its own folder from its own constraints (``constraints/grade_125/func.sdc``, named by
 ``flow/grade_125.tcl``, read after ``flow/settings.tcl``). From release 1.4 the base is built by the same
-flow and settings, which came from closing the grade:
+flow and settings, which came from closing the grade, except that the grade has no region for its
+uplink flops: it has no revision after the uplink move, its uplink budgets passed with the flops beside
+the builder, and with the region one register of its final layout lay 381 um from every spare group.
+The settings that came from the grade:
 
 * Pins are taken from ``flow/plans/pins_base.txt``, the signal pins of release 1.1's base layout, because
   the pin placer places them by the netlist, which differs.
