@@ -1,18 +1,18 @@
 name,figure,value
 concentrator,bench_event_cycles,255.86
-concentrator,cell_area_um2,1.03309e+06
+concentrator,cell_area_um2,1.04666e+06
 concentrator,core_area_um2,6.72931e+06
 concentrator,die_area_um2,6.84266e+06
-concentrator,excepted_endpoints,660
+concentrator,excepted_endpoints,662
 concentrator,exceptions,18
-concentrator,hold_slack_ns,0.052011
+concentrator,hold_slack_ns,0.014862
 concentrator,max_delays_ns,68.928
 concentrator,period_ns,8.928
-concentrator,power_mw,66.0784
-concentrator,setup_slack_ns,0.304479
-concentrator,synth_cells,75884
+concentrator,power_mw,67.5967
+concentrator,setup_slack_ns,0.42455
+concentrator,synth_cells,75523
 concentrator,timed_endpoints,72654
-concentrator,wire_length_um,4.29946e+06
+concentrator,wire_length_um,4.38996e+06
 concentrator_125,bench_event_cycles,255.86
 concentrator_125,cell_area_um2,1.05689e+06
 concentrator_125,core_area_um2,6.72931e+06
