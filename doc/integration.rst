@@ -232,13 +232,11 @@ uses. Each model is written in a session with only its own corner loaded.
 The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
 derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
 register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
-mean clock arrival in a session of the router at the slow corner. For the base revision on layout r18
-these are ``gen_lane[0].u_lane.u_cluster.u_divider.divisor[53]$_DFF_P_/CLK`` for ``clk`` and
-``u_command_fifo.words[7][10]$_DFFE_PP_/CLK`` for ``cmd_clk``. The ECO revision, with the base's clock tree but
-its own extraction, gives ``gen_lane[3].u_lane.u_cluster.u_divider.payload[22]$_DFF_P_/CLK`` for ``clk``
-and the same ``cmd_clk`` pin. ``at_mean_arrival`` picks its pin again at each corner, so at the fast
-corner it may pick another register; on layout r10 that register's clock arrived 0.023 ns earlier than
-the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
+mean clock arrival in a session of the router at the slow corner. For the base revision and the ECO
+revision of release 1.4 these are ``gen_lane[3].u_lane.u_fifo.gen_row[14].data[39]$_DFF_P_/CLK`` for
+``clk`` and ``u_command_fifo.words[3][15]$_DFFE_PP_/CLK`` for ``cmd_clk``. ``at_mean_arrival`` picks
+its pin again at each corner, so at the fast corner it may pick another register; on layout r10 of
+release 1.1 that register's clock arrived 0.023 ns earlier than the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
 lane inputs and 65% on the uplink for the base, 4.5 ns and 5.8 ns for the ECO revision.
 
 The excerpt of the sign-off report is taken from ``build/signoff/<name>/report.json`` of the revision's
@@ -256,7 +254,7 @@ and the check compares a slack for each mode and corner as well where the record
 ``make handoff-check-fails`` shows the check refusing a copy of the functional SDC with the uplink budget
 raised to 95%, and a copy that sources another file.
 
-On layout r18 the check gave these slacks (ns):
+On the base revision of release 1.4 the check gave these slacks (ns), in CI on commit 6eea28e:
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +265,26 @@ On layout r18 the check gave these slacks (ns):
      - hold
    * - functional
      - ss
-     - +0.156
-     - +0.346
+     - +0.423
+     - +0.314
    * - functional
      - ff
-     - +1.935
-     - +0.081
+     - +2.027
+     - +0.100
    * - shift
      - ss
-     - +13.606
-     - +0.346
+     - +13.708
+     - +0.192
    * - shift
      - ff
-     - +17.777
-     - +0.076
+     - +17.868
+     - -0.003
 
-Against run s10, the worst setup slack is 0.149 ns lower (+0.304 in the record) and the worst hold
-slack 0.024 ns higher (+0.052), both within the tolerance. The hand-off SPEF is the router's own
-extraction, on which the flow's final report reads the same +0.155 ns, while the sign-off command
-extracts the parasitics afresh. On layout r14, with the uplink budget raised to 95%, the functional
+The ECO revision gave the same hold slacks and a functional setup slack of +0.310 ns at ss. The base's
+worst setup slack lies 0.002 ns below the figure of sign-off run s26 (+0.425) and its worst hold slack
+0.018 ns below it (+0.015), both within the tolerance. The worst hold, in the shift mode
+at ff, is from ``scan_in[1]`` to a flop of lane 4's merge, which the sign-off command's own extraction
+reads at +0.015 ns and these views at -0.003 ns, so the top level should keep 5 ps of hold in hand on the
+scan inputs. The hand-off SPEF is the router's own extraction, while the sign-off command extracts the
+parasitics afresh. On layout r14, with the uplink budget raised to 95%, the functional
 setup slack fell to -2.290 ns and the check failed.
