@@ -685,3 +685,73 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.057
      - release.rst
+   * - u1
+     - d89f61a
+     - base with the grade's settings, and the ECO on it: ECO uplink paths short
+     - +0.072 (ECO -0.069)
+     - 0.00
+     - +0.079
+     - -
+     - 0 (router)
+     - -
+     - mend_1.4.rst
+   * - u2
+     - d89f61a, trial
+     - u1 without the SRAM clock buffers: tree 4.22 to 4.33 ns at CTS
+     - +0.015
+     - 0.00
+     - +0.056
+     - -
+     - -
+     - -
+     - mend_1.4.rst
+   * - u3
+     - d89f61a, trial
+     - u1 and a second ECO repair on routed wires
+     - ECO -0.037
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - mend_1.4.rst
+   * - u4
+     - d89f61a, trial
+     - uplink flops in a corner region kept to the end, ECO pins below their cells
+     - +0.424 (ECO -0.471)
+     - 0.00
+     - -
+     - -
+     - 0 (router)
+     - -
+     - mend_1.4.rst
+   * - u5
+     - d89f61a, trial
+     - region up to y = 250 um: no spare group within reach of every register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mend_1.4.rst
+   * - u6
+     - d89f61a, trial
+     - u4 with the ECO pins from the pin list
+     - +0.424 (ECO -0.756)
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - mend_1.4.rst
+   * - u7
+     - 8c32520
+     - region removed after global placement, ECO pins from the list
+     - +0.422 (ECO +0.293)
+     - 0.00
+     - +0.102
+     - -
+     - 0 (router)
+     - -
+     - mend_1.4.rst
