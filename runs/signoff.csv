@@ -14,19 +14,19 @@ concentrator,synth_cells,75523
 concentrator,timed_endpoints,72654
 concentrator,wire_length_um,4.38996e+06
 concentrator_125,bench_event_cycles,255.86
-concentrator_125,cell_area_um2,1.05689e+06
+concentrator_125,cell_area_um2,1.051e+06
 concentrator_125,core_area_um2,6.72931e+06
 concentrator_125,die_area_um2,6.84266e+06
 concentrator_125,excepted_endpoints,664
 concentrator_125,exceptions,18
-concentrator_125,hold_slack_ns,0.031798
+concentrator_125,hold_slack_ns,0.0137
 concentrator_125,max_delays_ns,68
 concentrator_125,period_ns,8
-concentrator_125,power_mw,68.6788
-concentrator_125,setup_slack_ns,0.328664
-concentrator_125,synth_cells,76820
+concentrator_125,power_mw,67.9197
+concentrator_125,setup_slack_ns,0.214486
+concentrator_125,synth_cells,76810
 concentrator_125,timed_endpoints,72712
-concentrator_125,wire_length_um,4.38238e+06
+concentrator_125,wire_length_um,4.32376e+06
 concentrator_eco,bench_event_cycles,255.86
 concentrator_eco,cell_area_um2,1.03321e+06
 concentrator_eco,cells_touched,20
