@@ -11,7 +11,7 @@ concentrator,period_ns,8.928
 concentrator,power_mw,67.5967
 concentrator,setup_slack_ns,0.42455
 concentrator,synth_cells,75523
-concentrator,timed_endpoints,72654
+concentrator,timed_endpoints,72879
 concentrator,wire_length_um,4.38996e+06
 concentrator_125,bench_event_cycles,255.86
 concentrator_125,cell_area_um2,1.051e+06
@@ -25,23 +25,23 @@ concentrator_125,period_ns,8
 concentrator_125,power_mw,67.9197
 concentrator_125,setup_slack_ns,0.214486
 concentrator_125,synth_cells,76810
-concentrator_125,timed_endpoints,72712
+concentrator_125,timed_endpoints,72880
 concentrator_125,wire_length_um,4.32376e+06
 concentrator_eco,bench_event_cycles,255.86
-concentrator_eco,cell_area_um2,1.03321e+06
-concentrator_eco,cells_touched,20
+concentrator_eco,cell_area_um2,1.04692e+06
+concentrator_eco,cells_touched,51
 concentrator_eco,core_area_um2,6.72931e+06
 concentrator_eco,die_area_um2,6.84266e+06
-concentrator_eco,excepted_endpoints,660
+concentrator_eco,excepted_endpoints,662
 concentrator_eco,exceptions,18
-concentrator_eco,hold_slack_ns,0.052011
+concentrator_eco,hold_slack_ns,0.014847
 concentrator_eco,max_delays_ns,68.928
 concentrator_eco,period_ns,8.928
-concentrator_eco,power_mw,66.0819
-concentrator_eco,setup_slack_ns,0.202331
-concentrator_eco,synth_cells,75884
-concentrator_eco,timed_endpoints,72654
-concentrator_eco,wire_length_um,4.30746e+06
+concentrator_eco,power_mw,67.6029
+concentrator_eco,setup_slack_ns,0.295939
+concentrator_eco,synth_cells,75523
+concentrator_eco,timed_endpoints,72879
+concentrator_eco,wire_length_um,4.40052e+06
 concentrator_eco_flag,bench_event_cycles,255.86
 concentrator_eco_flag,cell_area_um2,1.03321e+06
 concentrator_eco_flag,cells_touched,0
