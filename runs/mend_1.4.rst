@@ -121,7 +121,8 @@ x = 2987 um, 290 um from its pin), so the region is removed after global placeme
      - yes
 
 On u7 the ECO revision's pins equal ``doc/pins_eco.csv``, its clock tree and the clock check's figures
-equal the base's, and it adds or moves 57 cells with no spare cell used. With the corner region, the
+equal the base's, and it adds or moves 51 cells with no spare cell used (the ECO stages of 8c32520, without
+u3's second repair, which a trial of u7 had run to no gain: +0.294 / +0.592 ns). With the corner region, the
 grade's final layout left one register (lane 3's ``u_merge.near_cm_low[4]``) 381 um from every spare group
 (limit 300 um). The grade has no revision after the move, and its budgets had passed without the region
 (+0.372 / +0.695 ns on u1's grade), so it is built without it.
