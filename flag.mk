@@ -1,3 +1,5 @@
+# The Makefile no longer includes this file: the layouts of release 1.4 carry the flag in their RTL. It
+# runs at commit 69e388e, with the rebuilds of releases 1.1 and 1.2 that it needs.
 # Release 1.2: the lane overflow flag, made in metal on copies of both routed revisions of release 1.1.
 # Each new revision has its own folder and sign-off configuration, under its name.
 FLAG_REVISIONS := concentrator_flag concentrator_eco_flag
