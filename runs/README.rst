@@ -755,3 +755,43 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0 (router)
      - -
      - mend_1.4.rst
+   * - s26
+     - bc4c81d
+     - base of u7, sign-off limited to the figure-bearing checks, with --record
+     - +0.425
+     - 0.00
+     - +0.015
+     - -
+     - -
+     - 1.047
+     - mend_1.4.rst
+   * - s27
+     - 6eea28e
+     - grade of release 1.4, the same, with --record
+     - +0.214
+     - 0.00
+     - +0.014
+     - -
+     - -
+     - 1.051
+     - mend_1.4.rst
+   * - s28
+     - 6eea28e
+     - ECO revision of u7, the same, then frozen and constrained, with --record
+     - +0.296
+     - 0.00
+     - +0.015
+     - -
+     - -
+     - 1.047
+     - mend_1.4.rst
+   * - s29
+     - db73db3, clean clone, advanced to f1b221a before the grade
+     - make signoff with the release bars: SIGNOFF PASS on the base, the ECO revision and the grade
+     - +0.425 / +0.296 / +0.214
+     - 0.00
+     - +0.015 / +0.015 / +0.014
+     - -
+     - 0
+     - 1.047 / 1.047 / 1.051
+     - release.rst

@@ -1,13 +1,15 @@
 Releases
 ========
 
-The concentrator has four releases, each a set of routed layouts that the sign-off command passed with
+The concentrator has five releases, each a set of routed layouts that the sign-off command passed with
 the release bars. A release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the
 release commit, which builds the layouts from that checkout and ends in the sign-off command's verdict
 on each revision. Release 1.0 (commit e71f4f8) is the base layout r14 with its ECO revision e2, release
 1.1 (commit ad6ea47) the base r18 with decap fill and spare cells and its ECO revision e3, and release
 1.2 (commit 3183100) adds the overflow flag to both in metal, as m10 and m11. Release 1.3 (commit
-4adcbb9) adds the 125 MHz grade of the base revision.
+4adcbb9) adds the 125 MHz grade of the base revision. Release 1.4 (commit f1b221a) mends four faults at
+the ports and lays out all three revisions anew. The runs of releases 1.1 to 1.3 are made at commit
+69e388e, where the Makefile still holds them.
 
 Release 1.0 (commit e71f4f8)
 ----------------------------
@@ -742,3 +744,170 @@ compared byte for byte with their checksums. ``make grade-paths GRADE_STAGE=8_pl
 endpoints of a built stage by path class, ``make grade-pins-fails`` shows the pin comparison refusing a
 moved pin, and ``make grade-bench`` and ``make grade-reset`` run the bench and the reset check at 8.0 ns
 without a layout. A trial folder ``build/concentrator_125_NAME`` reads the grade's settings too.
+
+Release 1.4 (commit f1b221a)
+----------------------------
+
+Release 1.4 mends four faults at the ports in ``rtl/`` (run record ``runs/mend_1.4.rst``) and lays out
+the base, the ECO revision made from it and the 125 MHz grade anew from that RTL, with the pins of
+release 1.1's base and ECO revision. The metal-only flag change of release 1.2 is no longer needed.
+
+Figures
+~~~~~~~
+
+Sign-off figures come from the release run s29 and project figures from its project checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 19 19 18
+
+   * - figure
+     - limit
+     - base
+     - ECO revision
+     - 125 MHz grade
+   * - worst setup, every mode and corner
+     - >= 0
+     - +0.425 ns, ``up_ready`` to ``skid_data[23]``
+     - +0.296 ns, ``up_ready`` to ``skid_data[14]``
+     - +0.214 ns, lane 0's ``s5_index[2]`` to ``sum_high[17]``
+   * - worst hold, every mode and corner
+     - >= 0
+     - +0.015 ns, shift mode at ff, ``scan_in[1]`` to lane 4's ``near_low[14]``
+     - +0.015 ns, as the base
+     - +0.014 ns, shift mode at ff, ``scan_in[1]`` to lane 4's ``delay_high[7]``
+   * - worst hold, functional mode
+     - >= 0
+     - +0.103 ns at ff
+     - +0.103 ns at ff
+     - +0.089 ns at ff
+   * - clock insertion / skew at ss (project, SRAM pins included)
+     - <= 4.5 / 0.6 ns
+     - 4.080 / 0.399 ns
+     - the base's
+     - 3.637 / 0.439 ns
+   * - port registers from the mean, lane / uplink at ss
+     - <= 0.25 ns
+     - 0.113 / 0.130 ns
+     - the base's
+     - 0.074 / 0.094 ns
+   * - clock latency, skew and port skew (sign-off, ss)
+     - -
+     - 3.857, 0.353, 0.121 ns
+     - 3.856, 0.353, 0.121 ns
+     - 3.301, 0.310, 0.122 ns
+   * - clock slew at typical
+     - <= 150 ps
+     - 101.1 ps
+     - 101.1 ps
+     - 95.5 ps
+   * - port budget slack, lane / uplink in / uplink out
+     - 45% / 55%, ECO 4.5 / 5.8 ns
+     - +1.813 / +1.315 / +1.944 ns (+1.366 / +0.422 / +1.051 at 50% / 65%)
+     - +1.330 / +0.293 / +0.593 ns
+     - +0.844 / +0.372 / +0.695 ns
+   * - static IR drop
+     - <= 3%
+     - 0.24% (3.86 mV)
+     - 0.24% (3.86 mV)
+     - 0.25% (3.95 mV)
+   * - power at the workload, ss
+     - -
+     - 67.60 mW
+     - 67.60 mW
+     - 67.92 mW
+   * - cells, synthesis / placed
+     - -
+     - 75,523 / 103,523
+     - 75,523 / 103,560
+     - 76,810 / 107,141
+   * - coverage of lines and branches; mutants, all and control
+     - 90%; 85% and 70%
+     - 99.1%, 98.9%; 93.3%, 90%
+     - 99.1%, 98.9%; 93.3%, 90%
+     - 98.8%, 98.7%; 93.3%, 90%
+   * - bench runs on the synthesised and final netlists
+     - every run
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - DRC markers, LVS, antennas
+     - clean
+     - 0, 11 of 11, 0 nets
+     - 0, 11 of 11, 0 nets
+     - 0, 11 of 11, 0 nets
+   * - scan shift, equivalence with ``rtl/``
+     - 8 chains
+     - 18,100 bits, equivalent
+     - 18,100 bits, equivalent
+     - 18,100 bits, equivalent
+   * - spare cells (project)
+     - 300 um reach
+     - 1,022 in 73 groups, farthest register 277.9 um at placement
+     - the base's, none used
+     - 966 in 69 groups, farthest register 270.5 um at placement
+   * - change against the base
+     - at most 2,000 cells, clock tree and ports frozen
+     - -
+     - 51 cells added or moved, clock tree and clock figures equal to the base's
+     - -
+   * - pins
+     - the released lists
+     - equal to ``doc/pins_base.csv``
+     - equal to ``doc/pins_eco.csv``
+     - equal to ``doc/pins_base.csv`` in place and width
+
+Release run
+~~~~~~~~~~~
+
+s29 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit db73db3, with its build
+folder empty. While the base was being signed off, the checkout was advanced to f1b221a, before the grade's
+part read it. That commit changes only the grade's committed spare list (``doc/spares_125.csv``, which
+had been taken from a trial of the grade with the uplink flops' corner region), a comment in ``flag.mk``,
+which the Makefile does not include, and a run record. The run built each revision, passed the project's
+checks and ended in SIGNOFF PASS on each, one at a time::
+
+    SIGNOFF PASS concentrator: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS concentrator_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS concentrator_125: 31 passed; not applicable: frozen, levels, faults
+
+Excerpts of the base's run (the ECO revision's are alike)::
+
+    PASS  bench        16 of 16 items passed, 862 s
+    PASS  coverage     3 of 3 items passed, 863 s
+    PASS  electrical   19 of 19 items passed, 790 s
+    PASS  slack        42 of 42 items passed, 792 s
+    PASS  clocks       16 of 16 items passed, 939 s
+    PASS  lvs          11 of 11 items passed, 1264 s
+    PASS  mutants      2 of 2 items passed, 1288 s
+    PASS  gatesim      24 of 24 items passed, 1559 s
+    PASS  drc          3 of 3 items passed, 2211 s
+    PASS  record       16 of 16 items passed, 0 s
+
+The project's checks in the same run: floorplan and spare reach, stage, clocks, supply feeds, port
+budgets, equivalence with ``rtl/``, scan shift and the reset check on the base; the touched-cell count,
+the clock-tree identity, port budgets, equivalence and scan on the ECO revision; pins, floorplan, stage,
+clocks, feeds, fill, port budgets, equivalence, scan and reset at 8.0 ns on the grade. Every one passed.
+The whole command took 127 min 17 s. Its three final DEFs, pictures and spare lists equal, byte for
+byte, those of the working builds that s26 to s28 read and the committed ones.
+
+The mutant survivors are 15 and 26 (all) and 91 and 97 (control). The records of release 1.2 list 96
+in place of 97; the mutants are drawn over the RTL, which changed.
+
+CI ran ``.ci/run`` on a clean clone of commit 6eea28e with an empty HOME, beside the record runs s26 to
+s28, and passed all 36 steps in 30 min 40 s. The commits after it change documents, records, the grade's
+spare list, which CI does not read, and the sign-off record, against which ``make handoff-check`` then
+passed on the base (every slack within the tolerance).
+
+The hand-off views in the shift mode at ff read -0.003 ns of hold on ``scan_in[1]``, where the sign-off
+command reads +0.015 ns (integration notes, section Check of the hand-off SDCs).
+
+Targets
+~~~~~~~
+
+``make signoff`` is release 1.4's run: the base from a clean checkout to GDS with its pin and spare
+lists, the project's checks (supply feeds, floorplan and spare reach, stage, clocks, port budgets,
+equivalence, scan and reset), its whole sign-off; the ECO revision (``make eco-signoff``: the ECO stages,
+its lists, its whole sign-off, then the touched-cell count, the clock-tree identity, its port budgets,
+equivalence and scan); the grade (``make grade-lists``, ``make grade-checks``, ``make grade-signoff``); and
+the hand-off views of all three. The three whole sign-off runs go one at a time.

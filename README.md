@@ -7,48 +7,48 @@ on a 32-bit uplink, and it is configured in-band on a 16-bit command stream in i
 block is one flat hardened level, `concentrator`, in sky130hd at 112 MHz and, as a speed grade, at
 125 MHz, with twelve SRAM macros and full scan.
 
-![routed layout of the 125 MHz grade](doc/layout_125.png)
+![routed layout of the base revision](doc/layout.png)
 
 ## Status
 
-The current release is 1.3, at commit 4adcbb9: the 125 MHz grade of the base revision, in the base's
-outline and pins, built from `rtl/` with one fix of the command path, ended in SIGNOFF PASS with the
-release bars in `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (s25). The grade's figures
-below come from s25 on that commit, and later commits change only documents and records. Release 1.2
-(commit 3183100, m10 and m11, the overflow flag in metal on release 1.1's r18 and e3) and release 1.1
-(commit ad6ea47) stay buildable from their own RTL in the history.
+The current release is 1.4, at commit f1b221a. It mends four faults at the ports (a lane in the event
+mask without its strip, a disabled lane that never drained, a live lane marked absent, and a read executed
+but not answered at a command reset), and lays out all three revisions anew from `rtl/`: the base, the
+revision after the top level's uplink move, made from the base by the ECO stages, and the 125 MHz grade.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of db73db3, advanced to f1b221a before the
+grade's part (that commit replaces only the grade's committed spare list, with one from its final layout),
+built the three, passed the project's checks and ended in SIGNOFF PASS on each (s29, 127 min). The
+figures below come from that run, and later commits change only documents and records. Releases 1.1 to 1.3 are built at commit 69e388e.
 
 ## Targets and results
 
-| target | limit | from | base r18 (release 1.1, ad6ea47) | ECO e3 (release 1.1, ad6ea47) | m10 (release 1.2, 3183100) | m11 (release 1.2, 3183100) | 125 MHz grade (release 1.3, 4adcbb9) |
-|---|---|---|---|---|---|---|---|
-| core clock period | 8.928 ns (112 MHz), grade 8.0 ns (125 MHz) | sign-off | met | met | met | met | met at 8.0 ns |
-| setup, every mode and corner, extracted | >= 0 | sign-off | +0.304 ns | +0.202 ns | +0.304 ns | +0.202 ns | +0.329 ns |
-| hold, every mode and corner | >= 0 | sign-off | +0.052 ns | +0.052 ns | +0.052 ns | +0.052 ns | +0.032 ns |
-| clock insertion at ss | <= 4.5 ns | project | 3.428 ns | 3.428 ns (r18's tree) | 3.429 ns | 3.429 ns | 3.783 ns |
-| clock skew at ss | <= 0.6 ns | project | 0.470 ns | 0.470 ns (r18's tree) | 0.457 ns | 0.457 ns | 0.456 ns |
-| port registers from the mean clock arrival | <= 0.25 ns | project | 0.080 ns (ss and ff) | 0.080 ns (r18's tree) | 0.084 ns (ss) | 0.084 ns (ss) | 0.104 ns (ss) |
-| clock slew at typical | <= 150 ps | sign-off | 93.7 ps | 93.7 ps | 116.8 ps | 116.8 ps | 104.7 ps |
-| port budget slack, lane / uplink in / uplink out | 45% / 55% (base, grade), 4.5 / 5.8 ns (ECO) | project | +1.321 / +0.299 / +0.318 ns, closed at 50% / 65% | +1.285 / +0.213 / +0.004 ns | not run | +1.274 / +0.213 / +0.004 ns | +1.338 / +0.406 / +0.700 ns at 3.6 / 4.4 ns |
-| static IR drop per rail | <= 3% | sign-off | 0.24% | 0.24% | 0.24% | passed, figure not recorded | 0.25% |
-| throughput, mean cycles between event trailers | <= 257 | sign-off bench | 255.86 | 255.86 | 255.86 | 255.86 | 255.86 |
-| outline | <= 7 mm2, 1.6 : 1 | sign-off | 3301.42 x 2072.64 um, 6.843 mm2 | the same | the same | the same | the same |
-| power at the workload | - | sign-off | 66.1 mW | 66.1 mW | 66.42 mW | 66.42 mW | 68.68 mW |
-| DRC markers, LVS, antennas | clean | sign-off | 0, 11 of 11, 0 | 0, 11 of 11, 0 | 0, 11 of 11, 0 | 0, 11 of 11, 0 | 0, 11 of 11, 0 |
-| coverage of lines and branches; mutants caught, all and control | 90%; 85% and 70% | sign-off | 99.1%, 98.8%; 93.3%, 90% | as r18 (the same RTL) | 99.1%, 98.9%; 93.3%, 90% | passed on m10's RTL, figures not recorded | 98.7%, 98.6%; 93.3%, 90% |
-| bench runs on the synthesised and the final netlist | every run passes | sign-off | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| scan shift | 8 chains | project | 18,044 bits | 18,044 bits | 18,044 bits | 18,044 bits | 18,058 bits |
-| routed netlist equivalence | equivalent | project | equivalent | equivalent to the frozen netlist and the RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to `rtl/` |
-| spare cells | 300 um reach (specification) | project | 994 in 71 groups, none used | the same, none used | 105 used in 22 groups | the same 105 | 980 in 70 groups, none used |
-| change against the start layout | frozen clock tree and ports, at most 2,000 cells | sign-off | - | 20 cells added and moved | spares rewired in metal, 213 nets rerouted, 14 joined flops excepted | the same spares, 212 nets rerouted, 14 joined flops excepted | - |
-| whole sign-off with the release bars | SIGNOFF PASS | sign-off | s12 | s13 | s20 | s21 | s25 |
+| target | limit | from | base (release 1.4) | ECO revision (release 1.4) | 125 MHz grade (release 1.4) |
+|---|---|---|---|---|---|
+| core clock period | 8.928 ns (112 MHz), grade 8.0 ns (125 MHz) | sign-off | met | met | met at 8.0 ns |
+| setup, every mode and corner, extracted | >= 0 | sign-off | +0.425 ns | +0.296 ns | +0.214 ns |
+| hold, every mode and corner | >= 0 | sign-off | +0.015 ns (shift, ff), +0.103 ns functional | +0.015 ns (shift, ff), +0.103 ns functional | +0.014 ns (shift, ff), +0.089 ns functional |
+| clock insertion at ss | <= 4.5 ns | project | 4.080 ns | 4.080 ns (the base's tree) | 3.637 ns |
+| clock skew at ss | <= 0.6 ns | project | 0.399 ns | 0.399 ns (the base's tree) | 0.439 ns |
+| port registers from the mean clock arrival, lane / uplink | <= 0.25 ns | project | 0.113 / 0.130 ns | 0.113 / 0.130 ns | 0.074 / 0.094 ns |
+| clock slew at typical | <= 150 ps | sign-off | 101.1 ps | 101.1 ps | 95.5 ps |
+| port budget slack, lane / uplink in / uplink out | 45% / 55% (base, grade), 4.5 / 5.8 ns (ECO) | project | +1.813 / +1.315 / +1.944 ns, closed at 50% / 65% with +1.366 / +0.422 / +1.051 ns | +1.330 / +0.293 / +0.593 ns | +0.844 / +0.372 / +0.695 ns at 3.6 / 4.4 ns |
+| static IR drop per rail | <= 3% | sign-off | 0.24% | 0.24% | 0.25% |
+| throughput, mean cycles between event trailers | <= 257 | sign-off bench | 255.86 | 255.86 | 255.86 |
+| outline | <= 7 mm2, 1.6 : 1 | sign-off | 3301.42 x 2072.64 um, 6.843 mm2 | the same | the same |
+| power at the workload | - | sign-off | 67.60 mW | 67.60 mW | 67.92 mW |
+| DRC markers, LVS, antennas | clean | sign-off | 0, 11 of 11, 0 | 0, 11 of 11, 0 | 0, 11 of 11, 0 |
+| coverage of lines and branches; mutants caught, all and control | 90%; 85% and 70% | sign-off | 99.1%, 98.9%; 93.3%, 90% | 99.1%, 98.9%; 93.3%, 90% | 98.8%, 98.7%; 93.3%, 90% |
+| bench runs on the synthesised and the final netlist | every run passes | sign-off | 24 of 24 | 24 of 24 | 24 of 24 |
+| scan shift | 8 chains | project | 18,100 bits | 18,100 bits | 18,100 bits |
+| routed netlist equivalence | equivalent | project | equivalent to `rtl/` | equivalent to `rtl/` | equivalent to `rtl/` |
+| spare cells | 300 um reach (specification) | project | 1,022 in 73 groups, none used | the same, none used | 966 in 69 groups, none used |
+| change against the start layout | frozen clock tree and ports, at most 2,000 cells | sign-off | - | 51 cells added and moved | - |
+| whole sign-off with the release bars | SIGNOFF PASS | sign-off | s29 | s29 | s29 |
 
-Rows from the sign-off command are its whole runs s10 and s11 on r18 and e3, s20 and s21 on m10 and
-m11 and s25 on the grade, and the last row names the release runs. Rows from the project are its own
-checks on the layout runs r18 and e3, `make flag-checks` on m10 and m11 and `make grade-checks` in the
-grade's release run. The SRAM macros have typical-corner timing models only, so every figure on a path
-through them is an estimate. [runs/release.rst](runs/release.rst) gives every figure of each release
-with its run, and [runs/grade_125.rst](runs/grade_125.rst) how the grade was closed.
+Sign-off figures are those of the release run s29 on each revision, and project figures those of the
+project's checks in the same run. The SRAM macros have typical-corner timing models only, so every figure
+on a path through them is an estimate. [runs/release.rst](runs/release.rst) gives every figure of each
+release with its run, and [runs/mend_1.4.rst](runs/mend_1.4.rst) how release 1.4's layouts were closed.
 
 ## Closed and open
 
@@ -56,35 +56,34 @@ Closed:
 
 - the specification, interface, integration notes and review table in `doc/`, the reference model and
   the bench cases;
-- the RTL at six lanes with the overflow flag in the command decoder and the command-path fix of release
-  1.3, and the self-checking testbench with its twelve sign-off runs, saturation, damaged-case,
-  load-wins and flag-mutant runs (tb/README.rst);
+- the RTL at six lanes with the overflow flag in the command decoder and the mends of releases 1.3 and
+  1.4, and the self-checking testbench with its sign-off runs, saturation, damaged-case, load-wins,
+  flag-mutant and fault runs (tb/README.rst);
 - the flow from synthesis to GDS with scan, clock trees, decap fill and spare-cell groups, the ECO
-  stages, the metal-only change stage and the speed grade's settings;
-- releases 1.0, 1.1, 1.2 and 1.3, each signed off with the release bars, with their hand-off views.
+  stages, the metal-only change stage and the speed grade's constraints;
+- releases 1.0 to 1.4, each signed off with the release bars, with their hand-off views.
 
 Open, and not on the sign-off command's pending list, which is empty:
 
-- the grade's SRAM clock pins are balanced on the placement's wire estimate, and routing moves the pins
-  that were hung again by up to 0.2 ns (0.456 ns of skew against the limit of 0.6 ns);
-- release 1.2's whole run (`make signoff-1.2`) was not run again after `rtl/` changed; its layouts were
-  rebuilt byte for byte from clean checkouts (CI, s25) and the sign-off checks that read the RTL passed on
-  them with release 1.2's RTL from the history;
-- the rows of releases 1.2 and 1.3 in `runs/signoff.csv` come from runs limited to the recorded checks,
-  not whole runs;
-- the flag's netlist is simulated only by the sign-off command's gatesim check (s20, s21), its spare
-  flops are not on a scan chain, and two of them take logic on their scan multiplexer's pins
-  (tb/README.rst);
-- spare groups g61 and g66 of the released layouts stand between a lane's two macros, which the
-  specification forbids; the floorplan check lists them as the released layouts' exceptions and refuses
-  any other, and the grade has none;
+- the SRAM clock pins are balanced on the placement's wire estimate, and routing moves the pins that were
+  hung again; the base's tree has 4.08 ns of insertion delay against the limit of 4.5 ns;
+- the rows of `runs/signoff.csv` come from runs limited to the recorded checks (s26 to s28), which the
+  release run then compared in full;
+- hold in the shift mode at ff from `scan_in[1]` is thin: +0.015 ns at sign-off on the base and the ECO
+  revision and +0.014 ns on the grade, and -0.003 ns in the hand-off views, so the integration notes ask
+  the top level for 5 ps in hand on the scan inputs; the flow repairs hold with the functional
+  constraints only;
 - the sign-off command's port entries for the ECO's budgets do not bind, and the project's report stands
   in;
 - two drawn mutants survive in all and two in control logic, and one hand-made mutant of the flag;
-- `trigger_meet` misses a design in which the load wins and the crossing takes its latest edge;
+- `trigger_meet` misses a design in which the load wins and the crossing takes its latest edge, and
+  `enable_meet` never meets the latest edge that the interface allows;
+- `stale_drain` does not read the absent bit after the drain;
 - sign-off's rtl check rests about 600 of 54,000 compare points on random cycles;
 - the hand-off SDCs count every port delay from one register per clock, the one picked at the slow
-  corner.
+  corner;
+- the metal-only flag change of release 1.2 and the rebuilds of releases 1.1 and 1.2 are outside the
+  build and CI; they run at commit 69e388e.
 
 ## Use
 
@@ -93,15 +92,12 @@ The test command is
     make check
 
 which runs the model's unit tests, the bench with coverage and mutants through the sign-off command, the
-bench's own runs, the flow to GDS of both revisions of release 1.1 with the project's checks, the
-checksums of release 1.1's layouts, the overflow flag on both with the checksums of release 1.2's
-layouts, and the bench and the reset check at the grade's 8.0 ns, with the bench steps beside the
-layout steps, and ends with a count of passed and failed steps. CI runs it through `.ci/run`. The
-grade's layout, its checks and its sign-off do not fit in CI's 30 minutes and run only in the release
-run, `make signoff`, which is release 1.3's, and the sign-off command's frozen check of release 1.2's
-revisions runs only in `make signoff-1.2`. `make
-signoff-1.2` is release 1.2's, and runs/release.rst lists the other targets of each release. Git history
-back to commit ad6ea47 is needed to build the layouts of releases 1.1 and 1.2.
+bench's own runs (among them the fault runs on the RTL of 69e388e, which must fail), the flow to GDS of
+the base and the ECO revision with the project's checks and hand-off views, and the bench and the reset
+check at the grade's 8.0 ns, with the bench steps beside the layout steps, and ends with a count of passed
+and failed steps. CI runs it through `.ci/run`. The grade's layout, its checks and the three whole
+sign-off runs do not fit in CI's 30 minutes and run only in the release run, `make signoff`. Git history
+back to commit 69e388e is needed for the fault runs.
 
 The project needs the sign-off command `signoff`, the synthesis tool, the router, the simulator and the
 equivalence checker named in [tools/README.rst](tools/README.rst), Verilator, Yosys, OpenROAD, OpenSTA,
@@ -111,8 +107,9 @@ sky130hd platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 ## Records
 
 [runs/README.rst](runs/README.rst) has one row for each run that decided something, with its commit and
-record. [runs/release.rst](runs/release.rst) holds the history of releases 1.0 to 1.3 with their figures,
-release runs and targets. The specification, interface, integration notes and pin lists are in `doc/`.
+record. [runs/release.rst](runs/release.rst) holds the history of releases 1.0 to 1.4 with their figures,
+release runs and targets, and [runs/mend_1.4.rst](runs/mend_1.4.rst) the faults of release 1.4 and its
+layout runs. The specification, interface, integration notes and pin lists are in `doc/`.
 
 | folder | contents |
 |---|---|
