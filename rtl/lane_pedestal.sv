@@ -44,16 +44,19 @@ module lane_pedestal (
   logic        s1_enable;
   logic [13:0] s1_high;
   logic [13:0] s1_low;
+  logic        start;
 
   // The valid flop is masked while the lane is off, so that the last value it holds before the
   // logic branch stops is never a strip that a later enable would take. The enable bit is sampled
-  // with the strip, so that the mask, the start and the stop of a strip all read the same value.
+  // with the strip, so that the start and the stop of a strip read the same value. A strip in
+  // stage 1 that starts an event opens the mask for the strip behind it as the lane state does,
+  // so the strips of an event are taken by the enable value of its strip marked first alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid  <= 1'b0;
       s1_enable <= 1'b0;
     end else begin
-      s1_valid  <= pin_valid & (enable_bit | active);
+      s1_valid  <= pin_valid & (enable_bit | active | start);
       s1_enable <= enable_bit;
     end
   end
@@ -69,7 +72,6 @@ module lane_pedestal (
   logic       overlong_pending;
   logic [9:0] idle_count;
   logic       idle_timeout;
-  logic       start;
   logic       stop;
   logic       extend;
   logic       overrun;
