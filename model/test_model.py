@@ -220,6 +220,26 @@ def test_enable_writes_meet_firsts():
     assert [sorted(event.lanes) for event in events] == [[0], [0], [1]]
 
 
+def test_clearing_write_meets_first_of_idle_lane():
+    # lane 0 enabled but not started and lane 1 disabled, with the write due after, at and before the first
+    for offset, taken in ((1, True), (0, True), (-1, False)):
+        reference = model.Concentrator(2)
+        for lane in range(2):
+            reference.pedestal[lane] = quiet_pedestal()
+        reference.write_register(0, model.CONTROL, 1)
+        cycles = stream(2, 800, {0: [(300, 256)], 1: [(300, 256)]}, cluster_at=10)
+        due = 300 - model.COMMAND_LATENCY + offset
+        events = reference.run(cycles, actions=[(due, 0, model.CONTROL, 0)])
+        assert not reference.hazards
+        if not taken:
+            assert events == [] and not reference.state[0].active
+            continue
+        assert [(event.trigger, event.mask) for event in events] == [(0, 0x1)]
+        assert events[0].statuses == [(0, model.status_word(0, model.FIRST_TAG, sent=1))]
+        assert [word0 >> 21 & 0xFF for word0, _ in events[0].lanes[0]] == [10]
+        assert len(reference.lane_events[0][0].samples) == model.STRIPS
+
+
 def test_idle_write_refused_while_enabled():
     reference = model.Concentrator(1)
     reference.write_register(0, model.CONTROL, 1)
