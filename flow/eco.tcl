@@ -77,11 +77,8 @@ proc cell_snapshot {} {
     return $cells
 }
 
-# Cells that are as they were in the snapshot are locked while the new, resized and moved ones are
-# legalized, so that no other cell moves; each gets its own status back afterwards. Decap and fill cells
-# are taken out meanwhile, and each comes back with its name wherever no changed cell now stands.
-proc place_changed {snapshot prefix} {
-    global fill_masters
+# decap and fill cells out of the rows, with what puts each back
+proc take_out_fill {} {
     set block [ord::get_db_block]
     set fill {}
     foreach inst [$block getInsts] {
@@ -93,6 +90,17 @@ proc place_changed {snapshot prefix} {
             odb::dbInst_destroy $inst
         }
     }
+    return $fill
+}
+
+# Cells that are as they were in the snapshot are locked while the new, resized and moved ones are
+# legalized, so that no other cell moves; each gets its own status back afterwards. Decap and fill cells
+# are taken out meanwhile, with those taken out before, and each comes back with its name wherever no
+# changed cell now stands.
+proc place_changed {snapshot prefix {fill {}}} {
+    global fill_masters
+    set block [ord::get_db_block]
+    set fill [concat $fill [take_out_fill]]
 
     set changed {}
     foreach inst [$block getInsts] {

@@ -48,6 +48,9 @@ if {[file exists $hook]} {
     source $hook
 }
 
+# The repair legalizes what it sizes and adds as it goes, and with the fill in the rows that failed
+# and its estimate parted from full timing, so the fill stays out until the changed cells are placed.
+set fill [take_out_fill]
 global_route -start_incremental
 
 # slew, load and timing of the uplink's paths between its pins and registers
@@ -63,7 +66,7 @@ set output_paths [cells_of [get_fanin -to [get_ports {up_data[*] up_valid}] -fla
 free_only $output_paths
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 
-set changed [place_changed $snapshot ECO_REPAIR_]
+set changed [place_changed $snapshot ECO_REPAIR_ $fill]
 set unwired [unwire $changed]
 global_route -end_incremental
 puts "eco repair: [llength $changed] cells added, resized or moved, $unwired nets to route again"
