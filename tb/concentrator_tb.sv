@@ -3711,6 +3711,131 @@ module concentrator_tb;
     drain_responses(5000);
   endtask
 
+  // enable_clear: a clearing CONTROL write to an enabled lane that has not started meets its strip marked first
+
+  // Edges counted as in enable_meet. The decoder takes the data word at edge 3 or 4, so edges 1 to 4 of
+  // the write lie within 4 to 8, and a strip marked first is left from edge 6 or 7.
+  localparam int CLEAR_EDGE_FIRST = 4;
+  localparam int CLEAR_EDGE_LAST = 8;
+
+  logic [15:0] clear_trigger;
+
+  task automatic check_clear_trigger(input string label);
+    if (rx_trigger[events_received - 1] != clear_trigger)
+      fail($sformatf("%s: trigger %h, expected %h", label, rx_trigger[events_received - 1], clear_trigger));
+    clear_trigger = rx_trigger[events_received - 1] + 16'd1;
+  endtask
+
+  // Lane `lane` alone is enabled, inactive and drained when a write of 0 to its CONTROL is offered, with
+  // a strip marked first on every lane at edge `offset` after the data word. Lane `helper` then runs an
+  // event alone, which lane `lane` must leave.
+  task automatic clear_step(input int lane, input int helper, input int offset, output bit took);
+    realtime taken_at;
+    longint edge_one;
+    bit found;
+    bit seen;
+    int events_before;
+    int hits;
+    string label;
+    logic [15:0] status;
+    logic [LANES-1:0] mask;
+
+    label = $sformatf("ENABLE 0 to idle lane %0d, strip marked first at edge %0d after the data word", lane, offset);
+    write_reg(lane[2:0], REG_CONTROL, 16'h0001);
+    read_reg_now(lane[2:0], REG_STATUS, status);
+    if (status != 16'h0002)
+      fail($sformatf("%s: lane %0d STATUS %h before the write, expected inactive and drained", label, lane, status));
+    for (int l = 0; l < LANES; l++)
+      choose_hits(l, 3 + random_below(6));
+    hits = $countones(flat_hits[lane]);
+
+    plan_command(edge_count + 150, taken_at, edge_one, found);
+    if (!found) begin
+      fail("no cmd_clk edge lies between 30% and 70% of a core cycle, so the sweep cannot run");
+      finish_bench();
+    end
+    planned_write_done = 0;
+    fork
+      offer_write(lane[2:0], REG_CONTROL, 16'h0000, taken_at);
+    join_none
+    clear_record();
+    events_before = events_received;
+    flat_plan('1);
+    play_flat(edge_one + offset - 1);
+    end_flat();
+    wait (planned_write_done);
+
+    // a lane that took the strip marked first is still active, as no strip marked first has followed
+    read_reg_now(lane[2:0], REG_STATUS, status);
+    took = status[0];
+    if (took) begin
+      wait_record(events_before + 1, 3000, label, seen);
+      if (!seen)
+        return;
+      if (!in_record(lane) || rx_status[lane][25:24] != 2'b00 || rx_clusters[lane] != hits)
+        fail($sformatf("%s: lane %0d took its strip marked first, but its event was not sent whole (status %h, %0d of %0d clusters)",
+                       label, lane, rx_status[lane], rx_clusters[lane], hits));
+      mask = '0;
+      mask[lane] = 1'b1;
+      check_flat_record(label, mask, '0);
+      check_clear_trigger(label);
+    end else if (status != 16'h0002) begin
+      fail($sformatf("%s: lane %0d STATUS %h after its strips, expected inactive and drained", label, lane, status));
+    end
+
+    write_reg(helper[2:0], REG_CONTROL, 16'h0001);
+    sync_commands();
+    mask = '0;
+    mask[helper] = 1'b1;
+    clear_record();
+    events_before = events_received;
+    flat_plan('1);
+    play_flat(edge_count + 20);
+    end_flat();
+    label = $sformatf("event of lane %0d after the write to lane %0d at edge %0d", helper, lane, offset);
+    wait_record(events_before + 1, 3000, label, seen);
+    if (seen) begin
+      check_flat_record(label, mask, '0);
+      check_clear_trigger(label);
+    end
+    write_reg(helper[2:0], REG_CONTROL, 16'h0000);
+  endtask
+
+  task automatic test_enable_clear();
+    bit took;
+    int left;
+    string pattern;
+
+    check_mode = MODE_LOOSE;
+    load_flat_pedestals();
+    write_reg(3'd7, REG_CONTROL, 16'h0000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reset_scoreboard();
+      read_reg_now(3'd0, REG_TRIGGER, clear_trigger);
+      left = -1;
+      pattern = "";
+      for (int offset = CLEAR_EDGE_FIRST; offset <= CLEAR_EDGE_LAST; offset++) begin
+        clear_step(lane, (lane + LANES - 1) % LANES, offset, took);
+        pattern = {pattern, took ? "1" : "0"};
+        if (took && left >= 0)
+          fail($sformatf("lane %0d took its strip marked first at edge %0d after a clearing write, but not at edge %0d",
+                         lane, offset, left));
+        if (!took && left < 0)
+          left = offset;
+      end
+      note($sformatf("lane %0d took its strip marked first at edges %0d to %0d after the data word of a clearing write: %s", lane,
+                     CLEAR_EDGE_FIRST, CLEAR_EDGE_LAST, pattern));
+      if (left < ENABLE_SEEN_MIN || left > ENABLE_SEEN_MAX)
+        fail($sformatf("lane %0d left its strip marked first from edge %0d after the data word of a clearing write, outside %0d to %0d",
+                       lane, left, ENABLE_SEEN_MIN, ENABLE_SEEN_MAX));
+    end
+
+    // the last helper lane stops only after 1,024 cycles without a strip
+    for (int l = 0; l < LANES; l++)
+      wait_drained(l, 2000);
+    check_clean_counters();
+  endtask
+
   // watchdog
 
   longint watchdog_limit = WATCHDOG_CYCLES;
@@ -3784,6 +3909,7 @@ module concentrator_tb;
       "stale_drain": test_stale_drain();
       "absent_rejoin": test_absent_rejoin();
       "reset_access": test_reset_access();
+      "enable_clear": test_enable_clear();
       default: fail({"unknown test ", name});
     endcase
   endtask
