@@ -86,24 +86,28 @@ bench-flag-mutants: $(BENCH_FILES) tests/bench/flag_mutants.py $(wildcard tests/
 	echo "bench-flag-mutants: $$caught mutants failed as they should"
 
 # Each fault run must end in BENCH FAIL, with the message of the check it targets, on the RTL of the last
-# commit before the design was mended for release 1.4.
+# commit before its fault was mended: 69e388e for the runs of release 1.4, f1f4d74 for enable_clear.
 BENCH_FAULTS_DIR := $(BENCH_DIR)/faults
 BENCH_FAULTS_COMMIT := 69e388e57cc55b0fd92585df2f26fed0255cb654
-BENCH_FAULTS := 'enable_meet|is in the mask with a missing status' \
-  'stale_drain|expected inactive and drained' \
-  'absent_rejoin|missing from event Y' \
-  'reset_access|over a command reset, with'
+BENCH_CLEAR_COMMIT := f1f4d74fec02a4a962ed95390b5b825739dee1f7
+BENCH_FAULTS := '$(BENCH_FAULTS_COMMIT)|enable_meet|is in the mask with a missing status' \
+  '$(BENCH_FAULTS_COMMIT)|stale_drain|expected inactive and drained' \
+  '$(BENCH_FAULTS_COMMIT)|absent_rejoin|missing from event Y' \
+  '$(BENCH_FAULTS_COMMIT)|reset_access|over a command reset, with' \
+  '$(BENCH_CLEAR_COMMIT)|enable_clear|was not sent whole'
 
 .PHONY: bench-faults
 
 bench-faults: $(BENCH_FILES)
 	rm -rf $(BENCH_FAULTS_DIR)
-	@mkdir -p $(BENCH_FAULTS_DIR)
-	git archive $(BENCH_FAULTS_COMMIT) rtl | tar -x -C $(BENCH_FAULTS_DIR)
-	sed 's|^rtl/|$(BENCH_FAULTS_DIR)/rtl/|' tb/bench.f > $(BENCH_FAULTS_DIR)/bench.f
-	@printf '%s\n' $(BENCH_FAULTS) | while IFS='|' read -r run message; do \
-	  log=$(BENCH_FAULTS_DIR)/$$run.log; \
-	  $(call simulate,concentrator_tb,-f $(BENCH_FAULTS_DIR)/bench.f,,$$log,+test=$$run) < /dev/null; \
+	@printf '%s\n' $(BENCH_FAULTS) | while IFS='|' read -r commit run message; do \
+	  dir=$(BENCH_FAULTS_DIR)/$$commit; \
+	  if [ ! -d $$dir ]; then \
+	    mkdir -p $$dir && git archive $$commit rtl | tar -x -C $$dir \
+	      && sed "s|^rtl/|$$dir/rtl/|" tb/bench.f > $$dir/bench.f || exit 1; \
+	  fi; \
+	  log=$$dir/$$run.log; \
+	  $(call simulate,concentrator_tb,-f $$dir/bench.f,,$$log,+test=$$run) < /dev/null; \
 	  verdict=$$($(call bench_verdict,$$log)); \
 	  case "$$verdict" in "BENCH FAIL"*) ;; *) echo "$$run: the bench did not fail ($$verdict)"; exit 1;; esac; \
 	  grep -qF "$$message" $$log || { echo "$$run: no '$$message'"; grep 'ERROR' $$log | head -5; exit 1; }; \
