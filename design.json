@@ -47,7 +47,7 @@
       "+test=lanes",
       "+test=basic",
       "+test=uplink,broadcast,overflow",
-      "+test=trigger_meet,status_meet,overflow_meet,enable_meet,stale_drain,absent_rejoin,reset_access"
+      "+test=trigger_meet,status_meet,overflow_meet,enable_meet,stale_drain,absent_rejoin,reset_access,enable_clear"
     ]
   },
   "spec": "doc/specification.rst",
