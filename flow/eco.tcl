@@ -114,7 +114,25 @@ proc place_changed {snapshot prefix {fill {}}} {
         }
         lappend changed $inst
     }
+
+    # A changed cell placed under a clock wire on met1 has pins that the router reaches only by moving
+    # that wire, so the clock's met1 wires block placement while the changed cells are legalized.
+    set blockages {}
+    set shape [odb::dbShape]
+    dict for {name net} [dict get [clock_network] nets] {
+        set wire [$net getWire]
+        if {$wire in {"" NULL}} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1"} continue
+            lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
     detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $snapshot $name]} {
@@ -152,7 +170,7 @@ proc place_changed {snapshot prefix {fill {}}} {
     filler_placement -prefix $prefix $fill_masters
     global_connect
     check_placement
-    puts "eco: [llength $changed] cells placed, $displaced decap and fill cells displaced"
+    puts "eco: [llength $changed] cells placed clear of [llength $blockages] clock wires on met1, $displaced decap and fill cells displaced"
     return $changed
 }
 
