@@ -7,8 +7,9 @@ foreach lef $sram_lefs {
 }
 read_def $::env(CLOCK_DEF)
 
-# Every cell and sink pin of the clock network with its master, place and orientation, and the pins
-# that each clock net connects, one line each and sorted, so that two layouts compare by diff.
+# Every cell and sink pin of the clock network with its master, place and orientation, the pins that
+# each clock net connects and the net's wire as the database encodes it, one line each and sorted, so
+# that two layouts compare by diff.
 proc placed {inst} {
     lassign [$inst getLocation] x y
     return "[[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
@@ -25,6 +26,15 @@ dict for {name net} [dict get $network nets] {
     set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set ports [lmap bterm [$net getBTerms] { $bterm getName }]
     lappend lines "net $name [lsort [concat $ports $pins]]"
+    set wire [$net getWire]
+    set codes none
+    if {$wire ni {"" NULL}} {
+        set codes {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            lappend codes [$wire getOpcode $index]:[$wire getData $index]
+        }
+    }
+    lappend lines "wire $name $codes"
 }
 foreach kind {cells nets sinks} {
     if {[dict size [dict get $network $kind]] == 0} {
