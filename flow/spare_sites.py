@@ -35,6 +35,11 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+# A place found on the edge of the reach can lie a rounding step beyond it.
+def within_reach(a, b):
+    return distance(a, b) <= args.reach + 1e-6
+
+
 def median(values):
     values = sorted(values)
     return values[len(values) // 2]
@@ -65,7 +70,7 @@ def free_place(site, register):
     x0, y0, x1, y1 = args.core
     candidates = [point for point in candidates if x0 <= point[0] <= x1 and y0 <= point[1] <= y1
                   and not inside(point, areas)
-                  and (not register or distance(point, register) <= args.reach + 1e-6)]
+                  and (not register or within_reach(point, register))]
     if not candidates:
         sys.exit(f"spare sites: no free place near {site[0]:.1f} {site[1]:.1f} within the reach")
     return min(candidates, key=lambda point: (distance(point, site), point))
@@ -78,7 +83,7 @@ def allowed(site, register=None):
             site = (x, y0 if y - y0 < y1 - y else y1)
             break
     # a keepout's edge can lie beyond the reach of the register that asked for the group
-    if args.blocked and (inside(site, args.blocked) or (register and distance(site, register) > args.reach)):
+    if args.blocked and (inside(site, args.blocked) or (register and not within_reach(site, register))):
         return free_place(site, register)
     return site
 
@@ -111,7 +116,7 @@ for strip in ([point for point in logic if point[0] < west], [point for point in
 added = 0
 while True:
     far = max(registers, key=lambda point: distance(point, sites[nearest(point, sites)]))
-    if distance(far, sites[nearest(far, sites)]) <= args.reach:
+    if within_reach(far, sites[nearest(far, sites)]):
         break
     around = [point for point in registers if distance(point, far) <= args.reach / 2]
     sites.append(allowed((median([x for x, _ in around]), median([y for _, y in around])), far))
