@@ -130,6 +130,8 @@ set padded_masters sky130_fd_sc_hd__conb_1
 # Each SRAM clock pin gets a buffer of its own before the tree is built, and a trim after it
 # (flow/sram_clocks.tcl), since the builder alone left 0.648 ns of skew on the 125 MHz grade.
 set sram_clock_buffers 1
+# The trim keeps an SRAM clock pin to the design's transition limit of 0.5 ns less the routed margin.
+set sram_clock_max_slew 0.35
 
 # timing repair
 set setup_margin 0.0

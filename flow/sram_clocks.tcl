@@ -118,8 +118,10 @@ proc report_sram_clocks {} {
 # A pin that comes in more than 0.1 ns off its gate's registers is hung again, through its own buffer, on
 # the trunk net of its branch that brings it nearest. The buffer moves beside that net's driver and takes
 # the strongest size, and each try is one pass over all such pins. A pin keeps its place when no trunk net
-# does better.
+# does better. A trunk net whose wire to the pin gives more slew than the limit is not taken: from trunk
+# drivers up to 1.4 mm away, routed pins read up to 0.54 ns at sign-off.
 proc trim_sram_clocks {{off_limit 0.1} {master_name sky130_fd_sc_hd__clkbuf_16}} {
+    global sram_clock_max_slew
     set block [ord::get_db_block]
     set master [find_master $master_name]
     set pins {}
@@ -155,7 +157,9 @@ proc trim_sram_clocks {{off_limit 0.1} {master_name sky130_fd_sc_hd__clkbuf_16}}
             lassign $entry inst_name pin buffer target options
             set option [lindex $options [expr {min($try, [llength $options] - 1)}]]
             set off [expr {abs([clock_arrival [get_pins "$inst_name/$pin"]] - $target)}]
-            lset results $index [concat [lindex $results $index] [list [list $option $off]]]
+            if {$try == 0 || [get_property [get_pins "$inst_name/$pin"] slew_max] <= $sram_clock_max_slew} {
+                lset results $index [concat [lindex $results $index] [list [list $option $off]]]
+            }
             incr index
         }
     }
