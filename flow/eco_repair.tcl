@@ -53,18 +53,21 @@ if {[file exists $hook]} {
 set fill [take_out_fill]
 global_route -start_incremental
 
+# The wires from and to the new pins are the longest on these paths, and sign-off's extraction read up
+# to 17% more slew than the router's on a long net, so the uplink's paths keep 0.1 ns of setup in hand.
+# With no margin the input paths were left at +0.006 ns.
+set uplink_margin 0.1
+
 # slew, load and timing of the uplink's paths between its pins and registers
 free_only $uplink_paths
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $uplink_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
-# The wires to the outputs' new pins are the longest on these paths, and sign-off's extraction read up
-# to 17% more slew than the router's on a long net, so the outputs keep 0.1 ns of setup in hand. The
-# buffers that the first repair added are on those paths too, so the paths are found again.
+# The buffers that the first repair added are on the output paths too, so the paths are found again.
 set output_paths [cells_of [get_fanin -to [get_ports {up_data[*] up_valid}] -flat -only_cells]]
 free_only $output_paths
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -setup -setup_margin $uplink_margin -skip_last_gasp
 
 set changed [place_changed $snapshot ECO_REPAIR_ $fill]
 set unwired [unwire $changed]
