@@ -82,14 +82,15 @@ proc trace_chain {chain} {
         if {$net in {"" NULL}} {
             error "chain $chain: open after [llength $flops] flops"
         }
+        # A flop's output can also drive an output port, so only a net without a driving cell starts a chain.
+        set driver [driver_iterm $net]
         set port [port_of $net]
-        if {$port ne ""} {
+        if {$driver eq "" && $port ne ""} {
             if {$port ne "scan_in\[$chain\]"} {
                 error "chain $chain: starts at $port"
             }
             break
         }
-        set driver [driver_iterm $net]
         if {$driver eq ""} {
             error "chain $chain: undriven net [$net getName] after [llength $flops] flops"
         }
