@@ -4,6 +4,11 @@ open_stage 7_stitch
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Each output that switches gets a buffer of its own, so that no port shares its net with the inputs
+# that its register also drives. Hold repair had put one before every uplink output up to release 1.4,
+# and on a netlist where it put none, ten outputs met logic.
+buffer_ports -outputs -buffer_cell $port_buffer_cell
+
 # Both constraint files hold scan enable and scan mode constant, which hides their nets from repair,
 # yet scan enable switches in the shift mode and reaches every flop. Both are left free here so that
 # repair builds their buffer trees.
