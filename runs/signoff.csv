@@ -1,47 +1,47 @@
 name,figure,value
 concentrator,bench_event_cycles,255.86
-concentrator,cell_area_um2,1.04666e+06
+concentrator,cell_area_um2,1.05173e+06
 concentrator,core_area_um2,6.72931e+06
 concentrator,die_area_um2,6.84266e+06
 concentrator,excepted_endpoints,662
 concentrator,exceptions,18
-concentrator,hold_slack_ns,0.014862
+concentrator,hold_slack_ns,0.035127
 concentrator,max_delays_ns,68.928
 concentrator,period_ns,8.928
-concentrator,power_mw,67.5967
-concentrator,setup_slack_ns,0.42455
-concentrator,synth_cells,75523
+concentrator,power_mw,67.2404
+concentrator,setup_slack_ns,0.539861
+concentrator,synth_cells,75709
 concentrator,timed_endpoints,72879
-concentrator,wire_length_um,4.38996e+06
+concentrator,wire_length_um,4.39961e+06
 concentrator_125,bench_event_cycles,255.86
-concentrator_125,cell_area_um2,1.051e+06
+concentrator_125,cell_area_um2,1.05474e+06
 concentrator_125,core_area_um2,6.72931e+06
 concentrator_125,die_area_um2,6.84266e+06
 concentrator_125,excepted_endpoints,664
 concentrator_125,exceptions,18
-concentrator_125,hold_slack_ns,0.0137
+concentrator_125,hold_slack_ns,0.019231
 concentrator_125,max_delays_ns,68
 concentrator_125,period_ns,8
-concentrator_125,power_mw,67.9197
-concentrator_125,setup_slack_ns,0.214486
-concentrator_125,synth_cells,76810
+concentrator_125,power_mw,68.0133
+concentrator_125,setup_slack_ns,0.158161
+concentrator_125,synth_cells,76956
 concentrator_125,timed_endpoints,72880
-concentrator_125,wire_length_um,4.32376e+06
+concentrator_125,wire_length_um,4.36432e+06
 concentrator_eco,bench_event_cycles,255.86
-concentrator_eco,cell_area_um2,1.04692e+06
+concentrator_eco,cell_area_um2,1.05194e+06
 concentrator_eco,cells_touched,51
 concentrator_eco,core_area_um2,6.72931e+06
 concentrator_eco,die_area_um2,6.84266e+06
 concentrator_eco,excepted_endpoints,662
 concentrator_eco,exceptions,18
-concentrator_eco,hold_slack_ns,0.014847
+concentrator_eco,hold_slack_ns,0.035129
 concentrator_eco,max_delays_ns,68.928
 concentrator_eco,period_ns,8.928
-concentrator_eco,power_mw,67.6029
-concentrator_eco,setup_slack_ns,0.295939
-concentrator_eco,synth_cells,75523
+concentrator_eco,power_mw,67.2464
+concentrator_eco,setup_slack_ns,0.183418
+concentrator_eco,synth_cells,75709
 concentrator_eco,timed_endpoints,72879
-concentrator_eco,wire_length_um,4.40052e+06
+concentrator_eco,wire_length_um,4.4101e+06
 concentrator_eco_flag,bench_event_cycles,255.86
 concentrator_eco_flag,cell_area_um2,1.03321e+06
 concentrator_eco_flag,cells_touched,0
