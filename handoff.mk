@@ -49,7 +49,8 @@ $$(addprefix build/$(1)/handoff/concentrator.,odb def gds): build/$(1)/handoff/c
 	cp $$< $$@
 
 build/$(1)/handoff/views.stamp: build/$(1)/12_final.odb FORCE
-	$$(call content_stamp,$$@,build/$(1)/12_final.odb flow/views.tcl flow/settings.tcl)
+	$$(call content_stamp,$$@,build/$(1)/12_final.odb build/$(1)/12_final.def flow/views.tcl flow/corners.tcl \
+	  flow/stage.tcl flow/settings.tcl)
 
 $$(HANDOFF_VIEWS_$(1)) &: build/$(1)/handoff/views.stamp
 	@mkdir -p build/$(1)/handoff/logs

@@ -66,7 +66,14 @@ proc extract_corners {stage} {
 # kit's technology LEF, which the platform's LEF leaves at zero. It reads short nets about a quarter
 # lighter and the long nets of the clock tree about a tenth heavier than the router's extraction.
 proc extract_open {stage} {
-    global build_dir tech_lef cell_lef sram_lefs cell_lib_dir slow_rc_rules fast_rc_rules
+    global build_dir slow_rc_rules fast_rc_rules
+    extract_def $build_dir/$stage.def $build_dir/logs ${stage}_extract [list \
+        slow $slow_rc_rules $build_dir/${stage}_slow.spef fast $fast_rc_rules $build_dir/${stage}_fast.spef]
+}
+
+# the open tool's extraction of a DEF, one job a corner: name, rules and SPEF of each
+proc extract_def {def log_dir log_name corners} {
+    global tech_lef cell_lef sram_lefs cell_lib_dir
     set cuts {}
     set layer ""
     set channel [open [file dirname $cell_lib_dir]/techlef/sky130_fd_sc_hd__nom.tlef]
@@ -78,17 +85,16 @@ proc extract_open {stage} {
     }
     close $channel
 
-    file mkdir $build_dir/logs
+    file mkdir $log_dir
     set jobs {}
-    foreach corner {slow fast} rules [list $slow_rc_rules $fast_rc_rules] {
-        set spef $build_dir/${stage}_$corner.spef
+    foreach {corner rules spef} $corners {
         file delete $spef
-        set script $build_dir/logs/${stage}_extract_$corner.tcl
+        set script $log_dir/${log_name}_$corner.tcl
         set channel [open $script w]
         foreach lef [list $tech_lef $cell_lef {*}$sram_lefs] {
             puts $channel [list read_lef $lef]
         }
-        puts $channel [list read_def $build_dir/$stage.def]
+        puts $channel [list read_def $def]
         dict for {layer ohms} $cuts {
             puts $channel "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
         }
@@ -96,15 +102,15 @@ proc extract_open {stage} {
         puts $channel [list extract_parasitics -ext_model_file $rules]
         puts $channel [list write_spef $spef]
         close $channel
-        lappend jobs $corner [open "|openroad -no_splash -no_init -threads 1 -exit $script 2>@1"]
+        lappend jobs $corner $spef [open "|openroad -no_splash -no_init -threads 1 -exit $script 2>@1"]
     }
-    foreach {corner job} $jobs {
-        set log $build_dir/logs/${stage}_extract_$corner.log
+    foreach {corner spef job} $jobs {
+        set log $log_dir/${log_name}_$corner.log
         set channel [open $log w]
         puts -nonewline $channel [read $job]
         close $channel
-        if {[catch {close $job}] || ![file exists $build_dir/${stage}_$corner.spef]} {
-            error "extract_open: the $corner corner failed, see $log"
+        if {[catch {close $job}] || ![file exists $spef]} {
+            error "extract_def: the $corner corner failed, see $log"
         }
     }
 }
