@@ -29,7 +29,7 @@ concentrator_125,timed_endpoints,72880
 concentrator_125,wire_length_um,4.36432e+06
 concentrator_eco,bench_event_cycles,255.86
 concentrator_eco,cell_area_um2,1.05194e+06
-concentrator_eco,cells_touched,51
+concentrator_eco,cells_touched,37
 concentrator_eco,core_area_um2,6.72931e+06
 concentrator_eco,die_area_um2,6.84266e+06
 concentrator_eco,excepted_endpoints,662
