@@ -494,7 +494,8 @@ pins of both revisions, and the region is removed before legalization so that th
 them. Beside the builder, about 1,350 um from the pins, they left the revision after the uplink move
 0.04 to 0.07 ns short of its budgets, with the clock tree of a base at 4.1 ns of insertion delay. The
 125 MHz grade, which has no such revision, keeps them beside the builder (section The 125 MHz grade).
-Lane input flops sit at the west edge.
+Lane input flops sit at the west edge. Each output that switches gets a buffer of its own at placement,
+so that no port shares its net with logic inside the block.
 
 The core clock enters at the north centre. Its tree reaches the 24 SRAM clock pins and every flop with at
 most 4.5 ns of insertion delay and 0.6 ns of skew at the slow corner. Registers on port paths are balanced
@@ -680,7 +681,7 @@ lanes 0 and 3. The floorplan check measures the rule on the placed layout, with 
 ties, refuses a layout with one group removed, and refuses a group with a cell in a lane gap unless
 ``spare_gap_exceptions`` lists it with its reason. The list is empty.
 
-On the base of release 1.4 there are 73 groups (1,022 spare cells), and the farthest register lies 277.9 um from its group on
+On the base of release 1.5 there are 72 groups (994 spare cells), and the farthest register lies 270.2 um from its group on
 the placed layout (``make check-floorplan``). On layout r18 of release 1.1 there were 71 groups (994 spare
 cells, 1% of the placed cells), the farthest register 271.6 um from its group on the placed layout and
 274.1 um on the final one. Groups and logic cells by region on r18 (``make handoff``, spare list):
@@ -772,9 +773,12 @@ which leaves about 2 ns for the few hundred um from the flops in the south-east 
 so those nets need buffers but no new register stage. The new pins stand where the top level has them,
 as the revision's pin list (``doc/pins_eco.csv``) gives them. The base is closed at nearly the move's budgets
 already, because its own constraints use 50% and 65% (the lane figure is 36 ps short of 4.5 ns), so the
-move only buffers, resizes and moves cells on the uplink's nets. No clock cell is added, moved or
-resized, no spare cell is used or moved, and at most 2,000 cells are added or moved. Decaps and fill
-give way only where a new or moved cell stands, and keep their names elsewhere.
+move only buffers, resizes and moves cells on the uplink's nets, keeping 0.1 ns of setup on them for
+sign-off's extraction of the long wires. No clock cell is added, moved or resized, no clock wire is
+changed, no spare cell is used or moved, and at most 2,000 cells are added or moved. Decaps and fill are
+taken out while the uplink's cells are repaired and come back, with their names, wherever no new or moved
+cell stands. The clock's met1 wires block placement while the changed cells are legalized, so that no
+changed cell needs a clock wire moved to reach its pins.
 
 Metal-only changes
 ------------------
@@ -829,10 +833,11 @@ Changes after RTL freeze
        executed but never answered.
 
 No release changed anything else. Record formats, the other registers, ports, budgets and latencies
-are those of release 1.1. Release 1.4 lays out every revision anew from ``rtl/``: the base, the revision
-after the uplink move made from it by its ECO stages, and the 125 MHz grade, with the pins of release
-1.1 and of the move. The layouts of releases 1.1 to 1.3 are built at commit 69e388e (``make signoff-1.1``,
-``make signoff-1.2`` and ``make signoff`` there).
+are those of release 1.1. From release 1.4 on, every release lays out each revision anew from ``rtl/``:
+the base, the revision after the uplink move made from it by its ECO stages, and the 125 MHz grade, with
+the pins of release 1.1 and of the move. The layouts of releases 1.1 to 1.3 are built at commit 69e388e
+(``make signoff-1.1``, ``make signoff-1.2`` and ``make signoff`` there), and those of release 1.4 at commit
+f1b221a.
 
 The overflow flag in metal
 --------------------------
@@ -897,8 +902,11 @@ The settings that came from the grade:
 * Each SRAM clock pin gets a clock buffer of its own before the tree is built, which the tree builder
   balances as a register sink with the buffer's delay as insertion delay. After the tree, a pin more
   than 0.1 ns off the mean arrival of its clock gate's registers is hung again, through its buffer, on
-  the trunk net of its branch that brings it nearest (``flow/sram_clocks.tcl``). The tree builder alone
-  spread these pins over 0.65 ns on the grade's placement (run record "The 125 MHz grade").
+  the trunk net of its branch that brings it nearest (``flow/sram_clocks.tcl``), unless that gives the
+  pin more than 0.35 ns of slew at the trim, the transition limit of 0.5 ns less the routed margin. The
+  tree builder alone spread these pins over 0.65 ns on the grade's placement (run record "The 125 MHz
+  grade"), and trunk drivers 1.4 mm away gave an SRAM clock pin 0.543 ns of slew (run record "Release
+  1.5: the enable edge of an idle lane").
 * A spare site inside a macro or its halo moves to the nearest place outside macros, halos and lane
   gaps within reach of its register, so that no group is legalized into a lane gap.
 * The last timing of each stage reads the extraction that the sign-off command uses (run record "Timing
