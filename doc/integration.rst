@@ -207,7 +207,8 @@ with its hand-off SDCs at 8.0 ns and its budgets of 45% and 55%.
    * - ``concentrator.v``
      - netlist without decap, fill and tap cells, with no supply connections
    * - ``concentrator_<corner>.spef``
-     - parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted from the final DEF with the
+       kit's via resistances, as the sign-off command extracts them
    * - ``concentrator_<corner>.lib``
      - timing model at each corner (functional mode, scan inputs at 0)
    * - ``concentrator_func.sdc``, ``concentrator_shift.sdc``
@@ -232,9 +233,11 @@ uses. Each model is written in a session with only its own corner loaded.
 The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
 derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
 register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
-mean clock arrival in a session of the router at the slow corner. For the base revision and the ECO
-revision of release 1.4 these are ``gen_lane[3].u_lane.u_fifo.gen_row[14].data[39]$_DFF_P_/CLK`` for
-``clk`` and ``u_command_fifo.words[3][15]$_DFFE_PP_/CLK`` for ``cmd_clk``. ``at_mean_arrival`` picks
+mean clock arrival in a session of the router at the slow corner. For the base revision of release 1.5
+these are ``gen_lane[0].u_lane.u_fifo.gen_row[5].data[26]$_DFF_P_/CLK`` for ``clk`` and
+``u_command_fifo.words[3][13]$_DFFE_PP_/CLK`` for ``cmd_clk``, and for its ECO revision
+``gen_lane[4].u_lane.u_fifo.gen_row[0].data[39]$_DFF_P_/CLK`` and ``u_command_fifo.words[3][5]$_DFFE_PP_/CLK``.
+``at_mean_arrival`` picks
 its pin again at each corner, so at the fast corner it may pick another register; on layout r10 of
 release 1.1 that register's clock arrived 0.023 ns earlier than the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
 lane inputs and 65% on the uplink for the base, 4.5 ns and 5.8 ns for the ECO revision.
@@ -254,7 +257,7 @@ and the check compares a slack for each mode and corner as well where the record
 ``make handoff-check-fails`` shows the check refusing a copy of the functional SDC with the uplink budget
 raised to 95%, and a copy that sources another file.
 
-On the base revision of release 1.4 the check gave these slacks (ns), in CI on commit 6eea28e:
+On the base revision of release 1.5 the check gave these slacks (ns), in CI on commit d4f10ac:
 
 .. list-table::
    :header-rows: 1
@@ -265,26 +268,23 @@ On the base revision of release 1.4 the check gave these slacks (ns), in CI on c
      - hold
    * - functional
      - ss
-     - +0.423
-     - +0.314
+     - +0.540
+     - +0.252
    * - functional
      - ff
-     - +2.027
-     - +0.100
+     - +2.074
+     - +0.095
    * - shift
      - ss
-     - +13.708
-     - +0.192
+     - +14.157
+     - +0.243
    * - shift
      - ff
-     - +17.868
-     - -0.003
+     - +17.965
+     - +0.021
 
-The ECO revision gave the same hold slacks and a functional setup slack of +0.310 ns at ss. The base's
-worst setup slack lies 0.002 ns below the figure of sign-off run s26 (+0.425) and its worst hold slack
-0.018 ns below it (+0.015), both within the tolerance. The worst hold, in the shift mode
-at ff, is from ``scan_in[1]`` to a flop of lane 4's merge, which the sign-off command's own extraction
-reads at +0.015 ns and these views at -0.003 ns, so the top level should keep 5 ps of hold in hand on the
-scan inputs. The hand-off SPEF is the router's own extraction, while the sign-off command extracts the
-parasitics afresh. On layout r14, with the uplink budget raised to 95%, the functional
-setup slack fell to -2.290 ns and the check failed.
+The ECO revision gave the same hold slacks and a functional setup slack of +0.184 ns at ss. The base's
+worst setup slack equals the sign-off record's (+0.540), and its worst hold slack lies 0.014 ns below it
+(+0.035), within the tolerance. The worst hold, in the shift mode at ff, is from ``scan_in[1]`` to a flop
+of lane 4's merge. On layout r14, with the uplink budget raised to 95%, the functional setup slack fell
+to -2.290 ns and the check failed.
