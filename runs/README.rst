@@ -795,3 +795,113 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - 0
      - 1.047 / 1.047 / 1.051
      - release.rst
+   * - v1
+     - 045ab8b
+     - release 1.4's flow on the mended RTL; ECO setup repair taken back, grade stopped at placement
+     - +0.123 (ECO -0.544)
+     - 0.00
+     - +0.104
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - v2
+     - 12a72d7
+     - fill out of the rows during the ECO repair; the ECO route patched a clock leaf wire
+     - +0.123 (ECO +0.060)
+     - 0.00
+     - +0.104
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - v3
+     - 12a72d7, trial
+     - v2 with the clock wires fixed for the ECO route: no access point to a resized cell
+     - ECO route stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mend_1.5.rst
+   * - v4
+     - 98cc87c
+     - clock met1 wires block the ECO legalization; sign-off: 0.543 ns of slew at an SRAM clock pin
+     - +0.123 (ECO +0.071)
+     - 0.00
+     - +0.104
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - v5
+     - 3f8cd5f
+     - SRAM clock trim held to 0.35 ns of slew, spare sites mended
+     - +0.421 (ECO +0.006)
+     - 0.00
+     - +0.057
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - v6
+     - 301c969
+     - ECO uplink margin of 0.1 ns; sign-off: ten outputs without a buffer
+     - +0.421 (ECO +0.137)
+     - 0.00
+     - +0.057
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - v7
+     - b91f6c8
+     - every switching output buffered at placement
+     - +0.539 (ECO +0.182, grade +0.158)
+     - 0.00
+     - +0.095
+     - -
+     - 0 (router)
+     - -
+     - mend_1.5.rst
+   * - s30
+     - 8f976c1
+     - base of v7, sign-off limited to the figure-bearing checks, with --record; routing check killed for memory
+     - +0.540
+     - 0.00
+     - +0.035
+     - -
+     - -
+     - 1.052
+     - mend_1.5.rst
+   * - s31
+     - 8f976c1
+     - ECO revision of v7, the same with frozen, with --record
+     - +0.183
+     - 0.00
+     - +0.035
+     - -
+     - -
+     - 1.052
+     - mend_1.5.rst
+   * - s32
+     - 8f976c1
+     - grade of v7, the same, with --record
+     - +0.158
+     - 0.00
+     - +0.019
+     - -
+     - -
+     - 1.055
+     - mend_1.5.rst
+   * - s33
+     - db9de2a
+     - ECO revision of v7, sign-off limited to its frozen and goals checks, with --record: 37 cells touched
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mend_1.5.rst
