@@ -233,10 +233,9 @@ uses. Each model is written in a session with only its own corner loaded.
 The hand-off SDCs read no other file. Each holds the mode's constraints with the drivers, loads and
 derates of the common file written in, and sets the clocks propagated. Every port delay counts from one
 register clock pin of its clock, the pin that the sign-off command's ``at_mean_arrival`` picks at the
-mean clock arrival in a session of the router at the slow corner. For the base revision of release 1.5
-these are ``gen_lane[0].u_lane.u_fifo.gen_row[5].data[26]$_DFF_P_/CLK`` for ``clk`` and
-``u_command_fifo.words[3][13]$_DFFE_PP_/CLK`` for ``cmd_clk``, and for its ECO revision
-``gen_lane[4].u_lane.u_fifo.gen_row[0].data[39]$_DFF_P_/CLK`` and ``u_command_fifo.words[3][5]$_DFFE_PP_/CLK``.
+mean clock arrival in a session of the router at the slow corner. For the base revision and the ECO
+revision of release 1.5 these are ``gen_lane[4].u_lane.u_fifo.gen_row[0].data[39]$_DFF_P_/CLK`` for
+``clk`` and ``u_command_fifo.words[3][5]$_DFFE_PP_/CLK`` for ``cmd_clk``.
 ``at_mean_arrival`` picks
 its pin again at each corner, so at the fast corner it may pick another register; on layout r10 of
 release 1.1 that register's clock arrived 0.023 ns earlier than the slow corner's pin. The budgets are those at which each layout was closed: 50% of the period on the
