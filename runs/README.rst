@@ -905,3 +905,13 @@ replacement, without the 2.85 mm2 of macros. A dash means the stage was not reac
      - -
      - -
      - mend_1.5.rst
+   * - s34
+     - 8f976c1, clean clone, advanced to db9de2a during the base's sign-off
+     - make signoff with the release bars: SIGNOFF PASS on the base, the ECO revision and the grade
+     - +0.540 / +0.183 / +0.158
+     - 0.00
+     - +0.035 / +0.035 / +0.019
+     - -
+     - 0
+     - 1.052 / 1.052 / 1.055
+     - release.rst

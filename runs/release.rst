@@ -1,15 +1,16 @@
 Releases
 ========
 
-The concentrator has five releases, each a set of routed layouts that the sign-off command passed with
+The concentrator has six releases, each a set of routed layouts that the sign-off command passed with
 the release bars. A release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the
 release commit, which builds the layouts from that checkout and ends in the sign-off command's verdict
 on each revision. Release 1.0 (commit e71f4f8) is the base layout r14 with its ECO revision e2, release
 1.1 (commit ad6ea47) the base r18 with decap fill and spare cells and its ECO revision e3, and release
 1.2 (commit 3183100) adds the overflow flag to both in metal, as m10 and m11. Release 1.3 (commit
 4adcbb9) adds the 125 MHz grade of the base revision. Release 1.4 (commit f1b221a) mends four faults at
-the ports and lays out all three revisions anew. The runs of releases 1.1 to 1.3 are made at commit
-69e388e, where the Makefile still holds them.
+the ports and lays out all three revisions anew, and release 1.5 (commit db9de2a) mends the enable edge
+of a lane that has not started and lays them out anew again. The runs of releases 1.1 to 1.3 are made at
+commit 69e388e, where the Makefile still holds them, and those of release 1.4 at commit f1b221a.
 
 Release 1.0 (commit e71f4f8)
 ----------------------------
@@ -911,3 +912,160 @@ equivalence, scan and reset), its whole sign-off; the ECO revision (``make eco-s
 its lists, its whole sign-off, then the touched-cell count, the clock-tree identity, its port budgets,
 equivalence and scan); the grade (``make grade-lists``, ``make grade-checks``, ``make grade-signoff``); and
 the hand-off views of all three. The three whole sign-off runs go one at a time.
+
+Release 1.5 (commit db9de2a)
+----------------------------
+
+Release 1.5 mends the enable edge of a lane that has not started in ``rtl/`` (run record
+``runs/mend_1.5.rst``) and lays out the base, the ECO revision made from it and the 125 MHz grade anew
+from that RTL, with the pins of release 1.1's base and ECO revision.
+
+Figures
+~~~~~~~
+
+Sign-off figures come from the release run s34 and project figures from its project checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 19 19 18
+
+   * - figure
+     - limit
+     - base
+     - ECO revision
+     - 125 MHz grade
+   * - worst setup, every mode and corner
+     - >= 0
+     - +0.540 ns, lane 3's ``s5_low[1]`` to ``sum_low[20]``
+     - +0.183 ns, ``up_ready`` to ``up_data[0]``
+     - +0.158 ns, lane 5's ``mul_r[1]`` to ``low_lower_product[28]``
+   * - worst hold, every mode and corner
+     - >= 0
+     - +0.035 ns, shift mode at ff, ``scan_in[1]`` to lane 4's ``delay_high[8]``
+     - +0.035 ns, as the base
+     - +0.019 ns, shift mode at ff, ``scan_in[1]`` to lane 4's ``delay_high[5]``
+   * - worst hold, functional mode
+     - >= 0
+     - +0.095 ns at ff
+     - +0.095 ns at ff
+     - +0.094 ns at ff
+   * - clock insertion / skew at ss (project, SRAM pins included)
+     - <= 4.5 / 0.6 ns
+     - 3.804 / 0.354 ns
+     - the base's
+     - 3.945 / 0.424 ns
+   * - port registers from the mean, lane / uplink at ss
+     - <= 0.25 ns
+     - 0.078 / 0.106 ns
+     - the base's
+     - 0.059 / 0.083 ns
+   * - clock latency, skew and port skew (sign-off, ss)
+     - -
+     - 3.483, 0.328, 0.096 ns
+     - 3.483, 0.328, 0.096 ns
+     - 3.533, 0.451, 0.116 ns
+   * - clock slew at typical
+     - <= 150 ps
+     - 98.0 ps
+     - 98.0 ps
+     - 95.8 ps
+   * - port budget slack, lane / uplink in / uplink out
+     - 45% / 55%, ECO 4.5 / 5.8 ns
+     - +1.505 / +1.464 / +2.278 ns (+1.058 / +0.571 / +1.385 at 50% / 65%)
+     - +1.022 / +0.182 / +0.841 ns
+     - +1.017 / +0.260 / +0.445 ns
+   * - static IR drop
+     - <= 3%
+     - 0.24% (3.83 mV)
+     - 0.24% (3.83 mV)
+     - 0.25% (3.95 mV)
+   * - power at the workload, ss
+     - -
+     - 67.24 mW
+     - 67.25 mW
+     - 68.01 mW
+   * - cells, synthesis / placed
+     - -
+     - 75,709 / 104,045
+     - 75,709 / 104,079
+     - 76,956 / 109,114
+   * - coverage of lines and branches; mutants, all and control
+     - 90%; 85% and 70%
+     - 99.1%, 98.9%; 93.3%, 90%
+     - 99.1%, 98.9%; 93.3%, 90%
+     - 98.8%, 98.7%; 93.3%, 90%
+   * - bench runs on the synthesised and final netlists
+     - every run
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - DRC markers, LVS, antennas
+     - clean
+     - 0, 11 of 11, 0 nets
+     - 0, 11 of 11, 0 nets
+     - 0, 11 of 11, 0 nets
+   * - scan shift, equivalence with ``rtl/``
+     - 8 chains
+     - 18,100 bits, equivalent
+     - 18,100 bits, equivalent
+     - 18,100 bits, equivalent
+   * - spare cells (project)
+     - 300 um reach
+     - 994 in 72 groups, farthest register 270.2 um at placement
+     - the base's, none used
+     - 980 in 71 groups, farthest register 264.5 um at placement
+   * - change against the base
+     - at most 2,000 cells, clock tree and ports frozen
+     - -
+     - 37 cells added or moved (34 added, 3 moved, 19 resized), clock cells, sinks, nets and wires equal
+       to the base's, and the clock check's figures equal too
+     - -
+   * - pins
+     - the released lists
+     - equal to ``doc/pins_base.csv``
+     - equal to ``doc/pins_eco.csv``
+     - equal to ``doc/pins_base.csv`` in place and width
+
+Release run
+~~~~~~~~~~~
+
+s34 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 8f976c1, with its build
+folder empty and HOME an empty folder. While the base was being signed off, the checkout was advanced to
+42ec5e0 and d4f10ac, and then to db9de2a, before the ECO revision's part read them. 42ec5e0 and db9de2a
+change only the sign-off record (``runs/signoff.csv``), and d4f10ac the extraction of the hand-off
+SPEFs, through a procedure shared with the stages' last timing. With d4f10ac the base's stages from the
+clock tree on ran again at the end of the run, and gave a final database and DEF equal byte for byte to
+those that the base's sign-off had judged. The run built each revision, passed the project's checks and
+ended in SIGNOFF PASS on each, one at a time::
+
+    SIGNOFF PASS concentrator: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS concentrator_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS concentrator_125: 31 passed; not applicable: frozen, levels, faults
+
+Excerpts of the base's run (the ECO revision's are alike)::
+
+    PASS  bench        16 of 16 items passed, 1237 s
+    PASS  coverage     3 of 3 items passed, 1239 s
+    PASS  electrical   19 of 19 items passed, 1150 s
+    PASS  slack        42 of 42 items passed, 1153 s
+    PASS  clocks       16 of 16 items passed, 1401 s
+    PASS  lvs          11 of 11 items passed, 1793 s
+    PASS  gatesim      24 of 24 items passed, 1964 s
+    PASS  mutants      2 of 2 items passed, 1974 s
+    PASS  drc          3 of 3 items passed, 2737 s
+    PASS  record       16 of 16 items passed, 0 s
+
+The project's checks in the same run: floorplan and spare reach, stage, clocks, supply feeds, port
+budgets, equivalence with ``rtl/``, scan shift and the reset check on the base; the touched-cell count,
+the clock-tree comparison, port budgets, equivalence and scan on the ECO revision; pins, floorplan, stage,
+clocks, feeds, fill, port budgets, equivalence, scan and reset at 8.0 ns on the grade. Every one passed.
+The whole command took 157 min 42 s. Its three final DEFs equal, byte for byte, those of the working
+build after that build's own rebuild with d4f10ac, which s33 read, and its pictures and spare lists equal
+the committed ones. s30 to s32 read the working build before that rebuild, and the record check of each
+revision, comparing the release run's figures with theirs, passed.
+
+The mutant survivors are 15 and 26 (all) and 91 and 97 (control), as in release 1.4.
+
+CI ran ``.ci/run`` on a clean clone of commit d4f10ac with an empty HOME, beside the release run, and
+passed all 36 steps in 32 min 28 s, over the 30-minute aim while the release run's sign-off shared the
+machine. The commits after it change documents, records and the ECO revision's sign-off record.
