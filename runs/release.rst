@@ -1068,4 +1068,6 @@ The mutant survivors are 15 and 26 (all) and 91 and 97 (control), as in release 
 
 CI ran ``.ci/run`` on a clean clone of commit d4f10ac with an empty HOME, beside the release run, and
 passed all 36 steps in 32 min 28 s, over the 30-minute aim while the release run's sign-off shared the
-machine. The commits after it change documents, records and the ECO revision's sign-off record.
+machine. The commits after it change documents, records and the ECO revision's sign-off record. On a
+clean clone of commit 3c79b0e, alone on the machine, it passed all 36 steps in 34 min 31 s, again over
+the aim: the hand-off views' three open extractions and the fifth fault run add to release 1.4's steps.
